@@ -1,0 +1,2 @@
+include = "signoff/rsv_slice.limits.toml"
+design = "design.json"
