@@ -1,0 +1,841 @@
+Heron-RSV verifier slice: specification
+=======================================
+
+The verifier slice (``rsv_slice``) confirms the hits of an upstream prefilter
+for one 400 Gb/s port of an intrusion-prevention processor. The prefilter
+finds the rarest literal of a rule group in a packet and sends a hit that
+points at it. The slice keeps the packet in a replay buffer and walks backward
+from the byte before the literal toward the packet start, one byte at a time,
+through the rule group's state machine held in SRAM. Every walk ends in a
+verdict that carries the hit's tag to the action stage. The chip holds four
+slices, one per port.
+
+The block is implemented flat in ASAP7 at 937.5 MHz, timed at SS, 0.63 V and
+100 C. At eight engines it contains about 48,000 cells and 24 SRAM macros. It
+is delivered twice: a base database closed to the specification's limits, and
+an ECO database that adds hold margin and cuts the transition limit with the
+logic, clock tree, macros and pins frozen.
+
+Everything that you can see at the ports and registers (formats, codes, walk
+semantics, ordering rules and the reset behaviour at the ports) is given in
+*Heron-RSV verifier slice: interface*. This document describes how the block
+is built and derives its sizes and margins. Measured figures are kept in the
+run records, and this document quotes none.
+
+Units
+-----
+
+Data enters on the west edge and verdicts leave on the east edge. Each unit is
+one module in its own file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 48 12
+
+   * - Unit
+     - Module
+     - Function
+     - Planned cells
+   * - Packet intake
+     - ``rsv_intake``
+     - Takes the 512-bit stream, reserves ring space and a packet descriptor,
+       and writes four 16-byte lines per beat into one bank group
+     - 4,500
+   * - Replay buffer
+     - ``rsv_replay_buffer``
+     - Eight 256x128 banks, their write fan-out and their read-data registers
+     - 1,500
+   * - Line crossbar
+     - ``rsv_line_crossbar``
+     - Grants bank reads and carries each 128-bit line to the engine that
+       asked for it
+     - 5,500
+   * - Hit dispatch
+     - ``rsv_dispatch``
+     - Takes hits, finds their packet by handle, answers error cases, holds up
+       to 32 hits and gives each engine its oldest ready hit
+     - 3,500
+   * - Walk engine (``NUM_ENGINES`` instances)
+     - ``rsv_walk_engine``
+     - Two interleaved walk contexts, a transition bank, a class map and the
+       start-state table
+     - 3,800 each
+   * - Verdict collector
+     - ``rsv_verdict_collector``
+     - Merges the engines' and the dispatch's verdicts onto the output port
+     - 800
+   * - Register interface
+     - ``rsv_axil_regs``
+     - AXI4-Lite slave on ``clk_lite``, pause bits, status, counters and the
+       128-bit table staging register
+     - 1,700
+   * - Table access
+     - ``rsv_table_access``
+     - Core-side sequencer for table reads and writes
+     - 800
+   * - Wrappers
+     - ``rsv_sram_256x128``, ``rsv_sram_256x32``, ``rsv_clock_gate``,
+       ``rsv_clock_divider``
+     - The only modules that name kit macros and cells
+     - 300
+
+The planned total is about 49,000 cells. ``NUM_ENGINES`` is planned at 8 and
+may be set from 6 to 8 once the first synthesis gives the area. Rule group
+``g`` (6 bits) is held by engine ``g[5:3]`` in column ``g[2:0]`` of its class
+map. The top always contains the eight instances ``u_engine_0`` to
+``u_engine_7``. An instance at or above ``NUM_ENGINES`` is built with
+``PRESENT = 0``, holds no logic and no macros, and never returns a hit credit,
+so dispatch never sends it a hit.
+
+Packet intake and replay buffer
+-------------------------------
+
+The replay buffer is a ring of 2,048 lines of 16 bytes (32 KB) in eight
+256x128 banks. Ring line ``r`` is stored in bank ``r % 8`` at row ``r / 8``.
+Every packet starts on a four-line (64-byte) boundary, so beat ``n`` of a
+packet with base line ``B`` is written to lines ``B + 4n + k`` for ``k`` from
+0 to 3, and line ``k`` holds ``tdata[128k+127:128k]``. The four lines of a
+beat therefore lie all in banks 0 to 3 or all in banks 4 to 7, and
+consecutive beats alternate between the two groups. Bank ``j`` always takes
+write slice ``j % 4``, so banks ``j`` and ``j + 4`` share one slice of the
+write bus. Writes always win a bank. In a cycle with a beat the four banks of
+the other group are free for reads, and in a cycle without one all eight are.
+
+A first beat is accepted only when a free descriptor and 128 free ring lines
+(2 KB) can be reserved for it. When the ``tlast`` beat has been written, the
+ring head moves to ``B + 4 * stored beats``, which returns the unused part of
+the reservation. Only the first 32 beats (2,048 bytes) of a packet are
+stored. Later beats are accepted and dropped, and the length keeps counting.
+
+``s_pkt_tready`` is driven by a register whose next value is computed from
+the reservation state and from ``s_pkt_tvalid`` and ``s_pkt_tlast`` at the
+pins. The register can therefore fall only before a first beat, never inside
+a packet. This is the only input that passes through logic before its first
+register, and it must fit the input budget derived in `Port budgets`_.
+
+The intake holds 32 packet descriptors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - Field
+     - Bits
+     - Meaning
+   * - handle
+     - 10
+     - Packet handle from ``s_pkt_tuser`` of the first beat
+   * - base line
+     - 11
+     - Ring line of byte 0
+   * - bytes written
+     - 12
+     - 64 per stored beat, set to ``min(length, 2048)`` when the ``tlast``
+       beat is written
+   * - length
+     - 14
+     - Byte count of the whole packet, saturating at 16,383
+   * - complete
+     - 1
+     - The ``tlast`` beat has been written and the unused reservation returned
+   * - hits outstanding
+     - count
+     - Hits accepted for the packet whose verdict has not yet entered the
+       collector's output queue
+   * - last hit received
+     - 1
+     - The hit flagged last has been accepted
+   * - current
+     - 1
+     - Hits with this handle are matched to this descriptor
+
+A descriptor is released when all three of these conditions hold:
+
+1. the hit flagged last has been received,
+2. the hits outstanding count is zero, and
+3. the packet is complete.
+
+The third condition keeps a packet whose only hit returns early (an anchor in
+the first beat) from releasing ring lines that its later beats are still
+writing. Ring space is reclaimed in allocation order. The ring tail moves past
+a packet only when that packet and every older one are released. A packet
+that is never released, because it has no hits or its last hit never arrives,
+therefore holds the tail, and the intake stops once the ring is full.
+
+When a first beat arrives with the handle of a packet that is still held, the
+new packet gets its own descriptor and the older descriptor's ``current`` bit
+is cleared. The older descriptor is then released only under its own three
+conditions, and it may stay held until a core reset.
+
+Hit dispatch
+------------
+
+A hit enters an input register and its handle is compared with every held,
+current descriptor in the same cycle. The outcomes are checked in the order of
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case at acceptance
+     - Action
+   * - No descriptor matches the handle
+     - Error verdict 1 at once. No descriptor changes.
+   * - ``g[5:3] >= NUM_ENGINES``
+     - Error verdict 2, counted as a hit of the packet
+   * - Anchor above 2,048
+     - Error verdict 3, counted as a hit of the packet
+   * - Group paused
+     - Error verdict 4, counted as a hit of the packet
+   * - Otherwise
+     - The hit enters the shared buffer of 32 entries
+
+A counted hit raises the descriptor's outstanding count at acceptance and
+lowers it when its verdict enters the collector's output queue. Its last flag
+is recorded in every counted case.
+
+A buffered hit is ready when its packet's bytes written is at least its
+anchor, so a walk can start while the rest of the packet streams in. Each
+engine that has a hit credit takes its oldest ready hit, in acceptance order,
+and a hit for a busy engine never blocks the others. A buffered hit whose
+packet completes with a length below its anchor is answered with error 3. A
+buffered hit whose group is paused is answered with error 4, so a paused group
+cannot fill the buffer and stop the other groups. A hit that has been handed
+to an engine is always walked to its end.
+
+``s_hit_ready`` is a register. It is low during a core reset and whenever the
+buffer cannot take another hit. Hits travel to the engines through pipeline
+registers with credit flow control (two hit credits per engine), so no ready
+signal crosses the die in one cycle.
+
+Walk engine
+-----------
+
+Each engine owns a transition bank (256x128) and a class map (256x32). The
+class map word at address ``b`` holds the 4-bit class of byte value ``b`` for
+each of its eight rule groups. The transition bank holds 128 states by 16
+classes of 16-bit entries. Row ``{state, class[3]}`` holds the eight entries
+for ``class[2:0]``. The entry format and the exact walk are given in the
+interface document, section Walk.
+
+A step of a walk takes two cycles.
+
+Transition cycle
+   The transition bank is read. In the same cycle the entry is selected, the
+   distance is checked and the outcome is decided. The outcome picks the next
+   byte: the preceding byte of this walk, or the first byte of the context's
+   next walk.
+
+Class cycle
+   That byte is looked up in the class map. The class and the next state (or
+   the next walk's start state) form the transition bank address at the end of
+   the cycle.
+
+The loop therefore runs from SRAM to SRAM twice, with registers only for the
+state and class bits. Because the byte is chosen after the decision, no class
+read is spent on a walk that has ended, and a context starts its next walk in
+its very next slot. The longest loop path, from a macro's clock through the
+selection logic to the other macro's address, is estimated at about 650 ps
+from the macros' typical-only timing model.
+
+The two contexts alternate, so in every cycle one context reads the
+transition bank while the other reads the class map. Each context holds four
+line registers: the line being walked, the line before it, and the first two
+lines of its next walk. The line before is requested when the walk enters a
+line, 32 cycles before it can be needed. A line response arrives exactly three
+cycles after its grant (``LINE_LATENCY``), and each response carries the tag
+of the request that asked for it.
+
+The start-state table holds 8 entries of 7 bits, one per class-map column. Its
+registers have no reset, so the start states survive both resets, like the
+tables in SRAM.
+
+Line crossbar
+-------------
+
+The crossbar is one 128-bit AND-OR bus per engine. Each bus runs along the
+channel in front of its engine band and picks up the granted bank's read data
+as it passes each bank pair. A request comes from an engine register and is
+granted in the same cycle. The bank is read in the next cycle, and the line
+passes the bank's read register, one crossbar stage and the engine's line
+register. When two engines ask for one bank in one cycle, one is granted and
+the other keeps its request.
+
+At full rate the engines need about three lines per hit, one hit every four
+cycles at eight engines, which is 0.75 reads a cycle against at least four
+free banks.
+
+Verdict collector
+-----------------
+
+The collector merges the verdicts of the engines and the error verdicts of the
+dispatch into one output queue and drives ``m_vrd_*`` from a register. Each
+engine starts with four verdict credits and gets one back when the collector
+passes one of its verdicts on. While ``m_vrd_ready`` is low the engines stop
+when their credits run out, hits back up in the buffer and ``s_hit_ready``
+falls when the buffer is full. No verdict is lost or duplicated.
+
+Register interface and table access
+-----------------------------------
+
+The register interface is an AXI4-Lite slave on ``clk_lite``. It holds the
+pause bits and the 128-bit staging register, and it reads the counters and
+status from the core domain. The register map is given in the interface
+document.
+
+A write of ``TABLE_CMD`` starts one table access. The command crosses to the
+core domain with a tag. The table sequencer sends a one-cycle request to the
+chosen engine, which takes its cycles by holding one context for one step.
+Both macros of a busy engine are read in every cycle, so this is the only way
+an access can finish under full traffic. The engine answers within 12 core
+cycles. A row write is one request that carries all 128 bits from the staging
+register, and a read returns the row into the staging register. The write
+response is sent when the access has completed in the core domain, within 24
+``clk_lite`` cycles of the W handshake under any traffic.
+
+The access ends with SLVERR when the engine index is at or above
+``NUM_ENGINES``, the table code is 3, the core domain is in reset when the
+command arrives, or ``rst_n`` is asserted while the access is in flight. Every
+command carries a tag, and a done signal whose tag does not match the
+outstanding command is dropped, so an access that completes after an AXI4-Lite
+reset cannot answer a later request.
+
+A walk of a group whose table is being rewritten can read old and new rows.
+Software therefore pauses the group and waits for its ACTIVE bit to clear
+before it rewrites the group's rows.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - Clock
+     - Source
+     - Period in the SDC
+     - Mode
+   * - ``clk_core``
+     - Port ``clk``
+     - 1066.666 ps
+     - func
+   * - ``clk_lite``
+     - Output of the clock gate in ``rsv_clock_divider``
+       (``u_clock_divider/u_gate/u_cell/GCLK``)
+     - 2133.332 ps
+     - func
+   * - ``clk_scan``
+     - Port ``clk``
+     - 5000 ps
+     - shift
+
+The periods are rounded down, so they are never longer than 937.5 MHz and
+468.75 MHz allow.
+
+``clk_lite`` is divided from ``clk_core`` by a clock gate. Its enable is
+``lite_clock_enable`` registered once on ``clk``. The chip's clock controller
+drives that input high in every second core cycle, so ``clk_lite`` rises on
+the core edges that follow a cycle in which the registered enable is 1. The
+divided clock therefore keeps its phase with the chip's other half-rate logic,
+and it keeps running while either domain is in reset. The two clocks of
+``func`` are related, so core-to-lite and lite-to-core paths are timed in one
+core period and need no synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Mode
+     - ``scan_en``
+     - Use
+   * - func
+     - 0
+     - Functional operation and at-speed capture
+   * - shift
+     - 1
+     - Scan shift at 200 MHz. ``scan_en`` drives the test enable of every
+       clock gate, so ``clk_lite`` follows the scan clock.
+
+In at-speed capture the divider's enable register must be loaded with the
+inverse of ``lite_clock_enable`` at the pin, and the pin must alternate on
+each capture pulse. ``clk_lite`` then pulses on every second capture pulse,
+as in functional operation, and the lite-domain paths are captured with the
+timing that ``func`` signs off. With any other pattern ``clk_lite`` can pulse
+on two consecutive core edges and a good part fails the test.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. Each is
+registered at its pin and fanned out by a pipelined tree of two stages, and
+every leaf of a tree is at the same depth, so all registers of a domain enter
+and leave reset in the same cycle. Only control state has a reset. Data
+registers, the start-state table and the SRAM tables have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Descriptors, ring pointers, hit buffer, walk state of the engines,
+       verdict queues, credits, counters, STATUS
+     - SRAM tables, start states, PAUSE, STAGE, the AXI4-Lite state
+   * - ``s_axil_aresetn``
+     - 8 ``clk_lite`` cycles (16 ``clk`` cycles)
+     - PAUSE, STAGE, the AXI4-Lite handshake state and the record of the
+       outstanding table command
+     - Everything in the core domain, including a table access in flight
+
+A core reset applied alone stops the packet, hit and verdict ports (their
+ready and valid outputs are low) and drops the verdicts of hits in flight. The
+register interface keeps working. It sees the core domain in reset in STATUS,
+ends an access in flight with SLVERR and answers an access issued during the
+reset with SLVERR. After the reset every descriptor is free, and the first
+beat accepted is taken as a first beat.
+
+An AXI4-Lite reset applied alone leaves the packet, hit and verdict ports
+running. A table access in flight completes in the core domain, so a row write
+is done whole, and its done signal is dropped because its tag no longer
+matches.
+
+The minimum length of ``rst_n`` covers three things in turn. The pin register
+and the two-stage tree take 3 cycles to reach every core register. The
+register interface samples the core domain's reset state only on a
+``clk_lite`` edge and registers it once, which takes up to 4 more cycles.
+The table-access handshake that was in flight must then close with SLVERR
+while the core side is still in reset, which takes up to one round trip of
+the command handshake, 4 cycles. The sum is 11 cycles, and 16 leaves margin
+for the pipeline stages that the floorplan may add to the table bus.
+
+The minimum length of ``s_axil_aresetn`` covers the pin register and the
+two-stage tree (3 ``clk_lite`` cycles) and one round trip of the command
+handshake between the domains (up to 4 ``clk_lite`` cycles), so that the core
+side has seen the reset before the next command can start. The sum is 7
+cycles, and 8 keeps one cycle of margin.
+
+Performance
+-----------
+
+Throughput
+~~~~~~~~~~
+
+A context takes a step every two cycles and the two contexts alternate, so a
+busy engine walks one byte per cycle. A 32-byte walk occupies a context for 64
+cycles, and the engine completes one hit every 32 cycles:
+
+.. math::
+
+   \frac{1000}{32} = 31.25 \text{ verdicts per 1,000 cycles per engine}
+
+Eight engines give one hit every four cycles. The specification's goal is
+31.0 per 1,000 cycles per engine, measured over a steady window of the
+workload run. The margin of 0.8% covers the walks that the window's ends cut.
+One lost slot per walk would stretch a walk to 66 cycles and give 30.3, which
+fails the goal.
+
+The goal run needs an input that can carry one hit every four cycles. The
+packet bus carries one beat per cycle, so with an average of two hits per
+packet the packets must average at most eight beats. The goal run uses
+packets of at most six beats on average and deals the rule groups in shuffled
+rounds that give every engine one hit per round. A mix with uniformly random
+groups and long packets is measured and reported separately, without a goal.
+
+A packet holds its descriptor for about 80 cycles after its last hit arrives,
+so 32 descriptors carry 0.4 packets per cycle, which covers one-hit packets
+at 0.25 per cycle.
+
+Latency
+~~~~~~~
+
+Without contention, with ``m_vrd_ready`` high and the anchor's bytes already
+written, the verdict of an N-byte walk must be valid within 2N + 12 cycles of
+the hit's acceptance edge. The pipeline is planned as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Cycles
+   * - Input register and descriptor lookup
+     - 1
+   * - Dispatch buffer to the engine and a context
+     - 1
+   * - Line request, grant and bank address
+     - 1
+   * - Bank read into the read-data register
+     - 1
+   * - Crossbar stage and line register
+     - 2
+   * - Byte select and first class read
+     - 2
+   * - Wait for the context's phase
+     - 0 or 1
+   * - N steps, the first class read already counted
+     - 2N - 1
+   * - Collector and output register
+     - 2
+   * - Total
+     - 2N + 10
+
+Two cycles remain for the stages that long wires may need, such as the hit
+path to the far engines and the verdict path from the west engines.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle 1.5 times as tall as it is wide, sized so that the
+synthesized cells (scan flops included) and the macros fill 52% of it:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
+   W = \sqrt{\frac{A_{core}}{1.5}}, \qquad H = 1.5\,W
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Size (um)
+     - Count at 8 engines
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 16
+     - 22,472
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 8
+     - 2,809
+   * - Total
+     -
+     - 24
+     - 25,281
+
+With the planned cell area of about 9,900 um2, the core is 67,656 um2, about
+212 um wide and 319 um tall. At 6 engines the same estimate gives about 194 um
+by 291 um. These are planning figures. The outline is fixed from the cell area
+of the first synthesis with scan, which the run records give, and the die adds
+a margin for the pins.
+
+Bands
+~~~~~
+
+.. code-block:: text
+
+           north
+     +-------------------------------------------------+
+     | E0 tile  | E1 tile  | E2 tile  | E3 tile        |  engine band, 84 um
+     |--------- channel: buses of E0 to E3 ------------|  at least 20 um
+     | IN | B0 > < B4 | B1 > < B5 | B2 > < B6 | B3 > < B7|  replay band, 84 um
+     |--------- channel: buses of E4 to E7 ------------|  at least 20 um
+     | E4 tile  | E5 tile  | E6 tile  | E7 tile        |  engine band, 84 um
+     +-------------------------------------------------+
+     west: s_pkt, s_hit above it   east: m_vrd
+     south: s_axil, clk, rst_n, lite_clock_enable, scan
+
+Every macro is 84 um or 42 um tall, so the arrangement needs three macro rows
+and two channels of at least 20 um, 292 um in all, and the width of the replay
+band (four bank pairs and the intake, about 190 um). At the planned 319 um the
+two channels get 33 um each. At 6 engines they get about 20 um each, which is
+at the limit, so the fit is checked at the first synthesis for the chosen
+engine count. If it fails, the arrangement is changed before RTL freeze, for
+example by stacking the class maps in pairs.
+
+The replay band holds the four bank pairs. Banks ``j`` and ``j + 4`` face each
+other across a narrow gap, one mirrored, so both take write slice ``j % 4`` and
+their read registers sit in the gap. The intake sits at the west end of the
+band beside the packet pins and drives the four write slices east over the
+banks on M6. The dispatch and the descriptor table sit beside the intake, the
+verdict collector at the east end of the channels, and the register interface
+at the middle of the south edge. The table bus to the engines is pipelined in
+the core domain.
+
+Channel capacity
+~~~~~~~~~~~~~~~~
+
+Each channel carries the four 128-bit buses of the engines on its side, 512
+wires, plus about 300 hit, verdict and table wires, on the horizontal layers
+M4 (48 nm pitch) and M6 (64 nm pitch).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Channel height
+     - M4 tracks
+     - M6 tracks
+     - 812 wires take
+   * - 33 um (8 engines)
+     - 694
+     - 520
+     - 67% of the tracks
+   * - 20 um (minimum)
+     - 416
+     - 312
+     - 112% of the tracks
+
+At eight engines the channels hold the buses. At the minimum height the buses
+spill onto M6 over the engine band, which the macros leave free above M4. This
+is the block's main congestion, and it is judged at the first global route
+before the outline is frozen.
+
+Macros
+~~~~~~
+
+Every macro has all its signal pins on its west edge on M4 in its own
+orientation, with the read data low, the write data in the middle and the
+address and controls at the top. Each macro is placed so that this edge faces
+the logic that drives and reads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Macros
+     - Placement
+   * - Replay banks
+     - Bank ``j`` is mirrored (MY) so its pins face east, and bank ``j + 4``
+       faces west toward it across the gap that holds the read registers
+   * - Transition bank
+     - On one side of the engine's logic column, its pin edge facing the
+       column
+   * - Class map
+     - On the other side of the column, beside the half of the transition
+       bank that holds its address pins, and flipped so that its address pins
+       face the transition bank's read data and its read data faces the
+       transition bank's address pins
+
+An engine tile is about 52 um wide, and the walk loop then stays within about
+40 um. Macros are placed flush with the core edge or at least 14 um from it,
+so that every row beside them gets taps, and each pin edge keeps room for the
+delay cells that its inputs need.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Edge
+     - Ports
+     - Count
+   * - West
+     - ``s_pkt_*`` in the middle, ``s_hit_*`` above them
+     - 656
+   * - East
+     - ``m_vrd_*``
+     - 34
+   * - South
+     - ``s_axil_*`` at the middle, ``clk``, ``rst_n``,
+       ``lite_clock_enable``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 151
+
+The supply pins are the M9 straps of the power grid.
+
+Power grid and IR drop
+----------------------
+
+Signals use M1 to M7. M8 and M9 carry only power. The grid has rails on M1 and
+M2, straps on M5 over the macros to reach their M4 supply pins, and a mesh on
+M8 and M9 that is fed over its M9 straps as the block's pins.
+
+The static drop must stay within 3% of the supply on each rail, which is 21 mV
+at the typical corner's 0.70 V. The analysis adds the estimated macro power of
+the partition hand-off sheet to the simulated power of the cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Power each
+     - Count at 8 engines
+     - Total
+   * - ``fakeram_256x128``
+     - 4.0 mW
+     - 16
+     - 64 mW
+   * - ``fakeram7_256x32``
+     - 1.5 mW
+     - 8
+     - 12 mW
+
+The 76 mW of the macros is an estimate, because the macros have only a
+typical model.
+
+Clock tree
+----------
+
+The clock enters at the middle of the south edge and is carried to a root at
+the die centre. The 24 macro clock pins are leaves at the same depth as the
+registers. Clock gates sit one level above their registers, each driving 16 to
+64 of them, so gated and free registers see the same depth. The divider's gate
+is taken off the trunk early enough that the ``clk_lite`` registers arrive
+with the ``clk_core`` registers. Core-to-lite paths then carry no extra hold,
+and the scan clock, which reaches both through the same tree, stays within
+its skew.
+
+The insertion delay is a target to match, not only a ceiling. The parser and
+the action stage exchange data with the block flop to flop and are built to
+350 ps at SS, and the port budgets count from the mean clock arrival at the
+registers on both sides. The mean insertion to the ``clk_core`` registers must
+therefore lie within 310 to 350 ps at SS. At the other corners the window is
+the SS window scaled by the ratio of the neighbours' insertion at that corner
+to their insertion at SS. Until the neighbours' clock views give that ratio,
+the ratio of the kit's clock buffers (BUFx4 to BUFx12f, LVT, at 20 to 40 ps
+input slew and mid load, from the kit's timing tables) stands in for it, and
+its spread widens the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Corner
+     - Scale
+     - Mean insertion to ``clk_core`` registers
+   * - SS
+     - 1
+     - 310 to 350 ps
+   * - TT
+     - 0.70 to 0.75
+     - 218 to 263 ps
+   * - FF
+     - 0.52 to 0.59
+     - 161 to 207 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Limit
+     - Value
+   * - Insertion to every ``clk_core`` sink, SS
+     - at most 350 ps
+   * - Insertion to every ``clk_lite`` sink, SS
+     - at most 420 ps
+   * - Skew over every sink of one clock in one mode, macro clock pins
+       included, every corner
+     - at most 80 ps
+
+Scan
+----
+
+Every register is a scan flop on one of 16 chains of about 1,200 flops. The
+register-interface flops form a chain of their own, so that no chain passes
+between the ``clk_lite`` branch and the core registers. The chains are
+stitched by location after the first global placement, and shift runs at
+200 MHz. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
+
+Timing budgets
+--------------
+
+Setup
+~~~~~
+
+Setup is closed at SS with 32 ps of uncertainty, 5% on-chip variation on cells
+and nets, and 10% on the macros, which have only a typical model. A core path
+has 1066.666 - 32 = 1034.7 ps before derates.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the delay outside the block, in both directions, counted from
+the mean clock arrival at the registers. A ready output carries the budget of
+the data that it answers. The minimum outside delay is zero. The time left
+inside covers the register, the wire to the pin and the port buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Interface
+     - Clock
+     - Outside
+     - Period
+     - Inside, less 32 ps
+   * - Packet stream (``s_pkt_*``)
+     - ``clk_core``
+     - 430 ps
+     - 1066.666 ps
+     - 604.7 ps
+   * - Hits (``s_hit_*``)
+     - ``clk_core``
+     - 480 ps
+     - 1066.666 ps
+     - 554.7 ps
+   * - Verdicts (``m_vrd_*``)
+     - ``clk_core``
+     - 535 ps
+     - 1066.666 ps
+     - 499.7 ps
+   * - Register interface (``s_axil_*``)
+     - ``clk_lite``
+     - 850 ps
+     - 2133.332 ps
+     - 1251.3 ps
+   * - Clock, reset, divider phase and scan, func
+     - ``clk_core``
+     - 533 ps
+     - 1066.666 ps
+     - 501.7 ps
+   * - Every port, shift
+     - ``clk_scan``
+     - 2000 ps
+     - 5000 ps
+     - 2968.0 ps
+
+The 604.7 ps of the packet stream also carries the logic between
+``s_pkt_tvalid`` and ``s_pkt_tlast`` and the ready register.
+
+Hold at the macros
+~~~~~~~~~~~~~~~~~~
+
+Every macro input needs 50 ps of hold, and every macro input is driven from a
+register or from another macro. At FF a register's clock-to-output is about
+35 ps (32 to 39 ps for ``SDFHx1`` LVT at light load). A register-fed input
+therefore needs about 50 + 5 - 35 = 20 ps of added delay in the base and 25 ps
+after the ECO, before derates. A ``BUFx2`` gives about 14 ps at FF, so each
+register-fed input needs about two delay cells. The 16 large and 8 small
+macros have 2,544 inputs besides their clocks, nearly all of them fed from
+registers, which gives up to about 5,000 delay cells (0.073 um2 each), about
+4% of the cell area. Inputs with zero outside delay need about one cell
+each. The delay cells are placed beside the pin edges.
+
+Hold buffers and the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Budget
+     - Limit
+     - Plan
+   * - Hold-buffer area, after the ECO
+     - under 10% of the cell area
+     - about 5% in the base
+   * - Instances added, resized or moved by the ECO
+     - at most 4%
+     - about 2,000 of about 50,000
+   * - SLVT cells
+     - at most 28% of cells
+     - LVT first, SLVT only where timing needs it
+
+The ECO raises hold uncertainty from 5 ps to 10 ps and cuts the transition
+limit on data nets from 140 ps to 100 ps. Its 4% allows about 2,000 changed
+instances, fewer than the 2,544 macro inputs. The base's hold repair margin
+must therefore leave most macro inputs with more than 5 ps of hold slack at
+FF, so that the ECO does not need a cell at each of them. The ECO's count is
+estimated from the base's hold and slew margins at the first full layout.
