@@ -1,0 +1,61 @@
+# Clock tree stage
+
+source flow/rsv_slice/setup.tcl
+set_thread_count 4
+
+# Read the placed design at both repair corners
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib $::lib_files($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::flow_dir/3_place.odb
+set ::clock_tree_built 0
+read_sdc $::sdc_func
+source $::platform_dir/setRC.tcl
+
+# Build the tree
+source flow/rsv_slice/clock.tcl
+
+# Time the ports from the built tree
+set ::clock_tree_built 1
+read_sdc $::sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: tree built, timing before repair"
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $::setup_margin
+set cells_before_hold [get_cells *]
+repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -max_buffer_percent 20
+set hold_cells [delete_from_list [get_cells *] $cells_before_hold]
+
+# Record the cells that hold repair added
+set hold_list [open $::flow_dir/hold_cells.cts.txt w]
+foreach cell $hold_cells {
+  puts $hold_list [get_full_name $cell]
+}
+close $hold_list
+puts "cts: hold repair added [llength $hold_cells] cells"
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report the stage
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# Save the stage
+write_db $::flow_dir/4_cts.odb
+write_def $::flow_dir/4_cts.def
+puts "cts: wrote $::flow_dir/4_cts.odb"

@@ -1,0 +1,136 @@
+# Clock tree of the verifier slice
+
+set block [ord::get_db_block]
+set ::setup_margin 10
+set ::hold_margin 8
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
+
+# Take the macro clock pins off the tree
+# The tree builder puts macros on a branch of their own, clocked well ahead of the registers, so they are
+# hung on the register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    set root_net [$pin getNet]
+    lappend macro_clock_pins $pin
+    $pin disconnect
+  }
+}
+puts "clock: [llength $macro_clock_pins] macro clock pins taken off [$root_net getName]"
+
+# Size each leaf clock gate for its registers
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] || [$inst getName] eq "u_clock_divider/u_gate/u_cell"} {
+    continue
+  }
+  set fanout [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  set size [expr {$fanout <= 9 ? "x1" : $fanout <= 17 ? "x2" : $fanout <= 33 ? "x3" : "x4"}]
+  regsub {ICGx[0-9]+} $master ICG$size sized
+  $inst swapMaster [[ord::get_db] findMaster $sized]
+}
+
+# Build trees on the core clock and behind the divider only
+# Every other clock gate drives its registers directly, so gated registers sit at the depth of free ones.
+set divider [$block findInst u_clock_divider/u_gate/u_cell]
+set lite_net [[$divider findITerm GCLK] getNet]
+clock_tree_synthesis \
+  -clk_nets [list [$root_net getName] [$lite_net getName]] \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -no_inverters \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -max_skew 40 \
+  -apply_ndr root_only
+
+# Find the leaf buffers of the ungated register tree
+set leaf_buffers {}
+set nets [list $root_net]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[regexp {^(SDF|DFF)} $master] && $net ne $root_net} {
+      lappend leaf_buffers [[$net getFirstOutput] getInst]
+    }
+  }
+}
+set leaf_buffers [lsort -unique $leaf_buffers]
+puts "clock: [llength $leaf_buffers] leaf buffers drive ungated registers"
+
+# Hang each macro on the parent net of its nearest leaf buffer
+# The new buffer is a copy of that leaf, placed at the macro's clock pin, so the pin sits at register depth.
+set count 0
+foreach pin $macro_clock_pins {
+  set macro [$pin getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best_distance 1e18
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $buffer
+    }
+  }
+  $pin connect [[$nearest findITerm A] getNet]
+  insert_buffer -buffer_cell [[$nearest getMaster] getName] \
+    -load_pins [get_pins "[$macro getName]/clk"] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name macro_clock_buffer_$count -net_name macro_clock_net_$count
+  puts [format "clock: %s hung beside %s, %.1f um away" [$macro getName] [$nearest getName] \
+    [ord::dbu_to_microns $best_distance]]
+  incr count
+}
+detailed_placement
+
+# Mean clock arrival over the register clock pins of one clock
+proc mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock] && [get_full_name [get_property $pin clocks]] eq $clock} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# Move the divider's gate along the trunk until the divided registers arrive with the core registers
+# The gate and the tree behind it add about a level and a half, so the gate is fed from a net nearer the root.
+set ::clock_tree_built 1
+read_sdc $::sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set divider_clock [$divider findITerm CLK]
+for {set step 0} {$step < 6} {incr step} {
+  set lag [expr {[mean_arrival clk_lite] - [mean_arrival clk_core]}]
+  puts [format "clock: divided registers arrive %.1f ps after core registers" $lag]
+  set driver [[$divider_clock getNet] getFirstOutput]
+  if {$lag > 10.0 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set parent_net [[[$driver getInst] findITerm A] getNet]
+    $divider_clock disconnect
+    $divider_clock connect $parent_net
+    puts "clock: divider gate moved up to [$parent_net getName]"
+  } elseif {$lag < -10.0} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins u_clock_divider/u_gate/u_cell/CLK] \
+      -buffer_name divider_delay_$step -net_name divider_delay_net_$step
+    puts "clock: delay buffer put ahead of the divider gate"
+  } else {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
