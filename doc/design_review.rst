@@ -1,0 +1,191 @@
+Heron-RSV verifier slice: design review
+=======================================
+
+The architecture plan was reviewed before any design work by reviewers who had
+no part in it and who were given only the requirements and the plan. They
+worked concrete cases through it step by step, recomputed its budgets and
+reported only the faults that they could show with a failing case (R1 to R12).
+A second review worked six more cases through the corrected plan (S1 to S6).
+The plan was fixed for every finding, and the specification and the interface
+document carry the fixes. No limit of the specification was eased.
+
+The last column names the testbench run (``+test=`` plusarg) or the check that
+covers each finding, and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back 64-byte packets with one hit each and 32-byte walks. Fixed
+       2 KB slots are held about 77 cycles each, so 16 of them carry at most
+       0.21 hits per cycle against the 0.25 that eight engines take.
+     - Serious
+     - The replay buffer is a ring of 2,048 lines with 32 descriptors, and
+       each packet takes only the lines that it fills.
+     - ``+test=short_hits``, planned
+   * - R2
+     - Under full traffic both macros of a busy engine are read in every
+       cycle, so a table read never gets a cycle and its response never
+       comes. A reset of either domain during the wait hangs the register
+       interface or lets a stale response answer a new read.
+     - Serious
+     - The sequencer holds one context for one step, which bounds every
+       access. The staging register sits in the register interface and a row
+       write is one request. An access in flight at a core reset ends with
+       SLVERR, and tagged requests drop a response that arrives after an
+       AXI4-Lite reset. Software pauses a group before it rewrites its rows.
+     - ``+test=tables``, ``+test=lite_reset``, ``+test=reset_lengths``,
+       planned
+   * - R3
+     - A 1,500-byte packet with a hit at anchor 120 sent in its third cycle.
+       The hit waited for the whole packet, about 22 cycles, and its verdict
+       came at 2N + 31 against 2N + 12.
+     - Serious
+     - A hit is ready once its packet's bytes written reach its anchor.
+     - ``+test=latency``, planned
+   * - R4
+     - Uniformly random groups at full load. A hit for a full engine queue
+       sat in the single input register and stopped all eight engines, which
+       lost several percent of throughput.
+     - Moderate
+     - One shared buffer of 32 hits, from which each engine takes its oldest
+       ready hit.
+     - ``+test=random_mix`` (reported, no goal), planned
+   * - R5
+     - Resources run out while packet P is followed back to back by P+1. A
+       ready register loaded before the beat is seen either takes the first
+       beat of P+1 without space or stalls P in mid-packet.
+     - Moderate
+     - The next value of the ready register is computed from the reservation
+       state and from ``s_pkt_tvalid`` and ``s_pkt_tlast`` at the pins.
+     - ``+test=full_buffer`` (assertion that ``s_pkt_tready`` never falls
+       inside a packet), planned
+   * - R6
+     - Every slot full. The ready register took the first beat of packet B,
+       whose only hit matched nothing and got an error verdict. B's slot,
+       allocated later, never saw its last hit, and after 16 such packets the
+       intake stalled for good.
+     - Serious
+     - Space and a descriptor are reserved before a first beat is accepted,
+       hits follow the first beat, a hit that matches nothing changes no
+       descriptor, and a handle is not reused while its packet is held.
+     - ``+test=full_buffer`` (one-beat packets, every descriptor free at the
+       end, read from STATUS), planned
+   * - R7
+     - ``rst_n`` alone at beat 10 of a 24-beat packet while the upstream holds
+       beat 11. After the reset beat 11 was taken as a first beat with the
+       same handle, and later hits walked bytes displaced by 640.
+     - Serious
+     - The core domain is reset together with its neighbours. The upstream
+       restarts at a packet boundary and drops the hits of the interrupted
+       packet, and every descriptor is free after the reset.
+     - ``+test=core_reset``, planned
+   * - R8
+     - A 3,000-byte packet with a literal at byte 2,100. An 11-bit anchor
+       wrapped to 52, and the walk returned a verdict on unrelated bytes.
+     - Serious
+     - The anchor has 14 bits. An anchor above 2,048 or above the packet's
+       length gets error 3.
+     - ``+test=errors``, planned
+   * - R9
+     - Three 84 um macro rows and two 30 um channels need 312 um, and the
+       52%, 3:2 core is 313 um tall at 8 engines, 301 um at 7 and 288 um at 6,
+       so the bands overflow below 8 engines.
+     - Serious
+     - The channels hold only the line buses and routing, at least 20 um
+       each, so the bands need 292 um. The fit is checked at the first
+       synthesis for the chosen engine count, and the arrangement is changed
+       before RTL freeze if it fails.
+     - The floorplan check and the first placement, planned
+   * - R10
+     - 1,024 read-data wires and about 300 other wires cross a 30 um channel
+       whose M4 and M6 offer about 820 usable tracks, 160% of capacity.
+     - Serious
+     - The crossbar is one 128-bit AND-OR bus per engine that picks up each
+       bank pair's read data as it passes, so a channel carries 512 bus wires
+       and spills onto M6 over the engine band.
+     - The first global route, with no overflow in the channels, planned
+   * - R11
+     - A macro clock 30 ps early at SS is only about 18 ps early at FF, and
+       the separate branch's derates take about 12 ps of that. Each
+       register-fed macro input still needs about 23 ps of delay, about 4,800
+       cells that the budget left out, and the advance costs 30 ps of setup
+       and of skew.
+     - Moderate
+     - The macro clock pins are leaves at the register depth. About two delay
+       cells are budgeted for each register-fed macro input, with room beside
+       the pin edges.
+     - Hold at FF in sign-off and the hold-buffer area check, planned
+   * - R12
+     - In shift mode the register-interface flops, reached through the
+       divider's gate, arrive 66 to 79 ps after the core registers, so the
+       skew over all sinks exceeds 80 ps. In functional mode the same lag is
+       unbudgeted hold on core-to-lite paths.
+     - Moderate
+     - The divider's gate is taken off the trunk early enough that the
+       ``clk_lite`` registers arrive with the core registers. Skew is measured
+       in each mode over every sink of each clock.
+     - The insertion and skew check in both modes at every corner, planned
+   * - S1
+     - The only hit of a 24-beat packet is flagged last, has anchor 1 and is
+       accepted in the packet's second cycle. Its verdict returns before
+       ``tlast``, the descriptor is released, and ring lines that the later
+       beats are still writing are reclaimed for the next packet.
+     - Serious
+     - A descriptor is released only after its ``tlast`` beat has been
+       written and its unused reservation returned, as a third condition.
+     - ``+test=release``, planned
+   * - S2
+     - A tree built to 250 ps meets a 350 ps ceiling, but the parser and the
+       action stage are built to 350 ps and the port budgets count from the
+       mean arrival on both sides. At chip level 100 ps then comes off the
+       setup of every inbound path and the hold of every outbound one.
+     - Serious
+     - The mean insertion to the ``clk_core`` registers must lie within 310
+       to 350 ps at SS, and within that window scaled by the neighbours'
+       ratio at the other corners.
+     - The insertion and skew check at every corner, planned
+   * - S3
+     - If ``rst_n`` cleared the start states, a core reset alone would keep
+       the SRAM tables but start every walk in state 0 afterwards, with wrong
+       verdicts and no error, until software reloaded them.
+     - Serious
+     - The start-state registers have no reset and survive both resets.
+     - ``+test=core_reset`` (start states survive), planned
+   * - S4
+     - A paused group whose hits keep arriving fills the 32-entry shared
+       buffer. ``s_hit_ready`` then falls and every other group stops, which
+       the pause was meant to prevent.
+     - Serious
+     - The hits of a paused group, arriving or waiting, are answered at once
+       with error 4.
+     - ``+test=pause``, planned
+   * - S5
+     - The goal workload of the plan (64 to 1,500 bytes, one to three hits,
+       random groups) averages about 13 beats and 2 hits per packet. The
+       packet bus then offers about 0.16 hits per cycle against the 0.25 that
+       eight engines take, about 20 per 1,000 cycles per engine, and the goal
+       fails on the input rate, not on the block.
+     - Serious
+     - The goal run uses packets of at most six beats on average and deals
+       the groups in shuffled rounds that give every engine one hit per
+       round. The random mix is a separate run with a reported figure.
+     - ``+test=workload`` (goal), ``+test=random_mix`` (reported), planned
+   * - S6
+     - After a scan load the divider's enable register holds what the pattern
+       left. If it equals ``lite_clock_enable`` at the pin, or the pin does
+       not alternate, ``clk_lite`` pulses on two consecutive capture edges and
+       lite-domain paths timed over 2,133 ps are captured after 1,067 ps, so
+       good parts fail the at-speed test.
+     - Moderate
+     - The test patterns load the inverse of the pin into the enable register
+       and alternate the pin on each capture pulse, as the integration notes
+       state.
+     - A constraint on pattern generation. No run covers it, because at-speed
+       capture is not simulated.
