@@ -1,26 +1,28 @@
 # Clock tree stage
 
 source flow/rsv_slice/setup.tcl
+source flow/common/procs.tcl
 set_thread_count 4
 
 # Read the placed design at both repair corners
+# The macros have one typical view, which serves every corner.
 define_corners SS FF
 foreach corner {SS FF} {
-  foreach lib $::lib_files($corner) {
-    read_liberty -corner $corner $lib
+  foreach lib $::liberty_files {
+    read_liberty -corner $corner [string map [list _SS_ _${corner}_] $lib]
   }
 }
-read_db $::flow_dir/3_place.odb
+read_db $::build_dir/3_place.odb
 set ::clock_tree_built 0
-read_sdc $::sdc_func
-source $::platform_dir/setRC.tcl
+read_sdc $::func_sdc
+source $::rc_script
 
 # Build the tree
 source flow/rsv_slice/clock.tcl
 
 # Time the ports from the built tree
 set ::clock_tree_built 1
-read_sdc $::sdc_func
+read_sdc $::func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "cts: tree built, timing before repair"
@@ -36,7 +38,7 @@ repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -max_buffer_perc
 set hold_cells [delete_from_list [get_cells *] $cells_before_hold]
 
 # Record the cells that hold repair added
-set hold_list [open $::flow_dir/hold_cells.cts.txt w]
+set hold_list [open $::build_dir/hold_cells.cts.txt w]
 foreach cell $hold_cells {
   puts $hold_list [get_full_name $cell]
 }
@@ -56,6 +58,4 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
 # Save the stage
-write_db $::flow_dir/4_cts.odb
-write_def $::flow_dir/4_cts.def
-puts "cts: wrote $::flow_dir/4_cts.odb"
+save_stage 4_cts

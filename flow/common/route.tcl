@@ -1,31 +1,33 @@
 # Routing stage
 
 source flow/rsv_slice/setup.tcl
+source flow/common/procs.tcl
 set_thread_count 8
 
 # Read the clocked design at both repair corners
+# The macros have one typical view, which serves every corner.
 define_corners SS FF
 foreach corner {SS FF} {
-  foreach lib $::lib_files($corner) {
-    read_liberty -corner $corner $lib
+  foreach lib $::liberty_files {
+    read_liberty -corner $corner [string map [list _SS_ _${corner}_] $lib]
   }
 }
-read_db $::flow_dir/4_cts.odb
+read_db $::build_dir/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $::sdc_func
+read_sdc $::func_sdc
 set_propagated_clock [all_clocks]
-source $::platform_dir/setRC.tcl
+source $::rc_script
 set_wire_rc -clock -layer M5
 
 # Keep signals on M2 to M7 and clocks on M4 to M7
 # M8 and M9 carry only the supply mesh.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+set_global_routing_layer_adjustment $::signal_layers 0.25
 
 # Route globally
 # The route stops with an error where overflow remains, so detailed routing never starts on a congested die.
-global_route -congestion_iterations 50 -congestion_report_file $::flow_dir/5_route_congestion.rpt \
-  -guide_file $::flow_dir/5_route.guide
+global_route -congestion_iterations 50 -congestion_report_file $::build_dir/5_route_congestion.rpt \
+  -guide_file $::build_dir/5_route.guide
 report_wire_length -summary -global_route
 
 # Repair timing on the global routes
@@ -39,10 +41,10 @@ set cells_before_hold [get_cells *]
 repair_timing -hold -hold_margin 5 -setup_margin 0
 set hold_cells [delete_from_list [get_cells *] $cells_before_hold]
 detailed_placement
-global_route -end_incremental -congestion_report_file $::flow_dir/5_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $::build_dir/5_route_congestion.rpt
 
 # Record the cells that hold repair added
-set hold_list [open $::flow_dir/hold_cells.route.txt w]
+set hold_list [open $::build_dir/hold_cells.route.txt w]
 foreach cell $hold_cells {
   puts $hold_list [get_full_name $cell]
 }
@@ -53,9 +55,20 @@ puts "route: hold repair added [llength $hold_cells] cells"
 set antenna_nets [check_antennas]
 puts "route: $antenna_nets nets break the antenna rules after global routing"
 
+# Fill the rows ahead of detailed routing
+# Decap cells carry first-metal obstructions, so they go in while the router can still see them.
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+
 # Route in detail
-detailed_route -output_drc $::flow_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-set antenna_nets [check_antennas -report_file $::flow_dir/5_route_antenna.rpt]
+detailed_route -output_drc $::build_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+set antenna_nets [check_antennas -report_file $::build_dir/5_route_antenna.rpt]
 puts "route: $antenna_nets nets break the antenna rules after detailed routing"
 
 # Report the stage
@@ -67,6 +80,4 @@ report_worst_slack -min -digits 1
 report_clock_skew -digits 1
 
 # Save the stage
-write_db $::flow_dir/5_route.odb
-write_def $::flow_dir/5_route.def
-puts "route: wrote $::flow_dir/5_route.odb"
+save_stage 5_route

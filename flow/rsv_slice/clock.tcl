@@ -111,7 +111,7 @@ proc mean_arrival {clock} {
 # Move the divider's gate along the trunk until the divided registers arrive with the core registers
 # The gate and the tree behind it add about a level and a half, so the gate is fed from a net nearer the root.
 set ::clock_tree_built 1
-read_sdc $::sdc_func
+read_sdc $::func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set divider_clock [$divider findITerm CLK]

@@ -1,0 +1,36 @@
+# Hand-off views of one corner
+
+source flow/rsv_slice/setup.tcl
+set_thread_count 4
+set corner $::env(VIEW_CORNER)
+set views $::build_dir/views
+file mkdir $views
+
+# Read the final design at this corner alone
+# With several corners loaded, every view gets the slow clock-to-output, which hides hold at the top.
+foreach lib $::liberty_files {
+  read_liberty [string map [list _SS_ _${corner}_] $lib]
+}
+read_db $::build_dir/6_final.odb
+
+# Read the constraints without port drivers
+# The driving cell would be counted into every arc of the timing model.
+set ::clock_tree_built 1
+set ::hand_off_views 1
+read_sdc $::func_sdc
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $views/rsv_slice.$corner.spef
+read_spef $views/rsv_slice.$corner.spef
+
+# Write the timing model
+write_timing_model -library_name rsv_slice_$corner $views/rsv_slice.$corner.lib
+puts "views: wrote $views/rsv_slice.$corner.lib and .spef"
+
+# Write the abstract once, with the slow corner
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/rsv_slice.lef
+  puts "views: wrote $views/rsv_slice.lef"
+}
