@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set ::setup_margin 10
 set ::hold_margin 8
+set ::insertion_target 335
 
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
@@ -131,6 +132,21 @@ for {set step 0} {$step < 6} {incr step} {
   } else {
     break
   }
+  estimate_parasitics -placement
+}
+
+# Pad the trunk up to the neighbours' insertion
+# The parser and the action stage are built to 350 ps, so the mean at the slow corner is brought near the
+# middle of its window, leaving room under the ceiling for the spread of the leaves.
+unset_timing_derate
+for {set step 0} {$step < 12} {incr step} {
+  set mean [mean_arrival clk_core]
+  puts [format "clock: core registers arrive at %.1f ps on average" $mean]
+  if {$mean >= $::insertion_target - 8.0} {
+    break
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root_net getName] \
+    -buffer_name trunk_pad_$step -net_name trunk_pad_net_$step
   estimate_parasitics -placement
 }
 detailed_placement
