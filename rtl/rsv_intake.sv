@@ -1,0 +1,365 @@
+// Packet intake
+
+module rsv_intake
+  import rsv_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        rst_n_pin,
+  input  logic                        scan_en,
+
+  // packet stream
+  input  logic                        s_pkt_tvalid,
+  output logic                        s_pkt_tready,
+  input  logic [511:0]                s_pkt_tdata,
+  input  logic [63:0]                 s_pkt_tkeep,
+  input  logic                        s_pkt_tlast,
+  input  logic [9:0]                  s_pkt_tuser,
+
+  // replay buffer writes
+  output logic                        write_valid,
+  output logic                        write_group,
+  output logic [7:0]                  write_row,
+  output logic [511:0]                write_data,
+
+  // descriptor table
+  output logic [DESCRIPTORS-1:0]      descriptor_matchable,
+  output logic [DESCRIPTORS*10-1:0]   descriptor_handle,
+  output logic [DESCRIPTORS*9-1:0]    descriptor_base,
+  output logic [DESCRIPTORS*12-1:0]   descriptor_bytes,
+  output logic [DESCRIPTORS-1:0]      descriptor_complete,
+  output logic                        open_valid,
+  output logic [4:0]                  open_descriptor,
+  output logic [11:0]                 open_bytes,
+
+  // bytes written, for hits already buffered
+  output logic                        update_valid,
+  output logic [4:0]                  update_descriptor,
+  output logic [11:0]                 update_bytes,
+  output logic                        update_complete,
+
+  // hit and verdict accounting
+  input  logic                        hit_counted,
+  input  logic [4:0]                  hit_descriptor,
+  input  logic                        hit_last,
+  input  logic                        verdict_counted,
+  input  logic [4:0]                  verdict_descriptor,
+
+  // status and events
+  output logic                        event_packet,
+  output logic                        event_truncated,
+  output logic [5:0]                  descriptors_held,
+  output logic [11:0]                 free_lines
+);
+
+  localparam int BEATS_STORED = MAX_ANCHOR / 64;
+  localparam int RESERVATION = MAX_ANCHOR / 64;
+  localparam int RING_BLOCKS = RING_LINES / 4;
+
+  // input registers
+  logic         in_valid_q;
+  logic         in_ready_q;
+  logic [511:0] in_data_q;
+  logic [63:0]  in_keep_q;
+  logic         in_last_q;
+  logic [9:0]   in_user_q;
+  logic         tready_q;
+
+  // open packet and ring pointers, in blocks of four lines
+  logic         open_q;
+  logic [4:0]   open_descriptor_q;
+  logic [5:0]   stored_q;
+  logic [13:0]  length_q;
+  logic [8:0]   write_block_q;
+  logic [11:0]  open_bytes_q;
+  logic [9:0]   head_q;
+  logic [9:0]   tail_q;
+
+  // descriptor table
+  logic [DESCRIPTORS-1:0] held_q;
+  logic [DESCRIPTORS-1:0] current_q;
+  logic [DESCRIPTORS-1:0] complete_q;
+  logic [DESCRIPTORS-1:0] last_received_q;
+  logic [6:0]             outstanding_q [DESCRIPTORS];
+  logic [DESCRIPTORS*10-1:0] handles;
+  logic [DESCRIPTORS*9-1:0]  bases;
+
+  // update, event and status registers
+  logic        update_valid_q;
+  logic [4:0]  update_descriptor_q;
+  logic [11:0] update_bytes_q;
+  logic        update_complete_q;
+  logic        event_packet_q;
+  logic        event_truncated_q;
+  logic [5:0]  held_count_q;
+  logic [11:0] free_lines_q;
+
+  logic        beat;
+  logic        first;
+  logic        close;
+  logic        store;
+  logic [4:0]  allocate_index;
+  logic [4:0]  descriptor;
+  logic [8:0]  block;
+  logic [5:0]  stored_next;
+  logic [6:0]  keep_count;
+  logic [14:0] length_sum;
+  logic [13:0] length_next;
+  logic [11:0] bytes_final;
+  logic [11:0] bytes_next;
+  logic        truncated;
+
+  logic [DESCRIPTORS-1:0] allocate;
+  logic [DESCRIPTORS-1:0] retire;
+  logic [DESCRIPTORS-1:0] counted;
+  logic [DESCRIPTORS-1:0] answered;
+  logic [DESCRIPTORS-1:0] closing;
+  logic [DESCRIPTORS-1:0] release_now;
+  logic [DESCRIPTORS-1:0] at_tail;
+
+  logic [9:0]  used_blocks;
+  logic [9:0]  free_blocks;
+  logic [5:0]  free_count;
+  logic [5:0]  held_count;
+  logic        pending;
+  logic        open_after;
+  logic        available_one;
+  logic        available_two;
+  logic        handshake;
+  logic        tready_next;
+
+  // Register the stream pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready_q <= 1'b0;
+    end else begin
+      in_ready_q <= tready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_valid_q <= s_pkt_tvalid;
+    in_data_q <= s_pkt_tdata;
+    in_keep_q <= s_pkt_tkeep;
+    in_last_q <= s_pkt_tlast;
+    in_user_q <= s_pkt_tuser;
+  end
+
+  // Classify the registered beat
+  assign beat = in_valid_q & in_ready_q;
+  assign first = beat & ~open_q;
+  assign close = beat & in_last_q;
+  assign store = first | (stored_q < 6'(BEATS_STORED));
+
+  // Pick the lowest free descriptor
+  always_comb begin
+    allocate_index = '0;
+    for (int d = DESCRIPTORS - 1; d >= 0; d--) begin
+      if (!held_q[d]) begin
+        allocate_index = 5'(d);
+      end
+    end
+  end
+
+  assign descriptor = first ? allocate_index : open_descriptor_q;
+  assign block = first ? head_q[8:0] : write_block_q;
+  assign stored_next = first ? 6'd1 : stored_q + 6'(store);
+
+  // Count the packet length and the bytes written
+  assign keep_count = 7'($countones(in_keep_q));
+  assign length_sum = (first ? 15'd0 : 15'(length_q)) + (in_last_q ? 15'(keep_count) : 15'd64);
+  assign length_next = length_sum[14] ? 14'h3fff : length_sum[13:0];
+  assign truncated = length_next > 14'(MAX_ANCHOR);
+  assign bytes_final = truncated ? 12'(MAX_ANCHOR) : length_next[11:0];
+  assign bytes_next = in_last_q ? bytes_final : {stored_next, 6'd0};
+
+  // Write four lines of the beat into one bank group
+  assign write_valid = beat & store;
+  assign write_group = block[0];
+  assign write_row = block[8:1];
+  assign write_data = in_data_q;
+
+  // Track the open packet
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_q <= 1'b0;
+      open_descriptor_q <= '0;
+      stored_q <= '0;
+      length_q <= '0;
+      write_block_q <= '0;
+      open_bytes_q <= '0;
+    end else if (beat) begin
+      open_q <= ~in_last_q;
+      open_descriptor_q <= descriptor;
+      stored_q <= stored_next;
+      length_q <= length_next;
+      write_block_q <= block + 9'(store);
+      open_bytes_q <= bytes_next;
+    end
+  end
+
+  // Decode the events of each descriptor
+  always_comb begin
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      allocate[d] = first && allocate_index == 5'(d);
+      retire[d] = first && held_q[d] && current_q[d] && handles[d*10 +: 10] == in_user_q;
+      counted[d] = hit_counted && hit_descriptor == 5'(d);
+      answered[d] = verdict_counted && verdict_descriptor == 5'(d);
+      closing[d] = close && descriptor == 5'(d);
+      release_now[d] = held_q[d] && last_received_q[d] && complete_q[d] && outstanding_q[d] == '0 && !counted[d];
+      at_tail[d] = held_q[d] && bases[d*9 +: 9] == tail_q[8:0];
+    end
+  end
+
+  // Hold, release and account for descriptors
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_q <= '0;
+      current_q <= '0;
+      complete_q <= '0;
+      last_received_q <= '0;
+      for (int d = 0; d < DESCRIPTORS; d++) begin
+        outstanding_q[d] <= '0;
+      end
+    end else begin
+      for (int d = 0; d < DESCRIPTORS; d++) begin
+        if (allocate[d]) begin
+          held_q[d] <= 1'b1;
+          current_q[d] <= 1'b1;
+          complete_q[d] <= in_last_q;
+          last_received_q[d] <= 1'b0;
+          outstanding_q[d] <= '0;
+        end else begin
+          if (release_now[d]) begin
+            held_q[d] <= 1'b0;
+          end
+          if (release_now[d] || retire[d]) begin
+            current_q[d] <= 1'b0;
+          end
+          if (closing[d]) begin
+            complete_q[d] <= 1'b1;
+          end
+          if (counted[d] && hit_last) begin
+            last_received_q[d] <= 1'b1;
+          end
+          outstanding_q[d] <= outstanding_q[d] + 7'(counted[d]) - 7'(answered[d]);
+        end
+      end
+    end
+  end
+
+  // Store each descriptor's handle and base when it is allocated
+  for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_descriptor
+    logic        gated_clk;
+    logic [9:0]  handle_q;
+    logic [8:0]  base_q;
+    logic [11:0] bytes_q;
+
+    rsv_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (allocate[d]),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      handle_q <= in_user_q;
+      base_q <= head_q[8:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (closing[d]) begin
+        bytes_q <= bytes_final;
+      end
+    end
+
+    assign handles[d*10 +: 10] = handle_q;
+    assign bases[d*9 +: 9] = base_q;
+    assign descriptor_bytes[d*12 +: 12] = bytes_q;
+  end
+
+  assign descriptor_handle = handles;
+  assign descriptor_base = bases;
+
+  assign descriptor_matchable = held_q & current_q;
+  assign descriptor_complete = complete_q;
+  assign open_valid = open_q;
+  assign open_descriptor = open_descriptor_q;
+  assign open_bytes = open_bytes_q;
+
+  // Move the head past the stored beats and reclaim blocks at the tail
+  // The tail stops at the base of the oldest held packet, so ring space is reclaimed in allocation order.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q <= '0;
+      tail_q <= '0;
+    end else begin
+      if (close) begin
+        head_q <= head_q + 10'(stored_next);
+      end
+      if (tail_q != head_q && !(|at_tail)) begin
+        tail_q <= tail_q + 10'd1;
+      end
+    end
+  end
+
+  // Compute the space left for reservations
+  assign used_blocks = head_q - tail_q;
+  assign free_blocks = 10'(RING_BLOCKS) - used_blocks - (open_q ? 10'(RESERVATION) : 10'd0);
+  assign free_count = 6'($countones(~held_q));
+  assign held_count = 6'($countones(held_q));
+  assign pending = first;
+  assign available_one = free_count > 6'(pending) && free_blocks >= 10'(RESERVATION) * 10'(1 + pending);
+  assign available_two = free_count > 6'(1 + pending) && free_blocks >= 10'(RESERVATION) * 10'(2 + pending);
+  assign open_after = beat ? ~in_last_q : open_q;
+
+  // Load the ready register from the pins
+  // This is the one input path through logic: ready may fall only before a first beat.
+  assign handshake = s_pkt_tvalid & tready_q;
+  assign tready_next = handshake ? (~s_pkt_tlast | (open_after ? available_one : available_two))
+                                 : (open_after | available_one);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_n_pin) begin
+      tready_q <= 1'b0;
+    end else begin
+      tready_q <= tready_next;
+    end
+  end
+
+  assign s_pkt_tready = tready_q;
+
+  // Announce bytes written and events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid_q <= 1'b0;
+      update_complete_q <= 1'b0;
+      event_packet_q <= 1'b0;
+      event_truncated_q <= 1'b0;
+      held_count_q <= '0;
+      free_lines_q <= '0;
+    end else begin
+      update_valid_q <= beat;
+      update_complete_q <= close;
+      event_packet_q <= first;
+      event_truncated_q <= close & truncated;
+      held_count_q <= held_count;
+      free_lines_q <= {free_blocks, 2'b00};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_descriptor_q <= descriptor;
+    update_bytes_q <= bytes_next;
+  end
+
+  assign update_valid = update_valid_q;
+  assign update_descriptor = update_descriptor_q;
+  assign update_bytes = update_bytes_q;
+  assign update_complete = update_complete_q;
+  assign event_packet = event_packet_q;
+  assign event_truncated = event_truncated_q;
+  assign descriptors_held = held_count_q;
+  assign free_lines = free_lines_q;
+
+endmodule

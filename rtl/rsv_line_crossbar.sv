@@ -1,0 +1,142 @@
+// Line crossbar
+
+module rsv_line_crossbar #(
+  parameter int NUM_ENGINES = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // line requests of the engines
+  input  logic [7:0]       line_req_valid,
+  input  logic [8*11-1:0]  line_req_line,
+  input  logic [8*3-1:0]   line_req_tag,
+  output logic [7:0]       line_req_grant,
+
+  // line responses, three cycles after the grant
+  output logic [7:0]       line_rsp_valid,
+  output logic [8*3-1:0]   line_rsp_tag,
+  output logic [8*128-1:0] line_rsp_data,
+
+  // beat write from the intake, which takes its bank group
+  input  logic             write_valid,
+  input  logic             write_group,
+
+  // bank reads
+  output logic [7:0]       read_valid,
+  output logic [8*8-1:0]   read_row,
+  input  logic [8*128-1:0] read_data
+);
+
+  logic [7:0] request [8];
+  logic [7:0] grant [8];
+  logic [2:0] last_q [8];
+
+  // owner and tag of each bank read, aligned with the bank's read-data register
+  logic [7:0] owner_q [3][8];
+  logic [2:0] tag_q [3][8];
+
+  // Sort the requests by bank
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int e = 0; e < 8; e++) begin
+        request[b][e] = e < NUM_ENGINES && line_req_valid[e] && line_req_line[e*11 +: 3] == 3'(b);
+      end
+    end
+  end
+
+  // Grant each free bank round robin, starting after its last winner
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [15:0] rotated;
+      logic [7:0]  first_hit;
+      logic        found;
+
+      rotated = {request[b], request[b]} >> (last_q[b] + 3'd1);
+      first_hit = '0;
+      found = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        if (rotated[k] && !found) begin
+          first_hit[(int'(last_q[b]) + 1 + k) % 8] = 1'b1;
+          found = 1'b1;
+        end
+      end
+      grant[b] = (write_valid && write_group == b[2]) ? 8'd0 : first_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 8; b++) begin
+        last_q[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        for (int e = 0; e < 8; e++) begin
+          if (grant[b][e]) begin
+            last_q[b] <= 3'(e);
+          end
+        end
+      end
+    end
+  end
+
+  // Answer each engine and address the banks
+  always_comb begin
+    line_req_grant = '0;
+    for (int b = 0; b < 8; b++) begin
+      line_req_grant = line_req_grant | grant[b];
+      read_valid[b] = |grant[b];
+      read_row[b*8 +: 8] = '0;
+      for (int e = 0; e < 8; e++) begin
+        if (grant[b][e]) begin
+          read_row[b*8 +: 8] = read_row[b*8 +: 8] | line_req_line[e*11 + 3 +: 8];
+        end
+      end
+    end
+  end
+
+  // Carry the owner and tag along the bank read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++) begin
+        for (int b = 0; b < 8; b++) begin
+          owner_q[s][b] <= '0;
+        end
+      end
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        owner_q[0][b] <= grant[b];
+        owner_q[1][b] <= owner_q[0][b];
+        owner_q[2][b] <= owner_q[1][b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      tag_q[0][b] <= '0;
+      for (int e = 0; e < 8; e++) begin
+        if (grant[b][e]) begin
+          tag_q[0][b] <= line_req_tag[e*3 +: 3];
+        end
+      end
+      tag_q[1][b] <= tag_q[0][b];
+      tag_q[2][b] <= tag_q[1][b];
+    end
+  end
+
+  // Drive one AND-OR bus per engine
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      line_rsp_valid[e] = 1'b0;
+      line_rsp_tag[e*3 +: 3] = '0;
+      line_rsp_data[e*128 +: 128] = '0;
+      for (int b = 0; b < 8; b++) begin
+        line_rsp_valid[e] = line_rsp_valid[e] | owner_q[2][b][e];
+        line_rsp_tag[e*3 +: 3] = line_rsp_tag[e*3 +: 3] | ({3{owner_q[2][b][e]}} & tag_q[2][b]);
+        line_rsp_data[e*128 +: 128] = line_rsp_data[e*128 +: 128] | ({128{owner_q[2][b][e]}} & read_data[b*128 +: 128]);
+      end
+    end
+  end
+
+endmodule
