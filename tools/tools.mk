@@ -1,0 +1,41 @@
+# Tool command lines, included by the Makefile
+
+SYNTH_THREADS := 4
+EQUIV_THREADS := 4
+
+# Synthesis: netlist, cell counts and the stages that guide the equivalence check
+SYNTHESIZE = TMPDIR=/tmp DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(FLOW_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	NUM_ENGINES=$(NUM_ENGINES) RTL_FILES="$(RTL_FILES)" FUNC_SDC=$(FUNC_SDC) \
+	gatesyn tools/synth.tcl
+
+# Layout: one stage script per call, from the root of the checkout
+LAYOUT_RUN = env TMPDIR=/tmp FLOW_BUILD=$(FLOW_DIR) laypnr -exit
+
+# Simulation: RTL benches, and netlists without timing checks (the top name follows)
+SIM_RUN = env TMPDIR=/tmp poppy sim
+SIM_NETLIST_RUN = env TMPDIR=/tmp poppy sim -nospecify --top
+export LAYOUT_RUN SIM_RUN SIM_NETLIST_RUN
+
+# Equivalence of the last netlist of the CI flow with the RTL, scan held off and scan outputs removed
+EQUIV_DIR = $(realpath build)/equiv
+comma := ,
+space := $(subst ,, )
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+equiv-run: $(FLOW_DIR)/3_1_global.v $(FLOW_DIR)/1_synth.v tools/equiv.yaml tools/strip_ports.tcl
+	@echo "equiv: writing the reference and the candidate in $(EQUIV_DIR)"
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	TMPDIR=/tmp gatesyn ref --top $(DESIGN_TOP) -G NUM_ENGINES=$(NUM_ENGINES) --threads $(EQUIV_THREADS) \
+		$(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+		--findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
+	tclsh tools/strip_ports.tcl $(FLOW_DIR)/3_1_global.v $(EQUIV_DIR)/in/candidate.v scan_out
+	cp -r $(FLOW_DIR)/synth_stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' -e 's|@TOP@|$(DESIGN_TOP)|g' \
+		-e 's|@THREADS@|$(EQUIV_THREADS)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	@echo "equiv: proving the candidate against the reference"
+	cd $(EQUIV_DIR) && TMPDIR=/tmp eqcheck --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; \
+		if [ $$status -ne 0 ]; then echo "equiv: FAIL (exit $$status)"; exit 1; fi
+	@echo "equiv: PASS"
