@@ -1,0 +1,118 @@
+# Heron-RSV verifier slice
+
+# Stage files, in build/flow:
+#   1_synth.v                       synthesis
+#   2_floorplan.odb, .def           outline, macros, pins, taps, power grid, scan flops
+#   3_1_global.odb, .def, .v        global placement, scan chains stitched (scan_chains.txt)
+#   3_2_repair.odb, .def            slew, load and fanout repair
+#   3_place.odb, .def, .v           detailed placement
+#   4_cts, 5_route, 6_final         clock tree, routing and final database (flow/back_end.mk)
+FLOW_DIR := build/flow
+export FLOW_DIR
+DESIGN_TOP := rsv_slice
+NUM_ENGINES ?= 8
+RTL_FILES = rtl/rsv_pkg.sv $(filter-out rtl/rsv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/rsv_slice.func.sdc
+SHIFT_SDC := constraints/rsv_slice.shift.sdc
+SIGNOFF_CONFIG := signoff/rsv_slice.toml
+LAYOUT_SETTINGS := flow/rsv_slice/setup.tcl flow/common/procs.tcl
+
+.PHONY: all synth floorplan global place ci ci-flow ci-signoff check-floorplan early equiv image clean-flow FORCE
+all: place
+
+include tools/tools.mk
+
+# Rewrite a stamp only when the content of its inputs changes, so that stages follow content, not dates
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $(@F) changed"; fi
+endef
+
+# Synthesis
+$(FLOW_DIR)/synth.hash: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,NUM_ENGINES=$(NUM_ENGINES))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
+	@echo "synth: $(words $(RTL_FILES)) RTL files, NUM_ENGINES=$(NUM_ENGINES)"
+	$(SYNTHESIZE) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/1_synth.log; exit 1; }
+	@grep -E "FLOW-040" $(FLOW_DIR)/1_synth.log || true
+	@head -4 $(FLOW_DIR)/synth_cells.rpt | tail -1
+
+synth: $(FLOW_DIR)/1_synth.v
+
+# Floorplan, taps, power grid and scan flops
+$(FLOW_DIR)/floorplan.hash: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/common/floorplan.tcl \
+		flow/rsv_slice/floorplan.tcl flow/common/pdn.tcl flow/common/scan.tcl FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.hash
+	@echo "floorplan: running, log in $(FLOW_DIR)/2_floorplan.log"
+	$(LAYOUT_RUN) flow/common/floorplan.tcl > $(FLOW_DIR)/2_floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/2_floorplan.log; exit 1; }
+	@grep -E "^(floorplan|check|scan):" $(FLOW_DIR)/2_floorplan.log
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+# Global placement and scan stitching
+$(FLOW_DIR)/global.hash: $(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/common/global_place.tcl \
+		flow/common/scan.tcl FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/3_1_global.odb: $(FLOW_DIR)/global.hash
+	@echo "global placement: running, log in $(FLOW_DIR)/3_1_global.log"
+	$(LAYOUT_RUN) flow/common/global_place.tcl > $(FLOW_DIR)/3_1_global.log 2>&1 || { tail -20 $(FLOW_DIR)/3_1_global.log; exit 1; }
+	@grep -E "^(check|scan: [0-9]|worst|tns)" $(FLOW_DIR)/3_1_global.log
+
+$(FLOW_DIR)/3_1_global.v $(FLOW_DIR)/3_1_global.def: $(FLOW_DIR)/3_1_global.odb
+
+global: $(FLOW_DIR)/3_1_global.odb
+
+# Repair and detailed placement
+$(FLOW_DIR)/place.hash: $(FLOW_DIR)/3_1_global.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/common/detail_place.tcl FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.hash
+	@echo "placement: running, log in $(FLOW_DIR)/3_place.log"
+	$(LAYOUT_RUN) flow/common/detail_place.tcl > $(FLOW_DIR)/3_place.log 2>&1 || { tail -20 $(FLOW_DIR)/3_place.log; exit 1; }
+	@grep -E "^(check|worst|tns|Design area)" $(FLOW_DIR)/3_place.log
+
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
+
+place: $(FLOW_DIR)/3_place.odb
+
+# Floorplan and scan targets on the placed design
+CHECK_DEF ?= $(FLOW_DIR)/3_1_global.def
+check-floorplan: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) FLOW_BUILD=$(FLOW_DIR) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
+
+# Layout picture
+image: $(FLOW_DIR)/3_place.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=doc/images/layout.png \
+		openroad -no_init -exit -threads 4 flow/common/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
+	@echo "image: doc/images/layout.png"
+
+# Constraints and taps of the placed design, before routing
+early: $(FLOW_DIR)/3_1_global.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early
+
+# Equivalence of the CI flow's last netlist with the RTL
+equiv: equiv-run
+
+# Continuous integration
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci
+
+ci-flow: $(FLOW_DIR)/3_1_global.odb
+
+# Run in this order and stop at the first failure
+ci:
+	$(MAKE) --no-print-directory ci-signoff
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory equiv
+
+clean-flow:
+	rm -rf $(FLOW_DIR) build/equiv build/signoff_early
+
+-include flow/back_end.mk

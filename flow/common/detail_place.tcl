@@ -1,0 +1,31 @@
+# Repair and detailed placement stage
+
+source flow/rsv_slice/setup.tcl
+source flow/common/procs.tcl
+set_thread_count $place_threads
+
+# Read the global placement and the functional constraints
+read_views
+read_db $build_dir/3_1_global.odb
+read_sdc $func_sdc
+source $rc_script
+set_dont_use $dont_use_cells
+
+# Repair slew, load and fanout, scan enable included
+estimate_parasitics -placement
+repair_design -case_ports
+save_stage 3_2_repair
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Checks
+check_constraints $build_dir/3_place.constraints.rpt
+check_macros
+check_supplies legal
+
+save_stage 3_place
+write_verilog $build_dir/3_place.v
+report_stage_timing 3_place

@@ -1,0 +1,181 @@
+# Scan insertion on the database
+
+# Scan twin of a flop master, or an empty string
+proc scan_twin {master_name} {
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master_name -> drive flavor]} {
+        return SDFHx${drive}_ASAP7_75t_$flavor
+    }
+    return ""
+}
+
+# Replace every flop with its scan twin, SE on the scan enable and SI on the flop's own D net
+# The scan input joins the data net until the chains are stitched, so the flop keeps its function in both modes.
+proc swap_scan_flops {scan_enable_port} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [[$block findBTerm $scan_enable_port] getNet]
+    set swapped 0
+    set left {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || ![$master isSequential]} {
+            continue
+        }
+        set twin_name [scan_twin [$master getName]]
+        if {$twin_name eq ""} {
+            if {![string match ICG* [$master getName]] && ![string match SDF* [$master getName]]} {
+                lappend left "[$inst getName] ([$master getName])"
+            }
+            continue
+        }
+        set twin [$db findMaster $twin_name]
+        set name [$inst getName]
+        set nets {}
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL"} {
+                dict set nets [[$term getMTerm] getName] [$term getNet]
+            }
+        }
+        $inst rename "${name}__old"
+        set scan [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets {
+            [$scan findITerm $pin] connect $net
+        }
+        [$scan findITerm SE] connect $enable
+        if {[dict exists $nets D]} {
+            [$scan findITerm SI] connect [dict get $nets D]
+        }
+        odb::dbInst_destroy $inst
+        incr swapped
+    }
+    if {[llength $left] > 0} {
+        puts "flops without a scan twin: [lrange $left 0 9]"
+        flow_fail "[llength $left] flops cannot be scanned"
+    }
+    puts "scan: $swapped flops replaced by their scan twins"
+    return $swapped
+}
+
+# Centre of an instance in microns
+proc instance_centre {inst} {
+    set box [$inst getBBox]
+    list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order flops for one chain: up the west half of its column and down the east half
+proc serpentine {flops} {
+    set placed [lmap inst $flops { list $inst {*}[instance_centre $inst] }]
+    set by_x [lsort -real -index 1 $placed]
+    set half [expr {[llength $by_x] / 2}]
+    set up [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+    set down [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
+    lmap entry [concat $up $down] { lindex $entry 0 }
+}
+
+# Split flops into columns of equal count, west to east
+proc split_columns {flops count} {
+    set placed [lsort -real -index 1 [lmap inst $flops { list $inst {*}[instance_centre $inst] }]]
+    set total [llength $placed]
+    set columns {}
+    for {set i 0} {$i < $count} {incr i} {
+        set first [expr {$i * $total / $count}]
+        set last [expr {($i + 1) * $total / $count - 1}]
+        lappend columns [lmap entry [lrange $placed $first $last] { lindex $entry 0 }]
+    }
+    return $columns
+}
+
+# Net on a flop output, made if the output is open
+proc output_net {inst pin} {
+    set term [$inst findITerm $pin]
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+        $term connect $net
+    }
+    return $net
+}
+
+# Hook a chain between its ports, taking the scan output off its tie
+proc connect_chain {index flops in_port out_port} {
+    set block [ord::get_db_block]
+    set in_term [$block findBTerm $in_port]
+    set in_net [$in_term getNet]
+    if {$in_net eq "NULL"} {
+        set in_net [odb::dbNet_create $block $in_port]
+        $in_term connect $in_net
+    }
+    set previous $in_net
+    foreach inst $flops {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [output_net $inst QN]
+    }
+    set out_term [$block findBTerm $out_port]
+    set old_net [$out_term getNet]
+    $out_term disconnect
+    if {$old_net ne "NULL"} {
+        foreach term [$old_net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+                $term disconnect
+                if {[llength [$old_net getITerms]] == 0} {
+                    odb::dbInst_destroy $driver
+                }
+            }
+        }
+        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+            odb::dbNet_destroy $old_net
+        }
+    }
+    $out_term connect $previous
+}
+
+# Stitch the chains by location: the register interface flops on their own chains, the rest in columns
+# Shift runs every flop from one clock, since the divider's gate passes the scan clock when scan_en is
+# high, so no chain needs a lockup latch.
+proc stitch_scan_chains {chain_count lite_clock chain_file} {
+    set block [ord::get_db_block]
+    set lite_names {}
+    foreach cell [all_registers -clock $lite_clock -edge_triggered] {
+        dict set lite_names [get_full_name $cell] 1
+    }
+    set lite {}
+    set core {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[dict exists $lite_names [$inst getName]]} {
+            lappend lite $inst
+        } else {
+            lappend core $inst
+        }
+    }
+    set total [expr {[llength $lite] + [llength $core]}]
+    set lite_chains [expr {max(1, round(double([llength $lite]) * $chain_count / $total))}]
+    set chains {}
+    foreach column [split_columns $lite $lite_chains] {
+        lappend chains [list $lite_clock [serpentine $column]]
+    }
+    foreach column [split_columns $core [expr {$chain_count - $lite_chains}]] {
+        lappend chains [list core [serpentine $column]]
+    }
+
+    # Write one line a chain: index, scan input, flops in shift order, scan output
+    set handle [open $chain_file w]
+    set index 0
+    foreach chain $chains {
+        lassign $chain domain flops
+        set in_port "scan_in\[$index\]"
+        set out_port "scan_out\[$index\]"
+        connect_chain $index $flops $in_port $out_port
+        set names [lmap inst $flops { string map {\\ {}} [$inst getName] }]
+        puts $handle [join [concat $index $in_port $names $out_port]]
+        puts "scan: chain $index has [llength $flops] flops ($domain)"
+        incr index
+    }
+    close $handle
+    puts "scan: $total flops on $index chains, listed in $chain_file"
+}

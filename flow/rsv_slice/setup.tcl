@@ -1,0 +1,55 @@
+# Slice settings
+
+# Design
+set design_top rsv_slice
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set func_sdc constraints/rsv_slice.func.sdc
+
+# Libraries: slow corner, LVT and SLVT
+set lib_dir $platform_dir/lib/NLDM
+set liberty_files {}
+foreach vt {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        lappend liberty_files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    lappend liberty_files $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend liberty_files $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x32.lib
+
+# Physical views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/fakeram_256x128.lef \
+    $platform_dir/lef/fakeram7_256x32.lef]
+set rc_script $platform_dir/setRC.tcl
+set site asap7sc7p5t
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.5
+set die_margin 4.32
+set macro_halo 1.0
+set channel_min 20.0
+set pair_channel 12.0
+set edge_min 14.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Scan
+set scan_chains 16
+set scan_lite_chains 1
+
+# Placement
+set place_threads 8
+set place_seed 1
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
