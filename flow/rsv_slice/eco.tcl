@@ -1,0 +1,106 @@
+# ECO on the routed slice
+
+source flow/rsv_slice/setup.tcl
+source flow/common/procs.tcl
+set_thread_count 8
+set start $::env(ECO_START)
+set eco_sdc eco/rsv_slice.func.sdc
+file mkdir $::build_dir
+
+# Read the routed base at both repair corners
+# The macros have one typical view, which serves every corner.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib $::liberty_files {
+    read_liberty -corner $corner [string map [list _SS_ _${corner}_] $lib]
+  }
+}
+read_db $start
+set ::clock_tree_built 1
+read_sdc $eco_sdc
+set_propagated_clock [all_clocks]
+source $::rc_script
+
+# Count what the tighter limits break on the routed wires
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+set hold_misses [sta::endpoint_violation_count min]
+set slew_misses [sta::max_slew_violation_count]
+puts "eco: $hold_misses hold endpoints and $slew_misses pins miss the ECO limits before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators > $::build_dir/eco_slew_before.rpt
+
+# Freeze the clock network
+set block [ord::get_db_block]
+set nets [list [[$block findBTerm clk] getNet]]
+set clock_cells 0
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  $net setDoNotTouch 1
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr clock_cells
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+}
+puts "eco: $clock_cells clock tree cells held as they are"
+
+# Hold every standing cell in place
+# Only the cells that the repair adds or resizes may then move, which keeps the change count small.
+remove_fillers
+set standing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend standing $inst
+  }
+}
+
+# Repair slew, then hold, on incremental routes
+global_route -start_incremental
+repair_design -slew_margin 5
+set cells_before_hold [get_cells *]
+repair_timing -hold -hold_margin 2 -setup_margin 0
+set hold_cells [delete_from_list [get_cells *] $cells_before_hold]
+detailed_placement
+foreach inst $standing {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+# Record the cells that hold repair added
+set hold_list [open $::build_dir/hold_cells.eco.txt w]
+foreach cell $hold_cells {
+  puts $hold_list [get_full_name $cell]
+}
+close $hold_list
+puts "eco: hold repair added [llength $hold_cells] cells"
+
+# Fill the rows and route the changes
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+detailed_route -output_drc $::build_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Report the result
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+puts "eco: [sta::endpoint_violation_count min] hold endpoints, [sta::endpoint_violation_count max] setup endpoints and [sta::max_slew_violation_count] pins miss the ECO limits after repair"
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Save the stage
+save_stage 5_route
