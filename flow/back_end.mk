@@ -88,3 +88,31 @@ own-checks: | tool_commands
 	fi; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
+
+# ECO on the routed base, in a folder of its own
+eco: $(ECO_DIR)/6_final.odb
+$(ECO_DIR)/5_route.odb: $(FLOW_DIR)/6_final.odb flow/rsv_slice/eco.tcl eco/rsv_slice.func.sdc $(SLICE_SETUP) $(FUNC_SDC) | tool_commands
+	@mkdir -p $(ECO_DIR)
+	@echo "back end: ECO, log in $(ECO_DIR)/5_route.log"
+	@ECO_START=$(FLOW_DIR)/6_final.odb FLOW_BUILD=$(ECO_DIR) $(LAYOUT_RUN) flow/rsv_slice/eco.tcl > $(ECO_DIR)/5_route.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/5_route.log; exit 1; }
+	@grep "^eco:" $(ECO_DIR)/5_route.log
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/5_route.odb flow/common/finish.tcl | tool_commands
+	@FLOW_BUILD=$(ECO_DIR) $(LAYOUT_RUN) flow/common/finish.tcl > $(ECO_DIR)/6_final.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/6_final.log; exit 1; }
+	@grep "^finish:" $(ECO_DIR)/6_final.log
+
+eco-gds: $(ECO_DIR)/6_final.gds
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/common/stream.py
+	@klayout -zz -r flow/common/stream.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd def_file=$(ECO_DIR)/6_final.def -rd gds_file=$@ -rd allow_empty=fakeram \
+	  -rd "lef_files=$$(echo 'source flow/rsv_slice/setup.tcl; puts [concat $$tech_lef $$cell_lefs]' | tclsh)" \
+	  -rd "gds_files=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds"
+
+# Sign-off of the ECO database against its own limits
+eco-signoff: $(ECO_DIR)/6_final.gds
+	@echo "back end: ECO signoff run, log in build/signoff_eco.log"
+	@signoff run signoff/rsv_slice_eco.toml > build/signoff_eco.log 2>&1; status=$$?; tail -30 build/signoff_eco.log; \
+	  $(MAKE) --no-print-directory own-checks DESIGN_DIR=$(ECO_DIR) CHECK_DIR=build/checks_eco HOLD_LISTS="cts route" \
+	    EXTRA_HOLD_LISTS=$(ECO_DIR)/hold_cells.eco.txt ECO_CHECK=1; checks=$$?; \
+	  test $$status -eq 0 -a $$checks -eq 0

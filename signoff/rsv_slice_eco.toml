@@ -1,0 +1,24 @@
+include = "signoff/rsv_slice_eco.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/eco/6_final.def"
+gds = "build/flow/eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["eco/rsv_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/rsv_slice.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+[power]
+workload = "test=workload"
