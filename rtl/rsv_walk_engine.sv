@@ -129,7 +129,6 @@ module rsv_walk_engine #(
     logic [1:0]       first_request_pending;
     logic [1:0][10:0] first_request_line;
     logic [1:0]       second_request_pending;
-    logic [1:0][10:0] second_request_line;
     logic [7:0]       tag_outstanding;
     logic [1:0][1:0]  previous_keep;
     logic             newest_context;
@@ -147,6 +146,7 @@ module rsv_walk_engine #(
     logic       table_transition_slot;
     logic [2:0] table_stage;
     logic       table_response_pulse;
+    logic [127:0] table_data;
     logic [6:0] start_state [8];
 
     // The macro addresses are not registered, because a register between the
@@ -258,17 +258,19 @@ module rsv_walk_engine #(
     // fetch the other context's next byte
     logic       other;
     logic [3:0] other_offset;
+    logic [3:0] other_index;
     logic       other_previous_exists;
     logic       other_slot_free;
 
     assign other = !phase;
     assign other_offset = position[other][3:0];
+    assign other_index = other_offset - 4'd1;
     assign other_previous_exists = position[other][10:5] != 6'd0;
     assign other_slot_free = !tag_outstanding[{other, SLOT_PREVIOUS_A}] || !tag_outstanding[{other, SLOT_PREVIOUS_B}];
 
     always_ff @(posedge clk) begin
       if (other_offset != 4'd0) begin
-        walk_byte <= line_current[other][8*(other_offset - 4'd1) +: 8];
+        walk_byte <= line_current[other][8*other_index +: 8];
       end else begin
         walk_byte <= line_previous[other][127:120];
       end
@@ -293,9 +295,10 @@ module rsv_walk_engine #(
     assign response_slot = line_rsp_tag[1:0];
 
     // choose the context for an incoming hit
-    logic       hit_context;
-    logic       hit_zero;
+    logic        hit_context;
+    logic        hit_zero;
     logic [10:0] hit_position;
+    logic        hit_borrow;
     logic [10:0] hit_first_line;
 
     always_comb begin
@@ -312,7 +315,8 @@ module rsv_walk_engine #(
 
     assign hit_zero = hit_anchor == 12'd0;
     assign hit_position = 11'(hit_anchor - 12'd1);
-    assign hit_first_line = hit_base_line + {4'd0, hit_position[10:4]};
+    assign hit_borrow = hit_anchor[3:0] == 4'd0;
+    assign hit_first_line = hit_base_line + {3'd0, hit_anchor[11:4]} - {10'd0, hit_borrow};
 
     // pick the line request for the output register
     logic        request_free;
@@ -350,7 +354,7 @@ module rsv_walk_engine #(
         request_tag = {1'b0, SLOT_FIRST};
       end else if (second_request_pending[0] && !tag_outstanding[{1'b0, SLOT_SECOND}]) begin
         take_second[0] = 1'b1;
-        request_line = second_request_line[0];
+        request_line = first_request_line[0] - 11'd1;
         request_tag = {1'b0, SLOT_SECOND};
       end else if (first_request_pending[1]) begin
         take_first[1] = 1'b1;
@@ -358,7 +362,7 @@ module rsv_walk_engine #(
         request_tag = {1'b1, SLOT_FIRST};
       end else if (second_request_pending[1] && !tag_outstanding[{1'b1, SLOT_SECOND}]) begin
         take_second[1] = 1'b1;
-        request_line = second_request_line[1];
+        request_line = first_request_line[1] - 11'd1;
         request_tag = {1'b1, SLOT_SECOND};
       end else begin
         request_load = 1'b0;
@@ -569,7 +573,6 @@ module rsv_walk_engine #(
           next_base_line[context_index] <= hit_base_line;
           next_second_needed[context_index] <= hit_anchor > 12'd16;
           first_request_line[context_index] <= hit_first_line;
-          second_request_line[context_index] <= hit_first_line - 11'd1;
         end
       end
 
@@ -679,16 +682,6 @@ module rsv_walk_engine #(
     // A table request takes the next cycle's class-map slot and the bank
     // slot after it from the context that would use them, so the response
     // always comes four cycles after the request, whatever the traffic.
-    logic [127:0] table_data;
-
-    rsv_walk_gated_register #(.WIDTH(128)) u_table_data (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .load    (table_req_valid),
-      .data_in (table_req_data),
-      .data_out(table_data)
-    );
-
     always_ff @(posedge clk) begin
       if (table_req_valid) begin
         table_row <= table_req_row;
@@ -705,7 +698,8 @@ module rsv_walk_engine #(
         table_stage <= 3'd0;
         table_response_pulse <= 1'b0;
       end else begin
-        table_hold <= table_req_valid && (table_req_table == rsv_pkg::TABLE_TRANSITION || table_req_table == rsv_pkg::TABLE_CLASS_MAP);
+        table_hold <= table_req_valid
+                      && (table_req_table == rsv_pkg::TABLE_TRANSITION || table_req_table == rsv_pkg::TABLE_CLASS_MAP);
         table_transition_slot <= table_hold && table_kind == rsv_pkg::TABLE_TRANSITION;
         table_stage <= {table_stage[1:0], table_req_valid};
         table_response_pulse <= table_stage[2];
@@ -719,35 +713,42 @@ module rsv_walk_engine #(
       end
     end
 
-    // capture the read data
-    logic         response_load;
-    logic [127:0] response_in;
+    // The data register carries the row to be written and then the response.
+    // It is loaded with the response only after the macro has taken the row.
+    logic         data_load;
+    logic [127:0] data_in;
+    logic         start_done;
+    logic         class_done;
+    logic         transition_done;
+
+    assign start_done = table_stage[0] && table_kind == rsv_pkg::TABLE_START_STATE;
+    assign class_done = table_stage[1] && table_kind == rsv_pkg::TABLE_CLASS_MAP;
+    assign transition_done = table_stage[2] && table_kind == rsv_pkg::TABLE_TRANSITION;
+    assign data_load = table_req_valid || start_done || class_done || transition_done;
 
     always_comb begin
-      response_load = 1'b0;
-      response_in = 128'd0;
-      if (table_stage[0] && (table_write || table_kind == rsv_pkg::TABLE_START_STATE)) begin
-        response_load = 1'b1;
-        if (!table_write) begin
-          response_in = {121'd0, start_state[table_row[2:0]]};
-        end
-      end else if (table_stage[1] && !table_write && table_kind == rsv_pkg::TABLE_CLASS_MAP) begin
-        response_load = 1'b1;
-        response_in = {96'd0, class_read_data};
-      end else if (table_stage[2] && !table_write && table_kind == rsv_pkg::TABLE_TRANSITION) begin
-        response_load = 1'b1;
-        response_in = transition_read_data;
+      if (table_req_valid) begin
+        data_in = table_req_data;
+      end else if (table_write) begin
+        data_in = 128'd0;
+      end else if (start_done) begin
+        data_in = {121'd0, start_state[table_row[2:0]]};
+      end else if (class_done) begin
+        data_in = {96'd0, class_read_data};
+      end else begin
+        data_in = transition_read_data;
       end
     end
 
-    rsv_walk_gated_register #(.WIDTH(128)) u_table_response (
+    rsv_walk_gated_register #(.WIDTH(128)) u_table_data (
       .clk     (clk),
       .scan_en (scan_en),
-      .load    (response_load),
-      .data_in (response_in),
-      .data_out(table_rsp_data)
+      .load    (data_load),
+      .data_in (data_in),
+      .data_out(table_data)
     );
 
+    assign table_rsp_data = table_data;
     assign table_rsp_valid = table_response_pulse;
 
     // drive the macro controls
