@@ -105,10 +105,19 @@ module rsv_walk_engine_tb;
     return value;
   endfunction
 
+  // outcomes of the reference walk
+  localparam int OUTCOME_ACCEPT = 0;
+  localparam int OUTCOME_FAIL = 1;
+  localparam int OUTCOME_LIMIT = 2;
+  localparam int OUTCOME_START = 3;
+  localparam int OUTCOME_ZERO = 4;
+
+  int outcome_count [5] = '{default: 0};
+
   // walk a hit as the interface specifies
   function automatic logic [31:0] reference_walk(input logic [5:0] group, input logic [11:0] anchor,
                                                  input logic [10:0] base_line, input logic [15:0] tag,
-                                                 output int bytes_walked);
+                                                 output int bytes_walked, output int outcome);
     logic [6:0]   state;
     logic [2:0]   column;
     int           position;
@@ -121,6 +130,7 @@ module rsv_walk_engine_tb;
     state = start_shadow[column];
     walked = 0;
     bytes_walked = 0;
+    outcome = OUTCOME_ZERO;
     if (anchor == 0) begin
       return {group, state, 2'd2, 1'b0, tag};
     end
@@ -132,10 +142,14 @@ module rsv_walk_engine_tb;
       walked++;
       bytes_walked = walked;
       limit = entry[15:9];
+      outcome = OUTCOME_LIMIT;
       if (limit != 0 && walked > limit) return {group, entry[6:0], 2'd1, 1'b0, tag};
+      outcome = OUTCOME_ACCEPT;
       if (entry[7]) return {group, entry[6:0], 2'd0, 1'b1, tag};
+      outcome = OUTCOME_FAIL;
       if (entry[8]) return {group, entry[6:0], 2'd1, 1'b0, tag};
       state = entry[6:0];
+      outcome = OUTCOME_START;
       if (position == 0) return {group, state, 2'd2, 1'b0, tag};
       position--;
     end
@@ -232,7 +246,9 @@ module rsv_walk_engine_tb;
 
   always @(negedge clk) begin
     verdict_credit <= 1'b0;
-    if (!credit_stall && credits_owed.size() > 0 && credits_owed[0] <= cycle) begin
+    if (!rst_n) begin
+      credits_owed.delete();
+    end else if (!credit_stall && credits_owed.size() > 0 && credits_owed[0] <= cycle) begin
       void'(credits_owed.pop_front());
       verdict_credit <= 1'b1;
     end
@@ -255,7 +271,8 @@ module rsv_walk_engine_tb;
   logic [15:0] next_tag = 16'd1;
 
   always @(posedge clk) begin
-    hit_credits <= hit_credits + int'(hit_credit) - int'(hit_valid);
+    if (!rst_n) hit_credits <= rsv_pkg::ENGINE_HIT_CREDITS;
+    else hit_credits <= hit_credits + int'(hit_credit) - int'(hit_valid);
     if (hit_valid) begin
       sent_cycle[int'(hit_tag)] = cycle;
       in_flight_column[int'(hit_tag)] = hit_group[2:0];
@@ -282,13 +299,15 @@ module rsv_walk_engine_tb;
     hit_t        hit;
     logic [31:0] verdict;
     int          length;
+    int          outcome;
     while (hit_queue.size() > 1) @(negedge clk);
     hit.group = {3'(ENGINE_INDEX), column};
     hit.anchor = anchor;
     hit.base_line = base_line;
     hit.tag = next_tag;
     hit.descriptor = 5'($urandom_range(0, 31));
-    verdict = reference_walk(hit.group, anchor, base_line, next_tag, length);
+    verdict = reference_walk(hit.group, anchor, base_line, next_tag, length, outcome);
+    outcome_count[outcome]++;
     expected[int'(next_tag)] = {hit.descriptor, verdict};
     walk_length[int'(next_tag)] = length;
     hit_queue.push_back(hit);
@@ -436,7 +455,7 @@ module rsv_walk_engine_tb;
     draw = $urandom_range(0, 99);
     if (draw < 5) return 12'd0;
     if (draw < 25) return 12'($urandom_range(1, 40));
-    if (draw < 40) return 12'(16 * $urandom_range(1, 128) + $urandom_range(0, 2) - 1);
+    if (draw < 40) return 12'(16 * $urandom_range(1, 127) + $urandom_range(0, 2) - 1);
     if (draw < 45) return 12'd2048;
     return 12'($urandom_range(1, 2048));
   endfunction
@@ -491,6 +510,42 @@ module rsv_walk_engine_tb;
     if (expected.size() > 0) fail($sformatf("%0d verdicts missing", expected.size()));
   endtask
 
+  task automatic report_outcomes(input string run);
+    $display("%s: walks ending in accept %0d, fail %0d, distance limit %0d, packet start %0d, no byte %0d", run,
+             outcome_count[OUTCOME_ACCEPT], outcome_count[OUTCOME_FAIL], outcome_count[OUTCOME_LIMIT],
+             outcome_count[OUTCOME_START], outcome_count[OUTCOME_ZERO]);
+    for (int outcome = 0; outcome < 5; outcome++) begin
+      if (outcome_count[outcome] == 0) fail($sformatf("%s: no walk with outcome %0d", run, outcome));
+    end
+  endtask
+
+  // rewrite the start state and class-map nibbles of one column while the others walk
+  int paused_column = -1;
+
+  task automatic rewrite_column(input int column);
+    logic [31:0] row_value;
+    paused_column = column;
+    while (hit_queue.size() > 0) @(negedge clk);
+    repeat (2) @(negedge clk);
+    while (active_columns[column]) @(negedge clk);
+    $display("column %0d drained, rewriting it during traffic", column);
+    write_start(column, 7'($urandom()));
+    for (int row = 0; row < 256; row++) begin
+      row_value = class_shadow[row];
+      row_value[4*column +: 4] = 4'($urandom());
+      write_class(row, row_value);
+    end
+    paused_column = -1;
+  endtask
+
+  function automatic logic [2:0] pick_column();
+    logic [2:0] column;
+    do begin
+      column = 3'($urandom_range(0, 7));
+    end while (int'(column) == paused_column);
+    return column;
+  endfunction
+
   task automatic run_random(input int hits);
     build_random_tables(4, 15);
     reset_engine();
@@ -502,12 +557,16 @@ module rsv_walk_engine_tb;
     fork
       begin
         for (int hit = 0; hit < hits; hit++) begin
-          send_hit(3'($urandom_range(0, 7)), pick_anchor(), 11'($urandom()));
+          send_hit(pick_column(), pick_anchor(), 11'($urandom()));
           if ($urandom_range(0, 9) == 0) repeat ($urandom_range(1, 30)) @(negedge clk);
           if (hit % 500 == 499) $display("%0d hits sent, %0d verdicts", hit + 1, verdicts);
         end
       end
-      check_tables(150);
+      begin
+        check_tables(100);
+        rewrite_column(6);
+        check_tables(50);
+      end
       begin
         repeat (3000) @(negedge clk);
         credit_stall = 1'b1;
@@ -519,6 +578,41 @@ module rsv_walk_engine_tb;
     drain();
     $display("random: %0d verdicts, %0d table accesses, slowest table response %0d cycles", verdicts,
              table_accesses, table_worst);
+    report_outcomes("random");
+  endtask
+
+  task automatic run_reset(input int rounds);
+    logic [127:0] data;
+    build_random_tables(4, 15);
+    reset_engine();
+    load_tables();
+    grant_percent = 70;
+    credit_delay_max = 6;
+    spurious_percent = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int hit = 0; hit < $urandom_range(4, 40); hit++) begin
+        send_hit(3'($urandom_range(0, 7)), pick_anchor(), 11'($urandom()));
+      end
+      repeat ($urandom_range(0, 60)) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (16) @(negedge clk);
+      hit_queue.delete();
+      expected.delete();
+      in_flight_column.delete();
+      rst_n = 1'b1;
+
+      // use every port in the first cycle after the reset
+      fork
+        send_hit(3'($urandom_range(0, 7)), pick_anchor(), 11'($urandom()));
+        begin
+          table_access(rsv_pkg::TABLE_START_STATE, 8'(round % 8), 1'b0, '0, data);
+          if (data !== {121'd0, start_shadow[round % 8]}) fail("start state lost in the core reset");
+        end
+      join
+      drain();
+    end
+    $display("reset: %0d core resets in mid-traffic, %0d verdicts checked", rounds, verdicts);
+    report_outcomes("reset");
   endtask
 
   task automatic run_throughput(input int hits);
@@ -573,7 +667,8 @@ module rsv_walk_engine_tb;
     $display("walk engine bench, test %s", test_name);
     case (test_name)
       "random": run_random(3000);
-      "throughput": run_throughput(300);
+      "reset": run_reset(40);
+      "throughput": run_throughput(1000);
       "latency": run_latency(200);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
