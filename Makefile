@@ -87,8 +87,9 @@ check-floorplan: $(CHECK_DEF)
 
 # Layout picture
 image: $(FLOW_DIR)/3_place.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=doc/images/layout.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(FLOW_DIR)/layout_full.png \
 		openroad -no_init -exit -threads 4 flow/common/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
+	convert $(FLOW_DIR)/layout_full.png -resize 600x -colors 32 doc/images/layout.png
 	@echo "image: doc/images/layout.png"
 
 # Constraints and taps of the placed design, before routing

@@ -10,14 +10,12 @@ foreach lef $cell_lefs {
 read_def $::env(IMAGE_DEF)
 
 # Draw cells, macros and pins over the outline, without wires or the power grid
+# Cells under a pixel are not drawn, so the picture is made large and shrunk afterwards.
 set options {}
 foreach {control visible} {
     Nets/* false
     Instances/Physical/* false
-    Layers/* false
-    Layers/M4 true
-    Layers/M5 true
 } {
     lappend options -display_option [list $control $visible]
 }
-save_image -width 600 {*}$options [file normalize $::env(IMAGE_PNG)]
+save_image -width 1600 {*}$options [file normalize $::env(IMAGE_PNG)]

@@ -147,13 +147,16 @@ proc stitch_scan_chains {chain_count lite_clock chain_file} {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
-        if {[dict exists $lite_names [$inst getName]]} {
+        if {[dict exists $lite_names [string map {\\ {}} [$inst getName]]]} {
             lappend lite $inst
         } else {
             lappend core $inst
         }
     }
     set total [expr {[llength $lite] + [llength $core]}]
+    if {[llength $lite] == 0} {
+        flow_fail "no scan flop is clocked by $lite_clock"
+    }
     set lite_chains [expr {max(1, round(double([llength $lite]) * $chain_count / $total))}]
     set chains {}
     foreach column [split_columns $lite $lite_chains] {

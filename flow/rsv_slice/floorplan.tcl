@@ -85,20 +85,21 @@ proc place_bank {name x y orient} {
     if {$snapped_y < [to_um [$core yMin]]} {
         set snapped_y [expr {$snapped_y + $step}]
     }
-    set core_x [to_um [$core xMin]]
-    set snapped_x [expr {$core_x + round(($x - $core_x) / 0.054) * 0.054}]
-    if {$snapped_x + [to_um [$master getWidth]] > [to_um [$core xMax]]} {
-        set snapped_x [expr {$snapped_x - 0.054}]
-    }
-    place_macro -macro_name $name -location [list $snapped_x $snapped_y] -orientation $orient -exact
+    place_macro -macro_name $name -location [list [site_x $x] $snapped_y] -orientation $orient -exact
+}
+
+# Round a position down to the site grid of the core
+proc site_x {x} {
+    set core_x [to_um [[[ord::get_db_block] getCoreArea] xMin]]
+    expr {$core_x + floor(($x - $core_x) / 0.054 + 1e-6) * 0.054}
 }
 
 # Engine bands: E0 to E3 north, E4 to E7 south, each a transition bank and a class map across its logic column
 # The class map is flipped against the bank, so each macro's address pins face the other's read data.
 set tile_width [expr {$core_width / 4}]
 for {set tile 0} {$tile < 4} {incr tile} {
-    set west [expr {$core_x + $tile * $tile_width}]
-    set east [expr {$west + $tile_width - $class_width}]
+    set west [site_x [expr {$core_x + $tile * $tile_width}]]
+    set east [expr {[site_x [expr {$core_x + ($tile + 1) * $tile_width}]] - $class_width}]
     set north $tile
     set south [expr {$tile + 4}]
     place_bank u_engine_$north/u_transition/u_macro $west [expr {$core_top - $bank_height}] MY
@@ -110,8 +111,9 @@ for {set tile 0} {$tile < 4} {incr tile} {
 # Replay band: bank pairs j and j+4 facing each other, pair 3 against the east edge, the intake to the west
 set replay_y [expr {$core_y + ($core_height - $bank_height) / 2}]
 for {set pair 0} {$pair < 4} {incr pair} {
-    set pair_east [expr {$core_right - (3 - $pair) * $pair_width}]
-    place_bank u_replay/u_bank_$pair/u_macro [expr {$pair_east - $pair_width}] $replay_y MY
+    set pair_west [site_x [expr {$core_right - (4 - $pair) * $pair_width}]]
+    set pair_east [site_x [expr {$core_right - (3 - $pair) * $pair_width}]]
+    place_bank u_replay/u_bank_$pair/u_macro $pair_west $replay_y MY
     place_bank u_replay/u_bank_[expr {$pair + 4}]/u_macro [expr {$pair_east - $bank_width}] $replay_y R0
 }
 
