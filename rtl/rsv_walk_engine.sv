@@ -90,6 +90,7 @@ module rsv_walk_engine #(
     logic [2:0] loop_column;
     logic [7:0] walk_byte;
     logic       walk_byte_ready;
+    logic [7:0] first_byte;
 
     // current walk of each context
     logic [1:0]       busy;
@@ -128,10 +129,23 @@ module rsv_walk_engine #(
     logic [1:0][10:0] previous_request_line;
     logic [1:0]       first_request_pending;
     logic [1:0][10:0] first_request_line;
+    logic [1:0][10:0] second_request_line;
     logic [1:0]       second_request_pending;
     logic [7:0]       tag_outstanding;
     logic [1:0][1:0]  previous_keep;
     logic             newest_context;
+
+    // per-context events
+    logic [1:0] slot_owner;
+    logic [1:0] start_event;
+    logic [1:0] zero_event;
+    logic [1:0] walk_event;
+    logic [1:0] cross_event;
+    logic [1:0] decide_event;
+    logic [1:0] hit_event;
+    logic [1:0] first_arriving;
+    logic [1:0] second_arriving;
+    logic [1:0] previous_arriving;
 
     // verdict and hit credits
     logic [2:0] verdict_credits;
@@ -150,9 +164,10 @@ module rsv_walk_engine #(
     logic [6:0] start_state [8];
 
     // The macro addresses are not registered, because a register between the
-    // macros would make a step four cycles. Each address selects among
-    // registered bytes, states and table rows, steered by the other macro's
-    // read data, and the hold buffers at the address pins sit in this loop.
+    // macros would make a step four cycles. Each address is an AND-OR select
+    // of registered bytes, states and table rows, steered by the other
+    // macro's read data, so the hold buffers at the address pins sit in this
+    // loop and every other macro input comes straight from a register.
 
     // toggle the context phase
     always_ff @(posedge clk) begin
@@ -203,7 +218,6 @@ module rsv_walk_engine #(
     logic       zero_start;
     logic       crossing;
     logic [6:0] start_value;
-    logic [7:0] first_byte;
 
     assign walk_continues = transition_valid ? !walk_end : advance_pending[phase];
     assign walk_finishes = transition_valid && walk_end;
@@ -219,7 +233,6 @@ module rsv_walk_engine #(
     assign zero_start = !busy[phase] && start_allowed && next_zero[phase];
     assign crossing = position[phase][3:0] == 4'd0;
     assign start_value = start_state[next_group[phase][2:0]];
-    assign first_byte = line_next_first[phase][8*next_position[phase][3:0] +: 8];
 
     // select the class-map address
     assign class_address = ({8{table_hold}} & table_row)
@@ -276,6 +289,19 @@ module rsv_walk_engine #(
       end
     end
 
+    // take the first byte from the response when the line arrives now
+    logic [3:0] other_first_offset;
+
+    assign other_first_offset = next_position[other][3:0];
+
+    always_ff @(posedge clk) begin
+      if (first_arriving[other]) begin
+        first_byte <= line_rsp_data[8*other_first_offset +: 8];
+      end else begin
+        first_byte <= line_next_first[other][8*other_first_offset +: 8];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         walk_byte_ready <= 1'b0;
@@ -300,6 +326,7 @@ module rsv_walk_engine #(
     logic [10:0] hit_position;
     logic        hit_borrow;
     logic [10:0] hit_first_line;
+    logic [10:0] hit_second_line;
 
     always_comb begin
       if (next_valid[0] != next_valid[1]) begin
@@ -317,6 +344,7 @@ module rsv_walk_engine #(
     assign hit_position = 11'(hit_anchor - 12'd1);
     assign hit_borrow = hit_anchor[3:0] == 4'd0;
     assign hit_first_line = hit_base_line + {3'd0, hit_anchor[11:4]} - {10'd0, hit_borrow};
+    assign hit_second_line = hit_base_line + {3'd0, hit_anchor[11:4]} - (hit_borrow ? 11'd2 : 11'd1);
 
     // pick the line request for the output register
     logic        request_free;
@@ -354,7 +382,7 @@ module rsv_walk_engine #(
         request_tag = {1'b0, SLOT_FIRST};
       end else if (second_request_pending[0] && !tag_outstanding[{1'b0, SLOT_SECOND}]) begin
         take_second[0] = 1'b1;
-        request_line = first_request_line[0] - 11'd1;
+        request_line = second_request_line[0];
         request_tag = {1'b0, SLOT_SECOND};
       end else if (first_request_pending[1]) begin
         take_first[1] = 1'b1;
@@ -362,7 +390,7 @@ module rsv_walk_engine #(
         request_tag = {1'b1, SLOT_FIRST};
       end else if (second_request_pending[1] && !tag_outstanding[{1'b1, SLOT_SECOND}]) begin
         take_second[1] = 1'b1;
-        request_line = first_request_line[1] - 11'd1;
+        request_line = second_request_line[1];
         request_tag = {1'b1, SLOT_SECOND};
       end else begin
         request_load = 1'b0;
@@ -406,18 +434,7 @@ module rsv_walk_engine #(
       end
     end
 
-    // per-context events
-    logic [1:0] slot_owner;
-    logic [1:0] start_event;
-    logic [1:0] zero_event;
-    logic [1:0] walk_event;
-    logic [1:0] cross_event;
-    logic [1:0] decide_continue;
-    logic [1:0] hit_event;
-    logic [1:0] first_arriving;
-    logic [1:0] second_arriving;
-    logic [1:0] previous_arriving;
-
+    // decode per-context events
     always_comb begin
       for (int context_index = 0; context_index < 2; context_index++) begin
         slot_owner[context_index] = phase == 1'(context_index);
@@ -425,7 +442,7 @@ module rsv_walk_engine #(
         zero_event[context_index] = slot_owner[context_index] && zero_start;
         walk_event[context_index] = slot_owner[context_index] && issue_walk;
         cross_event[context_index] = walk_event[context_index] && crossing;
-        decide_continue[context_index] = slot_owner[context_index] && transition_valid && !walk_end;
+        decide_event[context_index] = slot_owner[context_index] && transition_valid;
         hit_event[context_index] = hit_valid && (hit_context == 1'(context_index));
         first_arriving[context_index] = response_accepted && (response_context == 1'(context_index))
                                         && (response_slot == SLOT_FIRST);
@@ -490,6 +507,12 @@ module rsv_walk_engine #(
         end
       end
 
+      // Step the count and state on every decision, ended or not, so the
+      // outcome only gates the start of the next walk.
+      logic [6:0] count_step;
+
+      assign count_step = (count[context_index] == 7'd127) ? count[context_index] : count[context_index] + 7'd1;
+
       // walk data
       always_ff @(posedge clk) begin
         if (start_event[context_index]) begin
@@ -498,17 +521,18 @@ module rsv_walk_engine #(
           tag[context_index] <= next_tag[context_index];
           descriptor[context_index] <= next_descriptor[context_index];
           base_line[context_index] <= next_base_line[context_index];
+        end else if (walk_event[context_index]) begin
+          position[context_index] <= position[context_index] - 11'd1;
+        end
+
+        if (start_event[context_index]) begin
           count[context_index] <= 7'd0;
-        end else begin
-          if (walk_event[context_index]) begin
-            position[context_index] <= position[context_index] - 11'd1;
-          end
-          if (decide_continue[context_index]) begin
-            state[context_index] <= entry_next;
-            if (count[context_index] != 7'd127) begin
-              count[context_index] <= count[context_index] + 7'd1;
-            end
-          end
+        end else if (decide_event[context_index]) begin
+          count[context_index] <= count_step;
+        end
+
+        if (decide_event[context_index]) begin
+          state[context_index] <= entry_next;
         end
       end
 
@@ -573,6 +597,7 @@ module rsv_walk_engine #(
           next_base_line[context_index] <= hit_base_line;
           next_second_needed[context_index] <= hit_anchor > 12'd16;
           first_request_line[context_index] <= hit_first_line;
+          second_request_line[context_index] <= hit_second_line;
         end
       end
 
