@@ -1,8 +1,6 @@
 // AXI4-Lite register interface
 
-module rsv_axil_regs
-  import rsv_pkg::*;
-#(
+module rsv_axil_regs #(
   parameter int NUM_ENGINES = 8
 ) (
   input  logic         clk,

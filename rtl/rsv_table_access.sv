@@ -1,8 +1,6 @@
 // Table access sequencer
 
-module rsv_table_access
-  import rsv_pkg::*;
-#(
+module rsv_table_access #(
   parameter int NUM_ENGINES = 8
 ) (
   input  logic               clk,
@@ -51,14 +49,8 @@ module rsv_table_access
   // Select the answering engine
   assign response = waiting && table_rsp_valid[engine_q];
 
-  always_comb begin
-    response_data = table_rsp_data[engine_q*128 +: 128];
-    case (table_req_table)
-      TABLE_CLASS_MAP:   response_data = {96'd0, response_data[31:0]};
-      TABLE_START_STATE: response_data = {121'd0, response_data[6:0]};
-      default:           ;
-    endcase
-  end
+  // The engines return unused bits of a class-map or start-state row as zero, so the row goes to STAGE as it is.
+  assign response_data = table_rsp_data[engine_q*128 +: 128];
 
   // Sequence the access
   // During rst_n every raised command is answered at once with an error, and an answer already raised keeps its
