@@ -115,7 +115,7 @@ module rsv_intake
   logic [DESCRIPTORS-1:0] answered;
   logic [DESCRIPTORS-1:0] closing;
   logic [DESCRIPTORS-1:0] release_now;
-  logic [DESCRIPTORS-1:0] at_tail;
+  logic [9:0]  oldest_key;
 
   logic [9:0]  used_blocks;
   logic [9:0]  free_blocks;
@@ -207,7 +207,6 @@ module rsv_intake
       answered[d] = verdict_counted && verdict_descriptor == 5'(d);
       closing[d] = close && descriptor == 5'(d);
       release_now[d] = held_q[d] && last_received_q[d] && complete_q[d] && outstanding_q[d] == '0 && !counted[d];
-      at_tail[d] = held_q[d] && bases[d*9 +: 9] == tail_q[8:0];
     end
   end
 
@@ -287,8 +286,21 @@ module rsv_intake
   assign open_descriptor = open_descriptor_q;
   assign open_bytes = open_bytes_q;
 
-  // Move the head past the stored beats and reclaim blocks at the tail
-  // The tail stops at the base of the oldest held packet, so ring space is reclaimed in allocation order.
+  // Find the oldest held packet by its distance from the tail
+  // A free descriptor gets the top key bit, so the minimum is a held one whenever any is held.
+  always_comb begin
+    logic [9:0] key [2*DESCRIPTORS-1];
+
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      key[DESCRIPTORS - 1 + d] = {~held_q[d], bases[d*9 +: 9] - tail_q[8:0]};
+    end
+    for (int n = DESCRIPTORS - 2; n >= 0; n--) begin
+      key[n] = key[2*n + 1] < key[2*n + 2] ? key[2*n + 1] : key[2*n + 2];
+    end
+    oldest_key = key[0];
+  end
+
+  // Move the head past the stored beats and the tail up to the oldest held packet
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q <= '0;
@@ -297,9 +309,7 @@ module rsv_intake
       if (close) begin
         head_q <= head_q + 10'(stored_next);
       end
-      if (tail_q != head_q && !(|at_tail)) begin
-        tail_q <= tail_q + 10'd1;
-      end
+      tail_q <= oldest_key[9] ? head_q : tail_q + 10'(oldest_key[8:0]);
     end
   end
 
