@@ -155,9 +155,7 @@ module rsv_walk_engine_tb;
     end
   endfunction
 
-  // --------------------------------------------------------------------
-  // Line fetch: grant, three cycles, answer from the ring
-  // --------------------------------------------------------------------
+  // answer line requests three cycles after the grant
 
   logic [7:0]  grant_random;
   logic [14:0] response_pipe [3];
@@ -200,9 +198,7 @@ module rsv_walk_engine_tb;
   assign line_rsp_tag = response_pipe[2][14] ? response_pipe[2][13:11] : spurious_tag;
   assign line_rsp_data = response_pipe[2][14] ? ring_line(response_pipe[2][10:0]) : {4{32'hdead_beef}};
 
-  // --------------------------------------------------------------------
-  // Verdicts: check against the reference, return credits
-  // --------------------------------------------------------------------
+  // check verdicts and return their credits
 
   logic [36:0] expected [int];
   int          sent_cycle [int];
@@ -254,9 +250,7 @@ module rsv_walk_engine_tb;
     end
   end
 
-  // --------------------------------------------------------------------
-  // Hits: dispatch with the engine's hit credits
-  // --------------------------------------------------------------------
+  // dispatch hits within the engine's credits
 
   typedef struct packed {
     logic [5:0]  group;
@@ -315,9 +309,7 @@ module rsv_walk_engine_tb;
     if (next_tag == 0) next_tag = 16'd1;
   endtask
 
-  // --------------------------------------------------------------------
-  // Table port
-  // --------------------------------------------------------------------
+  // table port
 
   int table_accesses = 0;
   int table_worst = 0;
@@ -404,11 +396,9 @@ module rsv_walk_engine_tb;
     end
   endtask
 
-  // --------------------------------------------------------------------
-  // Table contents
-  // --------------------------------------------------------------------
+  // table contents
 
-  // random tables: ends are rare, limits now and then
+  // build random tables with rare ends and some limits
   task automatic build_random_tables(input int end_percent, input int limit_percent);
     logic [15:0] entry;
     int          draw;
@@ -429,7 +419,7 @@ module rsv_walk_engine_tb;
     for (int column = 0; column < 8; column++) start_shadow[column] = 7'($urandom());
   endtask
 
-  // every walk takes exactly 32 bytes: states 0 to 31 form a chain and state 31 accepts
+  // chain states 0 to 31 and accept in state 31, so every walk takes 32 bytes
   task automatic build_chain_tables();
     logic [15:0] entry;
     for (int index = 0; index < RING_BYTES; index++) ring[index] = 8'($urandom());
@@ -460,9 +450,7 @@ module rsv_walk_engine_tb;
     return 12'($urandom_range(1, 2048));
   endfunction
 
-  // --------------------------------------------------------------------
-  // Checks that run throughout
-  // --------------------------------------------------------------------
+  // checks that run throughout
 
   // control outputs are never unknown once reset has acted
   always @(posedge clk) begin
@@ -489,9 +477,7 @@ module rsv_walk_engine_tb;
     $finish;
   end
 
-  // --------------------------------------------------------------------
-  // Runs
-  // --------------------------------------------------------------------
+  // runs
 
   task automatic reset_engine();
     rst_n = 1'b0;
