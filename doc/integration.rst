@@ -153,13 +153,19 @@ Test
 Scan
 ~~~~
 
-Every register is a scan flop. The flops are stitched into 16 chains, chain
-``i`` running from ``scan_in[i]`` to ``scan_out[i]``, in the order of their
-placement. The register-interface flops have a chain of their own. Which index
-it has and the order of every chain are written by the layout flow with the
-stitched netlist. Shift runs at 200 MHz with ``scan_en`` at 1. ``scan_en`` is
-also the test enable of every clock gate, so every register, ``clk_lite``
-included, is clocked on each shift pulse. In the RTL ``scan_out`` is tied low.
+Every register is a scan flop. The flops are stitched after global placement
+into 16 chains, chain ``i`` running from ``scan_in[i]`` to ``scan_out[i]``.
+The ``clk_lite`` flops of the register interface have a chain of their own,
+and the others are cut into columns and stitched up one half of each column
+and down the other. The flow writes the chains to ``scan_chains.txt`` beside
+the stitched netlist, one line a chain: index, scan input, the flops in shift
+order, scan output. Each flop passes the chain on from its inverted output, so
+a chain inverts the data once per flop.
+
+Shift runs at 200 MHz with ``scan_en`` at 1. ``scan_en`` is also the test
+enable of every clock gate, so every register, the ``clk_lite`` ones included,
+is clocked on each shift pulse from the one tree, and no chain needs a lockup
+latch. In the RTL ``scan_out`` is tied low.
 
 At-speed capture
 ~~~~~~~~~~~~~~~~
@@ -194,33 +200,44 @@ figures are estimates, because the macros have only a typical model.
 Hand-off views
 --------------
 
-``make`` builds the block from a clean checkout and writes the hand-off views
-of the routed database under ``build/``:
+``make views`` builds the block from a clean checkout through routing and
+writes the hand-off views of the base database to ``build/flow/views/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 20 30 50
 
    * - View
+     - File
      - Contents
    * - GDS
-     - The block with the kit's cells and macros merged
+     - ``rsv_slice.gds``
+     - The block with the kit's cells merged. The kit has no layout of the
+       SRAM macros, so they are empty cells that you must fill from your own
+       memory views.
    * - LEF
-     - Outline, pins and obstructions of the block
+     - ``rsv_slice.lef``
+     - Outline, pins and obstructions
    * - Liberty
-     - A timing model for each corner (SS, TT and FF)
+     - ``rsv_slice.SS.lib``, ``.TT.lib``, ``.FF.lib``
+     - A timing model for each corner, written without the driving cell of
+       the port constraints
    * - Netlist
-     - The final Verilog netlist, scan chains stitched
+     - ``rsv_slice.v``
+     - The final netlist with the scan chains stitched
    * - SPEF
+     - ``rsv_slice.SS.spef``, ``.TT.spef``, ``.FF.spef``
      - Parasitics for each corner
    * - SDC
+     - ``rsv_slice.func.sdc``, ``rsv_slice.shift.sdc``
      - The functional and shift constraints
 
 Two databases are delivered: the base, closed to the specification's limits,
 and the ECO database, which adds hold margin and cuts the transition limit on
 data nets from 140 ps to 100 ps with the logic, clock tree, macros and pins
-frozen. The ECO is a script applied to the base database, and it has its own
-make target and sign-off configuration.
+frozen. The ECO is a script applied to the routed base. ``make eco`` and
+``make eco-gds`` build it in ``build/flow/eco/``, and ``make signoff`` runs
+the sign-off of both databases and the project's own checks.
 
 Status
 ------

@@ -401,8 +401,9 @@ its group's PAUSE bit.
 Register map
 ------------
 
-The registers are 32 bits wide at byte addresses. ``wstrb`` applies byte by
-byte to the RW registers.
+The registers are 32 bits wide at byte addresses, and address bits ``[1:0]``
+are ignored. ``wstrb`` applies byte by byte to the RW registers. A TABLE_CMD
+write takes all 32 bits of ``wdata`` whatever ``wstrb`` is.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +507,8 @@ The counters are 32 bits wide and wrap.
    * - ``[24]``
      - The core domain is in reset
    * - ``[25]``
-     - A table access is in progress
+     - The table sequencer is busy, from taking a command until its handshake
+       with the register interface has closed
 
 .. list-table::
    :header-rows: 1
@@ -618,7 +620,9 @@ below, or the order is free and either outcome is correct.
        clears when the last one ends. A new PAUSE value applies to every hit
        accepted after the write's B handshake.
    * - An AXI4-Lite read and write in the same cycle
-     - The write takes effect first.
+     - The write takes effect first. A read whose AR handshake falls in the
+       ``clk_lite`` cycle of the last AW or W handshake of a write returns the
+       written value.
    * - A read of STAGE while a table read is in progress
      - Returns the old or the new value (order free). Software waits for the
        write response of TABLE_CMD.
@@ -668,10 +672,12 @@ Resets
        ``rvalid`` are low
      - PAUSE, STAGE, a pending response
 
-The tables in SRAM and the start states survive both resets. After either
-reset a ready output may rise some cycles late, because the reset is
-pipelined, but every port follows its handshake from the first cycle after
-the reset ends.
+Each reset is registered at its pin, so the ready and valid outputs of its
+domain fall on the second edge of its clock at which the pin is low. A
+transfer on the first such edge is lost with the rest of the traffic. After
+the reset ends the outputs rise a few cycles late, because the reset is
+pipelined, but every port follows its handshake from the first cycle. The
+tables in SRAM and the start states survive both resets.
 
 A core reset alone leaves the AXI4-Lite side working. A table access in
 flight when it is asserted ends with SLVERR, and so does one issued during it.
@@ -681,4 +687,5 @@ that the reset interrupted.
 
 An AXI4-Lite reset alone leaves the packet, hit and verdict ports running. A
 table access in flight completes in the core domain, so a write is done
-whole, and its response is dropped.
+whole, and its response is dropped. A table command written after the reset
+is taken once that access has finished.

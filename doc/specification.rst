@@ -259,8 +259,9 @@ channel in front of its engine band and picks up the granted bank's read data
 as it passes each bank pair. A request comes from an engine register and is
 granted in the same cycle. The bank is read in the next cycle, and the line
 passes the bank's read register, one crossbar stage and the engine's line
-register. When two engines ask for one bank in one cycle, one is granted and
-the other keeps its request.
+register. Each bank grants one request a cycle, round robin from the engine
+after its last winner, and the other requests stay raised. A bank of the group
+that the intake writes in that cycle grants nothing.
 
 At full rate the engines need about three lines per hit, one hit every four
 cycles at eight engines, which is 0.75 reads a cycle against at least four
@@ -285,21 +286,36 @@ status from the core domain. The register map is given in the interface
 document.
 
 A write of ``TABLE_CMD`` starts one table access. The command crosses to the
-core domain with a tag. The table sequencer sends a one-cycle request to the
-chosen engine, which takes its cycles by holding one context for one step.
-Both macros of a busy engine are read in every cycle, so this is the only way
-an access can finish under full traffic. The engine answers within 12 core
-cycles. A row write is one request that carries all 128 bits from the staging
-register, and a read returns the row into the staging register. The write
-response is sent when the access has completed in the core domain, within 24
-``clk_lite`` cycles of the W handshake under any traffic.
+core domain by a four-phase level handshake. The register interface raises
+``table_cmd_valid`` with the command and holds both until it sees
+``table_done_valid``. The sequencer in ``rsv_table_access`` takes the command
+once, sends a one-cycle request to the chosen engine, raises
+``table_done_valid`` with the result, and lowers it when the command falls.
+The two clocks are related, so both levels are timed in one core period and
+need no synchronizer.
+
+The engine takes its cycles by holding one context for one step. Both macros
+of a busy engine are read in every cycle, so this is the only way an access
+can finish under full traffic. The engine answers within 12 core cycles. A row
+write is one request that carries all 128 bits from the staging register, and
+a read returns the row into the staging register.
+
+The write response is sent when the access has completed in the core domain.
+Once AW and W are both in, the command is raised at the next ``clk_lite``
+edge, the sequencer and the engine take up to 14 core cycles, and the register
+interface sees the answer at the following ``clk_lite`` edge. The response
+therefore comes within 9 ``clk_lite`` cycles, well inside the bound of 24.
 
 The access ends with SLVERR when the engine index is at or above
-``NUM_ENGINES``, the table code is 3, the core domain is in reset when the
-command arrives, or ``rst_n`` is asserted while the access is in flight. Every
-command carries a tag, and a done signal whose tag does not match the
-outstanding command is dropped, so an access that completes after an AXI4-Lite
-reset cannot answer a later request.
+``NUM_ENGINES``, the table code is 3, or the core domain is in reset. While
+``rst_n`` is asserted the sequencer answers every raised command at once with
+an error and keeps an answer that was already raised, so an access in flight
+at the reset and one issued during it both end with SLVERR.
+
+The high period of ``table_cmd_valid`` serves as the command's tag. An
+AXI4-Lite reset lowers the command, and the sequencer then finishes the access
+whole but raises no answer. The register interface starts no new command while
+an old answer is still raised, so no answer can reach a later request.
 
 A walk of a group whose table is being rewritten can read old and new rows.
 Software therefore pauses the group and waits for its ACTIVE bit to clear
@@ -367,11 +383,15 @@ on two consecutive core edges and a good part fails the test.
 Resets
 ------
 
-Both resets are active low and synchronous to their own clock. Each is
-registered at its pin and fanned out by a pipelined tree of two stages, and
-every leaf of a tree is at the same depth, so all registers of a domain enter
-and leave reset in the same cycle. Only control state has a reset. Data
-registers, the start-state table and the SRAM tables have none.
+Both resets are active low and synchronous to their own clock. The core
+reset is registered at its pin and fanned out by a pipelined tree of two
+stages (``rsv_reset_tree``), so every core register enters and leaves reset in
+the same cycle, three cycles after the pin. The AXI4-Lite reset is registered
+at its pin and once more. The ready and valid outputs of each domain also
+clear from its pin register, one stage ahead of the rest, so that no port
+accepts a transfer while the logic behind it is in reset. Only control state
+has a reset. Data registers, the start-state table and the SRAM tables have
+none.
 
 .. list-table::
    :header-rows: 1
@@ -404,20 +424,51 @@ running. A table access in flight completes in the core domain, so a row write
 is done whole, and its done signal is dropped because its tag no longer
 matches.
 
-The minimum length of ``rst_n`` covers three things in turn. The pin register
-and the two-stage tree take 3 cycles to reach every core register. The
-register interface samples the core domain's reset state only on a
-``clk_lite`` edge and registers it once, which takes up to 4 more cycles.
-The table-access handshake that was in flight must then close with SLVERR
-while the core side is still in reset, which takes up to one round trip of
-the command handshake, 4 cycles. The sum is 11 cycles, and 16 leaves margin
-for the pipeline stages that the floorplan may add to the table bus.
+The minimum lengths follow from the reset pipelines and the table-access
+handshake that each reset must clear.
 
-The minimum length of ``s_axil_aresetn`` covers the pin register and the
-two-stage tree (3 ``clk_lite`` cycles) and one round trip of the command
-handshake between the domains (up to 4 ``clk_lite`` cycles), so that the core
-side has seen the reset before the next command can start. The sum is 7
-cycles, and 8 keeps one cycle of margin.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - ``rst_n``, counted from the first edge that samples the pin low
+     - Core cycles
+   * - Pin register and two-stage tree, then the edge that resets every core
+       register, at which the sequencer answers a raised command with an error
+     - 4
+   * - Next ``clk_lite`` edge, at which the register interface takes the
+       SLVERR answer, lowers its command and sees STATUS[24]
+     - up to 2
+   * - Next core edge, at which the sequencer lowers its answer
+     - 1
+   * - Total
+     - 7
+
+The ports close from the pin register and stay closed without a gap for any
+reset of 2 cycles or more, and every effect of the reset has settled 7 cycles
+after the pin. The 16 cycles of the specification leave more than twice that,
+so the tree can be deepened in layout without changing the requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - ``s_axil_aresetn``, counted from the first edge that samples the pin low
+     - ``clk_lite`` cycles
+   * - Pin register and second stage, then the edge that resets the
+       interface, at which the command is lowered
+     - 3
+   * - An access that the reset withdrew, which the engine finishes within 12
+       core cycles of its request
+     - up to 6
+   * - Total
+     - 9
+
+The interface leaves reset 2 cycles after the pin rises and can raise a new
+command one cycle later at the earliest, so a reset of 6 cycles already
+outlasts any access that it withdraws. The first table command after the
+reset is then taken at once and keeps the bound of 24 cycles. The 8 cycles of
+the specification keep 2 cycles of margin.
 
 Performance
 -----------
@@ -552,11 +603,12 @@ at the limit, so the fit is checked at the first synthesis for the chosen
 engine count. If it fails, the arrangement is changed before RTL freeze, for
 example by stacking the class maps in pairs.
 
-The replay band holds the four bank pairs. Banks ``j`` and ``j + 4`` face each
-other across a narrow gap, one mirrored, so both take write slice ``j % 4`` and
-their read registers sit in the gap. The intake sits at the west end of the
-band beside the packet pins and drives the four write slices east over the
-banks on M6. The dispatch and the descriptor table sit beside the intake, the
+The replay band holds the four bank pairs, packed against the east edge.
+Banks ``j`` and ``j + 4`` face each other across a 12 um gap, one mirrored, so
+both take write slice ``j % 4`` and their read registers sit in the gap. Each
+pair is 2 x 16.72 + 12 = 45.4 um wide, and the intake takes the rest of the
+band at the west end (about 31 um at the planned outline) beside the packet
+pins. It drives the four write slices east over the banks on M6. The dispatch and the descriptor table sit beside the intake, the
 verdict collector at the east end of the channels, and the register interface
 at the middle of the south edge. The table bus to the engines is pipelined in
 the core domain.
@@ -642,14 +694,40 @@ Pins
        ``lite_clock_enable``, ``scan_en``, ``scan_in``, ``scan_out``
      - 151
 
-The supply pins are the M9 straps of the power grid.
+Pins on the west and east edges alternate between M4 and M6, and pins on the
+south edge between M5 and M7. ``clk``, ``rst_n`` and ``lite_clock_enable``
+sit together on M5 at the middle of the south edge, with the AXI4-Lite write
+ports to their west, the read ports to their east and the scan ports beyond
+them. The die adds 4.32 um around the core for the pins. The supply pins are
+the M9 straps of the power grid.
 
 Power grid and IR drop
 ----------------------
 
-Signals use M1 to M7. M8 and M9 carry only power. The grid has rails on M1 and
-M2, straps on M5 over the macros to reach their M4 supply pins, and a mesh on
-M8 and M9 that is fed over its M9 straps as the block's pins.
+Signals use M1 to M7, and M8 and M9 carry only power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Layer
+     - Pitch
+     - Use
+   * - M1, M2
+     - row
+     - Rails on every row
+   * - M5
+     - 10.8 um
+     - Straps from the rails up to the mesh
+   * - M5 over macros
+     - 2.16 um
+     - Dense straps down to the macros' M4 supply pins
+   * - M6, M7
+     - 21.6 um
+     - Straps from M5 up to the mesh
+   * - M8, M9
+     - 16.2 um
+     - Mesh, fed over its M9 straps, which are the block's supply pins
 
 The static drop must stay within 3% of the supply on each rail, which is 21 mV
 at the typical corner's 0.70 V. The analysis adds the estimated macro power of
