@@ -102,7 +102,7 @@ covers each finding, and its state.
        each, so the bands need 292 um. The fit is checked at the first
        synthesis for the chosen engine count, and the arrangement is changed
        before RTL freeze if it fails.
-     - The floorplan check and the first placement, planned
+     - ``scripts/check_floorplan.tcl`` and the first placement, planned
    * - R10
      - 1,024 read-data wires and about 300 other wires cross a 30 um channel
        whose M4 and M6 offer about 820 usable tracks, 160% of capacity.
@@ -121,7 +121,7 @@ covers each finding, and its state.
      - The macro clock pins are leaves at the register depth. About two delay
        cells are budgeted for each register-fed macro input, with room beside
        the pin edges.
-     - Hold at FF in sign-off and the hold-buffer area check, planned
+     - Hold at FF in sign-off and ``scripts/hold_buffers.tcl``, planned
    * - R12
      - In shift mode the register-interface flops, reached through the
        divider's gate, arrive 66 to 79 ps after the core registers, so the
@@ -131,7 +131,7 @@ covers each finding, and its state.
      - The divider's gate is taken off the trunk early enough that the
        ``clk_lite`` registers arrive with the core registers. Skew is measured
        in each mode over every sink of each clock.
-     - The insertion and skew check in both modes at every corner, planned
+     - ``scripts/clock_check.tcl`` in both modes at every corner, planned
    * - S1
      - The only hit of a 24-beat packet is flagged last, has anchor 1 and is
        accepted in the packet's second cycle. Its verdict returns before
@@ -150,7 +150,7 @@ covers each finding, and its state.
      - The mean insertion to the ``clk_core`` registers must lie within 310
        to 350 ps at SS, and within that window scaled by the neighbours'
        ratio at the other corners.
-     - The insertion and skew check at every corner, planned
+     - ``scripts/clock_check.tcl`` at every corner, planned
    * - S3
      - If ``rst_n`` cleared the start states, a core reset alone would keep
        the SRAM tables but start every walk in state 0 afterwards, with wrong
