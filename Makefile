@@ -82,8 +82,9 @@ place: $(FLOW_DIR)/3_place.odb
 
 # Floorplan and scan targets on the placed design
 CHECK_DEF ?= $(FLOW_DIR)/3_1_global.def
+CHECK_STAGE ?= global
 check-floorplan: $(CHECK_DEF)
-	CHECK_DEF=$(CHECK_DEF) FLOW_BUILD=$(FLOW_DIR) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
+	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) FLOW_BUILD=$(FLOW_DIR) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
 
 # Layout picture
 image: $(FLOW_DIR)/3_place.def
