@@ -14,6 +14,13 @@ sdc = ["eco/rsv_slice.func.sdc"]
 name = "shift"
 sdc = ["eco/rsv_slice.shift.sdc"]
 
+# The kit's SRAM macros, named so that their views are read
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -5,12 +5,13 @@ import pya
 
 # Read the layout with the platform's layer map
 # LEF paths are given in full, because the technology file's own paths count from the DEF's folder and a
-# missing technology LEF loses every via with only a warning.
+# missing technology LEF loses every via with only a warning. No cell takes its LEF geometry: the SRAM
+# abstracts cover their pins with solid obstruction, which the deck reads as spacing faults.
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files.split()
-options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.macro_resolution_mode = 2
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
