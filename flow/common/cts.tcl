@@ -33,6 +33,10 @@ report_worst_slack -min -digits 1
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::setup_margin
+# Free the delay cells for hold
+# The platform bars every *xp* cell to ease congestion, which also bars the HB delay cells that pad hold
+# with the fewest cells.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set cells_before_hold [get_cells *]
 repair_timing -hold -hold_margin $::hold_margin -setup_margin 0 -max_buffer_percent 20
 set hold_cells [delete_from_list [get_cells *] $cells_before_hold]

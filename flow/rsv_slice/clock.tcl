@@ -22,24 +22,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [llength $macro_clock_pins] macro clock pins taken off [$root_net getName]"
 
-# Size each leaf clock gate for its registers
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match ICG* $master] || [$inst getName] eq "u_clock_divider/u_gate/u_cell"} {
-    continue
-  }
-  set fanout [llength [[[$inst findITerm GCLK] getNet] getITerms]]
-  set size [expr {$fanout <= 9 ? "x1" : $fanout <= 17 ? "x2" : $fanout <= 33 ? "x3" : "x4"}]
-  regsub {ICGx[0-9]+} $master ICG$size sized
-  $inst swapMaster [[ord::get_db] findMaster $sized]
-}
-
-# Build trees on the core clock and behind the divider only
-# Every other clock gate drives its registers directly, so gated registers sit at the depth of free ones.
+# Build the tree through every clock gate
+# The gates drive 16 to 64 registers spread over up to 150 um, more than a gate can drive within the clock
+# slew limit, so each gets a level of buffers below it and the tree builder balances it against free registers.
 set divider [$block findInst u_clock_divider/u_gate/u_cell]
-set lite_net [[$divider findITerm GCLK] getNet]
 clock_tree_synthesis \
-  -clk_nets [list [$root_net getName] [$lite_net getName]] \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -no_inverters \
@@ -116,7 +103,7 @@ read_sdc $::func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set divider_clock [$divider findITerm CLK]
-for {set step 0} {$step < 6} {incr step} {
+for {set step 0} {$step < 10} {incr step} {
   set lag [expr {[mean_arrival clk_lite] - [mean_arrival clk_core]}]
   puts [format "clock: divided registers arrive %.1f ps after core registers" $lag]
   set driver [[$divider_clock getNet] getFirstOutput]
