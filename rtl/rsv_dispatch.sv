@@ -124,6 +124,8 @@ module rsv_dispatch
   logic [DEPTH-1:0] insert;
   logic [4:0]  pick_index;
   logic        pick;
+  logic        bypass;
+  logic        load;
   logic        pick_error;
   entry_t      picked;
   logic [7:0]  credit_ok;
@@ -238,9 +240,14 @@ module rsv_dispatch
   assign picked = entry_q[pick_index];
   assign pick_error = pick & error_candidate[pick_index];
 
+  // Send a ready hit straight on when nothing buffered can leave
+  // This saves the buffer cycle of the latency budget for hits that find their bytes written.
+  assign bypass = accept && incoming.code == '0 && incoming.ready && credit_ok[in_group[5:3]] && !pick;
+  assign load = pick | bypass;
+
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      engine_pick[e] = pick && !pick_error && picked.group[5:3] == 3'(e);
+      engine_pick[e] = (pick && !pick_error && picked.group[5:3] == 3'(e)) || (bypass && in_group[5:3] == 3'(e));
     end
   end
 
@@ -259,9 +266,9 @@ module rsv_dispatch
     end
     shifted[DEPTH - 1] = updated[DEPTH - 1];
     shifted_valid[DEPTH - 1] = valid_q[DEPTH - 1] && !shift[DEPTH - 1];
-    insert[0] = accept && !shifted_valid[0];
+    insert[0] = accept && !bypass && !shifted_valid[0];
     for (int k = 1; k < DEPTH; k++) begin
-      insert[k] = accept && !shifted_valid[k] && shifted_valid[k - 1];
+      insert[k] = accept && !bypass && !shifted_valid[k] && shifted_valid[k - 1];
     end
   end
 
@@ -282,7 +289,7 @@ module rsv_dispatch
   end
 
   // Keep one entry free for each hit that may still arrive
-  assign count_next = count_q + 6'(accept) - 6'(pick);
+  assign count_next = count_q + 6'(accept && !bypass) - 6'(pick);
   assign ready_next = count_next + 6'(ready_q) < 6'(DEPTH);
 
   always_ff @(posedge clk) begin
@@ -325,17 +332,25 @@ module rsv_dispatch
 
   rsv_clock_gate u_out_gate (
     .clk        (clk),
-    .enable     (pick),
+    .enable     (load),
     .test_enable(scan_en),
     .gated_clk  (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_descriptor_q <= picked.descriptor;
-    out_base_q <= descriptor_base[picked.descriptor*9 +: 9];
-    out_anchor_q <= picked.anchor;
-    out_group_q <= picked.group;
-    out_tag_q <= picked.tag;
+    if (bypass) begin
+      out_descriptor_q <= incoming.descriptor;
+      out_base_q <= descriptor_base[incoming.descriptor*9 +: 9];
+      out_anchor_q <= incoming.anchor;
+      out_group_q <= incoming.group;
+      out_tag_q <= incoming.tag;
+    end else begin
+      out_descriptor_q <= picked.descriptor;
+      out_base_q <= descriptor_base[picked.descriptor*9 +: 9];
+      out_anchor_q <= picked.anchor;
+      out_group_q <= picked.group;
+      out_tag_q <= picked.tag;
+    end
     out_code_q <= picked.code != '0 ? picked.code : 3'(ERROR_PAUSED);
   end
 
