@@ -193,9 +193,10 @@ signal uses M8 or M9.
 The static drop within the block is at most 3% of the supply on each rail.
 That limit is the block's share. In a hierarchy the drops of the levels add,
 so the chip's grid above the block must keep its own drop within what remains
-of the chip's budget. The drop analysis uses 4 mW for each of the 16 256x128
-macros and 1.5 mW for each of the 8 256x32 macros, 76 mW in all. These macro
-figures are estimates, because the macros have only a typical model.
+of the chip's budget. The block is built with six engines and holds 20 SRAM
+macros. The drop analysis uses 4 mW for each of the 14 256x128 macros and
+1.5 mW for each of the 6 256x32 macros, 65 mW in all. These macro figures are
+estimates, because the macros have only a typical model.
 
 Hand-off views
 --------------

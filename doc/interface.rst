@@ -8,9 +8,11 @@ counters over AXI4-Lite. This document gives everything that you can observe
 at the ports and registers, so that you can check the block from outside
 without reading its RTL.
 
-The parameter ``NUM_ENGINES`` (default 8, range 6 to 8) sets the number of
-walk engines. Rule group ``g`` belongs to engine ``g[5:3]`` and to column
-``g[2:0]`` of that engine's class map.
+The parameter ``NUM_ENGINES`` (range 6 to 8) sets the number of walk
+engines. Rule group ``g`` belongs to engine ``g[5:3]`` and to column
+``g[2:0]`` of that engine's class map. The slice is built with six engines,
+so CONFIG reads 6 and groups 48 to 63 are answered with error 2. Everything
+below holds for any value in the range.
 
 Ports
 -----

@@ -11,16 +11,17 @@ verdict that carries the hit's tag to the action stage. The chip holds four
 slices, one per port.
 
 The block is implemented flat in ASAP7 at 937.5 MHz, timed at SS, 0.63 V and
-100 C. At eight engines it contains about 48,000 cells and 24 SRAM macros. It
-is delivered twice: a base database closed to the specification's limits, and
-an ECO database that adds hold margin and cuts the transition limit with the
-logic, clock tree, macros and pins frozen.
+100 C. It is built with six walk engines and 20 SRAM macros. It is delivered
+twice: a base database closed to the specification's limits, and an ECO
+database that adds hold margin and cuts the transition limit with the logic,
+clock tree, macros and pins frozen.
 
 Everything that you can see at the ports and registers (formats, codes, walk
 semantics, ordering rules and the reset behaviour at the ports) is given in
 *Heron-RSV verifier slice: interface*. This document describes how the block
 is built and derives its sizes and margins. Measured figures are kept in the
-run records, and this document quotes none.
+run records. This document quotes only the synthesis counts that set the
+engine count and the outline.
 
 Units
 -----
@@ -79,13 +80,47 @@ one module in its own file.
      - The only modules that name kit macros and cells
      - 300
 
-The planned total is about 49,000 cells. ``NUM_ENGINES`` is planned at 8 and
-may be set from 6 to 8 once the first synthesis gives the area. Rule group
-``g`` (6 bits) is held by engine ``g[5:3]`` in column ``g[2:0]`` of its class
-map. The top always contains the eight instances ``u_engine_0`` to
-``u_engine_7``. An instance at or above ``NUM_ENGINES`` is built with
-``PRESENT = 0``, holds no logic and no macros, and never returns a hit credit,
-so dispatch never sends it a hit.
+The planned total was about 49,000 cells at eight engines. Rule group ``g``
+(6 bits) is held by engine ``g[5:3]`` in column ``g[2:0]`` of its class map.
+The top always contains the eight instances ``u_engine_0`` to ``u_engine_7``.
+An instance at or above ``NUM_ENGINES`` is built with ``PRESENT = 0``, holds
+no logic and no macros, and never returns a hit credit, so dispatch never
+sends it a hit.
+
+Engine count
+~~~~~~~~~~~~
+
+``NUM_ENGINES`` may lie from 6 to 8, and it is set to the count whose first
+synthesis comes nearest the planned 48,000 cells. The sizing run synthesized
+the slice at SS with every register kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``NUM_ENGINES``
+     - Cells
+     - Macros
+     - Groups with an engine
+   * - 8
+     - 76,003
+     - 24
+     - 0 to 63
+   * - 7
+     - 70,190
+     - 22
+     - 0 to 55
+   * - 6
+     - 64,917
+     - 20
+     - 0 to 47
+
+The slice is therefore built with six engines. Every count lies well above the
+plan, because the kit's flops have only an inverted output, which adds an
+inverter to most of the roughly 21,000 registers (13,284 inverters at eight
+engines). All three stay under the
+specification's ceiling of 96,000 cells. Groups 48 to 63 have no engine and
+are answered with error 2.
 
 Packet intake and replay buffer
 -------------------------------
@@ -263,9 +298,9 @@ register. Each bank grants one request a cycle, round robin from the engine
 after its last winner, and the other requests stay raised. A bank of the group
 that the intake writes in that cycle grants nothing.
 
-At full rate the engines need about three lines per hit, one hit every four
-cycles at eight engines, which is 0.75 reads a cycle against at least four
-free banks.
+At full rate the engines need about three lines per hit. Six engines finish
+a hit every 5.3 cycles, which is 0.56 reads a cycle against at least four free
+banks.
 
 Verdict collector
 -----------------
@@ -421,8 +456,7 @@ beat accepted is taken as a first beat.
 
 An AXI4-Lite reset applied alone leaves the packet, hit and verdict ports
 running. A table access in flight completes in the core domain, so a row write
-is done whole, and its done signal is dropped because its tag no longer
-matches.
+is done whole, and no answer is raised for it.
 
 The minimum lengths follow from the reset pipelines and the table-access
 handshake that each reset must clear.
@@ -484,22 +518,22 @@ cycles, and the engine completes one hit every 32 cycles:
 
    \frac{1000}{32} = 31.25 \text{ verdicts per 1,000 cycles per engine}
 
-Eight engines give one hit every four cycles. The specification's goal is
-31.0 per 1,000 cycles per engine, measured over a steady window of the
-workload run. The margin of 0.8% covers the walks that the window's ends cut.
-One lost slot per walk would stretch a walk to 66 cycles and give 30.3, which
-fails the goal.
+Six engines give 187.5 hits per 1,000 cycles, one every 5.3 cycles. The
+specification's goal is 31.0 per 1,000 cycles per engine, measured over a
+steady window of the workload run. The margin of 0.8% covers the walks that
+the window's ends cut. One lost slot per walk would stretch a walk to 66
+cycles and give 30.3, which fails the goal.
 
-The goal run needs an input that can carry one hit every four cycles. The
-packet bus carries one beat per cycle, so with an average of two hits per
-packet the packets must average at most eight beats. The goal run uses
+The goal run needs an input that can carry that rate. The packet bus carries
+one beat per cycle, so with an average of two hits per packet the packets must
+average at most 10.7 beats (8 beats at eight engines). The goal run uses
 packets of at most six beats on average and deals the rule groups in shuffled
 rounds that give every engine one hit per round. A mix with uniformly random
 groups and long packets is measured and reported separately, without a goal.
 
 A packet holds its descriptor for about 80 cycles after its last hit arrives,
-so 32 descriptors carry 0.4 packets per cycle, which covers one-hit packets
-at 0.25 per cycle.
+so 32 descriptors carry 0.4 packets per cycle, more than one-hit packets need
+at the full rate of six engines (0.19 per cycle) or eight (0.25).
 
 Latency
 ~~~~~~~
@@ -558,26 +592,29 @@ synthesized cells (scan flops included) and the macros fill 52% of it:
 
    * - Macro
      - Size (um)
-     - Count at 8 engines
+     - Count at 6 engines
      - Area (um2)
    * - ``fakeram_256x128``
      - 16.72 x 84.0
-     - 16
-     - 22,472
+     - 14
+     - 19,663
    * - ``fakeram7_256x32``
      - 8.36 x 42.0
-     - 8
-     - 2,809
+     - 6
+     - 2,107
    * - Total
      -
-     - 24
-     - 25,281
+     - 20
+     - 21,769
 
-With the planned cell area of about 9,900 um2, the core is 67,656 um2, about
-212 um wide and 319 um tall. At 6 engines the same estimate gives about 194 um
-by 291 um. These are planning figures. The outline is fixed from the cell area
-of the first synthesis with scan, which the run records give, and the die adds
-a margin for the pins.
+The plan started from eight engines, 25,281 um2 of macros and about 9,900 um2
+of cells, which gives a core of 67,656 um2, about 212 um by 319 um. The cell
+area comes from synthesis, so the outline is fixed from the synthesis at the
+chosen engine count, with scan flops counted, as the run records give it. The
+first synthesis at eight engines had about 13,100 to 13,400 um2 of cells with
+scan, 35% above the plan. Scaled to the cell count at six engines, that is
+about 11,400 um2, and the core becomes about 206 um wide and 309 um tall. The
+die adds 4.32 um around the core for the pins.
 
 Bands
 ~~~~~
@@ -585,62 +622,72 @@ Bands
 .. code-block:: text
 
            north
-     +-------------------------------------------------+
-     | E0 tile  | E1 tile  | E2 tile  | E3 tile        |  engine band, 84 um
-     |--------- channel: buses of E0 to E3 ------------|  at least 20 um
-     | IN | B0 > < B4 | B1 > < B5 | B2 > < B6 | B3 > < B7|  replay band, 84 um
-     |--------- channel: buses of E4 to E7 ------------|  at least 20 um
-     | E4 tile  | E5 tile  | E6 tile  | E7 tile        |  engine band, 84 um
-     +-------------------------------------------------+
+     +---------------------------------------------------+
+     | E0 tile         | E1 tile         | E2 tile         |  engine band, 84 um
+     |---------- channel: buses of E0 to E2 --------------|  at least 20 um
+     | IN | B0 > < B4 | B1 > < B5 | B2 > < B6 | B3 > < B7 |  replay band, 84 um
+     |---------- channel: buses of E3 to E5 --------------|  at least 20 um
+     | E3 tile         | E4 tile         | E5 tile         |  engine band, 84 um
+     +---------------------------------------------------+
      west: s_pkt, s_hit above it   east: m_vrd
      south: s_axil, clk, rst_n, lite_clock_enable, scan
 
-Every macro is 84 um or 42 um tall, so the arrangement needs three macro rows
-and two channels of at least 20 um, 292 um in all, and the width of the replay
-band (four bank pairs and the intake, about 190 um). At the planned 319 um the
-two channels get 33 um each. At 6 engines they get about 20 um each, which is
-at the limit, so the fit is checked at the first synthesis for the chosen
-engine count. If it fails, the arrangement is changed before RTL freeze, for
-example by stacking the class maps in pairs.
+Engine ``E`` sits in the north band for ``E`` from 0 to 2 and in the south
+band for 3 to 5, in column ``E % 3``. Every macro is 84 um or 42 um tall, so
+the arrangement needs three macro rows and two channels of at least 20 um,
+292 um in all, and the width of the replay band (four bank pairs and an intake
+of at least 14 um, about 196 um). The flow checks both before it places
+anything. With the plan's cell area at six engines the core would have been
+about 194 um by 291 um, which is at the limit, but the synthesized area gives
+about 309 um, so the two channels get about 28 um each.
 
 The replay band holds the four bank pairs, packed against the east edge.
 Banks ``j`` and ``j + 4`` face each other across a 12 um gap, one mirrored, so
 both take write slice ``j % 4`` and their read registers sit in the gap. Each
 pair is 2 x 16.72 + 12 = 45.4 um wide, and the intake takes the rest of the
-band at the west end (about 31 um at the planned outline) beside the packet
-pins. It drives the four write slices east over the banks on M6. The dispatch and the descriptor table sit beside the intake, the
-verdict collector at the east end of the channels, and the register interface
-at the middle of the south edge. The table bus to the engines is pipelined in
-the core domain.
+band at the west end (about 24 um at a 206 um core) beside the packet pins.
+It drives the four write slices east over the banks on M6. The dispatch and
+the descriptor table sit beside the intake, the verdict collector at the east
+end of the channels, and the register interface at the middle of the south
+edge. The table bus runs from the sequencer's registers to every engine.
 
 Channel capacity
 ~~~~~~~~~~~~~~~~
 
-Each channel carries the four 128-bit buses of the engines on its side, 512
-wires, plus about 300 hit, verdict and table wires, on the horizontal layers
-M4 (48 nm pitch) and M6 (64 nm pitch).
+Each channel carries the 128-bit buses of the engines on its side, plus
+about 300 hit, verdict and table wires, on the horizontal layers M4 (48 nm
+pitch) and M6 (64 nm pitch).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 28 18 18 18 18
 
-   * - Channel height
+   * - Channel
      - M4 tracks
      - M6 tracks
-     - 812 wires take
-   * - 33 um (8 engines)
-     - 694
-     - 520
-     - 67% of the tracks
-   * - 20 um (minimum)
+     - Wires
+     - Share of the tracks
+   * - 28 um, 6 engines
+     - 583
+     - 437
+     - 684
+     - 67%
+   * - 20 um, 6 engines
      - 416
      - 312
-     - 112% of the tracks
+     - 684
+     - 94%
+   * - 20 um, 8 engines
+     - 416
+     - 312
+     - 812
+     - 112%
 
-At eight engines the channels hold the buses. At the minimum height the buses
-spill onto M6 over the engine band, which the macros leave free above M4. This
-is the block's main congestion, and it is judged at the first global route
-before the outline is frozen.
+At six engines on the synthesized outline the channels hold the buses with
+room to spare. Only at the minimum height with eight engines must the buses
+spill onto M6 over the engine band, which the macros leave free above M4. The
+channels are the block's main congestion, and they are judged at the first
+global route before the outline is frozen.
 
 Macros
 ~~~~~~
@@ -668,8 +715,8 @@ the logic that drives and reads it.
        face the transition bank's read data and its read data faces the
        transition bank's address pins
 
-An engine tile is about 52 um wide, and the walk loop then stays within about
-40 um. Macros are placed flush with the core edge or at least 14 um from it,
+An engine tile takes a third of the core width, about 69 um, with the
+transition bank at its west end and the class map at its east end. Macros are placed flush with the core edge or at least 14 um from it,
 so that every row beside them gets taps, and each pin edge keeps room for the
 delay cells that its inputs need.
 
@@ -739,25 +786,25 @@ the partition hand-off sheet to the simulated power of the cells.
 
    * - Macro
      - Power each
-     - Count at 8 engines
+     - Count at 6 engines
      - Total
    * - ``fakeram_256x128``
      - 4.0 mW
-     - 16
-     - 64 mW
+     - 14
+     - 56 mW
    * - ``fakeram7_256x32``
      - 1.5 mW
-     - 8
-     - 12 mW
+     - 6
+     - 9 mW
 
-The 76 mW of the macros is an estimate, because the macros have only a
+The 65 mW of the macros is an estimate, because the macros have only a
 typical model.
 
 Clock tree
 ----------
 
 The clock enters at the middle of the south edge and is carried to a root at
-the die centre. The 24 macro clock pins are leaves at the same depth as the
+the die centre. The 20 macro clock pins are leaves at the same depth as the
 registers. Clock gates sit one level above their registers, each driving 16 to
 64 of them, so gated and free registers see the same depth. The divider's gate
 is taken off the trunk early enough that the ``clk_lite`` registers arrive
@@ -810,11 +857,13 @@ its spread widens the window.
 Scan
 ----
 
-Every register is a scan flop on one of 16 chains of about 1,200 flops. The
-register-interface flops form a chain of their own, so that no chain passes
-between the ``clk_lite`` branch and the core registers. The chains are
-stitched by location after the first global placement, and shift runs at
-200 MHz. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread.
+Every register is a scan flop on one of 16 chains. The register-interface
+flops (304 at the first placement) form a chain of their own, so that no
+chain passes between the ``clk_lite`` branch and the core registers. The other
+flops are shared evenly among the remaining 15 chains (about 1,370 each at
+eight engines). The chains are stitched by location after the first global
+placement, and shift runs at 200 MHz. In the RTL ``scan_out`` is tied low and
+``scan_in`` is unread.
 
 Timing budgets
 --------------
@@ -885,10 +934,10 @@ register or from another macro. At FF a register's clock-to-output is about
 35 ps (32 to 39 ps for ``SDFHx1`` LVT at light load). A register-fed input
 therefore needs about 50 + 5 - 35 = 20 ps of added delay in the base and 25 ps
 after the ECO, before derates. A ``BUFx2`` gives about 14 ps at FF, so each
-register-fed input needs about two delay cells. The 16 large and 8 small
-macros have 2,544 inputs besides their clocks, nearly all of them fed from
-registers, which gives up to about 5,000 delay cells (0.073 um2 each), about
-4% of the cell area. Inputs with zero outside delay need about one cell
+register-fed input needs about two delay cells. The 14 large and 6 small
+macros have 2,184 inputs besides their clocks, nearly all of them fed from
+registers, which gives up to about 4,400 delay cells (0.073 um2 each), about
+3% of the cell area. Inputs with zero outside delay need about one cell
 each. The delay cells are placed beside the pin edges.
 
 Hold buffers and the ECO
@@ -906,14 +955,17 @@ Hold buffers and the ECO
      - about 5% in the base
    * - Instances added, resized or moved by the ECO
      - at most 4%
-     - about 2,000 of about 50,000
+     - about 3,300 of about 83,000
    * - SLVT cells
      - at most 28% of cells
      - LVT first, SLVT only where timing needs it
 
 The ECO raises hold uncertainty from 5 ps to 10 ps and cuts the transition
-limit on data nets from 140 ps to 100 ps. Its 4% allows about 2,000 changed
-instances, fewer than the 2,544 macro inputs. The base's hold repair margin
-must therefore leave most macro inputs with more than 5 ps of hold slack at
-FF, so that the ECO does not need a cell at each of them. The ECO's count is
-estimated from the base's hold and slew margins at the first full layout.
+limit on data nets from 140 ps to 100 ps. The placement at eight engines held
+96,925 instances, and scaled to six engines that is about 83,000, so the 4%
+allows about 3,300 changed instances. A cell at each of the 2,184 macro inputs
+would take two thirds of that, and the cut of the transition limit needs its
+own share. The base's hold repair margin must therefore leave most macro
+inputs with more than 5 ps of hold slack at FF, so that the ECO does not need
+a cell at each of them. The ECO's count is estimated from the base's hold and
+slew margins at the first full layout.
