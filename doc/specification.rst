@@ -331,15 +331,40 @@ need no synchronizer.
 
 The engine takes its cycles by holding one context for one step. Both macros
 of a busy engine are read in every cycle, so this is the only way an access
-can finish under full traffic. The engine answers within 12 core cycles. A row
-write is one request that carries all 128 bits from the staging register, and
-a read returns the row into the staging register.
+can finish under full traffic. The engine interface allows 12 core cycles
+from request to answer, and the engine as built answers in exactly 4,
+whatever the traffic, because the request takes the step of the context whose
+transition cycle comes next. A row write is one request that carries all 128
+bits from the staging register, and a read returns the row into the staging
+register.
 
 The write response is sent when the access has completed in the core domain.
-Once AW and W are both in, the command is raised at the next ``clk_lite``
-edge, the sequencer and the engine take up to 14 core cycles, and the register
-interface sees the answer at the following ``clk_lite`` edge. The response
-therefore comes within 9 ``clk_lite`` cycles, well inside the bound of 24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - From the W handshake (AW no later)
+     - Engine in 4 cycles
+     - Engine in 12 cycles
+   * - Command raised at the next ``clk_lite`` edge
+     - 2
+     - 2
+   * - Sequencer takes it and requests the engine
+     - 1
+     - 1
+   * - Engine answers, sequencer raises its answer
+     - 5
+     - 13
+   * - Register interface sees the answer at a ``clk_lite`` edge and raises
+       ``bvalid``
+     - 2
+     - 2
+   * - Total, core cycles (``clk_lite`` cycles)
+     - 10 (5)
+     - 18 (9)
+
+Both lie well inside the bound of 24 ``clk_lite`` cycles.
 
 The access ends with SLVERR when the engine index is at or above
 ``NUM_ENGINES``, the table code is 3, or the core domain is in reset. While
@@ -493,7 +518,7 @@ so the tree can be deepened in layout without changing the requirement.
        interface, at which the command is lowered
      - 3
    * - An access that the reset withdrew, which the engine finishes within 12
-       core cycles of its request
+       core cycles of its request (4 as built)
      - up to 6
    * - Total
      - 9
