@@ -27,7 +27,7 @@ if {![info exists ::hand_off_views]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
-set_max_transition -data_path 140 [all_clocks]
+set_max_transition 140 [current_design]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
