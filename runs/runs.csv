@@ -3,3 +3,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 02_first_placement,2026-12-25,72c4923,detailed placement,-17.5,-20.2,-3.7,,,15741,,ideal clocks; worst path u_engine_2 phase register fanout; lite chain was empty before the fix
 03_placement_after_engine_fix,2026-12-25,619a399,detailed placement,-2.1,-2.9,-3.9,,,15829,96925,ideal clocks; RTL of bf90576; worst path m_vrd_ready to u_collector count registers
 04_placement_without_placer_repair,2026-12-25,1d4150c,detailed placement,-101.8,-4603.6,-4.0,,,14833,,trial: global placement left the netlist alone; repair_design then added 12742 buffers; kept the placer's repair
+05_first_global_route,2026-12-25,74d1837,global route,19.5,0.0,,0,,15949,,trial on build/flow/3_place.odb; no overflow; channels not congested, so no soft blockages; RTL from the working tree
