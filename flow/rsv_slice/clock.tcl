@@ -57,32 +57,6 @@ while {[llength $nets] > 0} {
 set leaf_buffers [lsort -unique $leaf_buffers]
 puts "clock: [llength $leaf_buffers] leaf buffers drive ungated registers"
 
-# Hang each macro on the parent net of its nearest leaf buffer
-# The new buffer is a copy of that leaf, placed at the macro's clock pin, so the pin sits at register depth.
-set count 0
-foreach pin $macro_clock_pins {
-  set macro [$pin getInst]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best_distance 1e18
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set nearest $buffer
-    }
-  }
-  $pin connect [[$nearest findITerm A] getNet]
-  insert_buffer -buffer_cell [[$nearest getMaster] getName] \
-    -load_pins [get_pins "[$macro getName]/clk"] \
-    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-    -buffer_name macro_clock_buffer_$count -net_name macro_clock_net_$count
-  puts [format "clock: %s hung beside %s, %.1f um away" [$macro getName] [$nearest getName] \
-    [ord::dbu_to_microns $best_distance]]
-  incr count
-}
-detailed_placement
-
 # Mean clock arrival over the register clock pins of one clock
 proc mean_arrival {clock} {
   set total 0.0
@@ -96,12 +70,73 @@ proc mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-# Move the divider's gate along the trunk until the divided registers arrive with the core registers
-# The gate and the tree behind it add about a level and a half, so the gate is fed from a net nearer the root.
+# Hang each macro on the parent net of the leaf buffer whose parent drives nearest to it
+# The new buffer stands at the macro's clock pin, so the pin sits at register depth. A strong buffer takes
+# the long branch to the pin edge with a sharp edge.
 set ::clock_tree_built 1
 read_sdc $::func_sdc
 set_propagated_clock [all_clocks]
+set count 0
+set macro_buffers {}
+foreach pin $macro_clock_pins {
+  set macro [$pin getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best_distance 1e18
+  foreach buffer $leaf_buffers {
+    set parent [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    lassign [$parent getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $buffer
+    }
+  }
+  $pin connect [[$nearest findITerm A] getNet]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+    -load_pins [get_pins "[$macro getName]/clk"] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name macro_clock_buffer_$count -net_name macro_clock_net_$count
+  lappend macro_buffers [[[$pin getNet] getFirstOutput] getInst]
+  incr count
+}
 estimate_parasitics -placement
+
+# Feed a late macro from one level nearer the root
+# A macro far from any register cluster gets a long branch, which the level saved makes up for.
+set core_mean [mean_arrival clk_core]
+foreach buffer $macro_buffers {
+  foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      set macro_pin $term
+    }
+  }
+  set macro_name "[[$macro_pin getInst] getName]/clk"
+  set lag [expr {[get_property [get_pins $macro_name] arrival_max_rise] - $core_mean}]
+  set feed [$buffer findITerm A]
+  set driver [[$feed getNet] getFirstOutput]
+  if {$lag > 15.0 && $driver ne "NULL"} {
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set lower [$feed getNet]
+    $feed disconnect
+    $feed connect $upper
+    estimate_parasitics -placement
+    set moved_lag [expr {[get_property [get_pins $macro_name] arrival_max_rise] - $core_mean}]
+    if {abs($moved_lag) < abs($lag)} {
+      puts [format "clock: %s fed from %s, %.1f ps from the register mean (was %.1f)" $macro_name \
+        [$upper getName] $moved_lag $lag]
+      set lag $moved_lag
+    } else {
+      $feed disconnect
+      $feed connect $lower
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "clock: %s arrives %.1f ps from the register mean" $macro_name $lag]
+}
+detailed_placement
+
+# Move the divider's gate along the trunk until the divided registers arrive with the core registers
+# The gate and the tree behind it add about a level and a half, so the gate is fed from a net nearer the root.
 set divider_clock [$divider findITerm CLK]
 for {set step 0} {$step < 10} {incr step} {
   set lag [expr {[mean_arrival clk_lite] - [mean_arrival clk_core]}]
