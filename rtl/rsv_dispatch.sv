@@ -90,7 +90,6 @@ module rsv_dispatch
   logic [7:0]  engine_valid_q;
   logic        error_valid_q;
   logic [4:0]  out_descriptor_q;
-  logic [8:0]  out_base_q;
   logic [11:0] out_anchor_q;
   logic [5:0]  out_group_q;
   logic [15:0] out_tag_q;
@@ -117,6 +116,8 @@ module rsv_dispatch
   entry_t           shifted [DEPTH];
   logic [DEPTH-1:0] shifted_valid;
   logic [DEPTH-1:0] paused;
+  logic [DEPTH-1:0] paused_q;
+  logic [DEPTH-1:0] shifted_paused;
   logic [DEPTH-1:0] error_candidate;
   logic [DEPTH-1:0] walk_candidate;
   logic [DEPTH-1:0] candidate;
@@ -220,8 +221,8 @@ module rsv_dispatch
     end
     for (int k = 0; k < DEPTH; k++) begin
       paused[k] = pause_groups[entry_q[k].group];
-      error_candidate[k] = valid_q[k] && (entry_q[k].code != '0 || paused[k]);
-      walk_candidate[k] = valid_q[k] && entry_q[k].code == '0 && !paused[k] && entry_q[k].ready
+      error_candidate[k] = valid_q[k] && (entry_q[k].code != '0 || paused_q[k]);
+      walk_candidate[k] = valid_q[k] && entry_q[k].code == '0 && !paused_q[k] && entry_q[k].ready
                           && credit_ok[entry_q[k].group[5:3]];
       candidate[k] = (error_candidate[k] && error_credit_q != '0) || walk_candidate[k];
     end
@@ -263,22 +264,29 @@ module rsv_dispatch
     for (int k = 0; k < DEPTH - 1; k++) begin
       shifted[k] = shift[k] ? updated[k + 1] : updated[k];
       shifted_valid[k] = shift[k] ? valid_q[k + 1] : valid_q[k];
+      shifted_paused[k] = shift[k] ? paused[k + 1] : paused[k];
     end
     shifted[DEPTH - 1] = updated[DEPTH - 1];
     shifted_valid[DEPTH - 1] = valid_q[DEPTH - 1] && !shift[DEPTH - 1];
+    shifted_paused[DEPTH - 1] = paused[DEPTH - 1];
     insert[0] = accept && !bypass && !shifted_valid[0];
     for (int k = 1; k < DEPTH; k++) begin
       insert[k] = accept && !bypass && !shifted_valid[k] && shifted_valid[k - 1];
     end
   end
 
+  // Carry each entry's pause bit along, a cycle behind the pause register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
+      paused_q <= '0;
       count_q <= '0;
     end else begin
       valid_q <= shifted_valid | insert;
       count_q <= count_next;
+      for (int k = 0; k < DEPTH; k++) begin
+        paused_q[k] <= insert[k] ? pause_groups[in_group] : shifted_paused[k];
+      end
     end
   end
 
@@ -340,13 +348,11 @@ module rsv_dispatch
   always_ff @(posedge out_clk) begin
     if (bypass) begin
       out_descriptor_q <= incoming.descriptor;
-      out_base_q <= descriptor_base[incoming.descriptor*9 +: 9];
       out_anchor_q <= incoming.anchor;
       out_group_q <= incoming.group;
       out_tag_q <= incoming.tag;
     end else begin
       out_descriptor_q <= picked.descriptor;
-      out_base_q <= descriptor_base[picked.descriptor*9 +: 9];
       out_anchor_q <= picked.anchor;
       out_group_q <= picked.group;
       out_tag_q <= picked.tag;
@@ -356,7 +362,8 @@ module rsv_dispatch
 
   assign engine_hit_valid = engine_valid_q;
   assign engine_hit_descriptor = out_descriptor_q;
-  assign engine_hit_base_line = {out_base_q, 2'b00};
+  // Look up the base after the register, because the descriptor is held while its hit is out
+  assign engine_hit_base_line = {descriptor_base[out_descriptor_q*9 +: 9], 2'b00};
   assign engine_hit_anchor = out_anchor_q;
   assign engine_hit_group = out_group_q;
   assign engine_hit_tag = out_tag_q;

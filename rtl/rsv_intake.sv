@@ -115,7 +115,14 @@ module rsv_intake
   logic [DESCRIPTORS-1:0] answered;
   logic [DESCRIPTORS-1:0] closing;
   logic [DESCRIPTORS-1:0] release_now;
-  logic [9:0]  oldest_key;
+  logic [9:0]  near_key_q [4];
+  logic [8:0]  near_base_q [4];
+  logic [9:0]  near_key_next [4];
+  logic [9:0]  near_head_q;
+  logic [8:0]  near_base_next [4];
+  logic        none_held;
+  logic [8:0]  tail_step;
+  logic [8:0]  oldest_base;
 
   logic [9:0]  used_blocks;
   logic [9:0]  free_blocks;
@@ -286,21 +293,57 @@ module rsv_intake
   assign open_descriptor = open_descriptor_q;
   assign open_bytes = open_bytes_q;
 
-  // Find the oldest held packet by its distance from the tail
-  // A free descriptor gets the top key bit, so the minimum is a held one whenever any is held.
+  // Find the oldest held packet by its distance from the tail, in two cycles
+  // A free descriptor gets the top key bit, so the minimum is a held one whenever any is held. A result a
+  // cycle old is safe, because packets allocated since then lie at or beyond the head that it saw.
   always_comb begin
     logic [9:0] key [2*DESCRIPTORS-1];
+    logic [8:0] base [2*DESCRIPTORS-1];
 
     for (int d = 0; d < DESCRIPTORS; d++) begin
       key[DESCRIPTORS - 1 + d] = {~held_q[d], bases[d*9 +: 9] - tail_q[8:0]};
+      base[DESCRIPTORS - 1 + d] = bases[d*9 +: 9];
     end
-    for (int n = DESCRIPTORS - 2; n >= 0; n--) begin
+    for (int n = DESCRIPTORS - 2; n >= 3; n--) begin
       key[n] = key[2*n + 1] < key[2*n + 2] ? key[2*n + 1] : key[2*n + 2];
+      base[n] = key[2*n + 1] < key[2*n + 2] ? base[2*n + 1] : base[2*n + 2];
     end
-    oldest_key = key[0];
+    for (int n = 0; n < 4; n++) begin
+      near_key_next[n] = key[3 + n];
+      near_base_next[n] = base[3 + n];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        near_key_q[n] <= 10'h200;
+      end
+    end else begin
+      near_key_q <= near_key_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    near_base_q <= near_base_next;
+    near_head_q <= head_q;
+  end
+
+  always_comb begin
+    logic [9:0] key [2];
+    logic [8:0] base [2];
+
+    for (int n = 0; n < 2; n++) begin
+      key[n] = near_key_q[2*n] < near_key_q[2*n + 1] ? near_key_q[2*n] : near_key_q[2*n + 1];
+      base[n] = near_key_q[2*n] < near_key_q[2*n + 1] ? near_base_q[2*n] : near_base_q[2*n + 1];
+    end
+    none_held = key[0][9] & key[1][9];
+    oldest_base = key[0] < key[1] ? base[0] : base[1];
   end
 
   // Move the head past the stored beats and the tail up to the oldest held packet
+  assign tail_step = oldest_base - tail_q[8:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q <= '0;
@@ -309,7 +352,7 @@ module rsv_intake
       if (close) begin
         head_q <= head_q + 10'(stored_next);
       end
-      tail_q <= oldest_key[9] ? head_q : tail_q + 10'(oldest_key[8:0]);
+      tail_q <= none_held ? near_head_q : tail_q + 10'(tail_step);
     end
   end
 

@@ -29,7 +29,7 @@ module rsv_line_crossbar #(
 
   logic [7:0] request [8];
   logic [7:0] grant [8];
-  logic [2:0] last_q [8];
+  logic [7:0] after_q [8];
 
   // owner and tag of each bank read, aligned with the bank's read-data register
   logic [7:0] owner_q [3][8];
@@ -44,37 +44,32 @@ module rsv_line_crossbar #(
     end
   end
 
-  // Grant each free bank round robin, starting after its last winner
+  // Grant each free bank round robin: engines after the last winner come first
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      logic [15:0] rotated;
-      logic [7:0]  first_hit;
-      logic        found;
+      logic [7:0] later;
+      logic [7:0] chosen;
 
-      rotated = {request[b], request[b]} >> (last_q[b] + 3'd1);
-      first_hit = '0;
-      found = 1'b0;
-      for (int k = 0; k < 8; k++) begin
-        if (rotated[k] && !found) begin
-          first_hit[(int'(last_q[b]) + 1 + k) % 8] = 1'b1;
-          found = 1'b1;
+      later = request[b] & after_q[b];
+      chosen = '0;
+      for (int e = 7; e >= 0; e--) begin
+        if (later != '0 ? later[e] : request[b][e]) begin
+          chosen = 8'd1 << e;
         end
       end
-      grant[b] = (write_valid && write_group == b[2]) ? 8'd0 : first_hit;
+      grant[b] = (write_valid && write_group == b[2]) ? 8'd0 : chosen;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int b = 0; b < 8; b++) begin
-        last_q[b] <= '0;
+        after_q[b] <= '1;
       end
     end else begin
       for (int b = 0; b < 8; b++) begin
-        for (int e = 0; e < 8; e++) begin
-          if (grant[b][e]) begin
-            last_q[b] <= 3'(e);
-          end
+        if (grant[b] != '0) begin
+          after_q[b] <= ~((grant[b] << 1) - 8'd1);
         end
       end
     end
