@@ -5,3 +5,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 04_placement_without_placer_repair,2026-12-25,1d4150c,detailed placement,-101.8,-4603.6,-4.0,,,14833,,trial: global placement left the netlist alone; repair_design then added 12742 buffers; kept the placer's repair
 05_first_global_route,2026-12-25,74d1837,global route,19.5,0.0,,0,,15949,,trial on build/flow/3_place.odb; no overflow; channels not congested, so no soft blockages; RTL from the working tree
 06_verdict_pins_in_channel,2026-12-25,39662b4,detailed placement,4.6,0.0,-6.5,,,15907,,trial: m_vrd pins moved from behind bank 7 to the south channel; m_vrd_ready path 63.5 ps against 65.1 ps with the same netlist, outputs 68.8 against 188.2 ps; pins kept at the middle
+07_setup_repair_at_placement,2026-12-25,e7ceff5,detailed placement,54.1,0.0,-6.9,,,16031,,repair_timing -setup after repair_design; from -67.6 ps (same netlist); 14233 cells resized; SLVT 7.1% of cells; RTL from the working tree

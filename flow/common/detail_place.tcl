@@ -14,6 +14,9 @@ set_dont_use $dont_use_cells
 # Repair slew, load and fanout, scan enable included
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Repair setup with ideal clocks
+repair_timing -setup
 save_stage 3_2_repair
 
 # Legalize
