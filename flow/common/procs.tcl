@@ -9,6 +9,10 @@ proc read_views {} {
     foreach lib $::liberty_files {
         read_liberty $lib
     }
+
+    # Give the mesh layers a resistance: the kit has none for M8 and M9, which stops drop analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # Report a step and stop the run with an error when it failed
