@@ -6,3 +6,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 05_first_global_route,2026-12-25,74d1837,global route,19.5,0.0,,0,,15949,,trial on build/flow/3_place.odb; no overflow; channels not congested, so no soft blockages; RTL from the working tree
 06_verdict_pins_in_channel,2026-12-25,39662b4,detailed placement,4.6,0.0,-6.5,,,15907,,trial: m_vrd pins moved from behind bank 7 to the south channel; m_vrd_ready path 63.5 ps against 65.1 ps with the same netlist, outputs 68.8 against 188.2 ps; pins kept at the middle
 07_setup_repair_at_placement,2026-12-25,e7ceff5,detailed placement,54.1,0.0,-6.9,,,16031,,repair_timing -setup after repair_design; from -67.6 ps (same netlist); 14233 cells resized; SLVT 7.1% of cells; RTL from the working tree
+08_flow_checks_on_bad_inputs,2026-12-25,c7466a1,global placement,,,,,,,,each CI check of the flow run on a spoiled copy of 3_1_global.odb or the SDC; all four stopped with exit 1
