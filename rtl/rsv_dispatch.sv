@@ -253,6 +253,7 @@ module rsv_dispatch
   end
 
   // Close the gap behind the picked hit and append the accepted one
+  // A bypassed hit is written too but left invalid, so that only the valid bits wait for the lookup.
   always_comb begin
     logic behind;
 
@@ -269,9 +270,9 @@ module rsv_dispatch
     shifted[DEPTH - 1] = updated[DEPTH - 1];
     shifted_valid[DEPTH - 1] = valid_q[DEPTH - 1] && !shift[DEPTH - 1];
     shifted_paused[DEPTH - 1] = paused[DEPTH - 1];
-    insert[0] = accept && !bypass && !shifted_valid[0];
+    insert[0] = accept && !shifted_valid[0];
     for (int k = 1; k < DEPTH; k++) begin
-      insert[k] = accept && !bypass && !shifted_valid[k] && shifted_valid[k - 1];
+      insert[k] = accept && !shifted_valid[k] && shifted_valid[k - 1];
     end
   end
 
@@ -282,7 +283,7 @@ module rsv_dispatch
       paused_q <= '0;
       count_q <= '0;
     end else begin
-      valid_q <= shifted_valid | insert;
+      valid_q <= shifted_valid | (bypass ? '0 : insert);
       count_q <= count_next;
       for (int k = 0; k < DEPTH; k++) begin
         paused_q[k] <= insert[k] ? pause_groups[in_group] : shifted_paused[k];
