@@ -102,7 +102,9 @@ covers each finding, and its state.
        each, so the bands need 292 um. The fit is checked at the first
        synthesis for the chosen engine count, and the arrangement is changed
        before RTL freeze if it fails.
-     - ``scripts/check_floorplan.tcl`` and the first placement, planned
+     - ``scripts/check_floorplan.tcl`` and the first placement. Passed at
+       eight engines (run record *Setup repair at placement*), six engines
+       not yet placed
    * - R10
      - 1,024 read-data wires and about 300 other wires cross a 30 um channel
        whose M4 and M6 offer about 820 usable tracks, 160% of capacity.
@@ -110,7 +112,9 @@ covers each finding, and its state.
      - The crossbar is one 128-bit AND-OR bus per engine that picks up each
        bank pair's read data as it passes, so a channel carries 512 bus wires
        and spills onto M6 over the engine band.
-     - The first global route, with no overflow in the channels, planned
+     - The first global route, with no overflow in the channels. Passed at
+       eight engines (run record *First global route of the placed slice*),
+       six engines not yet routed
    * - R11
      - A macro clock 30 ps early at SS is only about 18 ps early at FF, and
        the separate branch's derates take about 12 ps of that. Each

@@ -20,8 +20,8 @@ Everything that you can see at the ports and registers (formats, codes, walk
 semantics, ordering rules and the reset behaviour at the ports) is given in
 *Heron-RSV verifier slice: interface*. This document describes how the block
 is built and derives its sizes and margins. Measured figures are kept in the
-run records. This document quotes only the synthesis counts that set the
-engine count and the outline.
+run records. This document quotes only the few measured figures that set a
+size, each with the run that gave it.
 
 Units
 -----
@@ -711,8 +711,12 @@ pitch) and M6 (64 nm pitch).
 At six engines on the synthesized outline the channels hold the buses with
 room to spare. Only at the minimum height with eight engines must the buses
 spill onto M6 over the engine band, which the macros leave free above M4. The
-channels are the block's main congestion, and they are judged at the first
-global route before the outline is frozen.
+channels were expected to be the block's main congestion. The first global
+route, at eight engines with 41 um channels, ended without overflow and found
+its tightest spot beside the read-data pins of a transition bank, not in a
+channel (run record *First global route of the placed slice*), so the
+channels carry no placement blockages. The route is repeated on the
+six-engine outline before the outline is frozen.
 
 Macros
 ~~~~~~
