@@ -79,9 +79,12 @@ if {$utilization < 0.50 || $utilization > 0.70} {
 }
 
 # Macros: count, band, orientation and distance from the core edge
-puts "check_floorplan: macros"
-if {[llength $macros] != 24} {
-    miss "[llength $macros] macros, not 24"
+set names [lmap inst $macros { string map {\\ {}} [$inst getName] }]
+set engines [llength [lsearch -all -glob $names u_engine_*/u_transition/u_macro]]
+set columns [expr {($engines + 1) / 2}]
+puts "check_floorplan: macros of $engines engines"
+if {[llength $macros] != 8 + 2 * $engines} {
+    miss "[llength $macros] macros, not 8 replay banks and two for each of $engines engines"
 }
 set tolerance 0.1
 foreach inst $macros {
@@ -94,7 +97,7 @@ foreach inst $macros {
     set orient [$inst getOrient]
     set expected ""
     if {[regexp {^u_engine_([0-7])/u_(transition|class_map)/u_macro$} $name -> engine kind]} {
-        if {$engine < 4} {
+        if {$engine < $columns} {
             set expected [expr {$kind eq "transition" ? "MY" : "MX"}]
             if {abs($y1 - $core_yMax) > $tolerance} {
                 miss "$name is not flush with the north edge of the core"
@@ -154,10 +157,12 @@ foreach inst $macros {
     set box [$inst getBBox]
     set y0 [expr {double([$box yMin]) / $units}]
     set y1 [expr {double([$box yMax]) / $units}]
-    if {[regexp {^u_engine_[0-3]/} $name]} {
-        set north_band [expr {min($north_band, $y0)}]
-    } elseif {[regexp {^u_engine_[4-7]/} $name]} {
-        set south_band [expr {max($south_band, $y1)}]
+    if {[regexp {^u_engine_([0-7])/} $name -> engine]} {
+        if {$engine < $columns} {
+            set north_band [expr {min($north_band, $y0)}]
+        } else {
+            set south_band [expr {max($south_band, $y1)}]
+        }
     } else {
         set replay_low [expr {min($replay_low, $y0)}]
         set replay_high [expr {max($replay_high, $y1)}]

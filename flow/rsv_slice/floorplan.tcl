@@ -85,7 +85,7 @@ proc place_bank {name x y orient} {
     if {$snapped_y < [to_um [$core yMin]]} {
         set snapped_y [expr {$snapped_y + $step}]
     }
-    place_macro -macro_name $name -location [list [site_x $x] $snapped_y] -orientation $orient -exact
+    place_macro -macro_name $name -location [list $x $snapped_y] -orientation $orient -exact
 }
 
 # Round a position down to the site grid of the core
@@ -94,25 +94,37 @@ proc site_x {x} {
     expr {$core_x + floor(($x - $core_x) / 0.054 + 1e-6) * 0.054}
 }
 
-# Engine bands: E0 to E3 north, E4 to E7 south, each a transition bank and a class map across its logic column
+# Engine bands: the first half of the engines north, the rest south, each tile a transition bank and a
+# class map across its logic column
 # The class map is flipped against the bank, so each macro's address pins face the other's read data.
-set tile_width [expr {$core_width / 4}]
-for {set tile 0} {$tile < 4} {incr tile} {
-    set west [site_x [expr {$core_x + $tile * $tile_width}]]
-    set east [expr {[site_x [expr {$core_x + ($tile + 1) * $tile_width}]] - $class_width}]
-    set north $tile
-    set south [expr {$tile + 4}]
-    place_bank u_engine_$north/u_transition/u_macro $west [expr {$core_top - $bank_height}] MY
-    place_bank u_engine_$north/u_class_map/u_macro $east [expr {$core_top - $class_height}] MX
-    place_bank u_engine_$south/u_transition/u_macro $west $core_y R180
-    place_bank u_engine_$south/u_class_map/u_macro $east $core_y R0
+# Macros that meet stand exactly edge to edge, because a gap under the spacing rule between their
+# obstructions cannot be routed.
+set engines [llength [lsearch -all -glob [lmap inst [$block getInsts] { string map {\\ {}} [$inst getName] }] \
+    u_engine_*/u_transition/u_macro]]
+set columns [expr {($engines + 1) / 2}]
+set tile_width [expr {$core_width / $columns}]
+for {set engine 0} {$engine < $engines} {incr engine} {
+    set column [expr {$engine % $columns}]
+    set west [site_x [expr {$core_x + $column * $tile_width}]]
+    set east [expr {[site_x [expr {$core_x + ($column + 1) * $tile_width}]] - $class_width}]
+    if {$column == $columns - 1} {
+        set east [expr {$core_right - $class_width}]
+    }
+    if {$engine < $columns} {
+        place_bank u_engine_$engine/u_transition/u_macro $west [expr {$core_top - $bank_height}] MY
+        place_bank u_engine_$engine/u_class_map/u_macro $east [expr {$core_top - $class_height}] MX
+    } else {
+        place_bank u_engine_$engine/u_transition/u_macro $west $core_y R180
+        place_bank u_engine_$engine/u_class_map/u_macro $east $core_y R0
+    }
 }
+puts "floorplan: $engines engines in $columns columns of [format %.1f $tile_width] um"
 
 # Replay band: bank pairs j and j+4 facing each other, pair 3 against the east edge, the intake to the west
 set replay_y [expr {$core_y + ($core_height - $bank_height) / 2}]
 for {set pair 0} {$pair < 4} {incr pair} {
     set pair_west [site_x [expr {$core_right - (4 - $pair) * $pair_width}]]
-    set pair_east [site_x [expr {$core_right - (3 - $pair) * $pair_width}]]
+    set pair_east [expr {$pair == 3 ? $core_right : [site_x [expr {$core_right - (3 - $pair) * $pair_width}]]}]
     place_bank u_replay/u_bank_$pair/u_macro $pair_west $replay_y MY
     place_bank u_replay/u_bank_[expr {$pair + 4}]/u_macro [expr {$pair_east - $bank_width}] $replay_y R0
 }
