@@ -7,5 +7,5 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 06_verdict_pins_in_channel,2026-12-25,39662b4,detailed placement,4.6,0.0,-6.5,,,15907,,trial: m_vrd pins moved from behind bank 7 to the south channel; m_vrd_ready path 63.5 ps against 65.1 ps with the same netlist, outputs 68.8 against 188.2 ps; pins kept at the middle
 07_setup_repair_at_placement,2026-12-25,e7ceff5,detailed placement,54.1,0.0,-6.9,,,16031,,repair_timing -setup after repair_design; from -67.6 ps (same netlist); 14233 cells resized; SLVT 7.1% of cells; RTL from the working tree
 08_flow_checks_on_bad_inputs,2026-12-25,c7466a1,global placement,,,,,,,,each CI check of the flow run on a spoiled copy of 3_1_global.odb or the SDC; all four stopped with exit 1
-09_engine_count_sizing,2026-12-25,c7813b9,synthesis,,,,,,,64917,sizing: 76003 cells at 8 engines (build/flow) 70190 at 7 (build/ne7) 64917 at 6 (build/ne6); 6 engines chosen as nearest 48000
-10_six_engine_placement,2026-12-25,c7813b9,detailed placement,63.0,0.0,-6.3,,,13351,,trial without the constraint check: 304 dead collector flops of absent engines are unclocked; core 205.7 x 308.6 um; 20 macros abutting exactly
+09_engine_count_sizing,2026-12-25,4388b2e,synthesis,,,,,,,64917,sizing: 76003 cells at 8 engines (build/flow) 70190 at 7 (build/ne7) 64917 at 6 (build/ne6); 6 engines chosen as nearest 48000
+10_six_engine_placement,2026-12-25,4388b2e,detailed placement,63.0,0.0,-6.3,,,13351,,RTL from the working tree; trial without the constraint check: 304 dead collector flops of absent engines are unclocked; core 205.7 x 308.6 um; 20 macros abutting exactly
