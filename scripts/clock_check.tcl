@@ -61,7 +61,7 @@ while {[llength $nets] > 0} {
       lappend sinks $pin_name
     } elseif {[regexp {^(SDF|DFF)} $cell]} {
       lappend sinks $pin_name
-    } elseif {[regexp {^(BUF|INV|HB|ICG)} $cell]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} $cell]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend network_pins "[$inst getName]/[[$output getMTerm] getName]"

@@ -90,7 +90,7 @@ proc next_stops {net port} {
         lappend stops [list flop $inst $parity]
       } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $cell]} {
         lappend queue [list [resolve [dict get $::pins_of($inst) Y]] $parity]
-      } elseif {$pin eq "A" && [regexp {^INV} $cell]} {
+      } elseif {$pin eq "A" && [regexp {^(INV|CKINV)} $cell]} {
         lappend queue [list [resolve [dict get $::pins_of($inst) Y]] [expr {1 - $parity}]]
       }
     }
@@ -111,7 +111,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   while 1 {
     set stops [next_stops $net $port]
     if {[llength $stops] != 1} {
-      cannot_trace "chain $chain splits or ends after $length flops: [llength $stops] stops ([lrange $stops 0 3])"
+      set net_loads {}
+      if {[info exists loads([resolve $net])]} {
+        foreach load [lrange $loads([resolve $net]) 0 7] {
+          lassign $load inst pin
+          lappend net_loads "$inst/$pin ($cell_of($inst))"
+        }
+      }
+      cannot_trace "chain $chain splits or ends after $length flops at net $net: [llength $stops] stops\
+        ([lrange $stops 0 3]); its loads: $net_loads"
     }
     lassign [lindex $stops 0] kind inst parity
     incr inversions $parity

@@ -40,7 +40,7 @@ while {[llength $nets] > 0} {
   $net setDoNotTouch 1
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {[$term isInputSignal] && [regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    if {[$term isInputSignal] && [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       incr clock_cells
       foreach output [$inst getITerms] {
