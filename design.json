@@ -19,12 +19,31 @@
     "rtl/rsv_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.066666, "target_ns": 1.066666}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "s_axil_aresetn", "active": "low", "sync": true}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.066666,
+      "target_ns": 1.066666
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "s_axil_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "rsv_slice_tb",
-    "files": ["tb/rsv_slice_tb.sv"],
+    "files": [
+      "model/rsv_model.sv",
+      "tb/rsv_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -41,16 +60,28 @@
       "+test=errors",
       "+test=pause",
       "+test=release"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rsv_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/rsv_slice/setup.tcl",
-    "sdc": ["constraints/rsv_slice.func.sdc", "constraints/rsv_slice.shift.sdc"]
+    "sdc": [
+      "constraints/rsv_slice.func.sdc"
+    ]
   },
-  "goal": {"figure": "hits_per_kcycle_per_engine", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "hits_per_kcycle_per_engine",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

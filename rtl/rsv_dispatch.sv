@@ -3,7 +3,7 @@
 module rsv_dispatch
   import rsv_pkg::*;
 #(
-  parameter int NUM_ENGINES = 8,
+  parameter int NUM_ENGINES = 6,
   parameter int ERROR_CREDITS = 4
 ) (
   input  logic                        clk,
@@ -83,11 +83,11 @@ module rsv_dispatch
   logic [5:0]       count_q;
 
   // credits
-  logic [CREDIT_BITS-1:0]       credit_q [8];
+  logic [CREDIT_BITS-1:0]       credit_q [NUM_ENGINES];
   logic [ERROR_CREDIT_BITS-1:0] error_credit_q;
 
   // picked hit
-  logic [7:0]  engine_valid_q;
+  logic [NUM_ENGINES-1:0] engine_valid_q;
   logic        error_valid_q;
   logic [4:0]  out_descriptor_q;
   logic [11:0] out_anchor_q;
@@ -216,7 +216,8 @@ module rsv_dispatch
 
   // Find the oldest hit that can leave
   always_comb begin
-    for (int e = 0; e < 8; e++) begin
+    credit_ok = '0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
       credit_ok[e] = credit_q[e] != '0;
     end
     for (int k = 0; k < DEPTH; k++) begin
@@ -314,12 +315,12 @@ module rsv_dispatch
   // Count hit and error credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int e = 0; e < 8; e++) begin
-        credit_q[e] <= e < NUM_ENGINES ? CREDIT_BITS'(ENGINE_HIT_CREDITS) : '0;
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        credit_q[e] <= CREDIT_BITS'(ENGINE_HIT_CREDITS);
       end
       error_credit_q <= ERROR_CREDIT_BITS'(ERROR_CREDITS);
     end else begin
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
         credit_q[e] <= credit_q[e] + CREDIT_BITS'(engine_hit_credit[e]) - CREDIT_BITS'(engine_pick[e]);
       end
       error_credit_q <= error_credit_q + ERROR_CREDIT_BITS'(error_credit) - ERROR_CREDIT_BITS'(pick_error);
@@ -332,7 +333,7 @@ module rsv_dispatch
       engine_valid_q <= '0;
       error_valid_q <= 1'b0;
     end else begin
-      engine_valid_q <= engine_pick;
+      engine_valid_q <= engine_pick[NUM_ENGINES-1:0];
       error_valid_q <= pick_error;
     end
   end
@@ -361,7 +362,7 @@ module rsv_dispatch
     out_code_q <= picked.code != '0 ? picked.code : 3'(ERROR_PAUSED);
   end
 
-  assign engine_hit_valid = engine_valid_q;
+  assign engine_hit_valid = 8'(engine_valid_q);
   assign engine_hit_descriptor = out_descriptor_q;
   // Look up the base after the register, because the descriptor is held while its hit is out
   assign engine_hit_base_line = {descriptor_base[out_descriptor_q*9 +: 9], 2'b00};

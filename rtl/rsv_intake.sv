@@ -294,14 +294,14 @@ module rsv_intake
   assign open_bytes = open_bytes_q;
 
   // Find the oldest held packet by its distance from the tail, in two cycles
-  // A free descriptor gets the top key bit, so the minimum is a held one whenever any is held. A result a
+  // A free descriptor's key is 512, so the minimum is a held one whenever any is held. A result a
   // cycle old is safe, because packets allocated since then lie at or beyond the head that it saw.
   always_comb begin
     logic [9:0] key [2*DESCRIPTORS-1];
     logic [8:0] base [2*DESCRIPTORS-1];
 
     for (int d = 0; d < DESCRIPTORS; d++) begin
-      key[DESCRIPTORS - 1 + d] = {~held_q[d], bases[d*9 +: 9] - tail_q[8:0]};
+      key[DESCRIPTORS - 1 + d] = held_q[d] ? {1'b0, bases[d*9 +: 9] - tail_q[8:0]} : 10'h200;
       base[DESCRIPTORS - 1 + d] = bases[d*9 +: 9];
     end
     for (int n = DESCRIPTORS - 2; n >= 3; n--) begin

@@ -1,7 +1,7 @@
 // Line crossbar
 
 module rsv_line_crossbar #(
-  parameter int NUM_ENGINES = 8
+  parameter int NUM_ENGINES = 6
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -27,19 +27,21 @@ module rsv_line_crossbar #(
   input  logic [8*128-1:0] read_data
 );
 
-  logic [7:0] request [8];
-  logic [7:0] grant [8];
-  logic [7:0] after_q [8];
+  localparam int N = NUM_ENGINES;
+
+  logic [N-1:0] request [8];
+  logic [N-1:0] grant [8];
+  logic [N-1:0] after_q [8];
 
   // owner and tag of each bank read, aligned with the bank's read-data register
-  logic [7:0] owner_q [3][8];
-  logic [2:0] tag_q [3][8];
+  logic [N-1:0] owner_q [3][8];
+  logic [2:0]   tag_q [3][8];
 
   // Sort the requests by bank
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      for (int e = 0; e < 8; e++) begin
-        request[b][e] = e < NUM_ENGINES && line_req_valid[e] && line_req_line[e*11 +: 3] == 3'(b);
+      for (int e = 0; e < N; e++) begin
+        request[b][e] = line_req_valid[e] && line_req_line[e*11 +: 3] == 3'(b);
       end
     end
   end
@@ -47,17 +49,17 @@ module rsv_line_crossbar #(
   // Grant each free bank round robin: engines after the last winner come first
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      logic [7:0] later;
-      logic [7:0] chosen;
+      logic [N-1:0] later;
+      logic [N-1:0] chosen;
 
       later = request[b] & after_q[b];
       chosen = '0;
-      for (int e = 7; e >= 0; e--) begin
+      for (int e = N - 1; e >= 0; e--) begin
         if (later != '0 ? later[e] : request[b][e]) begin
-          chosen = 8'd1 << e;
+          chosen = N'(1) << e;
         end
       end
-      grant[b] = (write_valid && write_group == b[2]) ? 8'd0 : chosen;
+      grant[b] = (write_valid && write_group == b[2]) ? '0 : chosen;
     end
   end
 
@@ -69,7 +71,7 @@ module rsv_line_crossbar #(
     end else begin
       for (int b = 0; b < 8; b++) begin
         if (grant[b] != '0) begin
-          after_q[b] <= ~((grant[b] << 1) - 8'd1);
+          after_q[b] <= ~((grant[b] << 1) - N'(1));
         end
       end
     end
@@ -79,10 +81,10 @@ module rsv_line_crossbar #(
   always_comb begin
     line_req_grant = '0;
     for (int b = 0; b < 8; b++) begin
-      line_req_grant = line_req_grant | grant[b];
+      line_req_grant[N-1:0] = line_req_grant[N-1:0] | grant[b];
       read_valid[b] = |grant[b];
       read_row[b*8 +: 8] = '0;
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < N; e++) begin
         if (grant[b][e]) begin
           read_row[b*8 +: 8] = read_row[b*8 +: 8] | line_req_line[e*11 + 3 +: 8];
         end
@@ -110,7 +112,7 @@ module rsv_line_crossbar #(
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       tag_q[0][b] <= '0;
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < N; e++) begin
         if (grant[b][e]) begin
           tag_q[0][b] <= line_req_tag[e*3 +: 3];
         end
@@ -122,10 +124,10 @@ module rsv_line_crossbar #(
 
   // Drive one AND-OR bus per engine
   always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      line_rsp_valid[e] = 1'b0;
-      line_rsp_tag[e*3 +: 3] = '0;
-      line_rsp_data[e*128 +: 128] = '0;
+    line_rsp_valid = '0;
+    line_rsp_tag = '0;
+    line_rsp_data = '0;
+    for (int e = 0; e < N; e++) begin
       for (int b = 0; b < 8; b++) begin
         line_rsp_valid[e] = line_rsp_valid[e] | owner_q[2][b][e];
         line_rsp_tag[e*3 +: 3] = line_rsp_tag[e*3 +: 3] | ({3{owner_q[2][b][e]}} & tag_q[2][b]);

@@ -3,7 +3,7 @@
 module rsv_slice
   import rsv_pkg::*;
 #(
-  parameter int NUM_ENGINES = 8
+  parameter int NUM_ENGINES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

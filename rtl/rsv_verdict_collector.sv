@@ -3,7 +3,7 @@
 module rsv_verdict_collector
   import rsv_pkg::*;
 #(
-  parameter int NUM_ENGINES = 8,
+  parameter int NUM_ENGINES = 6,
   parameter int ERROR_CREDITS = 4
 ) (
   input  logic            clk,
@@ -39,8 +39,10 @@ module rsv_verdict_collector
   output logic            event_error
 );
 
-  localparam int SOURCES = 9;
+  // Sources 0 to NUM_ENGINES - 1 are the engines, the last one is the dispatch.
+  localparam int SOURCES = NUM_ENGINES + 1;
   localparam int ENTRY_BITS = 38;
+  localparam int INDEX_BITS = $clog2(SOURCES);
 
   logic [SOURCES-1:0]    source_valid;
   logic [ENTRY_BITS-1:0] source_entry [SOURCES];
@@ -48,14 +50,22 @@ module rsv_verdict_collector
   logic [ENTRY_BITS-1:0] head [SOURCES];
   logic [SOURCES-1:0]    pop;
   logic [SOURCES-1:0]    selected;
-  logic [3:0]            selected_index;
-  logic [3:0]            last_q;
-  logic                  load;
+  logic [INDEX_BITS-1:0] selected_index;
+  logic [ENTRY_BITS-1:0] chosen;
+  logic [INDEX_BITS-1:0] last_q;
   logic                  take;
 
-  logic [SOURCES-1:0]    credit_q;
+  // output queue of two, the port register first
+  logic [1:0]            out_count_q;
   logic                  out_valid_q;
   logic [31:0]           out_data_q;
+  logic [31:0]           spare_data_q;
+  logic                  handshake;
+  logic                  load_port;
+  logic                  load_spare;
+  logic [1:0]            out_count_next;
+
+  logic [SOURCES-1:0]    credit_q;
   logic                  counted_q;
   logic [4:0]            descriptor_q;
   logic                  ready_q;
@@ -65,17 +75,17 @@ module rsv_verdict_collector
 
   // Gather the sources
   always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      source_valid[s] = s < NUM_ENGINES && engine_verdict_valid[s];
+    for (int s = 0; s < NUM_ENGINES; s++) begin
+      source_valid[s] = engine_verdict_valid[s];
       source_entry[s] = {1'b1, engine_verdict_descriptor[s*5 +: 5], engine_verdict_data[s*32 +: 32]};
     end
-    source_valid[8] = error_valid;
-    source_entry[8] = {error_counted, error_descriptor, error_data};
+    source_valid[NUM_ENGINES] = error_valid;
+    source_entry[NUM_ENGINES] = {error_counted, error_descriptor, error_data};
   end
 
   // Queue each source's verdicts up to its credits
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
-    localparam int DEPTH = s == 8 ? ERROR_CREDITS : ENGINE_VERDICT_CREDITS;
+    localparam int DEPTH = s == NUM_ENGINES ? ERROR_CREDITS : ENGINE_VERDICT_CREDITS;
     localparam int POINTER_BITS = $clog2(DEPTH);
 
     logic [POINTER_BITS-1:0] write_q;
@@ -129,9 +139,9 @@ module rsv_verdict_collector
     selected_index = '0;
     found = 1'b0;
     for (int k = 1; k <= SOURCES; k++) begin
-      logic [3:0] s;
+      logic [INDEX_BITS-1:0] s;
 
-      s = 4'((int'(last_q) + k) % SOURCES);
+      s = INDEX_BITS'((int'(last_q) + k) % SOURCES);
       if (nonempty[s] && !found) begin
         selected[s] = 1'b1;
         selected_index = s;
@@ -140,10 +150,11 @@ module rsv_verdict_collector
     end
   end
 
-  // Load the output register when it is empty or being taken
-  // m_vrd_ready reaches the load enable without a register, as a valid/ready output must.
-  assign load = !out_valid_q || m_vrd_ready;
-  assign take = load && |nonempty;
+  assign chosen = head[selected_index];
+
+  // Take a verdict whenever the output queue has room before this cycle's handshake
+  // The queue holds two, so m_vrd_ready reaches only the output registers and never the credits.
+  assign take = |nonempty && out_count_q != 2'd2;
   assign pop = take ? selected : '0;
 
   always_ff @(posedge clk) begin
@@ -154,25 +165,45 @@ module rsv_verdict_collector
     end
   end
 
+  // Move the output queue
+  assign handshake = out_valid_q && m_vrd_ready;
+  assign load_port = out_count_q == 2'd0 ? take : handshake;
+  assign load_spare = take && out_count_q == 2'd1 && !handshake;
+  assign out_count_next = out_count_q + 2'(take) - 2'(handshake);
+
   always_ff @(posedge clk) begin
     if (!rst_n || !rst_n_pin) begin
+      out_count_q <= '0;
       out_valid_q <= 1'b0;
-    end else if (load) begin
-      out_valid_q <= |nonempty;
+    end else begin
+      out_count_q <= out_count_next;
+      out_valid_q <= out_count_next != 2'd0;
     end
   end
 
-  logic out_clk;
+  logic port_clk;
+  logic spare_clk;
 
-  rsv_clock_gate u_out_gate (
+  rsv_clock_gate u_port_gate (
     .clk        (clk),
-    .enable     (take),
+    .enable     (load_port),
     .test_enable(scan_en),
-    .gated_clk  (out_clk)
+    .gated_clk  (port_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    out_data_q <= head[selected_index][31:0];
+  rsv_clock_gate u_spare_gate (
+    .clk        (clk),
+    .enable     (load_spare),
+    .test_enable(scan_en),
+    .gated_clk  (spare_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    out_data_q <= out_count_q == 2'd2 ? spare_data_q : chosen[31:0];
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data_q <= chosen[31:0];
   end
 
   assign m_vrd_valid = out_valid_q;
@@ -185,16 +216,16 @@ module rsv_verdict_collector
       counted_q <= 1'b0;
     end else begin
       credit_q <= pop;
-      counted_q <= take && head[selected_index][37];
+      counted_q <= take && chosen[37];
     end
   end
 
   always_ff @(posedge clk) begin
-    descriptor_q <= head[selected_index][36:32];
+    descriptor_q <= chosen[36:32];
   end
 
-  assign engine_verdict_credit = credit_q[7:0];
-  assign error_credit = credit_q[8];
+  assign engine_verdict_credit = 8'(credit_q[NUM_ENGINES-1:0]);
+  assign error_credit = credit_q[NUM_ENGINES];
   assign verdict_counted = counted_q;
   assign verdict_descriptor = descriptor_q;
 
