@@ -302,6 +302,7 @@ module rsv_dispatch
   assign count_next = count_q + 6'(accept && !bypass) - 6'(pick);
   assign ready_next = count_next + 6'(ready_q) < 6'(DEPTH);
 
+  // The pin register clears it too, so the port stops taking hits a cycle after rst_n falls.
   always_ff @(posedge clk) begin
     if (!rst_n || !rst_n_pin) begin
       ready_q <= 1'b0;

@@ -82,7 +82,7 @@ module rsv_intake
   logic [DESCRIPTORS-1:0] last_received_q;
   logic [6:0]             outstanding_q [DESCRIPTORS];
   logic [DESCRIPTORS*10-1:0] handles;
-  logic [DESCRIPTORS*9-1:0]  bases;
+  logic [DESCRIPTORS*10-1:0] bases;
 
   // update, event and status registers
   logic        update_valid_q;
@@ -115,14 +115,13 @@ module rsv_intake
   logic [DESCRIPTORS-1:0] answered;
   logic [DESCRIPTORS-1:0] closing;
   logic [DESCRIPTORS-1:0] release_now;
-  logic [9:0]  near_key_q [4];
-  logic [8:0]  near_base_q [4];
-  logic [9:0]  near_key_next [4];
+  logic [3:0]  near_held_next;
+  logic [9:0]  near_base_next [4];
+  logic [3:0]  near_held_q;
+  logic [9:0]  near_base_q [4];
   logic [9:0]  near_head_q;
-  logic [8:0]  near_base_next [4];
-  logic        none_held;
-  logic [8:0]  tail_step;
-  logic [8:0]  oldest_base;
+  logic        any_held;
+  logic [9:0]  oldest_base;
 
   logic [9:0]  used_blocks;
   logic [9:0]  free_blocks;
@@ -172,8 +171,19 @@ module rsv_intake
   assign block = first ? head_q[8:0] : write_block_q;
   assign stored_next = first ? 6'd1 : stored_q + 6'(store);
 
+  // Count a last beat's bytes from its contiguous tkeep
+  // Bit j of the count is the parity of every 2^j-th keep bit from bit 2^j - 1 on. This is shallower than
+  // an adder tree and holds for any run of ones that starts at bit 0, as the stream guarantees.
+  always_comb begin
+    for (int j = 0; j < 7; j++) begin
+      keep_count[j] = 1'b0;
+      for (int k = (1 << j) - 1; k < 64; k += 1 << j) begin
+        keep_count[j] = keep_count[j] ^ in_keep_q[k];
+      end
+    end
+  end
+
   // Count the packet length and the bytes written
-  assign keep_count = 7'($countones(in_keep_q));
   assign length_sum = (first ? 15'd0 : 15'(length_q)) + (in_last_q ? 15'(keep_count) : 15'd64);
   assign length_next = length_sum[14] ? 14'h3fff : length_sum[13:0];
   assign truncated = length_next > 14'(MAX_ANCHOR);
@@ -258,7 +268,7 @@ module rsv_intake
   for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_descriptor
     logic        gated_clk;
     logic [9:0]  handle_q;
-    logic [8:0]  base_q;
+    logic [9:0]  base_q;
     logic [11:0] bytes_q;
 
     rsv_clock_gate u_gate (
@@ -270,7 +280,7 @@ module rsv_intake
 
     always_ff @(posedge gated_clk) begin
       handle_q <= in_user_q;
-      base_q <= head_q[8:0];
+      base_q <= head_q;
     end
 
     always_ff @(posedge clk) begin
@@ -280,12 +290,12 @@ module rsv_intake
     end
 
     assign handles[d*10 +: 10] = handle_q;
-    assign bases[d*9 +: 9] = base_q;
+    assign bases[d*10 +: 10] = base_q;
+    assign descriptor_base[d*9 +: 9] = base_q[8:0];
     assign descriptor_bytes[d*12 +: 12] = bytes_q;
   end
 
   assign descriptor_handle = handles;
-  assign descriptor_base = bases;
 
   assign descriptor_matchable = held_q & current_q;
   assign descriptor_complete = complete_q;
@@ -293,34 +303,42 @@ module rsv_intake
   assign open_descriptor = open_descriptor_q;
   assign open_bytes = open_bytes_q;
 
-  // Find the oldest held packet by its distance from the tail, in two cycles
-  // A free descriptor's key is 512, so the minimum is a held one whenever any is held. A result a
-  // cycle old is safe, because packets allocated since then lie at or beyond the head that it saw.
+  // Find the oldest held packet, in two cycles
+  // Held bases all lie within 512 blocks ahead of the tail, so the sign of a 10-bit difference orders
+  // them. A result a cycle old is safe, because packets allocated since then lie at or beyond the head
+  // that it saw, and releases only let the tail move further.
+  function automatic logic older(logic held_a, logic [9:0] base_a, logic held_b, logic [9:0] base_b);
+    return held_a && (!held_b || 10'(base_a - base_b) >= 10'd512);
+  endfunction
+
   always_comb begin
-    logic [9:0] key [2*DESCRIPTORS-1];
-    logic [8:0] base [2*DESCRIPTORS-1];
+    logic       held [2*DESCRIPTORS-1];
+    logic [9:0] base [2*DESCRIPTORS-1];
 
     for (int d = 0; d < DESCRIPTORS; d++) begin
-      key[DESCRIPTORS - 1 + d] = held_q[d] ? {1'b0, bases[d*9 +: 9] - tail_q[8:0]} : 10'h200;
-      base[DESCRIPTORS - 1 + d] = bases[d*9 +: 9];
+      held[DESCRIPTORS - 1 + d] = held_q[d];
+      base[DESCRIPTORS - 1 + d] = bases[d*10 +: 10];
     end
     for (int n = DESCRIPTORS - 2; n >= 3; n--) begin
-      key[n] = key[2*n + 1] < key[2*n + 2] ? key[2*n + 1] : key[2*n + 2];
-      base[n] = key[2*n + 1] < key[2*n + 2] ? base[2*n + 1] : base[2*n + 2];
+      if (older(held[2*n + 1], base[2*n + 1], held[2*n + 2], base[2*n + 2])) begin
+        held[n] = held[2*n + 1];
+        base[n] = base[2*n + 1];
+      end else begin
+        held[n] = held[2*n + 2];
+        base[n] = base[2*n + 2];
+      end
     end
     for (int n = 0; n < 4; n++) begin
-      near_key_next[n] = key[3 + n];
+      near_held_next[n] = held[3 + n];
       near_base_next[n] = base[3 + n];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int n = 0; n < 4; n++) begin
-        near_key_q[n] <= 10'h200;
-      end
+      near_held_q <= '0;
     end else begin
-      near_key_q <= near_key_next;
+      near_held_q <= near_held_next;
     end
   end
 
@@ -330,20 +348,23 @@ module rsv_intake
   end
 
   always_comb begin
-    logic [9:0] key [2];
-    logic [8:0] base [2];
+    logic       held [2];
+    logic [9:0] base [2];
 
     for (int n = 0; n < 2; n++) begin
-      key[n] = near_key_q[2*n] < near_key_q[2*n + 1] ? near_key_q[2*n] : near_key_q[2*n + 1];
-      base[n] = near_key_q[2*n] < near_key_q[2*n + 1] ? near_base_q[2*n] : near_base_q[2*n + 1];
+      if (older(near_held_q[2*n], near_base_q[2*n], near_held_q[2*n + 1], near_base_q[2*n + 1])) begin
+        held[n] = near_held_q[2*n];
+        base[n] = near_base_q[2*n];
+      end else begin
+        held[n] = near_held_q[2*n + 1];
+        base[n] = near_base_q[2*n + 1];
+      end
     end
-    none_held = key[0][9] & key[1][9];
-    oldest_base = key[0] < key[1] ? base[0] : base[1];
+    any_held = held[0] | held[1];
+    oldest_base = older(held[0], base[0], held[1], base[1]) ? base[0] : base[1];
   end
 
   // Move the head past the stored beats and the tail up to the oldest held packet
-  assign tail_step = oldest_base - tail_q[8:0];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q <= '0;
@@ -352,7 +373,7 @@ module rsv_intake
       if (close) begin
         head_q <= head_q + 10'(stored_next);
       end
-      tail_q <= none_held ? near_head_q : tail_q + 10'(tail_step);
+      tail_q <= any_held ? oldest_base : near_head_q;
     end
   end
 
@@ -367,11 +388,12 @@ module rsv_intake
   assign open_after = beat ? ~in_last_q : open_q;
 
   // Load the ready register from the pins
-  // This is the one input path through logic: ready may fall only before a first beat.
+  // This is the one input path through logic. It lets ready fall only before a first beat.
   assign handshake = s_pkt_tvalid & tready_q;
   assign tready_next = handshake ? (~s_pkt_tlast | (open_after ? available_one : available_two))
                                  : (open_after | available_one);
 
+  // The pin register clears it too, so the port stops taking beats a cycle after rst_n falls.
   always_ff @(posedge clk) begin
     if (!rst_n || !rst_n_pin) begin
       tready_q <= 1'b0;

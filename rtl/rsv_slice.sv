@@ -149,7 +149,8 @@ module rsv_slice
   logic [63:0] pause_groups;
   logic [63:0] active_groups;
 
-  // Chains are stitched in layout
+  // Tie the scan outputs low
+  // The chains are stitched in layout, so scan_in stays unread here.
   assign scan_out = '0;
 
   // Register the core reset and fan it out

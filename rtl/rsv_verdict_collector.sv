@@ -171,6 +171,7 @@ module rsv_verdict_collector
   assign load_spare = take && out_count_q == 2'd1 && !handshake;
   assign out_count_next = out_count_q + 2'(take) - 2'(handshake);
 
+  // The pin register clears the queue too, so m_vrd_valid falls a cycle after rst_n does.
   always_ff @(posedge clk) begin
     if (!rst_n || !rst_n_pin) begin
       out_count_q <= '0;
