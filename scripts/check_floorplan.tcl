@@ -376,7 +376,7 @@ if {![file exists $chain_file]} {
             lappend core_lengths [llength $flops]
         }
 
-        # Follow the chain through the netlist, over buffers the repair may have added
+        # Follow the chain through the netlist, over buffers and inverters the repair may have added
         set driver [[$block findBTerm $in_port] getNet]
         set broken 0
         foreach name [concat $flops [list $out_port]] {
@@ -396,7 +396,7 @@ if {![file exists $chain_file]} {
                         set source [$term getInst]
                     }
                 }
-                if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} {
+                if {$source eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$source getMaster] getName]]} {
                     break
                 }
                 set load_net [[$source findITerm A] getNet]
