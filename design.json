@@ -47,6 +47,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=random_mix",
@@ -60,8 +61,7 @@
       "+test=errors",
       "+test=pause",
       "+test=release"
-    ],
-    "timescale": "1ns/1ps"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rsv_model.sv",
