@@ -53,7 +53,7 @@ package rsv_model_pkg;
 
   function automatic string verdict_text(bit [31:0] word);
     return $sformatf("tag %0d match %0d reason %0d group %0d value %0d",
-                     word[15:0], word[16], word[18:17], word[31:25], word[24:19]);
+                     word[15:0], word[16], word[18:17], word[31:26], word[25:19]);
   endfunction
 
   typedef class rsv_hit;
@@ -313,9 +313,10 @@ package rsv_model_pkg;
     // Packet intake
     function int free_lines();
       int used;
+      // the head stays at an open packet's base until its tlast, and its whole reservation is in use
       used = ring_head - ring_tail;
       if (held.size() > 0 && !held[held.size() - 1].complete)
-        used += RESERVATION_LINES - 4 * held[held.size() - 1].stored_beats;
+        used += RESERVATION_LINES;
       return RING_LINES - used;
     endfunction
 
@@ -333,7 +334,7 @@ package rsv_model_pkg;
       end
       lines = (oldest < 0) ? 0 : ring_head - oldest;
       if (held.size() > 0 && !held[held.size() - 1].complete)
-        lines += RESERVATION_LINES - 4 * held[held.size() - 1].stored_beats;
+        lines += RESERVATION_LINES;
     endfunction
 
     // Returns 0 when the first beat should not have been accepted

@@ -1,0 +1,2083 @@
+`timescale 1ns / 1ps
+
+// Verifier slice testbench
+
+module rsv_slice_tb;
+
+  import rsv_model_pkg::*;
+
+  localparam int TABLE_RESPONSE_LIMIT = 24;
+  localparam int LATENCY_BASE = 12;
+  localparam int ERROR_LATENCY = 12;
+
+  // The reset trees are pipelined, so the ports show a reset some cycles after the pin.
+  localparam int CORE_RESET_SETTLE = 8;
+  localparam int LITE_RESET_SETTLE = 4;
+
+  localparam bit [15:0] ADDRESS_ID = 16'h0000;
+  localparam bit [15:0] ADDRESS_CONFIG = 16'h0004;
+  localparam bit [15:0] ADDRESS_STATUS = 16'h0008;
+  localparam bit [15:0] ADDRESS_PAUSE_LO = 16'h0010;
+  localparam bit [15:0] ADDRESS_PAUSE_HI = 16'h0014;
+  localparam bit [15:0] ADDRESS_ACTIVE_LO = 16'h0018;
+  localparam bit [15:0] ADDRESS_ACTIVE_HI = 16'h001C;
+  localparam bit [15:0] ADDRESS_PKT_COUNT = 16'h0020;
+  localparam bit [15:0] ADDRESS_HIT_COUNT = 16'h0024;
+  localparam bit [15:0] ADDRESS_VERDICT_COUNT = 16'h0028;
+  localparam bit [15:0] ADDRESS_MATCH_COUNT = 16'h002C;
+  localparam bit [15:0] ADDRESS_ERROR_COUNT = 16'h0030;
+  localparam bit [15:0] ADDRESS_TRUNC_COUNT = 16'h0034;
+  localparam bit [15:0] ADDRESS_STAGE = 16'h0040;
+  localparam bit [15:0] ADDRESS_TABLE_CMD = 16'h0050;
+
+  localparam bit [1:0] RESP_OKAY = 2'b00;
+  localparam bit [1:0] RESP_SLVERR = 2'b10;
+  localparam bit [1:0] RESP_DECERR = 2'b11;
+
+  // Design ports
+  logic clk;
+  logic rst_n;
+  logic lite_clock_enable;
+  logic s_pkt_tvalid;
+  logic s_pkt_tready;
+  logic [511:0] s_pkt_tdata;
+  logic [63:0] s_pkt_tkeep;
+  logic s_pkt_tlast;
+  logic [9:0] s_pkt_tuser;
+  logic s_hit_valid;
+  logic s_hit_ready;
+  logic [63:0] s_hit_data;
+  logic m_vrd_valid;
+  logic m_vrd_ready;
+  logic [31:0] m_vrd_data;
+  logic s_axil_aresetn;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [15:0] s_axil_awaddr;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [15:0] s_axil_araddr;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  rsv_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lite_clock_enable(lite_clock_enable),
+    .s_pkt_tvalid(s_pkt_tvalid),
+    .s_pkt_tready(s_pkt_tready),
+    .s_pkt_tdata(s_pkt_tdata),
+    .s_pkt_tkeep(s_pkt_tkeep),
+    .s_pkt_tlast(s_pkt_tlast),
+    .s_pkt_tuser(s_pkt_tuser),
+    .s_hit_valid(s_hit_valid),
+    .s_hit_ready(s_hit_ready),
+    .s_hit_data(s_hit_data),
+    .m_vrd_valid(m_vrd_valid),
+    .m_vrd_ready(m_vrd_ready),
+    .m_vrd_data(m_vrd_data),
+    .s_axil_aresetn(s_axil_aresetn),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  longint watchdog_cycles;
+  int errors;
+  int engines;
+  rsv_model model;
+
+  // Own generator, so that every simulator draws the same stimulus
+  bit [63:0] random_state;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random32() % 100) < percent;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("[%0t] ERROR %s", $time, text);
+  endfunction
+
+  function automatic void check_model();
+    string text;
+    text = model.take_problem();
+    if (text != "")
+      fail(text);
+  endfunction
+
+  // Clock and divider phase
+  initial begin
+    clk = 0;
+    period_ns = 1.066666;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = !clk;
+  end
+
+  // Bench state shared by the sampling and driving processes
+  longint cycle;
+  longint lite_cycle;
+  bit lite_phase;
+  bit lite_edge;
+  event sampled;
+
+  // core reset control
+  int core_reset_left;
+  int core_reset_low_cycles;
+  bit core_reset_done;
+  int lite_reset_left;
+  int lite_reset_low_cycles;
+  bit lite_reset_done;
+
+  // packet stream
+  rsv_packet packet_queue[$];
+  rsv_packet sending;
+  int sending_beat;
+  bit packet_fire;
+  bit in_packet;
+  bit packets_enabled;
+  bit packet_hold;
+  int packet_valid_percent;
+  int packet_gap_max;
+  int packet_gap_left;
+  int packet_serial;
+  bit [9:0] next_handle;
+  rsv_packet last_packet;
+  longint packet_beats;
+
+  // hits
+  rsv_hit hit_queue[$];
+  rsv_hit presented_hit;
+  bit hit_fire;
+  bit hits_enabled;
+  bit serialize_hits;
+  int hit_valid_percent;
+  bit [15:0] next_tag;
+  longint last_hit_cycle;
+
+  // verdicts
+  bit verdict_fire;
+  bit verdict_valid_before;
+  bit verdict_ready_before;
+  logic [31:0] verdict_data_before;
+  longint verdict_appear_cycle;
+  int verdict_ready_percent;
+  bit verdict_stall;
+  longint verdicts_seen;
+  longint walked_verdicts;
+  int worst_latency_margin;
+  int latency_checked;
+  longint last_progress_cycle;
+
+  // throughput window
+  bit window_open;
+  longint window_verdicts;
+  longint window_walks;
+  bit [63:0] window_group_mask;
+  longint window_group_verdicts;
+
+  // traffic generator
+  typedef enum int {TRAFFIC_NONE, TRAFFIC_ROUNDS, TRAFFIC_RANDOM_MIX, TRAFFIC_SHORT, TRAFFIC_FUNCTIONAL}
+    traffic_t;
+  traffic_t traffic;
+  int traffic_packets_left;
+  int round_deck[$];
+  byte unsigned alphabet[$];
+  int group_limit_low;
+  int group_limit_high;
+  int long_walk_percent;
+
+  // AXI4-Lite requests, one write and one read at a time
+  typedef struct {
+    int id;
+    bit [15:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+  } axi_request_t;
+
+  typedef struct {
+    bit [1:0] response;
+    bit [31:0] data;
+    int latency;
+    bit aborted;
+  } axi_result_t;
+
+  axi_request_t write_requests[$];
+  axi_request_t read_requests[$];
+  axi_result_t axi_results[int];
+  int axi_next_id;
+  bit write_busy;
+  bit write_address_done;
+  bit write_data_done;
+  int write_id;
+  longint write_data_lite_cycle;
+  longint write_response_appear;
+  bit read_busy;
+  bit read_address_done;
+  int read_id;
+  bit b_valid_before;
+  bit b_ready_before;
+  logic [1:0] b_resp_before;
+  bit r_valid_before;
+  bit r_ready_before;
+  logic [33:0] r_payload_before;
+  int axi_ready_percent;
+  longint write_handshake_cycle;
+  bit [31:0] stage_shadow[4];
+  bit stage_known[4];
+  bit [63:0] pause_bits;
+  longint read_address_lite_cycle;
+
+  // Initial values
+  initial begin
+    errors = 0;
+    cycle = 0;
+    lite_cycle = 0;
+    lite_phase = 0;
+    lite_edge = 0;
+    rst_n = 0;
+    lite_clock_enable = 0;
+    s_axil_aresetn = 0;
+    scan_en = 0;
+    scan_in = '0;
+    s_pkt_tvalid = 0;
+    s_pkt_tdata = '0;
+    s_pkt_tkeep = '0;
+    s_pkt_tlast = 0;
+    s_pkt_tuser = '0;
+    s_hit_valid = 0;
+    s_hit_data = '0;
+    m_vrd_ready = 0;
+    s_axil_awvalid = 0;
+    s_axil_awaddr = '0;
+    s_axil_wvalid = 0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 0;
+    s_axil_arvalid = 0;
+    s_axil_araddr = '0;
+    s_axil_rready = 0;
+    core_reset_left = 24;
+    core_reset_low_cycles = 0;
+    core_reset_done = 0;
+    lite_reset_left = 12;
+    lite_reset_low_cycles = 0;
+    lite_reset_done = 0;
+    sending = null;
+    sending_beat = 0;
+    packet_fire = 0;
+    in_packet = 0;
+    packets_enabled = 1;
+    packet_hold = 0;
+    packet_valid_percent = 100;
+    packet_gap_max = 0;
+    packet_gap_left = 0;
+    packet_serial = 0;
+    next_handle = 0;
+    last_packet = null;
+    packet_beats = 0;
+    presented_hit = null;
+    hit_fire = 0;
+    hits_enabled = 1;
+    serialize_hits = 0;
+    hit_valid_percent = 100;
+    next_tag = 0;
+    last_hit_cycle = 0;
+    verdict_fire = 0;
+    verdict_valid_before = 0;
+    verdict_ready_before = 0;
+    verdict_data_before = '0;
+    verdict_appear_cycle = 0;
+    verdict_ready_percent = 100;
+    verdict_stall = 0;
+    verdicts_seen = 0;
+    walked_verdicts = 0;
+    worst_latency_margin = 1 << 30;
+    latency_checked = 0;
+    last_progress_cycle = 0;
+    window_open = 0;
+    window_verdicts = 0;
+    window_walks = 0;
+    window_group_mask = '1;
+    window_group_verdicts = 0;
+    traffic = TRAFFIC_NONE;
+    traffic_packets_left = 0;
+    group_limit_low = 0;
+    group_limit_high = 63;
+    long_walk_percent = 0;
+    axi_next_id = 0;
+    write_busy = 0;
+    write_address_done = 0;
+    write_data_done = 0;
+    write_id = 0;
+    write_data_lite_cycle = 0;
+    write_response_appear = 0;
+    read_busy = 0;
+    read_address_done = 0;
+    read_id = 0;
+    b_valid_before = 0;
+    b_ready_before = 0;
+    b_resp_before = '0;
+    r_valid_before = 0;
+    r_ready_before = 0;
+    r_payload_before = '0;
+    axi_ready_percent = 100;
+    write_handshake_cycle = 0;
+    pause_bits = '0;
+    read_address_lite_cycle = 0;
+    foreach (stage_shadow[i]) begin
+      stage_shadow[i] = '0;
+      stage_known[i] = 1;
+    end
+  end
+
+  // Sampling at every core edge
+
+  always @(posedge clk) begin
+    cycle++;
+    lite_edge = lite_phase;
+    lite_phase = lite_clock_enable;
+    if (lite_edge)
+      lite_cycle++;
+    sample_core();
+    if (lite_edge)
+      sample_lite();
+    if (cycle > watchdog_cycles) begin
+      $display("[%0t] ERROR watchdog: run %s still going after %0d cycles", $time, test_name, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (cycle - last_progress_cycle > 30000) begin
+      $display("[%0t] ERROR watchdog: no handshake on any port for 30000 cycles", $time);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    -> sampled;
+  end
+
+  task automatic sample_core();
+    rsv_expectation expectation;
+    bit good;
+    int limit;
+    int latency;
+    bit core_in_reset;
+
+    core_in_reset = !rst_n;
+    if (!rst_n)
+      core_reset_low_cycles++;
+    else
+      core_reset_low_cycles = 0;
+
+    // four-state checks on control outputs
+    if (core_reset_done) begin
+      if ($isunknown(s_pkt_tready))
+        fail("s_pkt_tready is unknown");
+      if ($isunknown(s_hit_ready))
+        fail("s_hit_ready is unknown");
+      if ($isunknown(m_vrd_valid))
+        fail("m_vrd_valid is unknown");
+      else if (m_vrd_valid && $isunknown(m_vrd_data))
+        fail("m_vrd_data is unknown while valid");
+      if ($isunknown(scan_out) || scan_out != 16'd0)
+        fail($sformatf("scan_out is %h, not tied low", scan_out));
+    end
+
+    // ports quiet in core reset
+    if (core_reset_low_cycles >= CORE_RESET_SETTLE) begin
+      if (s_pkt_tready !== 1'b0)
+        fail("s_pkt_tready is not low in core reset");
+      if (s_hit_ready !== 1'b0)
+        fail("s_hit_ready is not low in core reset");
+      if (m_vrd_valid !== 1'b0)
+        fail("m_vrd_valid is not low in core reset");
+    end
+
+    // packet stream
+    packet_fire = s_pkt_tvalid && s_pkt_tready === 1'b1;
+    if (in_packet && rst_n && s_pkt_tready !== 1'b1)
+      fail($sformatf("s_pkt_tready fell inside packet with handle %0d", sending == null ? -1 : sending.handle));
+    if (packet_fire && sending != null) begin
+      last_progress_cycle = cycle;
+      packet_beats++;
+      if (sending_beat == 0) begin
+        sending.first_accepted = 1;
+        sending.first_beat_cycle = cycle;
+        if (!model.first_beat(sending))
+          check_model();
+        foreach (sending.hits[i])
+          hit_queue.push_back(sending.hits[i]);
+      end
+      sending.beats_accepted++;
+      model.beat_written(sending, s_pkt_tlast);
+      if (s_pkt_tlast) begin
+        sending.tlast_accepted = 1;
+        in_packet = 0;
+        sending = null;
+        sending_beat = 0;
+        packet_gap_left = random_range(0, packet_gap_max);
+      end
+      else begin
+        in_packet = 1;
+        sending_beat++;
+      end
+    end
+
+    // hits
+    hit_fire = s_hit_valid && s_hit_ready === 1'b1;
+    if (hit_fire && presented_hit != null) begin
+      last_progress_cycle = cycle;
+      last_hit_cycle = cycle;
+      expectation = model.accept_hit(presented_hit.fields, presented_hit.packet, cycle);
+      check_model();
+      expectation.check_latency = presented_hit.check_latency;
+      if (presented_hit.must_be_paused)
+        expectation.must_be_paused = 1;
+      if (presented_hit.packet != null && presented_hit.fields.last)
+        presented_hit.packet.last_hit_sent = 1;
+      void'(hit_queue.pop_front());
+      presented_hit = null;
+    end
+
+    // verdicts: stability, latency and content
+    if (rst_n && core_reset_done && verdict_valid_before && !verdict_ready_before) begin
+      if (m_vrd_valid !== 1'b1)
+        fail("m_vrd_valid fell before m_vrd_ready");
+      else if (m_vrd_data !== verdict_data_before)
+        fail($sformatf("m_vrd_data changed while waiting: %h to %h", verdict_data_before, m_vrd_data));
+    end
+    if (m_vrd_valid === 1'b1 && (!verdict_valid_before || verdict_ready_before))
+      verdict_appear_cycle = cycle;
+    verdict_fire = m_vrd_valid === 1'b1 && m_vrd_ready;
+    if (verdict_fire) begin
+      last_progress_cycle = cycle;
+      verdicts_seen++;
+      good = model.take_verdict(m_vrd_data, expectation);
+      if (!good)
+        fail($sformatf("verdict at cycle %0d: %s", cycle, model.take_problem()));
+      if (expectation != null) begin
+        if (expectation.walked && m_vrd_data[18:17] != END_ERROR)
+          walked_verdicts++;
+        if (window_open) begin
+          window_verdicts++;
+          if (m_vrd_data[18:17] != END_ERROR)
+            window_walks++;
+          if (window_group_mask[expectation.hit.group])
+            window_group_verdicts++;
+        end
+        // an anchor past the length of a packet waits for its end, so only its error has no bound
+        if (expectation.check_latency && !(m_vrd_data[18:17] == END_ERROR && m_vrd_data[25:19] == ERROR_ANCHOR_RANGE
+                                           && expectation.hit.anchor <= 2048)) begin
+          limit = (m_vrd_data[18:17] == END_ERROR) ? ERROR_LATENCY : 2 * expectation.steps + LATENCY_BASE;
+          latency = int'(verdict_appear_cycle - 1 - expectation.accept_cycle);
+          latency_checked++;
+          if (limit - latency < worst_latency_margin)
+            worst_latency_margin = limit - latency;
+          if (latency > limit)
+            fail($sformatf("hit tag %0d: verdict after %0d cycles, limit %0d for %0d bytes", expectation.hit.tag,
+                           latency, limit, expectation.steps));
+        end
+      end
+    end
+    verdict_valid_before = m_vrd_valid === 1'b1;
+    verdict_ready_before = m_vrd_ready;
+    verdict_data_before = m_vrd_data;
+  endtask
+
+  task automatic sample_lite();
+    bit write_address_fire;
+    bit write_data_fire;
+    bit response_fire;
+    bit read_address_fire;
+    bit read_data_fire;
+    axi_result_t result;
+
+    if (!s_axil_aresetn)
+      lite_reset_low_cycles++;
+    else
+      lite_reset_low_cycles = 0;
+
+    if (lite_reset_done) begin
+      if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
+        fail("an AXI4-Lite ready or valid output is unknown");
+      if (s_axil_bvalid === 1'b1 && $isunknown(s_axil_bresp))
+        fail("s_axil_bresp is unknown while valid");
+      if (s_axil_rvalid === 1'b1 && $isunknown({s_axil_rresp, s_axil_rdata}))
+        fail("s_axil_rdata or s_axil_rresp is unknown while valid");
+    end
+
+    if (lite_reset_low_cycles >= LITE_RESET_SETTLE) begin
+      if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
+        fail("AXI4-Lite ready or valid outputs are not low in reset");
+    end
+
+    // response stability
+    if (s_axil_aresetn && lite_reset_done) begin
+      if (b_valid_before && !b_ready_before && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== b_resp_before))
+        fail("s_axil_bvalid or s_axil_bresp changed before s_axil_bready");
+      if (r_valid_before && !r_ready_before
+          && (s_axil_rvalid !== 1'b1 || {s_axil_rresp, s_axil_rdata} !== r_payload_before))
+        fail("s_axil_rvalid, s_axil_rdata or s_axil_rresp changed before s_axil_rready");
+    end
+
+    write_address_fire = s_axil_awvalid && s_axil_awready === 1'b1;
+    write_data_fire = s_axil_wvalid && s_axil_wready === 1'b1;
+    response_fire = s_axil_bvalid === 1'b1 && s_axil_bready;
+    read_address_fire = s_axil_arvalid && s_axil_arready === 1'b1;
+    read_data_fire = s_axil_rvalid === 1'b1 && s_axil_rready;
+
+    if (s_axil_aresetn) begin
+      if (write_address_fire)
+        write_address_done = 1;
+      if (write_data_fire) begin
+        write_data_done = 1;
+        write_data_lite_cycle = lite_cycle;
+        write_handshake_cycle = cycle;
+      end
+      if (s_axil_bvalid === 1'b1 && !(b_valid_before && !b_ready_before))
+        write_response_appear = lite_cycle;
+      if (response_fire) begin
+        if (!write_busy || !write_address_done || !write_data_done)
+          fail("write response without a write in flight");
+        else begin
+          result.response = s_axil_bresp;
+          result.data = '0;
+          result.latency = int'(write_response_appear - 1 - write_data_lite_cycle);
+          result.aborted = 0;
+          axi_results[write_id] = result;
+          write_busy = 0;
+        end
+        last_progress_cycle = cycle;
+      end
+      if (read_address_fire) begin
+        read_address_done = 1;
+        read_address_lite_cycle = lite_cycle;
+      end
+      if (read_data_fire) begin
+        if (!read_busy || !read_address_done)
+          fail("read data without a read in flight");
+        else begin
+          result.response = s_axil_rresp;
+          result.data = s_axil_rdata;
+          result.latency = 0;
+          result.aborted = 0;
+          axi_results[read_id] = result;
+          read_busy = 0;
+        end
+        last_progress_cycle = cycle;
+      end
+    end
+
+    b_valid_before = s_axil_bvalid === 1'b1;
+    b_ready_before = s_axil_bready;
+    b_resp_before = s_axil_bresp;
+    r_valid_before = s_axil_rvalid === 1'b1;
+    r_ready_before = s_axil_rready;
+    r_payload_before = {s_axil_rresp, s_axil_rdata};
+  endtask
+
+  // Driving at every falling edge
+
+  always @(negedge clk) begin
+    lite_clock_enable = !lite_clock_enable;
+    drive_core_reset();
+    if (lite_edge)
+      drive_lite_reset();
+    drive_packets();
+    drive_hits();
+    drive_verdict_ready();
+    if (lite_edge)
+      drive_axi();
+  end
+
+  task automatic drive_core_reset();
+    if (core_reset_left > 0) begin
+      if (rst_n)
+        upstream_reset();
+      rst_n = 0;
+      core_reset_left--;
+    end
+    else if (!rst_n) begin
+      rst_n = 1;
+      core_reset_done = 1;
+      model.drop_lost();
+      model.core_reset();
+    end
+  endtask
+
+  // The neighbours are reset with the core: drop the packet in flight and every hit not yet sent.
+  task automatic upstream_reset();
+    if (sending != null) begin
+      sending.interrupted = 1;
+      if (sending_beat == 0)
+        packet_queue.push_front(sending);
+    end
+    sending = null;
+    sending_beat = 0;
+    in_packet = 0;
+    s_pkt_tvalid = 0;
+    hit_queue.delete();
+    presented_hit = null;
+    s_hit_valid = 0;
+    packet_gap_left = 0;
+    model.mark_all_lost();
+    model.core_reset();
+  endtask
+
+  task automatic drive_lite_reset();
+    if (lite_reset_left > 0) begin
+      s_axil_aresetn = 0;
+      lite_reset_left--;
+      abort_axi();
+    end
+    else if (!s_axil_aresetn) begin
+      s_axil_aresetn = 1;
+      lite_reset_done = 1;
+      foreach (stage_shadow[i]) begin
+        stage_shadow[i] = '0;
+        stage_known[i] = 1;
+      end
+    end
+  endtask
+
+  task automatic abort_axi();
+    axi_result_t result;
+    result.response = '0;
+    result.data = '0;
+    result.latency = 0;
+    result.aborted = 1;
+    if (write_busy)
+      axi_results[write_id] = result;
+    if (read_busy)
+      axi_results[read_id] = result;
+    write_busy = 0;
+    read_busy = 0;
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_arvalid = 0;
+  endtask
+
+  task automatic drive_packets();
+    if (!rst_n) begin
+      s_pkt_tvalid = 0;
+      return;
+    end
+    if (s_pkt_tvalid && !packet_fire)
+      return;
+    s_pkt_tvalid = 0;
+    if (sending == null) begin
+      if (packet_gap_left > 0) begin
+        packet_gap_left--;
+        return;
+      end
+      if (packet_queue.size() == 0)
+        refill_packets();
+      if (packet_queue.size() == 0 || !packets_enabled)
+        return;
+      sending = packet_queue.pop_front();
+      sending_beat = 0;
+    end
+    if (packet_hold && sending.stall_beat == sending_beat)
+      return;
+    if (!chance(packet_valid_percent))
+      return;
+    s_pkt_tvalid = 1;
+    s_pkt_tdata = sending.beat_data(sending_beat);
+    s_pkt_tkeep = sending.keep(sending_beat);
+    s_pkt_tlast = (sending_beat == sending.beats() - 1);
+    s_pkt_tuser = sending.handle;
+  endtask
+
+  task automatic drive_hits();
+    rsv_hit hit;
+    if (!rst_n) begin
+      s_hit_valid = 0;
+      return;
+    end
+    if (s_hit_valid && !hit_fire)
+      return;
+    s_hit_valid = 0;
+    if (!hits_enabled || hit_queue.size() == 0)
+      return;
+    hit = hit_queue[0];
+    if (hit.packet != null && hit.packet.beats_accepted <= hit.after_beat)
+      return;
+    if (serialize_hits && model.pending.size() > 0)
+      return;
+    if (!chance(hit_valid_percent))
+      return;
+    while (model.tag_in_use(next_tag))
+      next_tag++;
+    hit.fields.tag = next_tag;
+    next_tag++;
+    presented_hit = hit;
+    s_hit_valid = 1;
+    s_hit_data = pack_hit(hit.fields);
+  endtask
+
+  task automatic drive_verdict_ready();
+    if (verdict_stall)
+      m_vrd_ready = 0;
+    else
+      m_vrd_ready = chance(verdict_ready_percent);
+  endtask
+
+  task automatic drive_axi();
+    axi_request_t request;
+    s_axil_bready = s_axil_aresetn && chance(axi_ready_percent);
+    s_axil_rready = s_axil_aresetn && chance(axi_ready_percent);
+    if (!s_axil_aresetn)
+      return;
+
+    if (write_busy) begin
+      if (write_address_done)
+        s_axil_awvalid = 0;
+      if (write_data_done)
+        s_axil_wvalid = 0;
+    end
+    else if (write_requests.size() > 0) begin
+      request = write_requests.pop_front();
+      write_busy = 1;
+      write_id = request.id;
+      write_address_done = 0;
+      write_data_done = 0;
+      s_axil_awvalid = 1;
+      s_axil_awaddr = request.address;
+      s_axil_wvalid = 1;
+      s_axil_wdata = request.data;
+      s_axil_wstrb = request.strobe;
+    end
+
+    if (read_busy) begin
+      if (read_address_done)
+        s_axil_arvalid = 0;
+    end
+    else if (read_requests.size() > 0) begin
+      request = read_requests.pop_front();
+      read_busy = 1;
+      read_id = request.id;
+      read_address_done = 0;
+      s_axil_arvalid = 1;
+      s_axil_araddr = request.address;
+    end
+  endtask
+
+  // Traffic generation
+
+  function automatic bit [9:0] take_handle();
+    bit [9:0] handle;
+    handle = next_handle;
+    for (int tries = 0; tries < 1024 && model.find_handle(handle) != null; tries++)
+      handle++;
+    next_handle = handle + 1;
+    return handle;
+  endfunction
+
+  function automatic rsv_packet make_packet(int length);
+    rsv_packet packet;
+    bit [9:0] handle;
+    handle = take_handle();
+    packet = new(packet_serial, handle, length);
+    packet_serial++;
+    foreach (packet.data[i])
+      packet.data[i] = alphabet[random_range(0, alphabet.size() - 1)];
+    return packet;
+  endfunction
+
+  function automatic rsv_hit add_hit(rsv_packet packet, int group, int anchor, bit last, int after_beat);
+    rsv_hit hit;
+    hit = new();
+    hit.fields.handle = packet.handle;
+    hit.fields.anchor = anchor;
+    hit.fields.group = group;
+    hit.fields.last = last;
+    hit.fields.tag = 0;
+    hit.packet = packet;
+    hit.after_beat = after_beat;
+    hit.check_latency = 0;
+    hit.must_be_paused = 0;
+    packet.hits.push_back(hit);
+    packet.hit_count++;
+    return hit;
+  endfunction
+
+  // A hit on its own, for a handle that no held packet has
+  function automatic rsv_hit loose_hit(bit [9:0] handle, int group, int anchor);
+    rsv_hit hit;
+    hit = new();
+    hit.fields.handle = handle;
+    hit.fields.anchor = anchor;
+    hit.fields.group = group;
+    hit.fields.last = 1;
+    hit.fields.tag = 0;
+    hit.packet = null;
+    hit.after_beat = 0;
+    hit.check_latency = 0;
+    hit.must_be_paused = 0;
+    return hit;
+  endfunction
+
+  function automatic bit [9:0] unused_handle();
+    bit [9:0] handle;
+    handle = next_handle + 10'd512;
+    for (int tries = 0; tries < 1024 && model.find_handle(handle) != null; tries++)
+      handle++;
+    return handle;
+  endfunction
+
+  // Deal engines in shuffled rounds, so that every engine gets one hit a round
+  function automatic int dealt_group();
+    int index;
+    int swap;
+    if (round_deck.size() == 0) begin
+      for (int engine = 0; engine < engines; engine++)
+        round_deck.push_back(engine);
+      for (int i = engines - 1; i > 0; i--) begin
+        index = random_range(0, i);
+        swap = round_deck[i];
+        round_deck[i] = round_deck[index];
+        round_deck[index] = swap;
+      end
+    end
+    return 8 * round_deck.pop_front() + random_range(0, 7);
+  endfunction
+
+  function automatic int random_group();
+    return random_range(group_limit_low, group_limit_high);
+  endfunction
+
+  // A group whose column walks no further than the random tables end it
+  function automatic int walk_group();
+    return 8 * random_range(0, engines - 1) + random_range(0, 6);
+  endfunction
+
+  function automatic void refill_packets();
+    rsv_packet packet;
+    int beats;
+    int length;
+    int hits;
+    int anchor;
+    int group;
+    int limit;
+
+    if (traffic == TRAFFIC_NONE || traffic_packets_left == 0)
+      return;
+    if (traffic_packets_left > 0)
+      traffic_packets_left--;
+
+    case (traffic)
+      TRAFFIC_ROUNDS: begin
+        beats = random_range(1, 6);
+        length = 64 * (beats - 1) + random_range(beats == 1 ? 32 : 1, 64);
+        hits = random_range(1, 3);
+      end
+      TRAFFIC_RANDOM_MIX: begin
+        length = random_range(64, 1500);
+        hits = random_range(1, 3);
+      end
+      TRAFFIC_SHORT: begin
+        length = 64;
+        hits = 1;
+      end
+      default: begin
+        case (random_range(0, 9))
+          0: length = random_range(2049, 3000);
+          1, 2: length = random_range(300, 2048);
+          default: length = random_range(1, 300);
+        endcase
+        hits = random_range(1, 3);
+      end
+    endcase
+
+    packet = make_packet(length);
+    for (int i = 0; i < hits; i++) begin
+      case (traffic)
+        TRAFFIC_ROUNDS, TRAFFIC_SHORT: group = dealt_group();
+        default: group = random_group();
+      endcase
+      if (traffic == TRAFFIC_FUNCTIONAL) begin
+        limit = (length > 2048) ? 2048 : length;
+        if (group % 8 == 7)
+          anchor = random_range(0, limit > 96 ? 96 : limit);
+        else if (chance(5))
+          anchor = random_range(limit + 1, limit + 70);
+        else
+          anchor = random_range(0, limit);
+      end
+      else
+        anchor = random_range(32, length);
+      void'(add_hit(packet, group, anchor, i == hits - 1, 0));
+    end
+    packet_queue.push_back(packet);
+  endfunction
+
+  // Register access
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(sampled);
+  endtask
+
+  task automatic axi_write(input bit [15:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                           output axi_result_t result);
+    axi_request_t request;
+    request.id = axi_next_id++;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    write_requests.push_back(request);
+    while (!axi_results.exists(request.id))
+      @(sampled);
+    result = axi_results[request.id];
+    axi_results.delete(request.id);
+  endtask
+
+  task automatic axi_read(input bit [15:0] address, output axi_result_t result);
+    axi_request_t request;
+    request.id = axi_next_id++;
+    request.address = address;
+    request.data = '0;
+    request.strobe = '0;
+    read_requests.push_back(request);
+    while (!axi_results.exists(request.id))
+      @(sampled);
+    result = axi_results[request.id];
+    axi_results.delete(request.id);
+  endtask
+
+  task automatic register_write(bit [15:0] address, bit [31:0] data, bit [1:0] expected = RESP_OKAY);
+    axi_result_t result;
+    axi_write(address, data, 4'hF, result);
+    if (result.aborted)
+      fail($sformatf("write of %h cut by a reset", address));
+    else if (result.response != expected)
+      fail($sformatf("write of %h answered %b, expected %b", address, result.response, expected));
+  endtask
+
+  task automatic register_read(input bit [15:0] address, output bit [31:0] data,
+                               input bit [1:0] expected = RESP_OKAY);
+    axi_result_t result;
+    axi_read(address, result);
+    data = result.data;
+    if (result.aborted)
+      fail($sformatf("read of %h cut by a reset", address));
+    else if (result.response != expected)
+      fail($sformatf("read of %h answered %b, expected %b", address, result.response, expected));
+  endtask
+
+  task automatic expect_register(bit [15:0] address, bit [31:0] expected, bit [31:0] mask = '1);
+    bit [31:0] data;
+    register_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+  endtask
+
+  function automatic bit [31:0] table_command_word(int engine, bit [1:0] table_code, bit [7:0] row, bit write);
+    bit [31:0] word;
+    word = '0;
+    word[7:0] = row;
+    word[10:8] = engine;
+    word[13:12] = table_code;
+    word[16] = write;
+    return word;
+  endfunction
+
+  task automatic table_command(input int engine, input bit [1:0] table_code, input bit [7:0] row, input bit write,
+                               output axi_result_t result);
+    axi_write(ADDRESS_TABLE_CMD, table_command_word(engine, table_code, row, write), 4'hF, result);
+    if (!result.aborted && result.latency > TABLE_RESPONSE_LIMIT)
+      fail($sformatf("table access took %0d register cycles to respond", result.latency));
+  endtask
+
+  task automatic stage_write(int word, bit [31:0] data);
+    if (stage_known[word] && stage_shadow[word] == data)
+      return;
+    register_write(ADDRESS_STAGE + 16'(4 * word), data);
+    stage_shadow[word] = data;
+    stage_known[word] = 1;
+  endtask
+
+  task automatic table_write(int engine, bit [1:0] table_code, bit [7:0] row, bit [127:0] data);
+    axi_result_t result;
+    if (table_code == TABLE_TRANSITION) begin
+      for (int word = 0; word < 4; word++)
+        stage_write(word, data[32 * word +: 32]);
+    end
+    else
+      stage_write(0, data[31:0]);
+    table_command(engine, table_code, row, 1, result);
+    if (result.aborted || result.response != RESP_OKAY)
+      fail($sformatf("table write engine %0d table %0d row %0d answered %b", engine, table_code, row,
+                     result.response));
+    else
+      model.write_table(engine, table_code, row, data);
+  endtask
+
+  task automatic table_read(input int engine, input bit [1:0] table_code, input bit [7:0] row,
+                            output bit [127:0] data);
+    axi_result_t result;
+    bit [31:0] word;
+    table_command(engine, table_code, row, 0, result);
+    if (result.aborted || result.response != RESP_OKAY)
+      fail($sformatf("table read engine %0d table %0d row %0d answered %b", engine, table_code, row,
+                     result.response));
+    for (int index = 0; index < 4; index++) begin
+      register_read(ADDRESS_STAGE + 16'(4 * index), word);
+      data[32 * index +: 32] = word;
+      stage_shadow[index] = word;
+      stage_known[index] = 1;
+    end
+  endtask
+
+  task automatic check_table_row(int engine, bit [1:0] table_code, bit [7:0] row);
+    bit [127:0] data;
+    bit [127:0] expected;
+    bit [127:0] mask;
+    table_read(engine, table_code, row, data);
+    expected = model.read_table(engine, table_code, row);
+    mask = (table_code == TABLE_START_STATE) ? 128'h7F : '1;
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("engine %0d table %0d row %0d reads %h, expected %h", engine, table_code, row, data,
+                     expected));
+  endtask
+
+  task automatic set_pause(bit [63:0] groups);
+    for (int group = 0; group < 64; group++)
+      if (groups[group] != pause_bits[group])
+        model.set_pause_possible(group, groups[group]);
+    register_write(ADDRESS_PAUSE_LO, groups[31:0]);
+    register_write(ADDRESS_PAUSE_HI, groups[63:32]);
+    wait_cycles(2);
+    for (int group = 0; group < 64; group++)
+      model.set_pause_settled(group, groups[group]);
+    pause_bits = groups;
+  endtask
+
+  // Tables
+
+  function automatic bit [15:0] entry(bit [6:0] next, bit accept, bit fail_flag, bit [6:0] limit);
+    return {limit, fail_flag, accept, next};
+  endfunction
+
+  // Chain of 32 states that accepts at the 32nd byte, for every column and byte
+  task automatic load_chain_tables();
+    bit [127:0] row;
+    $display("[%0t] loading chain tables", $time);
+    alphabet.delete();
+    alphabet.push_back(8'h00);
+    alphabet.push_back(8'h5A);
+    alphabet.push_back(8'hA7);
+    alphabet.push_back(8'hFF);
+    for (int state = 0; state < 32; state++) begin
+      for (int column = 0; column < 8; column++)
+        row[16 * column +: 16] = (state == 31) ? entry(7'h55, 1, 0, 0) : entry(7'(state + 1), 0, 0, 0);
+      for (int engine = 0; engine < engines; engine++)
+        table_write(engine, TABLE_TRANSITION, 8'(2 * state), row);
+    end
+    foreach (alphabet[i])
+      for (int engine = 0; engine < engines; engine++)
+        table_write(engine, TABLE_CLASS_MAP, alphabet[i], 128'd0);
+    for (int engine = 0; engine < engines; engine++)
+      for (int column = 0; column < 8; column++)
+        table_write(engine, TABLE_START_STATE, 8'(column), 128'd0);
+    $display("[%0t] chain tables loaded", $time);
+  endtask
+
+  // Random tables over eight states and sixteen byte values; column 7 walks to the packet start
+  task automatic load_random_tables();
+    bit [127:0] row;
+    bit [31:0] classes;
+    bit [6:0] next;
+    bit accept;
+    bit fail_flag;
+    bit [6:0] limit;
+    int value;
+    bit taken[256];
+
+    $display("[%0t] loading random tables", $time);
+    alphabet.delete();
+    foreach (taken[i])
+      taken[i] = 0;
+    while (alphabet.size() < 16) begin
+      value = random_range(0, 255);
+      if (alphabet.size() == 0)
+        value = 0;
+      else if (alphabet.size() == 1)
+        value = 255;
+      if (!taken[value]) begin
+        taken[value] = 1;
+        alphabet.push_back(8'(value));
+      end
+    end
+
+    for (int engine = 0; engine < engines; engine++) begin
+      for (int row_index = 0; row_index < 16; row_index++) begin
+        for (int column = 0; column < 8; column++) begin
+          accept = chance(9);
+          fail_flag = !accept && chance(9);
+          limit = chance(30) ? 7'(random_range(1, 127)) : 7'd0;
+          if (chance(15))
+            limit = 7'(random_range(1, 12));
+          next = (accept || fail_flag) ? 7'(random_range(0, 127)) : 7'(random_range(0, 7));
+          row[16 * column +: 16] = entry(next, accept, fail_flag, limit);
+        end
+        // class 15 is the long walk of column 7
+        if (row_index % 2 == 1)
+          row[127:112] = entry(7'((row_index / 2 + 1) % 8), 0, 0, 0);
+        table_write(engine, TABLE_TRANSITION, 8'(row_index), row);
+      end
+      foreach (alphabet[i]) begin
+        for (int column = 0; column < 7; column++)
+          classes[4 * column +: 4] = 4'(random_range(0, 15));
+        classes[31:28] = 4'hF;
+        table_write(engine, TABLE_CLASS_MAP, alphabet[i], {96'd0, classes});
+      end
+      for (int column = 0; column < 8; column++)
+        table_write(engine, TABLE_START_STATE, 8'(column), 128'(random_range(0, 7)));
+    end
+    $display("[%0t] random tables loaded", $time);
+  endtask
+
+  // Common steps
+
+  task automatic wait_reset_done();
+    while (!core_reset_done || !lite_reset_done || !rst_n || !s_axil_aresetn)
+      @(sampled);
+    wait_cycles(8);
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    core_reset_left = length;
+    @(sampled);
+    while (!rst_n)
+      @(sampled);
+  endtask
+
+  // The register reset clears PAUSE, so paused groups may answer either way until it ends
+  task automatic lite_reset_start(int length);
+    for (int group = 0; group < 64; group++)
+      if (pause_bits[group])
+        model.set_pause_possible(group, 0);
+    lite_reset_left = length;
+    while (s_axil_aresetn)
+      @(sampled);
+  endtask
+
+  task automatic lite_reset_finish();
+    while (lite_reset_left > 0 || !s_axil_aresetn)
+      @(sampled);
+    for (int group = 0; group < 64; group++)
+      model.set_pause_settled(group, 0);
+    pause_bits = '0;
+  endtask
+
+  task automatic lite_reset_pulse(int length);
+    lite_reset_start(length);
+    lite_reset_finish();
+  endtask
+
+  // Wait until the write channel has taken a request and its data handshake is done
+  task automatic wait_write_data(int request_id);
+    while (!(write_busy && write_id == request_id) && !axi_results.exists(request_id))
+      @(sampled);
+    while (write_busy && write_id == request_id && !write_data_done)
+      @(sampled);
+  endtask
+
+  task automatic check_identity();
+    bit [31:0] config_word;
+    expect_register(ADDRESS_ID, 32'h5253_5601);
+    register_read(ADDRESS_CONFIG, config_word);
+    if (engines == 0) begin
+      engines = config_word[3:0];
+      if (engines < 6 || engines > 8) begin
+        fail($sformatf("CONFIG shows %0d engines, outside 6 to 8", engines));
+        engines = 6;
+      end
+      model.num_engines = engines;
+      group_limit_high = 8 * engines - 1;
+      $display("[%0t] CONFIG shows %0d engines", $time, engines);
+    end
+    else if (config_word[3:0] != engines)
+      fail($sformatf("CONFIG changed to %0d engines", config_word[3:0]));
+  endtask
+
+  // Stop generating and wait until every packet is sent and every hit answered
+  task automatic drain(int limit_cycles);
+    longint start;
+    start = cycle;
+    while (traffic != TRAFFIC_NONE && traffic_packets_left > 0 && cycle - start < limit_cycles)
+      @(sampled);
+    traffic = TRAFFIC_NONE;
+    while (packet_queue.size() > 0 || sending != null || hit_queue.size() > 0 || model.pending.size() > 0) begin
+      @(sampled);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("traffic did not drain in %0d cycles: %0d packets, %0d hits, %0d verdicts pending",
+                       limit_cycles, packet_queue.size() + (sending != null), hit_queue.size(),
+                       model.pending.size()));
+        foreach (model.pending[tag])
+          if (tag < 5000)
+            $display("  pending hit tag %0d group %0d anchor %0d", tag, model.pending[tag].hit.group,
+                     model.pending[tag].hit.anchor);
+        return;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  // STATUS and counters against the model, once traffic has drained
+  task automatic check_quiet_state();
+    bit [31:0] status;
+    register_read(ADDRESS_STATUS, status);
+    if (status[5:0] != model.held.size())
+      fail($sformatf("STATUS shows %0d descriptors held, expected %0d", status[5:0], model.held.size()));
+    if (status[19:8] != model.free_lines())
+      fail($sformatf("STATUS shows %0d free ring lines, expected %0d", status[19:8], model.free_lines()));
+    if (status[25:24] != 2'b00)
+      fail($sformatf("STATUS shows reset or table busy bits %b when quiet", status[25:24]));
+    expect_register(ADDRESS_ACTIVE_LO, 0);
+    expect_register(ADDRESS_ACTIVE_HI, 0);
+    expect_register(ADDRESS_PKT_COUNT, model.packet_count);
+    expect_register(ADDRESS_HIT_COUNT, model.hit_count);
+    expect_register(ADDRESS_VERDICT_COUNT, model.verdict_count);
+    expect_register(ADDRESS_MATCH_COUNT, model.match_count);
+    expect_register(ADDRESS_ERROR_COUNT, model.error_count);
+    expect_register(ADDRESS_TRUNC_COUNT, model.truncated_count);
+    $display("[%0t] quiet state checked: %0d descriptors held, %0d free lines, %0d packets, %0d hits, %0d verdicts",
+             $time, status[5:0], status[19:8], model.packet_count, model.hit_count, model.verdict_count);
+  endtask
+
+  task automatic start_traffic(traffic_t kind, int packets);
+    traffic = kind;
+    traffic_packets_left = packets;
+  endtask
+
+  function automatic void open_window();
+    window_open = 1;
+    window_verdicts = 0;
+    window_walks = 0;
+    window_group_verdicts = 0;
+  endfunction
+
+  // Verdicts per 1,000 cycles over a window of steady traffic
+  task automatic measure_rate(int warm_cycles, int window_cycles, output real rate, output real group_rate);
+    wait_cycles(warm_cycles);
+    open_window();
+    wait_cycles(window_cycles);
+    window_open = 0;
+    rate = 1000.0 * real'(window_verdicts) / real'(window_cycles);
+    group_rate = 1000.0 * real'(window_group_verdicts) / real'(window_cycles);
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    real rate;
+    real group_rate;
+    load_chain_tables();
+    start_traffic(TRAFFIC_ROUNDS, -1);
+    measure_rate(2000, 16000, rate, group_rate);
+    $display("[%0t] workload: %0d verdicts in the window, %0d walks", $time, window_verdicts, window_walks);
+    $display("FIGURE engines %0d", engines);
+    $display("FIGURE hits_per_kcycle %0.2f", rate);
+    drain(20000);
+    check_quiet_state();
+  endtask
+
+  task automatic run_random_mix();
+    real rate;
+    real group_rate;
+    load_chain_tables();
+    start_traffic(TRAFFIC_RANDOM_MIX, -1);
+    measure_rate(3000, 12000, rate, group_rate);
+    $display("FIGURE random_hits_per_kcycle %0.2f", rate);
+    drain(20000);
+    check_quiet_state();
+  endtask
+
+  // One-hit 64-byte packets at saturation must keep the goal's rate
+  task automatic run_short_hits();
+    real rate;
+    real group_rate;
+    load_chain_tables();
+    start_traffic(TRAFFIC_SHORT, -1);
+    measure_rate(2000, 12000, rate, group_rate);
+    $display("[%0t] short hits: %0.2f verdicts per 1000 cycles, %0d packet beats", $time, rate, packet_beats);
+    if (rate < 31.0 * engines)
+      fail($sformatf("short one-hit packets reach %0.2f verdicts per 1000 cycles, below %0.1f", rate,
+                     31.0 * engines));
+    drain(20000);
+    check_quiet_state();
+  endtask
+
+  // One hit at a time, sent right after the beat that holds the byte before its anchor
+  task automatic run_latency();
+    rsv_packet packet;
+    rsv_hit hit;
+    int length;
+    int anchor;
+    int limit;
+    int hits;
+    int group;
+
+    load_random_tables();
+    serialize_hits = 1;
+    for (int index = 0; index < 160; index++) begin
+      case (index % 8)
+        0: length = random_range(2049, 2600);
+        1, 2: length = random_range(200, 2048);
+        default: length = random_range(1, 200);
+      endcase
+      packet = make_packet(length);
+      hits = random_range(1, 3);
+      limit = (length > 2048) ? 2048 : length;
+      for (int i = 0; i < hits; i++) begin
+        group = random_group();
+        anchor = random_range(0, (group % 8 == 7 && limit > 200) ? 200 : limit);
+        if (index % 16 == 5 && i == 0)
+          anchor = random_range(2049, 16383);
+        hit = add_hit(packet, group, anchor, i == hits - 1, (anchor == 0 || anchor > 2048) ? 0 : (anchor - 1) / 64);
+        hit.check_latency = 1;
+      end
+      packet_queue.push_back(packet);
+      while (packet_queue.size() > 0 || sending != null || model.pending.size() > 0 || hit_queue.size() > 0)
+        @(sampled);
+
+      // unknown handle
+      if (index % 20 == 19) begin
+        hit = loose_hit(unused_handle(), random_group(), random_range(0, 2048));
+        hit.check_latency = 1;
+        hit_queue.push_back(hit);
+        drain(1000);
+      end
+    end
+
+    // a paused group answers at once
+    set_pause(64'h1 << (8 * engines - 4));
+    packet = make_packet(128);
+    for (int i = 0; i < 3; i++) begin
+      hit = add_hit(packet, 8 * engines - 4, random_range(0, 128), i == 2, 0);
+      hit.check_latency = 1;
+    end
+    packet_queue.push_back(packet);
+    drain(4000);
+    set_pause(64'h0);
+    $display("[%0t] latency: %0d verdicts checked, worst margin %0d cycles", $time, latency_checked,
+             worst_latency_margin);
+    if (latency_checked < 300)
+      fail($sformatf("only %0d verdicts had their latency checked", latency_checked));
+    check_quiet_state();
+  endtask
+
+  // Descriptors and ring space run out; the stream may stall only before a first beat
+  task automatic run_full_buffer();
+    rsv_packet packet;
+    rsv_packet oldest;
+    rsv_hit hit;
+    bit [31:0] status;
+    int busy_descriptors;
+    int busy_lines;
+    int anchors[$];
+
+    load_random_tables();
+
+    // descriptors: hold every hit back, so nothing is released
+    $display("[%0t] filling the descriptors", $time);
+    hits_enabled = 0;
+    for (int index = 0; index < 40; index++) begin
+      packet = make_packet(random_range(32, 200));
+      void'(add_hit(packet, walk_group(), random_range(32, packet.length), 1, 0));
+      packet_queue.push_back(packet);
+    end
+    wait_cycles(600);
+    model.certainly_held(busy_descriptors, busy_lines);
+    if (busy_descriptors != 32)
+      fail($sformatf("%0d packets held with no hit sent, expected exactly 32", busy_descriptors));
+    register_read(ADDRESS_STATUS, status);
+    if (status[5:0] != 32 || status[19:8] != model.free_lines())
+      fail($sformatf("STATUS %h with the descriptors full, expected 32 held and %0d free lines", status,
+                     model.free_lines()));
+    hits_enabled = 1;
+    drain(20000);
+    check_quiet_state();
+
+    // ring space: 2 KB packets held, with back-to-back packets behind them
+    $display("[%0t] filling the ring", $time);
+    hits_enabled = 0;
+    for (int index = 0; index < 20; index++) begin
+      packet = make_packet(random_range(1985, 3000));
+      void'(add_hit(packet, walk_group(), random_range(32, 2048), 1, 0));
+      packet_queue.push_back(packet);
+    end
+    wait_cycles(1200);
+    model.certainly_held(busy_descriptors, busy_lines);
+    if (busy_descriptors != 16)
+      fail($sformatf("%0d long packets held with the ring full, expected 16", busy_descriptors));
+    register_read(ADDRESS_STATUS, status);
+    if (status[19:8] != model.free_lines())
+      fail($sformatf("STATUS %h with the ring full, expected %0d free lines", status, model.free_lines()));
+    hits_enabled = 1;
+    drain(30000);
+    check_quiet_state();
+
+    // a long packet held at the ring tail while the head comes round to it
+    $display("[%0t] ring wrap behind a held packet", $time);
+    oldest = make_packet(2600);
+    void'(add_hit(oldest, walk_group(), random_range(1, 64), 0, 0));
+    packet_queue.push_back(oldest);
+    verdict_ready_percent = 50;
+    for (int index = 0; index < 400; index++) begin
+      packet = make_packet(random_range(200, 1500));
+      for (int i = 0; i < 2; i++)
+        void'(add_hit(packet, walk_group(), random_range(0, packet.length), i == 1, 0));
+      packet_queue.push_back(packet);
+    end
+    while (packet_queue.size() > 0 && model.free_lines() >= 128)
+      @(sampled);
+    wait_cycles(400);
+    register_read(ADDRESS_STATUS, status);
+    if (status[19:8] >= 128 || status[19:8] != model.free_lines())
+      fail($sformatf("STATUS %h with the ring full behind a held packet, model shows %0d free lines", status,
+                     model.free_lines()));
+
+    // walk the held packet's early bytes, which a wrapped head would have overwritten
+    anchors = '{2, 64, 65, 300, 1024, 2048};
+    foreach (anchors[i]) begin
+      hit = new();
+      hit.fields.handle = oldest.handle;
+      hit.fields.anchor = anchors[i];
+      hit.fields.group = 8 * random_range(0, engines - 1) + random_range(0, 6);
+      hit.fields.last = (i == anchors.size() - 1);
+      hit.packet = oldest;
+      hit.after_beat = 0;
+      hit_queue.push_back(hit);
+    end
+    drain(80000);
+    verdict_ready_percent = 100;
+    check_quiet_state();
+
+    // one-beat packets keep the buffer full behind slow hits and slow verdicts
+    $display("[%0t] one-beat packets behind slow hits", $time);
+    hit_valid_percent = 30;
+    verdict_ready_percent = 40;
+    packet_valid_percent = 80;
+    for (int index = 0; index < 600; index++) begin
+      packet = make_packet(random_range(32, 64));
+      void'(add_hit(packet, walk_group(), random_range(32, packet.length), 1, 0));
+      packet_queue.push_back(packet);
+    end
+    drain(60000);
+    hit_valid_percent = 100;
+    verdict_ready_percent = 100;
+    packet_valid_percent = 100;
+    check_quiet_state();
+    if (model.held.size() != 0)
+      fail("descriptors still held after the one-beat packets");
+  endtask
+
+  // rst_n alone, in mid-packet and mid-walk
+  task automatic run_core_reset();
+    rsv_packet packet;
+    rsv_hit hit;
+    bit [31:0] status;
+    bit [127:0] data;
+
+    load_random_tables();
+    set_pause(64'h8000_0000_0000_0001);
+    for (int round = 0; round < 4; round++) begin
+      start_traffic(TRAFFIC_FUNCTIONAL, -1);
+      wait_cycles(random_range(300, 1500));
+      while (!in_packet || model.pending.size() == 0)
+        @(sampled);
+      $display("[%0t] core reset %0d in packet %0d at beat %0d, %0d hits pending", $time, round,
+               sending.handle, sending_beat, model.pending.size());
+      traffic = TRAFFIC_NONE;
+
+      // what the register side sees meanwhile
+      core_reset_left = 16 + random_range(0, 8) * (round % 2);
+      wait_cycles(3);
+      register_read(ADDRESS_STATUS, status);
+      if (!status[24])
+        fail($sformatf("STATUS %h does not show the core domain in reset", status));
+
+      // an access on every port in the first cycle after the reset
+      packet = make_packet(random_range(64, 400));
+      void'(add_hit(packet, random_group(), random_range(0, packet.length), 1, 0));
+      packet_queue.push_front(packet);
+      hit_queue.push_back(loose_hit(unused_handle(), random_group(), 5));
+      while (core_reset_left > 0)
+        @(sampled);
+      read_requests.push_back('{id: axi_next_id, address: ADDRESS_PKT_COUNT, data: 0, strobe: 0});
+      axi_next_id++;
+      while (!rst_n)
+        @(sampled);
+      while (axi_results.size() == 0)
+        @(sampled);
+      foreach (axi_results[id])
+        if (axi_results[id].response != RESP_OKAY || axi_results[id].data > 1)
+          fail($sformatf("PKT_COUNT read at the end of the core reset gave %0d", axi_results[id].data));
+      axi_results.delete();
+      drain(30000);
+      check_quiet_state();
+    end
+
+    // tables, start states and pause bits survive
+    for (int engine = 0; engine < engines; engine++)
+      for (int column = 0; column < 8; column++)
+        check_table_row(engine, TABLE_START_STATE, 8'(column));
+    check_table_row(3, TABLE_TRANSITION, 8'd5);
+    check_table_row(engines - 1, TABLE_CLASS_MAP, alphabet[3]);
+    expect_register(ADDRESS_PAUSE_LO, 32'h1);
+    expect_register(ADDRESS_PAUSE_HI, 32'h8000_0000);
+    set_pause(64'h0);
+    start_traffic(TRAFFIC_FUNCTIONAL, 60);
+    drain(40000);
+    check_quiet_state();
+  endtask
+
+  // s_axil_aresetn alone, in mid-traffic and in each cycle of a table access
+  task automatic run_lite_reset();
+    axi_result_t result;
+    bit [127:0] old_row;
+    bit [127:0] new_row;
+    bit [127:0] data;
+    int engine;
+    int request_id;
+    longint handshake;
+    bit [7:0] row;
+
+    load_random_tables();
+    start_traffic(TRAFFIC_FUNCTIONAL, -1);
+    set_pause(64'h0000_0000_FFFF_0000);
+    register_write(ADDRESS_STAGE + 16'd8, 32'h1234_5678);
+    stage_shadow[2] = 32'h1234_5678;
+    wait_cycles(200);
+    lite_reset_pulse(8);
+    expect_register(ADDRESS_PAUSE_LO, 0);
+    expect_register(ADDRESS_STAGE + 16'd8, 0);
+
+    for (int offset = -2; offset < TABLE_RESPONSE_LIMIT + 4; offset++) begin
+      engine = (offset + 2) % engines;
+      row = 8'(32 + offset + 2);
+      old_row = {random32(), random32(), random32(), random32()};
+      table_write(engine, TABLE_TRANSITION, row, old_row);
+      new_row = ~old_row;
+      for (int word = 0; word < 4; word++)
+        stage_write(word, new_row[32 * word +: 32]);
+
+      // the command, then the reset a given number of register cycles after its data handshake
+      request_id = axi_next_id++;
+      write_requests.push_back('{id: request_id, address: ADDRESS_TABLE_CMD,
+                                 data: table_command_word(engine, TABLE_TRANSITION, row, 1), strobe: 4'hF});
+      if (offset < 0) begin
+        while (!(write_busy && write_id == request_id))
+          @(sampled);
+        if (offset == -1)
+          @(sampled);
+      end
+      else begin
+        wait_write_data(request_id);
+        handshake = lite_cycle;
+        while (lite_cycle < handshake + offset && !axi_results.exists(request_id))
+          @(sampled);
+      end
+      lite_reset_start(8);
+      if (write_id == request_id && write_data_done || axi_results.exists(request_id)
+          && !axi_results[request_id].aborted)
+        model.write_table(engine, TABLE_TRANSITION, row, new_row);
+      while (lite_reset_left > 0)
+        @(sampled);
+      if (axi_results.exists(request_id)) begin
+        result = axi_results[request_id];
+        if (!result.aborted && result.response != RESP_OKAY)
+          fail($sformatf("table write before the register reset answered %b", result.response));
+        axi_results.delete(request_id);
+      end
+
+      // a read issued in the first register cycle after the reset must not take the old response
+      table_read(engine, TABLE_TRANSITION, row, data);
+      lite_reset_finish();
+      if (data != model.transition[engine][row])
+        fail($sformatf("register reset %0d cycles after a table write: row reads %h, expected %h", offset, data,
+                       model.transition[engine][row]));
+    end
+    drain(40000);
+    check_quiet_state();
+  endtask
+
+  // Both resets at their minimum lengths, alone and together, in each cycle of a transfer between the clocks
+  task automatic run_reset_lengths();
+    axi_result_t result;
+    int kind;
+    int offset;
+    int request_id;
+    int engine;
+    bit [7:0] row;
+    longint reset_cycle;
+    longint handshake_cycle;
+    bit [31:0] status;
+    bit [127:0] data;
+
+    load_random_tables();
+    for (int trial = 0; trial < 3 * 40; trial++) begin
+      kind = trial % 3;
+      offset = trial / 3;
+      engine = offset % engines;
+      row = 8'(offset % 16);
+
+      // random traffic for a random time first
+      if (trial % 6 == 0) begin
+        start_traffic(TRAFFIC_FUNCTIONAL, -1);
+        wait_cycles(random_range(20, 600));
+        traffic = TRAFFIC_NONE;
+      end
+
+      // a table read, then the reset a given number of core cycles after its data handshake
+      request_id = axi_next_id++;
+      write_requests.push_back('{id: request_id, address: ADDRESS_TABLE_CMD,
+                                 data: table_command_word(engine, TABLE_TRANSITION, row, 0), strobe: 4'hF});
+      wait_write_data(request_id);
+      handshake_cycle = cycle;
+      wait_cycles(offset);
+      reset_cycle = cycle;
+      if (kind != 1)
+        core_reset_left = 16;
+      if (kind != 0)
+        lite_reset_start(8);
+      while (!axi_results.exists(request_id))
+        @(sampled);
+      result = axi_results[request_id];
+      axi_results.delete(request_id);
+      if (!result.aborted && result.latency > TABLE_RESPONSE_LIMIT)
+        fail($sformatf("table read answered after %0d register cycles", result.latency));
+      if (kind == 0) begin
+        if (result.aborted)
+          fail("table read cut short by a core reset alone");
+        else if (result.response != RESP_OKAY && result.response != RESP_SLVERR)
+          fail($sformatf("table read in flight at the core reset answered %b", result.response));
+        else if (result.response == RESP_OKAY && reset_cycle <= handshake_cycle + 2)
+          fail($sformatf("table read %0d cycles before the core reset answered OKAY", reset_cycle - handshake_cycle));
+      end
+      else if (!result.aborted && reset_cycle <= handshake_cycle + 2)
+        fail("table read in flight at the register reset answered after it");
+      while (!rst_n || core_reset_left > 0)
+        @(sampled);
+      if (kind != 0)
+        lite_reset_finish();
+
+      // the other domain keeps working and nothing is left half done
+      if (trial % 4 == 0) begin
+        wait_cycles(8);
+        register_read(ADDRESS_STATUS, status);
+        if (status[24])
+          fail($sformatf("STATUS %h right after the reset", status));
+      end
+      table_read(engine, TABLE_TRANSITION, row, data);
+      if (data != model.transition[engine][row])
+        fail($sformatf("transition row reads %h after a reset, expected %h", data, model.transition[engine][row]));
+    end
+
+    // a table access issued during the core reset ends with SLVERR
+    core_reset_left = 16;
+    wait_cycles(2);
+    table_command(2, TABLE_TRANSITION, 8'd3, 0, result);
+    if (result.response != RESP_SLVERR)
+      fail($sformatf("table access during the core reset answered %b", result.response));
+    while (!rst_n)
+      @(sampled);
+    start_traffic(TRAFFIC_FUNCTIONAL, 40);
+    drain(40000);
+    check_quiet_state();
+  endtask
+
+  // Table writes and readback under full traffic, with a bounded response
+  task automatic run_tables();
+    axi_result_t result;
+    axi_result_t read_result;
+    bit [127:0] data;
+    bit [31:0] word;
+    bit [31:0] active;
+    int engine;
+    int group;
+    int read_id_now;
+    int write_id_now;
+
+    load_chain_tables();
+    check_identity();
+    start_traffic(TRAFFIC_ROUNDS, -1);
+    axi_ready_percent = 70;
+    wait_cycles(500);
+
+    // rows in use, read back from busy engines
+    for (int index = 0; index < 24; index++)
+      check_table_row(index % engines, TABLE_TRANSITION, 8'(2 * random_range(0, 31)));
+    for (int index = 0; index < engines; index++)
+      check_table_row(index, TABLE_CLASS_MAP, alphabet[index % 4]);
+    for (int index = 0; index < engines; index++)
+      check_table_row(index, TABLE_START_STATE, 8'(random_range(0, 7)));
+
+    // rows that no walk reads, written and read back
+    for (int index = 0; index < 24; index++) begin
+      engine = index % engines;
+      table_write(engine, TABLE_TRANSITION, 8'(100 + index), {random32(), random32(), random32(), random32()});
+      check_table_row(engine, TABLE_TRANSITION, 8'(100 + index));
+      table_write(engine, TABLE_CLASS_MAP, 8'(16 + index), {96'd0, random32()});
+      check_table_row(engine, TABLE_CLASS_MAP, 8'(16 + index));
+    end
+
+    // a live group rewritten under pause: wait until it is idle, change its start state, resume
+    group = 8 * random_range(0, engines - 1) + random_range(0, 7);
+    set_pause(64'h1 << group);
+    for (int poll = 0; poll < 100; poll++) begin
+      register_read(group < 32 ? ADDRESS_ACTIVE_LO : ADDRESS_ACTIVE_HI, active);
+      if (!active[group % 32])
+        break;
+    end
+    if (active[group % 32])
+      fail($sformatf("group %0d stays active while paused", group));
+    table_write(group / 8, TABLE_START_STATE, 8'(group % 8), 128'd1);
+    check_table_row(group / 8, TABLE_START_STATE, 8'(group % 8));
+    set_pause(64'h0);
+    wait_cycles(2000);
+
+    axi_ready_percent = 100;
+    drain(20000);
+
+    // table code 3 is refused; TABLE_CMD reads zero
+    table_command(1, 2'd3, 8'd0, 1, result);
+    if (result.response != RESP_SLVERR)
+      fail($sformatf("table code 3 answered %b", result.response));
+    for (int engine = engines; engine < 8; engine++) begin
+      table_command(engine, TABLE_TRANSITION, 8'd0, engine % 2, result);
+      if (result.response != RESP_SLVERR)
+        fail($sformatf("table access to absent engine %0d answered %b", engine, result.response));
+    end
+    expect_register(ADDRESS_TABLE_CMD, 0);
+
+    // register map details
+    register_read(16'h0060, word, RESP_DECERR);
+    if (word != 0)
+      fail($sformatf("unmapped read returned %h", word));
+    register_read(16'h0044 + 16'h0100, word, RESP_DECERR);
+    register_write(16'h0064, 32'hFFFF_FFFF, RESP_DECERR);
+    register_write(ADDRESS_ID, 32'h0, RESP_OKAY);
+    check_identity();
+    register_write(ADDRESS_PAUSE_HI, 32'h0);
+    axi_write(ADDRESS_PAUSE_HI, 32'hA5A5_5A5A, 4'b0101, result);
+    expect_register(ADDRESS_PAUSE_HI, 32'h00A5_005A);
+    register_write(ADDRESS_PAUSE_HI, 32'h0);
+    axi_write(ADDRESS_STAGE + 16'd12, 32'h1122_3344, 4'b1010, result);
+    stage_known[3] = 0;
+    register_read(ADDRESS_STAGE + 16'd12, word);
+    if (word[31:24] != 8'h11 || word[15:8] != 8'h33)
+      fail($sformatf("STAGE3 after a strobed write reads %h", word));
+
+    // a read and a write of one register in the same cycle: the write goes first
+    write_id_now = axi_next_id++;
+    read_id_now = axi_next_id++;
+    write_requests.push_back('{id: write_id_now, address: ADDRESS_STAGE + 16'd4, data: 32'hC0DE_0001,
+                               strobe: 4'hF});
+    read_requests.push_back('{id: read_id_now, address: ADDRESS_STAGE + 16'd4, data: 0, strobe: 0});
+    while (!axi_results.exists(write_id_now) || !axi_results.exists(read_id_now))
+      @(sampled);
+    read_result = axi_results[read_id_now];
+    if (read_address_lite_cycle >= write_data_lite_cycle && read_result.data != 32'hC0DE_0001)
+      fail($sformatf("read in the cycle of a write returned %h, expected the new value", read_result.data));
+    axi_results.delete(write_id_now);
+    axi_results.delete(read_id_now);
+    stage_known[1] = 0;
+
+    check_quiet_state();
+  endtask
+
+  // Every error outcome, anchors around 2 KB and long back-pressure on verdicts
+  task automatic run_errors();
+    rsv_packet packet;
+    rsv_packet older;
+    rsv_hit hit;
+    bit [9:0] handle;
+    bit [31:0] status;
+    int anchors[$];
+
+    load_random_tables();
+    check_identity();
+
+    // anchors below, at and above 2048 on a 3,000-byte packet, and past the length
+    anchors = '{0, 1, 64, 1500, 2047, 2048, 2049, 2100, 3000, 16383};
+    packet = make_packet(3000);
+    foreach (anchors[i])
+      void'(add_hit(packet, 8 * (i % engines) + (i % 7), anchors[i], i == anchors.size() - 1, 0));
+    packet_queue.push_back(packet);
+    packet = make_packet(700);
+    void'(add_hit(packet, 5, 700, 0, 0));
+    void'(add_hit(packet, 13, 701, 0, 0));
+    void'(add_hit(packet, 21, 2048, 0, 0));
+    void'(add_hit(packet, 29, 2049, 1, 0));
+    packet_queue.push_back(packet);
+    drain(20000);
+
+    // an anchor past the length of a packet that is still streaming waits for its end
+    packet = make_packet(900);
+    packet.stall_beat = 3;
+    packet_hold = 1;
+    void'(add_hit(packet, 17, 1000, 0, 0));
+    void'(add_hit(packet, 18, 640, 1, 0));
+    packet_queue.push_back(packet);
+    wait_cycles(300);
+    if (model.pending.size() != 2)
+      fail($sformatf("%0d hits answered before their packet ended", 2 - model.pending.size()));
+    packet_hold = 0;
+    drain(20000);
+
+    // unknown handles: never used, and released
+    hit_queue.push_back(loose_hit(unused_handle(), 3, 10));
+    drain(2000);
+    handle = packet.handle;
+    wait_cycles(100);
+    hit_queue.push_back(loose_hit(handle, 3, 10));
+    drain(2000);
+
+    // group without an engine
+    if (engines < 8) begin
+      packet = make_packet(100);
+      for (int i = 0; i < 3; i++) begin
+        hit = add_hit(packet, 8 * engines + random_range(0, 8 * (8 - engines) - 1), random_range(0, 100), 0, 0);
+        hit.check_latency = 1;
+      end
+      void'(add_hit(packet, 2, 50, 1, 0));
+      packet_queue.push_back(packet);
+      drain(4000);
+    end
+
+    // paused group
+    set_pause(64'h1 << 33);
+    packet = make_packet(100);
+    hit = add_hit(packet, 33, 50, 0, 0);
+    hit.check_latency = 1;
+    void'(add_hit(packet, 34, 50, 1, 0));
+    packet_queue.push_back(packet);
+    drain(4000);
+    set_pause(64'h0);
+
+    // long back-pressure on verdicts: hits back up and nothing is lost or repeated
+    $display("[%0t] verdicts held back", $time);
+    verdict_stall = 1;
+    for (int index = 0; index < 40; index++) begin
+      packet = make_packet(random_range(100, 600));
+      for (int i = 0; i < 8; i++)
+        void'(add_hit(packet, random_group(), random_range(0, packet.length), i == 7, 0));
+      packet_queue.push_back(packet);
+    end
+    wait_cycles(3000);
+    if (s_hit_ready !== 1'b0)
+      fail("s_hit_ready still high after 3000 cycles without verdicts");
+    verdict_stall = 0;
+    verdict_ready_percent = 20;
+    wait_cycles(3000);
+    verdict_ready_percent = 100;
+    drain(40000);
+    check_quiet_state();
+
+    // a handle reused while its packet is held: the new packet takes the hits, the old one stays held
+    older = make_packet(200);
+    void'(add_hit(older, 9, 100, 0, 0));
+    packet_queue.push_back(older);
+    drain(4000);
+    packet = new(packet_serial++, older.handle, 300);
+    foreach (packet.data[i])
+      packet.data[i] = alphabet[random_range(0, alphabet.size() - 1)];
+    void'(add_hit(packet, 10, 250, 0, 0));
+    void'(add_hit(packet, 11, 120, 1, 0));
+    packet_queue.push_back(packet);
+    drain(4000);
+    register_read(ADDRESS_STATUS, status);
+    if (status[5:0] != 1)
+      fail($sformatf("STATUS shows %0d descriptors held with one old packet left, expected 1", status[5:0]));
+
+    // a core reset frees the packet left held by the reused handle
+    core_reset_pulse(16);
+    wait_cycles(20);
+    check_quiet_state();
+    if (engines == 8)
+      $display("[%0t] error 2 (group without engine) cannot occur with all 8 engines present", $time);
+  endtask
+
+  // A paused group's hits get error 4 at once, buffered ones too, while the other groups keep their rate
+  task automatic run_pause();
+    rsv_packet packet;
+    rsv_hit hit;
+    real rate;
+    real group_rate;
+    int tags[$];
+
+    load_chain_tables();
+
+    // hits waiting in the buffer for their bytes when the pause arrives
+    packet = make_packet(1200);
+    packet.stall_beat = 2;
+    packet_hold = 1;
+    for (int i = 0; i < 4; i++)
+      void'(add_hit(packet, 8 + i, 600 + 100 * i, 0, 0));
+    hit = add_hit(packet, 20, 100, 1, 0);
+    packet_queue.push_back(packet);
+    wait_cycles(200);
+    foreach (model.pending[tag])
+      if (model.pending[tag].hit.group >= 8 && model.pending[tag].hit.group < 12)
+        tags.push_back(tag);
+    if (tags.size() != 4)
+      fail($sformatf("%0d of 4 hits waiting for their bytes", tags.size()));
+    set_pause(64'hF << 8);
+    foreach (tags[i])
+      if (model.pending.exists(tags[i]))
+        model.pending[tags[i]].must_be_paused = 1;
+    packet_hold = 0;
+    drain(4000);
+    set_pause(64'h0);
+
+    // all groups of engine 7 paused under full load
+    set_pause(64'hFF << (8 * (engines - 1)));
+    window_group_mask = ~(64'hFF << (8 * (engines - 1)));
+    start_traffic(TRAFFIC_ROUNDS, -1);
+    measure_rate(2000, 10000, rate, group_rate);
+    $display("[%0t] pause: %0.2f verdicts per 1000 cycles, %0.2f for the groups not paused", $time, rate,
+             group_rate);
+    if (group_rate < 0.97 * 31.25 * (engines - 1))
+      fail($sformatf("groups not paused fall to %0.2f verdicts per 1000 cycles", group_rate));
+    drain(20000);
+    set_pause(64'h0);
+    start_traffic(TRAFFIC_ROUNDS, 100);
+    drain(20000);
+    check_quiet_state();
+  endtask
+
+  // The only hit, flagged last, comes in the packet's second cycle; the descriptor waits for tlast
+  task automatic run_release();
+    rsv_packet packet;
+    rsv_hit hit;
+    bit [31:0] status;
+
+    load_random_tables();
+    for (int round = 0; round < 3; round++) begin
+      packet = make_packet(24 * 64 - random_range(0, 40));
+      packet.stall_beat = 10 + round;
+      packet_hold = 1;
+      hit = add_hit(packet, random_group(), 1, 1, 0);
+      packet_queue.push_back(packet);
+      wait_cycles(300);
+      if (model.pending.size() != 0)
+        fail("the verdict of the only hit did not come while its packet was held");
+      if (hit.packet.first_beat_cycle + 1 != last_hit_cycle)
+        fail($sformatf("hit accepted at cycle %0d, the first beat at %0d", last_hit_cycle,
+                       hit.packet.first_beat_cycle));
+      register_read(ADDRESS_STATUS, status);
+      if (status[5:0] != 1 || status[19:8] != 2048 - 128)
+        fail($sformatf("STATUS %h before tlast, expected 1 descriptor held and 1920 free lines", status));
+      packet_hold = 0;
+      drain(2000);
+      check_quiet_state();
+      if (model.free_lines() != 2048)
+        fail($sformatf("model shows %0d free lines at the end", model.free_lines()));
+    end
+
+    // the same with traffic around it
+    start_traffic(TRAFFIC_FUNCTIONAL, 80);
+    drain(40000);
+    check_quiet_state();
+  endtask
+
+  // Main
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'd0, seed};
+    void'(random32());
+    engines = 0;
+    model = new(8);
+    case (test_name)
+      "workload": watchdog_cycles = 90000;
+      "random_mix": watchdog_cycles = 90000;
+      "short_hits": watchdog_cycles = 80000;
+      "latency": watchdog_cycles = 250000;
+      "errors": watchdog_cycles = 150000;
+      default: watchdog_cycles = 200000;
+    endcase
+    $display("[%0t] run %s, seed %0d, clock period %0.6f ns", $time, test_name, seed, period_ns);
+
+    wait_reset_done();
+    check_identity();
+    case (test_name)
+      "workload": run_workload();
+      "random_mix": run_random_mix();
+      "short_hits": run_short_hits();
+      "latency": run_latency();
+      "full_buffer": run_full_buffer();
+      "core_reset": run_core_reset();
+      "lite_reset": run_lite_reset();
+      "reset_lengths": run_reset_lengths();
+      "tables": run_tables();
+      "errors": run_errors();
+      "pause": run_pause();
+      "release": run_release();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    $display("[%0t] run %s finished after %0d cycles: %0d verdicts, %0d walks, %0d errors", $time, test_name, cycle,
+             verdicts_seen, walked_verdicts, errors);
+    if (errors == 0 && model.mismatches == 0)
+      $display("BENCH PASS");
+    else begin
+      $error("run %s failed with %0d errors", test_name, errors + model.mismatches);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
