@@ -70,66 +70,72 @@ proc mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-# Hang each macro on the parent net of the leaf buffer whose parent drives nearest to it
-# The new buffer stands at the macro's clock pin, so the pin sits at register depth. A strong buffer takes
-# the long branch to the pin edge with a sharp edge.
+# Hang each macro on a branch of two buffers from the grandparent net of its nearest leaf
+# The head buffer stands beside the grandparent's driver and the tail buffer at the macro's clock pin, so
+# the pin sits at register depth, and the long way to the pin edge loads no net that registers share.
 set ::clock_tree_built 1
 read_sdc $::func_sdc
 set_propagated_clock [all_clocks]
 set count 0
-set macro_buffers {}
+set branch_heads {}
 foreach pin $macro_clock_pins {
   set macro [$pin getInst]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best_distance 1e18
   foreach buffer $leaf_buffers {
-    set parent [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
-    lassign [$parent getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs([lindex [$buffer getLocation] 0] - $pin_x) + abs([lindex [$buffer getLocation] 1] - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
       set nearest $buffer
     }
   }
-  $pin connect [[$nearest findITerm A] getNet]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
-    -load_pins [get_pins "[$macro getName]/clk"] \
+  set parent [[[$nearest findITerm A] getNet] getFirstOutput]
+  set feed_net [[[$parent getInst] findITerm A] getNet]
+  lassign [[[$feed_net getFirstOutput] getInst] getLocation] x y
+  $pin connect $feed_net
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins "[$macro getName]/clk"] \
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
-    -buffer_name macro_clock_buffer_$count -net_name macro_clock_net_$count
-  lappend macro_buffers [[[$pin getNet] getFirstOutput] getInst]
+    -buffer_name macro_clock_tail_$count -net_name macro_clock_pin_net_$count
+  set tail [[[$pin getNet] getFirstOutput] getInst]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins "[$tail getName]/A"] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name macro_clock_head_$count -net_name macro_clock_branch_net_$count
+  lappend branch_heads [list [[[$tail findITerm A] getNet] getFirstOutput] "[$macro getName]/clk"]
   incr count
 }
 estimate_parasitics -placement
 
-# Feed a late macro from one level nearer the root
-# A macro far from any register cluster gets a long branch, which the level saved makes up for.
+# Feed a late macro branch from one level nearer the root
 set core_mean [mean_arrival clk_core]
-foreach buffer $macro_buffers {
-  foreach term [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$term isInputSignal]} {
-      set macro_pin $term
-    }
-  }
-  set macro_name "[[$macro_pin getInst] getName]/clk"
+foreach branch $branch_heads {
+  lassign $branch head_output macro_name
+  set head [$head_output getInst]
+  set feed [$head findITerm A]
   set lag [expr {[get_property [get_pins $macro_name] arrival_max_rise] - $core_mean}]
-  set feed [$buffer findITerm A]
-  set driver [[$feed getNet] getFirstOutput]
-  if {$lag > 15.0 && $driver ne "NULL"} {
-    set upper [[[$driver getInst] findITerm A] getNet]
+  for {set step 0} {$step < 2 && $lag > 15.0} {incr step} {
+    set driver [[$feed getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
     set lower [$feed getNet]
+    lassign [$head getLocation] lower_x lower_y
+    set upper [[[$driver getInst] findITerm A] getNet]
+    lassign [[[$upper getFirstOutput] getInst] getLocation] x y
     $feed disconnect
     $feed connect $upper
+    $head setLocation $x $y
     estimate_parasitics -placement
     set moved_lag [expr {[get_property [get_pins $macro_name] arrival_max_rise] - $core_mean}]
-    if {abs($moved_lag) < abs($lag)} {
-      puts [format "clock: %s fed from %s, %.1f ps from the register mean (was %.1f)" $macro_name \
-        [$upper getName] $moved_lag $lag]
-      set lag $moved_lag
-    } else {
+    if {abs($moved_lag) >= abs($lag)} {
       $feed disconnect
       $feed connect $lower
+      $head setLocation $lower_x $lower_y
       estimate_parasitics -placement
+      break
     }
+    puts [format "clock: %s fed from %s, %.1f ps from the register mean (was %.1f)" $macro_name \
+      [$upper getName] $moved_lag $lag]
+    set lag $moved_lag
   }
   puts [format "clock: %s arrives %.1f ps from the register mean" $macro_name $lag]
 }
