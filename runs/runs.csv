@@ -9,3 +9,5 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 08_flow_checks_on_bad_inputs,2026-12-25,c7466a1,global placement,,,,,,,,each CI check of the flow run on a spoiled copy of 3_1_global.odb or the SDC; all four stopped with exit 1
 09_engine_count_sizing,2026-12-25,4388b2e,synthesis,,,,,,,64917,sizing: 76003 cells at 8 engines (build/flow) 70190 at 7 (build/ne7) 64917 at 6 (build/ne6); 6 engines chosen as nearest 48000
 10_six_engine_placement,2026-12-25,4388b2e,detailed placement,63.0,0.0,-6.3,,,13351,,RTL from the working tree; trial without the constraint check: 304 dead collector flops of absent engines are unclocked; core 205.7 x 308.6 um; 20 macros abutting exactly
+11_clock_tree_structure,2026-12-25,60c86ca,detailed route,52.3,0.0,4.4,0,27,16361,110369,trial on the placement of 03:37; two-buffer macro branches; clock check passes at SS TT FF (mean 321.9 / 238.3 / 191.5 ps; skew 39 ps)
+12_first_routed_slice,2026-12-25,60c86ca,GDS,52.3,0.0,4.4,0,27,16361,110369,same database; 27 router faults between macros 10 to 20 nm apart; own checks pass; sign-off command not run
