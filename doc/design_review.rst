@@ -10,7 +10,10 @@ The plan was fixed for every finding, and the specification and the interface
 document carry the fixes. No limit of the specification was eased.
 
 The last column names the testbench run (``+test=`` plusarg) or the check that
-covers each finding, and its state.
+covers each finding, and its state. The testbench states are those of the
+sign-off command's bench check on the RTL of commit eafef43 at six engines,
+in which all twelve runs passed. Runs of the layout flow are cited by the
+title of their run record.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +31,8 @@ covers each finding, and its state.
      - Serious
      - The replay buffer is a ring of 2,048 lines with 32 descriptors, and
        each packet takes only the lines that it fills.
-     - ``+test=short_hits``, planned
+     - ``+test=short_hits``, passes (187.7 verdicts per 1,000 cycles, 31.3
+       per engine)
    * - R2
      - Under full traffic both macros of a busy engine are read in every
        cycle, so a table read never gets a cycle and its response never
@@ -41,14 +45,14 @@ covers each finding, and its state.
        SLVERR, and tagged requests drop a response that arrives after an
        AXI4-Lite reset. Software pauses a group before it rewrites its rows.
      - ``+test=tables``, ``+test=lite_reset``, ``+test=reset_lengths``,
-       planned
+       pass
    * - R3
      - A 1,500-byte packet with a hit at anchor 120 sent in its third cycle.
        The hit waited for the whole packet, about 22 cycles, and its verdict
        came at 2N + 31 against 2N + 12.
      - Serious
      - A hit is ready once its packet's bytes written reach its anchor.
-     - ``+test=latency``, planned
+     - ``+test=latency``, passes (329 verdicts, worst margin 1 cycle)
    * - R4
      - Uniformly random groups at full load. A hit for a full engine queue
        sat in the single input register and stopped all eight engines, which
@@ -56,7 +60,8 @@ covers each finding, and its state.
      - Moderate
      - One shared buffer of 32 hits, from which each engine takes its oldest
        ready hit.
-     - ``+test=random_mix`` (reported, no goal), planned
+     - ``+test=random_mix`` (reported, no goal), passes (156.2 verdicts per
+       1,000 cycles, 26.0 per engine)
    * - R5
      - Resources run out while packet P is followed back to back by P+1. A
        ready register loaded before the beat is seen either takes the first
@@ -65,7 +70,7 @@ covers each finding, and its state.
      - The next value of the ready register is computed from the reservation
        state and from ``s_pkt_tvalid`` and ``s_pkt_tlast`` at the pins.
      - ``+test=full_buffer`` (assertion that ``s_pkt_tready`` never falls
-       inside a packet), planned
+       inside a packet), passes
    * - R6
      - Every slot full. The ready register took the first beat of packet B,
        whose only hit matched nothing and got an error verdict. B's slot,
@@ -76,7 +81,7 @@ covers each finding, and its state.
        hits follow the first beat, a hit that matches nothing changes no
        descriptor, and a handle is not reused while its packet is held.
      - ``+test=full_buffer`` (one-beat packets, every descriptor free at the
-       end, read from STATUS), planned
+       end, read from STATUS), passes
    * - R7
      - ``rst_n`` alone at beat 10 of a 24-beat packet while the upstream holds
        beat 11. After the reset beat 11 was taken as a first beat with the
@@ -85,14 +90,14 @@ covers each finding, and its state.
      - The core domain is reset together with its neighbours. The upstream
        restarts at a packet boundary and drops the hits of the interrupted
        packet, and every descriptor is free after the reset.
-     - ``+test=core_reset``, planned
+     - ``+test=core_reset``, passes
    * - R8
      - A 3,000-byte packet with a literal at byte 2,100. An 11-bit anchor
        wrapped to 52, and the walk returned a verdict on unrelated bytes.
      - Serious
      - The anchor has 14 bits. An anchor above 2,048 or above the packet's
        length gets error 3.
-     - ``+test=errors``, planned
+     - ``+test=errors``, passes
    * - R9
      - Three 84 um macro rows and two 30 um channels need 312 um, and the
        52%, 3:2 core is 313 um tall at 8 engines, 301 um at 7 and 288 um at 6,
@@ -103,8 +108,8 @@ covers each finding, and its state.
        synthesis for the chosen engine count, and the arrangement is changed
        before RTL freeze if it fails.
      - ``scripts/check_floorplan.tcl`` and the first placement. Passed at
-       eight engines (run record *Setup repair at placement*), six engines
-       not yet placed
+       eight engines (run record *Setup repair at placement*) and at six
+       (run record *Six-engine floorplan and placement*)
    * - R10
      - 1,024 read-data wires and about 300 other wires cross a 30 um channel
        whose M4 and M6 offer about 820 usable tracks, 160% of capacity.
@@ -144,7 +149,7 @@ covers each finding, and its state.
      - Serious
      - A descriptor is released only after its ``tlast`` beat has been
        written and its unused reservation returned, as a third condition.
-     - ``+test=release``, planned
+     - ``+test=release``, passes
    * - S2
      - A tree built to 250 ps meets a 350 ps ceiling, but the parser and the
        action stage are built to 350 ps and the port budgets count from the
@@ -161,7 +166,7 @@ covers each finding, and its state.
        verdicts and no error, until software reloaded them.
      - Serious
      - The start-state registers have no reset and survive both resets.
-     - ``+test=core_reset`` (start states survive), planned
+     - ``+test=core_reset`` (start states survive), passes
    * - S4
      - A paused group whose hits keep arriving fills the 32-entry shared
        buffer. ``s_hit_ready`` then falls and every other group stops, which
@@ -169,7 +174,7 @@ covers each finding, and its state.
      - Serious
      - The hits of a paused group, arriving or waiting, are answered at once
        with error 4.
-     - ``+test=pause``, planned
+     - ``+test=pause``, passes
    * - S5
      - The goal workload of the plan (64 to 1,500 bytes, one to three hits,
        random groups) averages about 13 beats and 2 hits per packet. The
@@ -180,7 +185,9 @@ covers each finding, and its state.
      - The goal run uses packets of at most six beats on average and deals
        the groups in shuffled rounds that give every engine one hit per
        round. The random mix is a separate run with a reported figure.
-     - ``+test=workload`` (goal), ``+test=random_mix`` (reported), planned
+     - ``+test=workload`` (goal), passes (187.5 verdicts per 1,000 cycles,
+       31.25 per engine, against 31.0), and ``+test=random_mix``
+       (reported)
    * - S6
      - After a scan load the divider's enable register holds what the pattern
        left. If it equals ``lite_clock_enable`` at the pin, or the pin does

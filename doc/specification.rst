@@ -635,11 +635,11 @@ synthesized cells (scan flops included) and the macros fill 52% of it:
 The plan started from eight engines, 25,281 um2 of macros and about 9,900 um2
 of cells, which gives a core of 67,656 um2, about 212 um by 319 um. The cell
 area comes from synthesis, so the outline is fixed from the synthesis at the
-chosen engine count, with scan flops counted, as the run records give it. The
-first synthesis at eight engines had about 13,100 to 13,400 um2 of cells with
-scan, 35% above the plan. Scaled to the cell count at six engines, that is
-about 11,400 um2, and the core becomes about 206 um wide and 309 um tall. The
-die adds 4.32 um around the core for the pins.
+chosen engine count, with scan flops counted. The first synthesis at eight
+engines had about 13,100 to 13,400 um2 of cells with scan, 35% above the plan.
+At six engines the flow derives a core of 205.7 um by 308.6 um (run record
+*Six-engine floorplan and placement*), which holds about 11,240 um2 of cells
+with scan at 52%. The die adds 4.32 um around the core for the pins.
 
 Bands
 ~~~~~
@@ -664,13 +664,13 @@ the arrangement needs three macro rows and two channels of at least 20 um,
 of at least 14 um, about 196 um). The flow checks both before it places
 anything. With the plan's cell area at six engines the core would have been
 about 194 um by 291 um, which is at the limit, but the synthesized area gives
-about 309 um, so the two channels get about 28 um each.
+308.6 um, so the two channels get 28.3 um each.
 
 The replay band holds the four bank pairs, packed against the east edge.
 Banks ``j`` and ``j + 4`` face each other across a 12 um gap, one mirrored, so
 both take write slice ``j % 4`` and their read registers sit in the gap. Each
 pair is 2 x 16.72 + 12 = 45.4 um wide, and the intake takes the rest of the
-band at the west end (about 24 um at a 206 um core) beside the packet pins.
+band at the west end (24.0 um) beside the packet pins.
 It drives the four write slices east over the banks on M6. The dispatch and
 the descriptor table sit beside the intake, the verdict collector at the east
 end of the channels, and the register interface at the middle of the south
@@ -692,11 +692,11 @@ pitch) and M6 (64 nm pitch).
      - M6 tracks
      - Wires
      - Share of the tracks
-   * - 28 um, 6 engines
-     - 583
-     - 437
+   * - 28.3 um, 6 engines
+     - 589
+     - 442
      - 684
-     - 67%
+     - 66%
    * - 20 um, 6 engines
      - 416
      - 312
@@ -744,7 +744,7 @@ the logic that drives and reads it.
        face the transition bank's read data and its read data faces the
        transition bank's address pins
 
-An engine tile takes a third of the core width, about 69 um, with the
+An engine tile takes a third of the core width, 68.6 um, with the
 transition bank at its west end and the class map at its east end. Macros are placed flush with the core edge or at least 14 um from it,
 so that every row beside them gets taps, and each pin edge keeps room for the
 delay cells that its inputs need.
@@ -966,7 +966,7 @@ after the ECO, before derates. A ``BUFx2`` gives about 14 ps at FF, so each
 register-fed input needs about two delay cells. The 14 large and 6 small
 macros have 2,184 inputs besides their clocks, nearly all of them fed from
 registers, which gives up to about 4,400 delay cells (0.073 um2 each), about
-3% of the cell area. Inputs with zero outside delay need about one cell
+2.4% of the 13,351 um2 of cells placed at six engines. Inputs with zero outside delay need about one cell
 each. The delay cells are placed beside the pin edges.
 
 Hold buffers and the ECO
