@@ -11,3 +11,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 10_six_engine_placement,2026-12-25,4388b2e,detailed placement,63.0,0.0,-6.3,,,13351,,RTL from the working tree; trial without the constraint check: 304 dead collector flops of absent engines are unclocked; core 205.7 x 308.6 um; 20 macros abutting exactly
 11_clock_tree_structure,2026-12-25,60c86ca,detailed route,52.3,0.0,4.4,0,27,16361,110369,trial on the placement of 03:37; two-buffer macro branches; clock check passes at SS TT FF (mean 321.9 / 238.3 / 191.5 ps; skew 39 ps)
 12_first_routed_slice,2026-12-25,60c86ca,GDS,52.3,0.0,4.4,0,27,16361,110369,same database; 27 router faults between macros 10 to 20 nm apart; own checks pass; sign-off command not run
+11_six_engine_flow,2026-12-25,7d2396d,detailed placement,69.6,0.0,-7.0,,,13084,78470,six engines in build/flow after the collector fix (a9393be) and the working tree; early sign-off PARTIAL with 5 of 5 groups passed; equiv PASS; floorplan check PASS; SLVT 2.2%
