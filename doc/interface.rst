@@ -165,7 +165,8 @@ Packets
 A packet is a run of beats ending with the beat that has ``s_pkt_tlast`` set.
 ``s_pkt_tkeep`` is all ones on every beat but the last, and on the last beat it
 is a contiguous run of ones from bit 0, with bit 0 set. The slice reads
-``tkeep`` only on the last beat, where it counts the set bits.
+``tkeep`` only on the last beat and takes the byte count from the length of
+that run. A ``tkeep`` of any other shape gives an undefined length.
 
 .. list-table::
    :header-rows: 1
