@@ -25,6 +25,7 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wil
 	$(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
 
 equiv-run: $(FLOW_DIR)/3_1_global.v $(FLOW_DIR)/1_synth.v tools/equiv.yaml tools/strip_ports.tcl
+	@test -n "$(realpath build)" || { echo "equiv: FAIL, no build folder"; exit 1; }
 	@echo "equiv: writing the reference and the candidate in $(EQUIV_DIR)"
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
