@@ -30,8 +30,8 @@ define stamp
 endef
 
 # Synthesis
-$(FLOW_DIR)/synth.hash: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$(call stamp,NUM_ENGINES=$(NUM_ENGINES))
+$(FLOW_DIR)/synth.hash: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(SYNTHESIZE))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
 	@echo "synth: $(words $(RTL_FILES)) RTL files, NUM_ENGINES=$(NUM_ENGINES)"
