@@ -143,9 +143,11 @@ is zero, so each side must hold its own hold margin.
      - ``clk_scan``
      - 2000 ps
 
-Every output comes straight from a register. Every input goes straight into a
-register except ``s_pkt_tvalid`` and ``s_pkt_tlast``, which also feed the next
-value of the ``s_pkt_tready`` register.
+Every output comes straight from a register, and every input reaches its
+first register through no more than its handshake logic. The longest input
+paths are those of ``s_pkt_tvalid`` and ``s_pkt_tlast``, which also feed the
+next value of the ``s_pkt_tready`` register, and of ``m_vrd_ready``, which
+moves the two-entry output queue of the verdicts.
 
 Test
 ----

@@ -231,9 +231,11 @@ lowers it when its verdict enters the collector's output queue. Its last flag
 is recorded in every counted case.
 
 A buffered hit is ready when its packet's bytes written is at least its
-anchor, so a walk can start while the rest of the packet streams in. Each
-engine that has a hit credit takes its oldest ready hit, in acceptance order,
-and a hit for a busy engine never blocks the others. A buffered hit whose
+anchor, so a walk can start while the rest of the packet streams in. In each
+cycle dispatch sends the oldest ready hit, in acceptance order, whose engine
+has a hit credit, so a hit for a busy engine never blocks the others. A hit
+that is ready at its lookup goes straight to its engine when no buffered hit
+can leave in that cycle, which saves the buffer cycle of the latency. A buffered hit whose
 packet completes with a length below its anchor is answered with error 3. A
 buffered hit whose group is paused is answered with error 4, so a paused group
 cannot fill the buffer and stop the other groups. A hit that has been handed
@@ -306,7 +308,9 @@ Verdict collector
 -----------------
 
 The collector merges the verdicts of the engines and the error verdicts of the
-dispatch into one output queue and drives ``m_vrd_*`` from a register. Each
+dispatch into an output queue of two entries, whose first entry is the port
+register that drives ``m_vrd_*``. ``m_vrd_ready`` therefore moves only that
+queue and never reaches the credit counters. Each
 engine starts with four verdict credits and gets one back when the collector
 passes one of its verdicts on. While ``m_vrd_ready`` is low the engines stop
 when their credits run out, hits back up in the buffer and ``s_hit_ready``
