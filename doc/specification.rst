@@ -115,12 +115,12 @@ the slice at SS with every register kept.
      - 20
      - 0 to 47
 
-The slice is therefore built with six engines. Every count lies well above the
-plan, because the kit's flops have only an inverted output, which adds an
-inverter to most of the roughly 21,000 registers (13,284 inverters at eight
-engines). All three stay under the
-specification's ceiling of 96,000 cells. Groups 48 to 63 have no engine and
-are answered with error 2.
+The slice is therefore built with six engines (run record *Engine count from
+the first synthesis*). Every count lies well above the plan, because the kit's
+flops have only an inverted output, which adds an inverter to most of the
+registers (13,284 inverters for 20,684 registers in the first synthesis at
+eight engines). All three stay under the specification's ceiling of 96,000
+cells. Groups 48 to 63 have no engine and are answered with error 2.
 
 Packet intake and replay buffer
 -------------------------------
