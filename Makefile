@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: inputs of $(@F) changed"; fi
 endef
 
-# Synthesis
+# Synthesize
 $(FLOW_DIR)/synth.hash: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(SYNTHESIZE))
 
@@ -41,7 +41,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
 
 synth: $(FLOW_DIR)/1_synth.v
 
-# Floorplan, taps, power grid and scan flops
+# Build floorplan, grid and scan flops
 $(FLOW_DIR)/floorplan.hash: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/common/floorplan.tcl \
 		flow/rsv_slice/floorplan.tcl flow/common/pdn.tcl flow/common/scan.tcl FORCE
 	$(call stamp)
@@ -53,7 +53,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.hash
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
-# Global placement and scan stitching
+# Place globally and stitch scan
 $(FLOW_DIR)/global.hash: $(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/common/global_place.tcl \
 		flow/common/scan.tcl FORCE
 	$(call stamp)
@@ -67,7 +67,7 @@ $(FLOW_DIR)/3_1_global.v $(FLOW_DIR)/3_1_global.def: $(FLOW_DIR)/3_1_global.odb
 
 global: $(FLOW_DIR)/3_1_global.odb
 
-# Repair and detailed placement
+# Repair and legalize
 $(FLOW_DIR)/place.hash: $(FLOW_DIR)/3_1_global.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/common/detail_place.tcl FORCE
 	$(call stamp)
 
@@ -80,27 +80,27 @@ $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
 
 place: $(FLOW_DIR)/3_place.odb
 
-# Floorplan and scan targets on the placed design
+# Check floorplan and scan targets
 CHECK_DEF ?= $(FLOW_DIR)/3_1_global.def
 CHECK_STAGE ?= global
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) FLOW_BUILD=$(FLOW_DIR) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
 
-# Layout picture
+# Draw the layout picture
 image: $(FLOW_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(FLOW_DIR)/layout_full.png \
 		openroad -no_init -exit -threads 4 flow/common/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
 	convert $(FLOW_DIR)/layout_full.png -resize 600x -colors 32 doc/images/layout.png
 	@echo "image: doc/images/layout.png"
 
-# Constraints and taps of the placed design, before routing
+# Check constraints and taps early
 early: $(FLOW_DIR)/3_1_global.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early
 
-# Equivalence of the CI flow's last netlist with the RTL
+# Prove the CI netlist equal
 equiv: equiv-run
 
-# Continuous integration
+# Run continuous integration
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci
 

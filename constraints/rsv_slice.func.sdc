@@ -2,16 +2,16 @@
 
 set_units -time ps -capacitance fF
 
-# Core clock
+# Define the core clock
 create_clock -name clk_core -period 1066.666 [get_ports clk]
 
-# Register interface clock
+# Define the register interface clock
 # The divider's gate passes every second core pulse, so the AXI4-Lite clock rises on core edges 1, 5, 9 and
 # falls with the first core fall after each rise.
 create_generated_clock -name clk_lite -source [get_ports clk] -master_clock clk_core -edges {1 2 5} \
     [get_pins u_clock_divider/u_gate/u_cell/GCLK]
 
-# Clock margins
+# Set clock margins
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -21,7 +21,7 @@ set_clock_uncertainty -hold 5 [all_clocks]
 # Scan enable held off, so every clock gate follows its functional enable
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers, loads and limits
+# Set drivers, loads and limits
 # The hand-off views leave out the driver, which their timing model would count into every arc.
 if {![info exists ::hand_off_views]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -29,7 +29,7 @@ if {![info exists ::hand_off_views]} {
 set_load 5 [all_outputs]
 set_max_transition 140 [current_design]
 
-# Derates
+# Derate cells and nets
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -40,36 +40,36 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
-# Port budgets from the mean clock arrival at the registers
+# Count budgets from mean arrival
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk_core]
 set lite_arrival [at_mean_arrival clk_lite]
 
-# Packet stream
+# Budget the packet stream
 set_input_delay {*}$core_arrival -max 430 [get_ports {s_pkt_*} -filter "direction == input"]
 set_input_delay {*}$core_arrival -min 0 [get_ports {s_pkt_*} -filter "direction == input"]
 set_output_delay {*}$core_arrival -max 430 [get_ports {s_pkt_*} -filter "direction == output"]
 set_output_delay {*}$core_arrival -min 0 [get_ports {s_pkt_*} -filter "direction == output"]
 
-# Hits
+# Budget the hits
 set_input_delay {*}$core_arrival -max 480 [get_ports {s_hit_*} -filter "direction == input"]
 set_input_delay {*}$core_arrival -min 0 [get_ports {s_hit_*} -filter "direction == input"]
 set_output_delay {*}$core_arrival -max 480 [get_ports {s_hit_*} -filter "direction == output"]
 set_output_delay {*}$core_arrival -min 0 [get_ports {s_hit_*} -filter "direction == output"]
 
-# Verdicts
+# Budget the verdicts
 set_input_delay {*}$core_arrival -max 535 [get_ports {m_vrd_*} -filter "direction == input"]
 set_input_delay {*}$core_arrival -min 0 [get_ports {m_vrd_*} -filter "direction == input"]
 set_output_delay {*}$core_arrival -max 535 [get_ports {m_vrd_*} -filter "direction == output"]
 set_output_delay {*}$core_arrival -min 0 [get_ports {m_vrd_*} -filter "direction == output"]
 
-# Register interface, on the divided clock
+# Budget the register interface
 set_input_delay {*}$lite_arrival -max 850 [get_ports {s_axil_*} -filter "direction == input"]
 set_input_delay {*}$lite_arrival -min 0 [get_ports {s_axil_*} -filter "direction == input"]
 set_output_delay {*}$lite_arrival -max 850 [get_ports {s_axil_*} -filter "direction == output"]
 set_output_delay {*}$lite_arrival -min 0 [get_ports {s_axil_*} -filter "direction == output"]
 
-# Reset, divider phase and scan ports
+# Budget reset, phase and scan
 set other_inputs [get_ports {rst_n lite_clock_enable scan_en scan_in[*]}]
 set_input_delay {*}$core_arrival -max 533 $other_inputs
 set_input_delay {*}$core_arrival -min 0 $other_inputs

@@ -34,7 +34,7 @@ foreach side {xMin yMin xMax yMax} {
 set core_width [expr {$core_xMax - $core_xMin}]
 set core_height [expr {$core_yMax - $core_yMin}]
 
-# Flow settings: starting utilization, outline ratio and layers
+# Check the flow settings
 puts "check_floorplan: settings"
 if {abs($core_utilization - 0.52) > 1e-9} {
     miss "the flow starts at [expr {100 * $core_utilization}]% utilization, not 52%"
@@ -52,7 +52,7 @@ foreach layer [concat $pin_layers_horizontal $pin_layers_vertical] {
     }
 }
 
-# Outline: 3:2 and the utilization of cells and macros
+# Check outline and utilization
 puts [format "check_floorplan: core %.3f x %.3f um, ratio %.3f" $core_width $core_height [expr {$core_height / $core_width}]]
 if {abs($core_height / $core_width - 1.5) > 0.01} {
     miss "the core is not 1.5 times as tall as wide"
@@ -78,7 +78,7 @@ if {$utilization < 0.50 || $utilization > 0.70} {
     miss [format "utilization %.1f%% lies outside 50%% to 70%%" [expr {100 * $utilization}]]
 }
 
-# Macros: count, band, orientation and distance from the core edge
+# Check macro bands and orientations
 set names [lmap inst $macros { string map {\\ {}} [$inst getName] }]
 set engines [llength [lsearch -all -glob $names u_engine_*/u_transition/u_macro]]
 set columns [expr {($engines + 1) / 2}]
@@ -130,7 +130,7 @@ foreach inst $macros {
     }
 }
 
-# Bank pairs: bank j faces bank j+4 across a channel, pairs west to east, intake west of them
+# Check the bank pairs
 for {set bank 0} {$bank < 4 && [dict size $bank_x] == 8} {incr bank} {
     lassign [dict get $bank_x $bank] west_x0 west_x1
     lassign [dict get $bank_x [expr {$bank + 4}]] east_x0 east_x1
@@ -147,7 +147,7 @@ if {[dict size $bank_x] == 8} {
     puts [format "check_floorplan: intake %.1f um wide, pair channels %.1f um" $intake $pair_channel]
 }
 
-# Channels between the bands
+# Measure the band channels
 set north_band 1e9
 set south_band -1e9
 set replay_low 1e9
@@ -175,7 +175,8 @@ foreach {low high label} [list $replay_high $north_band north $south_band $repla
     }
 }
 
-# Keep-outs: no row inside a macro's halo, and on a legal placement no cell there either
+# Check macro keep-outs
+# Cells are judged on a legal placement only, since a global placement may still overlap.
 set legal [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "legal"}]
 puts "check_floorplan: keep-outs"
 set halo [expr {round($macro_halo * $units) - 1}]
@@ -219,7 +220,7 @@ if {!$legal} {
     puts "check_floorplan: cells are not judged against keep-outs before legalization (CHECK_STAGE=legal on 3_place.def does)"
 }
 
-# Pins: each interface on its edge, on a layer of that edge's direction
+# Check pin edges and layers
 puts "check_floorplan: pins"
 set sides {
     s_pkt_* west
@@ -286,7 +287,7 @@ if {$hit_bottom <= $packet_top} {
 }
 puts "check_floorplan: $pins signal pins on their edges"
 
-# Supply pins on the top metal
+# Check supply pins on M9
 set supply_layers {}
 foreach net {VDD VSS} {
     set term [$block findBTerm $net]
@@ -304,7 +305,7 @@ if {[dict keys $supply_layers] ne "M9"} {
     miss "supply pins are on [dict keys $supply_layers], not M9 alone"
 }
 
-# Signal wiring, once routed, stays at or under M7
+# Check wire layers
 set high_wires 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -327,7 +328,7 @@ if {$high_wires > 0} {
     miss "$high_wires signal wire shapes above M7"
 }
 
-# Scan chains: every scan flop on exactly one chain, lengths balanced, connections as listed
+# Check the scan chains
 puts "check_floorplan: scan chains from $chain_file"
 if {![file exists $chain_file]} {
     miss "no chain list $chain_file"
@@ -424,7 +425,7 @@ if {![file exists $chain_file]} {
     }
 }
 
-# Verdict
+# Report the verdict
 if {$misses > 0} {
     puts "check_floorplan: FAIL ($misses misses)"
     exit 1

@@ -19,16 +19,17 @@ repair_design -case_ports
 repair_timing -setup
 save_stage 3_2_repair
 
-# Legalize
+# Legalize and check the rows
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Checks
+# Check constraints, macros and supplies
 check_constraints $build_dir/3_place.constraints.rpt
 check_macros
 check_supplies legal
 
+# Save the stage and its netlist
 save_stage 3_place
 write_verilog $build_dir/3_place.v
 report_stage_timing 3_place

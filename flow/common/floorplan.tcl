@@ -12,26 +12,27 @@ link_design $design_top
 read_sdc $func_sdc
 source $rc_script
 
-# Outline, macros and pins
+# Build outline, macros and pins
 source flow/rsv_slice/floorplan.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Taps, with rows cut around the macros
+# Insert taps, cutting rows at macros
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Power grid
+# Build the power grid
 source flow/common/pdn.tcl
 
-# Scan flops in place of plain ones
+# Swap in scan flops
 swap_scan_flops scan_en
 global_connect
 
-# Checks
+# Check constraints, macros and supplies
 check_sdc_matches $func_sdc
 check_constraints $build_dir/2_floorplan.constraints.rpt
 check_macros
 check_supplies floorplan
 
+# Save the stage
 save_stage 2_floorplan
 report_design_area

@@ -19,12 +19,13 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 stitch_scan_chains $scan_chains clk_lite $build_dir/scan_chains.txt
 global_connect
 
-# Checks
+# Check constraints, macros and supplies
 check_sdc_matches $func_sdc
 check_constraints $build_dir/3_1_global.constraints.rpt
 check_macros
 check_supplies global
 
+# Save the stage and its netlist
 save_stage 3_1_global
 write_verilog $build_dir/3_1_global.v
 report_stage_timing 3_1_global

@@ -9,7 +9,7 @@ foreach lef $cell_lefs {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells, macros and pins over the outline, without wires or the power grid
+# Draw cells, macros and pins
 # Cells under a pixel are not drawn, so the picture is made large and shrunk afterwards.
 set options {}
 foreach {control visible} {

@@ -6,7 +6,8 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails, straps up to the mesh, M9 straps as the block's pins
+# Build rails, straps and mesh
+# The M9 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -23,7 +24,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grid: dense M5 straps down to the M4 supply pins
+# Strap the macros on M5
+# Dense straps reach the macros' M4 supply pins.
 # Keep its halo inside the row cut, so that the rails beside a macro still meet core straps.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [expr {$macro_halo / 2}]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08

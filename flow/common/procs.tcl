@@ -15,18 +15,18 @@ proc read_views {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-# Report a step and stop the run with an error when it failed
+# Stop the run on a failure
 proc flow_fail {message} {
     puts "FAIL: $message"
     exit 1
 }
 
-# Microns from database units
+# Convert database units to microns
 proc to_um {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# Database units from microns
+# Convert microns to database units
 proc to_dbu {value} {
     expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
@@ -160,7 +160,7 @@ proc save_stage {name} {
     puts "saved $::build_dir/$name.odb and .def"
 }
 
-# Print setup and hold slack, and report the worst paths
+# Report slack and worst paths
 proc report_stage_timing {name} {
     estimate_parasitics -placement
     report_worst_slack -max -digits 1

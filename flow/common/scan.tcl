@@ -1,6 +1,6 @@
 # Scan insertion on the database
 
-# Scan twin of a flop master, or an empty string
+# Find a flop's scan twin
 proc scan_twin {master_name} {
     if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master_name -> drive flavor]} {
         return SDFHx${drive}_ASAP7_75t_$flavor
@@ -56,7 +56,7 @@ proc swap_scan_flops {scan_enable_port} {
     return $swapped
 }
 
-# Centre of an instance in microns
+# Find an instance's centre
 proc instance_centre {inst} {
     set box [$inst getBBox]
     list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -85,7 +85,7 @@ proc split_columns {flops count} {
     return $columns
 }
 
-# Net on a flop output, made if the output is open
+# Get or make an output net
 proc output_net {inst pin} {
     set term [$inst findITerm $pin]
     set net [$term getNet]

@@ -5,7 +5,8 @@ set db [ord::get_db]
 set transition_master [$db findMaster fakeram_256x128]
 set class_master [$db findMaster fakeram7_256x32]
 
-# Measure cells, counting each flop as its scan twin, and macros
+# Measure cells and macros
+# Each flop counts at the area of its scan twin.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,7 +32,7 @@ set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_hei
 puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height]
 
-# Check that the three macro bands and two channels fit
+# Check the band fit
 set bank_width [to_um [$transition_master getWidth]]
 set bank_height [to_um [$transition_master getHeight]]
 set class_width [to_um [$class_master getWidth]]
@@ -150,13 +151,14 @@ proc place_edge_pins {edge ports from to layers} {
     }
 }
 
-# Ports of one interface in bit order
+# List an interface's ports
 proc ports_of {pattern} {
     set names [lmap term [[ord::get_db_block] getBTerms] { $term getName }]
     lsort -dictionary [lsearch -all -inline -glob $names $pattern]
 }
 
-# West edge: packet stream across the replay band, hits above it
+# Pin the west edge
+# The packet stream faces the replay band, and the hits sit above it.
 set middle [expr {$core_y + $core_height / 2}]
 set packet_ports [concat [ports_of s_pkt_tvalid] [ports_of s_pkt_tready] [ports_of s_pkt_tlast] \
     [ports_of s_pkt_tuser*] [ports_of s_pkt_tkeep*] [ports_of s_pkt_tdata*]]
@@ -164,11 +166,12 @@ place_edge_pins west $packet_ports [expr {$middle - 50}] [expr {$middle + 50}] $
 set hit_ports [concat [ports_of s_hit_valid] [ports_of s_hit_ready] [ports_of s_hit_data*]]
 place_edge_pins west $hit_ports [expr {$middle + 54}] [expr {$middle + 74}] $pin_layers_horizontal
 
-# East edge: verdicts at the middle
+# Pin verdicts east
 set verdict_ports [concat [ports_of m_vrd_valid] [ports_of m_vrd_ready] [ports_of m_vrd_data*]]
 place_edge_pins east $verdict_ports [expr {$middle - 10}] [expr {$middle + 10}] $pin_layers_horizontal
 
-# South edge: scan inputs, register interface around the clock, scan outputs
+# Pin the south edge
+# Scan inputs and outputs flank the register interface, which surrounds the clock.
 set centre [expr {$core_x + $core_width / 2}]
 set write_ports [concat [ports_of s_axil_aresetn] [ports_of s_axil_aw*] [ports_of s_axil_w*]]
 set read_ports [concat [ports_of s_axil_b*] [ports_of s_axil_ar*] [ports_of s_axil_r*]]
