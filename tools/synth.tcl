@@ -35,10 +35,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Functional constraints
+# Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
-# Build
+# Synthesize
 synthesize -stages $out_dir/synth_stages
 
 # Write netlist and reports

@@ -3,20 +3,24 @@
 SYNTH_THREADS := 4
 EQUIV_THREADS := 4
 
-# Synthesis: netlist, cell counts and the stages that guide the equivalence check
+# Synthesize netlist, counts and stages
+# The stages guide the equivalence check.
 SYNTHESIZE = TMPDIR=/tmp DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(FLOW_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	NUM_ENGINES=$(NUM_ENGINES) RTL_FILES="$(RTL_FILES)" FUNC_SDC=$(FUNC_SDC) \
 	gatesyn tools/synth.tcl
 
-# Layout: one stage script per call, from the root of the checkout
+# Run one layout stage script
+# Each script runs from the root of the checkout.
 LAYOUT_RUN = env TMPDIR=/tmp FLOW_BUILD=$(FLOW_DIR) laypnr -exit
 
-# Simulation: RTL benches, and netlists without timing checks (the top name follows)
+# Simulate benches and netlists
+# Netlists run without timing checks, and the top name follows the command.
 SIM_RUN = env TMPDIR=/tmp poppy sim
 SIM_NETLIST_RUN = env TMPDIR=/tmp poppy sim -nospecify --top
 export LAYOUT_RUN SIM_RUN SIM_NETLIST_RUN
 
-# Equivalence of the last netlist of the CI flow with the RTL, scan held off and scan outputs removed
+# Prove the placed netlist equal
+# Scan enable is held off and the scan outputs are removed from both designs.
 EQUIV_DIR = $(realpath build)/equiv
 comma := ,
 space := $(subst ,, )
