@@ -1,6 +1,8 @@
 // Line crossbar
 
-module rsv_line_crossbar #(
+module rsv_line_crossbar
+  import rsv_pkg::*;
+#(
   parameter int NUM_ENGINES = 6
 ) (
   input  logic             clk,
@@ -28,14 +30,16 @@ module rsv_line_crossbar #(
 );
 
   localparam int N = NUM_ENGINES;
+  localparam int STAGES = LINE_LATENCY;
 
   logic [N-1:0] request [8];
   logic [N-1:0] grant [8];
   logic [N-1:0] after_q [8];
 
-  // owner and tag of each bank read, aligned with the bank's read-data register
-  logic [N-1:0] owner_q [3][8];
-  logic [2:0]   tag_q [3][8];
+  // owner and tag of each bank read, one stage per cycle of the line latency, so the last stage lines up
+  // with the bank's read-data register
+  logic [N-1:0] owner_q [STAGES][8];
+  logic [2:0]   tag_q [STAGES][8];
 
   // Sort the requests by bank
   always_comb begin
@@ -95,7 +99,7 @@ module rsv_line_crossbar #(
   // Carry the owner and tag along the bank read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < STAGES; s++) begin
         for (int b = 0; b < 8; b++) begin
           owner_q[s][b] <= '0;
         end
@@ -103,8 +107,9 @@ module rsv_line_crossbar #(
     end else begin
       for (int b = 0; b < 8; b++) begin
         owner_q[0][b] <= grant[b];
-        owner_q[1][b] <= owner_q[0][b];
-        owner_q[2][b] <= owner_q[1][b];
+        for (int s = 1; s < STAGES; s++) begin
+          owner_q[s][b] <= owner_q[s - 1][b];
+        end
       end
     end
   end
@@ -117,8 +122,9 @@ module rsv_line_crossbar #(
           tag_q[0][b] <= line_req_tag[e*3 +: 3];
         end
       end
-      tag_q[1][b] <= tag_q[0][b];
-      tag_q[2][b] <= tag_q[1][b];
+      for (int s = 1; s < STAGES; s++) begin
+        tag_q[s][b] <= tag_q[s - 1][b];
+      end
     end
   end
 
@@ -129,9 +135,10 @@ module rsv_line_crossbar #(
     line_rsp_data = '0;
     for (int e = 0; e < N; e++) begin
       for (int b = 0; b < 8; b++) begin
-        line_rsp_valid[e] = line_rsp_valid[e] | owner_q[2][b][e];
-        line_rsp_tag[e*3 +: 3] = line_rsp_tag[e*3 +: 3] | ({3{owner_q[2][b][e]}} & tag_q[2][b]);
-        line_rsp_data[e*128 +: 128] = line_rsp_data[e*128 +: 128] | ({128{owner_q[2][b][e]}} & read_data[b*128 +: 128]);
+        line_rsp_valid[e] = line_rsp_valid[e] | owner_q[STAGES-1][b][e];
+        line_rsp_tag[e*3 +: 3] = line_rsp_tag[e*3 +: 3] | ({3{owner_q[STAGES-1][b][e]}} & tag_q[STAGES-1][b]);
+        line_rsp_data[e*128 +: 128] = line_rsp_data[e*128 +: 128]
+                                      | ({128{owner_q[STAGES-1][b][e]}} & read_data[b*128 +: 128]);
       end
     end
   end
