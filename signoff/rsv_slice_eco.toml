@@ -1,10 +1,13 @@
 include = "signoff/rsv_slice_eco.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/eco/6_final.def"
-gds = "build/flow/eco/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/eco/6_final.def"
+gds = "$build/eco/6_final.gds"
 
 [[mode]]
 name = "func"
