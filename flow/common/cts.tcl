@@ -33,6 +33,7 @@ report_worst_slack -min -digits 1
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::setup_margin
+
 # Free the delay cells for hold
 # The platform bars every *xp* cell to ease congestion, which also bars the HB delay cells that pad hold
 # with the fewest cells.

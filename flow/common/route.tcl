@@ -37,6 +37,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+
 # Free the delay cells for hold
 # The platform bars every *xp* cell to ease congestion, which also bars the HB delay cells that pad hold
 # with the fewest cells.

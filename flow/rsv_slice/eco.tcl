@@ -66,13 +66,14 @@ foreach inst [$block getInsts] {
 
 # Repair slew, then hold, on incremental routes
 global_route -start_incremental
-repair_design -slew_margin 5
+repair_design -slew_margin 3
+
 # Free the delay cells for hold
 # The platform bars every *xp* cell to ease congestion, which also bars the HB delay cells that pad hold
 # with the fewest cells.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set cells_before_hold [get_cells *]
-repair_timing -hold -hold_margin 2 -setup_margin 0
+repair_timing -hold -hold_margin 1 -hold_missed_only -setup_margin 0
 set hold_cells [delete_from_list [get_cells *] $cells_before_hold]
 detailed_placement
 foreach inst $standing {
