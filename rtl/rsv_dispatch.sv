@@ -81,6 +81,7 @@ module rsv_dispatch
   logic [DEPTH-1:0] valid_q;
   entry_t           entry_q [DEPTH];
   logic [5:0]       count_q;
+  logic             bypass_q;
 
   // credits
   logic [CREDIT_BITS-1:0]       credit_q [NUM_ENGINES];
@@ -283,9 +284,11 @@ module rsv_dispatch
       valid_q <= '0;
       paused_q <= '0;
       count_q <= '0;
+      bypass_q <= 1'b0;
     end else begin
       valid_q <= shifted_valid | (bypass ? '0 : insert);
       count_q <= count_next;
+      bypass_q <= bypass;
       for (int k = 0; k < DEPTH; k++) begin
         paused_q[k] <= insert[k] ? pause_groups[in_group] : shifted_paused[k];
       end
@@ -299,7 +302,8 @@ module rsv_dispatch
   end
 
   // Keep one entry free for each hit that may still arrive
-  assign count_next = count_q + 6'(accept && !bypass) - 6'(pick);
+  // The count takes a bypassed hit off a cycle late, which keeps the handle lookup off its path.
+  assign count_next = count_q + 6'(accept) - 6'(pick) - 6'(bypass_q);
   assign ready_next = count_next + 6'(ready_q) < 6'(DEPTH);
 
   // The pin register clears it too, so the port stops taking hits a cycle after rst_n falls.
