@@ -96,6 +96,29 @@ proc output_net {inst pin} {
     return $net
 }
 
+# Remove a buffer or tie cell whose output has no load left, and then its own driver likewise
+proc drop_unloaded_driver {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+            return
+        }
+        set input [$driver findITerm A]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # Hook a chain between its ports, taking the scan output off its tie
 proc connect_chain {index flops in_port out_port} {
     set block [ord::get_db_block]
@@ -108,27 +131,21 @@ proc connect_chain {index flops in_port out_port} {
     set previous $in_net
     foreach inst $flops {
         set si [$inst findITerm SI]
+        set old_net [$si getNet]
         $si disconnect
         $si connect $previous
+        if {$old_net ne "NULL" && $old_net ne $previous} {
+            drop_unloaded_driver $old_net
+        }
         set previous [output_net $inst QN]
     }
     set out_term [$block findBTerm $out_port]
     set old_net [$out_term getNet]
-    $out_term disconnect
-    if {$old_net ne "NULL"} {
-        foreach term [$old_net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver [$term getInst]
-                $term disconnect
-                if {[llength [$old_net getITerms]] == 0} {
-                    odb::dbInst_destroy $driver
-                }
-            }
-        }
-        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-            odb::dbNet_destroy $old_net
-        }
+    if {$old_net eq $previous} {
+        return
     }
+    $out_term disconnect
+    drop_unloaded_driver $old_net
     $out_term connect $previous
 }
 
@@ -181,4 +198,41 @@ proc stitch_scan_chains {chain_count lite_clock chain_file} {
     }
     close $handle
     puts "scan: $total flops on $index chains, listed in $chain_file"
+}
+
+# Reorder each chain after the clock tree, so that flops on one clock net shift into each other
+# Neighbours on one leaf net share their whole clock path, so the scan hops between them need no hold delay.
+proc reorder_chains_by_clock {chain_file out_file} {
+    set block [ord::get_db_block]
+    set handle [open $chain_file]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    set result {}
+    foreach line $lines {
+        set words [regexp -all -inline {\S+} $line]
+        lassign $words index in_port
+        set out_port [lindex $words end]
+        set order {}
+        set groups {}
+        foreach name [lrange $words 2 end-1] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                flow_fail "chain $index names $name, which the design lacks"
+            }
+            set clock [[[$inst findITerm CLK] getNet] getName]
+            if {![dict exists $groups $clock]} {
+                lappend order $clock
+            }
+            dict lappend groups $clock $inst
+        }
+        set flops [concat {*}[lmap clock $order { dict get $groups $clock }]]
+        connect_chain $index $flops $in_port $out_port
+        set names [lmap inst $flops { string map {\\ {}} [$inst getName] }]
+        lappend result [join [concat $index $in_port $names $out_port]]
+        puts "scan: chain $index reordered over [llength $order] clock nets"
+    }
+    set handle [open $out_file w]
+    puts $handle [join $result "\n"]
+    close $handle
+    puts "scan: reordered chains listed in $out_file"
 }
