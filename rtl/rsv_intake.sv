@@ -127,7 +127,9 @@ module rsv_intake
   logic [9:0]  free_blocks;
   logic [5:0]  free_count;
   logic [5:0]  held_count;
-  logic        pending;
+  logic [1:0]  pending;
+  logic [4:1]  room_q;
+  logic        first_q;
   logic        open_after;
   logic        available_one;
   logic        available_two;
@@ -382,9 +384,25 @@ module rsv_intake
   assign free_blocks = 10'(RING_BLOCKS) - used_blocks - (open_q ? 10'(RESERVATION) : 10'd0);
   assign free_count = 6'($countones(~held_q));
   assign held_count = 6'($countones(held_q));
-  assign pending = first;
-  assign available_one = free_count > 6'(pending) && free_blocks >= 10'(RESERVATION) * 10'(1 + pending);
-  assign available_two = free_count > 6'(1 + pending) && free_blocks >= 10'(RESERVATION) * 10'(2 + pending);
+
+  // Register room for one to four more packets, then take off the reservations not yet counted
+  // The room is a cycle old, so both the packet allocated at the last edge and the first beat now in the
+  // input register are taken off. Space freed meanwhile only shows a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_q <= '0;
+      first_q <= 1'b0;
+    end else begin
+      for (int k = 1; k <= 4; k++) begin
+        room_q[k] <= free_count >= 6'(k) && free_blocks >= 10'(RESERVATION * k);
+      end
+      first_q <= first;
+    end
+  end
+
+  assign pending = 2'(first_q) + 2'(first);
+  assign available_one = room_q[3'(pending) + 3'd1];
+  assign available_two = room_q[3'(pending) + 3'd2];
   assign open_after = beat ? ~in_last_q : open_q;
 
   // Load the ready register from the pins
