@@ -118,8 +118,8 @@ title of their run record.
        bank pair's read data as it passes, so a channel carries 512 bus wires
        and spills onto M6 over the engine band.
      - The first global route, with no overflow in the channels. Passed at
-       eight engines (run record *First global route of the placed slice*),
-       six engines not yet routed
+       eight engines (run records *First global route of the placed slice*
+       and *First routed slice*), six engines not yet routed
    * - R11
      - A macro clock 30 ps early at SS is only about 18 ps early at FF, and
        the separate branch's derates take about 12 ps of that. Each
@@ -130,7 +130,9 @@ title of their run record.
      - The macro clock pins are leaves at the register depth. About two delay
        cells are budgeted for each register-fed macro input, with room beside
        the pin edges.
-     - Hold at FF in sign-off and ``scripts/hold_buffers.tcl``, planned
+     - Hold at FF in sign-off and ``scripts/hold_buffers.tcl``. The script
+       passes on the first routed trial at eight engines (hold cells 4.52% of
+       the cell area, run record *First routed slice*). Sign-off not run
    * - R12
      - In shift mode the register-interface flops, reached through the
        divider's gate, arrive 66 to 79 ps after the core registers, so the
@@ -140,7 +142,10 @@ title of their run record.
      - The divider's gate is taken off the trunk early enough that the
        ``clk_lite`` registers arrive with the core registers. Skew is measured
        in each mode over every sink of each clock.
-     - ``scripts/clock_check.tcl`` in both modes at every corner, planned
+     - ``scripts/clock_check.tcl`` in both modes at every corner. Passes on
+       the first routed tree at eight engines (skew 39 ps in func, 43 ps in
+       shift, run record *Clock tree structure on the full slice*). Six
+       engines not yet checked
    * - S1
      - The only hit of a 24-beat packet is flagged last, has anchor 1 and is
        accepted in the packet's second cycle. Its verdict returns before
@@ -159,7 +164,9 @@ title of their run record.
      - The mean insertion to the ``clk_core`` registers must lie within 310
        to 350 ps at SS, and within that window scaled by the neighbours'
        ratio at the other corners.
-     - ``scripts/clock_check.tcl`` at every corner, planned
+     - ``scripts/clock_check.tcl`` at every corner. Passes on the first
+       routed tree at eight engines (mean 321.9 ps at SS, 238.3 ps at TT,
+       191.5 ps at FF). Six engines not yet checked
    * - S3
      - If ``rst_n`` cleared the start states, a core reset alone would keep
        the SRAM tables but start every walk in state 0 afterwards, with wrong

@@ -837,13 +837,19 @@ Clock tree
 ----------
 
 The clock enters at the middle of the south edge and is carried to a root at
-the die centre. The 20 macro clock pins are leaves at the same depth as the
-registers. Clock gates sit one level above their registers, each driving 16 to
-64 of them, so gated and free registers see the same depth. The divider's gate
-is taken off the trunk early enough that the ``clk_lite`` registers arrive
-with the ``clk_core`` registers. Core-to-lite paths then carry no extra hold,
-and the scan clock, which reaches both through the same tree, stays within
-its skew.
+the die centre. The tree is buffered below every clock gate as well as above
+it, and the gated branches are balanced with the free ones. A gate drives 16
+to 64 registers, but placement spreads them over 50 to 150 um, which no gate
+can drive alone within the slew limit. The ``clk_lite`` registers behind the
+divider's gate are balanced the same way and arrive with the ``clk_core``
+registers, so core-to-lite paths carry no extra hold, and the scan clock,
+which reaches both through the same tree, stays within its skew.
+
+The 20 macro clock pins are leaves at the register depth. They are taken off
+the net before the tree is built and then hung on it, each on a branch of two
+strong buffers from the grandparent net of its nearest leaf buffer, with the
+head beside the grandparent's driver and the tail at the pin. The long way to
+a macro's pin edge then loads no net that registers share.
 
 The insertion delay is a target to match, not only a ceiling. The parser and
 the action stage exchange data with the block flop to flop and are built to
@@ -887,16 +893,27 @@ its spread widens the window.
        included, every corner
      - at most 80 ps
 
+The first routed tree, built on the eight-engine placement, met every line of
+both tables: a mean of 321.9 ps at SS, 238.3 ps at TT and 191.5 ps at FF, and
+39 ps of skew in ``func`` and 43 ps in ``shift`` at SS (run record *Clock tree
+structure on the full slice*). The TT and FF means lie inside the windows that
+the kit's buffer ratio gives, which supports it as the stand-in.
+
 Scan
 ----
 
 Every register is a scan flop on one of 16 chains. The register-interface
-flops (304 at the first placement) form a chain of their own, so that no
-chain passes between the ``clk_lite`` branch and the core registers. The other
-flops are shared evenly among the remaining 15 chains (about 1,370 each at
-eight engines). The chains are stitched by location after the first global
-placement, and shift runs at 200 MHz. In the RTL ``scan_out`` is tied low and
-``scan_in`` is unread.
+flops (about 300) form a chain of their own, so that no chain passes between
+the ``clk_lite`` branch and the core registers. The other flops are shared
+evenly among the remaining 15 chains, 1,141 or 1,142 each of the 17,432 flops
+at six engines. The chains are stitched by location after the first global
+placement. After the clock tree is built each chain is reordered so that the
+flops on one leaf clock net follow each other, keeping the chain's flops. Two
+neighbours on one leaf share their whole clock path, so the hop between them
+keeps its clock-to-output as hold margin. In a trial this cut the scan inputs
+short of 8 ps of hold slack at FF from 2,216 to 252 (run record *Scan chains
+reordered after the clock tree*). Shift runs at 200 MHz. In the RTL
+``scan_out`` is tied low and ``scan_in`` is unread.
 
 Timing budgets
 --------------
@@ -973,6 +990,14 @@ registers, which gives up to about 4,400 delay cells (0.073 um2 each), about
 2.4% of the 13,351 um2 of cells placed at six engines. Inputs with zero outside delay need about one cell
 each. The delay cells are placed beside the pin edges.
 
+The scan chains are the other large consumer of hold cells. The hop from one
+flop's output to the next flop's scan input has no logic, so wherever two
+neighbours on a chain hang on different leaf buffers it needs delay. The
+reordering of the chains by leaf clock net, described under `Scan`_, removes
+most of these. The first routed trial at eight engines, before the
+reordering, held 11,787 hold cells, 4.52% of its cell area (run record
+*First routed slice*).
+
 Hold buffers and the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -985,19 +1010,20 @@ Hold buffers and the ECO
      - Plan
    * - Hold-buffer area, after the ECO
      - under 10% of the cell area
-     - about 5% in the base
+     - about 5% in the base (4.52% in the first routed trial)
    * - Instances added, resized or moved by the ECO
      - at most 4%
-     - about 3,300 of about 83,000
+     - about 3,500 of about 88,000
    * - SLVT cells
      - at most 28% of cells
-     - LVT first, SLVT only where timing needs it
+     - LVT first, SLVT only where timing needs it (4.74% in the first
+       routed trial)
 
 The ECO raises hold uncertainty from 5 ps to 10 ps and cuts the transition
-limit on data nets from 140 ps to 100 ps. The placement at eight engines held
-96,925 instances, and scaled to six engines that is about 83,000, so the 4%
-allows about 3,300 changed instances. A cell at each of the 2,184 macro inputs
-would take two thirds of that, and the cut of the transition limit needs its
+limit on data nets from 140 ps to 100 ps. The six-engine slice held 87,986
+instances after its clock tree in a trial, so the 4% allows about 3,500
+changed instances. A cell at each of the 2,184 macro inputs
+would take most of that, and the cut of the transition limit needs its
 own share. The base's hold repair margin must therefore leave most macro
 inputs with more than 5 ps of hold slack at FF, so that the ECO does not need
 a cell at each of them. The ECO's count is estimated from the base's hold and
