@@ -352,17 +352,18 @@ module rsv_dispatch
     .gated_clk  (out_clk)
   );
 
+  // Select by the pick, which is known early, and let the late bypass act only on the gate
   always_ff @(posedge out_clk) begin
-    if (bypass) begin
-      out_descriptor_q <= incoming.descriptor;
-      out_anchor_q <= incoming.anchor;
-      out_group_q <= incoming.group;
-      out_tag_q <= incoming.tag;
-    end else begin
+    if (pick) begin
       out_descriptor_q <= picked.descriptor;
       out_anchor_q <= picked.anchor;
       out_group_q <= picked.group;
       out_tag_q <= picked.tag;
+    end else begin
+      out_descriptor_q <= incoming.descriptor;
+      out_anchor_q <= incoming.anchor;
+      out_group_q <= incoming.group;
+      out_tag_q <= incoming.tag;
     end
     out_code_q <= picked.code != '0 ? picked.code : 3'(ERROR_PAUSED);
   end
