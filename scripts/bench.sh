@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Top-level bench runs in Verilator
+# Top-level bench runs
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# Runs are given by name; BENCH_FOUR_STATE=1 uses the four-state simulator instead of Verilator
 work=${BENCH_DIR:-build/t/bench}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
@@ -11,48 +12,45 @@ fi
 mkdir -p "$work"
 export TMPDIR=/tmp
 
-# Correct the kit's RAM models, which OR a write into the old word
 echo "bench: preparing memory and clock-gate models in $work"
-for model in fakeram_256x128 fakeram7_256x32; do
-  sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' "$FLOW_HOME/platforms/asap7/verilog/$model.v" > "$work/$model.v"
-  if ! grep -q '<= wd_in;' "$work/$model.v"; then
-    echo "bench: could not correct the write of $model" >&2
+scripts/sim_models.sh "$work"
+python3 - "$work" <<'LIST'
+import json, sys
+design = json.load(open("design.json"))
+models = [sys.argv[1] + "/" + name for name in ("fakeram_256x128.v", "fakeram7_256x32.v", "icg_model.v")]
+open(sys.argv[1] + "/files.f", "w").write("\n".join(models + design["files"] + design["bench"]["files"]) + "\n")
+LIST
+
+# Build the Verilator bench once
+if [ "${BENCH_FOUR_STATE:-0}" != 1 ]; then
+  echo "bench: building"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    --top-module rsv_slice_tb -Mdir "$work/obj" -f "$work/files.f" > "$work/build.log" 2>&1 || {
+    tail -30 "$work/build.log"
+    echo "bench: build failed" >&2
     exit 1
-  fi
-done
-
-# Behavioural clock gate: the kit has Verilog only for its RVT cells
-cat > "$work/icg_model.v" <<'MODEL'
-module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
-  reg enable_latch;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
-
-# Build the bench once
-sources=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-echo "bench: building"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-  --top-module rsv_slice_tb -Mdir "$work/obj" \
-  "$work/fakeram_256x128.v" "$work/fakeram7_256x32.v" "$work/icg_model.v" $sources > "$work/build.log" 2>&1 || {
-  tail -30 "$work/build.log"
-  echo "bench: build failed" >&2
-  exit 1
-}
+  }
+fi
 
 # Run each test and keep its log
 failed=0
 for run in "${runs[@]}"; do
   start=$(date +%s.%N)
-  "$work/obj/Vrsv_slice_tb" +test="$run" ${BENCH_SEED:+"+seed=$BENCH_SEED"} +period_ns=1.066666 > "$work/$run.log" 2>&1 || true
+  arguments=(+test="$run" +period_ns=1.066666)
+  if [ -n "${BENCH_SEED:-}" ]; then
+    arguments+=(+seed="$BENCH_SEED")
+  fi
+  status=0
+  if [ "${BENCH_FOUR_STATE:-0}" = 1 ]; then
+    tools/four_state_sim.sh "$work/files.f" rsv_slice_tb "${arguments[@]}" > "$work/$run.log" 2>&1 || status=$?
+  else
+    timeout 300 "$work/obj/Vrsv_slice_tb" "${arguments[@]}" > "$work/$run.log" 2>&1 || status=$?
+  fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- \|^$' "$work/$run.log" | tail -1)
   figures=$(grep '^FIGURE' "$work/$run.log" | tr '\n' ' ' || true)
   printf 'bench: %-14s %6.1f s  %s %s\n' "$run" "$seconds" "$last" "$figures"
-  if [ "$last" != "BENCH PASS" ]; then
+  if [ "$last" != "BENCH PASS" ] || [ "$status" -ne 0 ] || grep -q 'BENCH FAIL\|%Error\|ERROR' "$work/$run.log"; then
     failed=$((failed + 1))
   fi
 done
