@@ -376,11 +376,14 @@ module rsv_slice_tb;
       stage_shadow[i] = '0;
       stage_known[i] = 1;
     end
+    engines = 0;
+    model = new(8);
   end
 
   // Sampling at every core edge
 
-  always @(posedge clk) begin
+  // Both processes wait for the model, which the initial values block creates last
+  always @(posedge clk) if (model != null) begin
     cycle++;
     lite_edge = lite_phase;
     lite_phase = lite_clock_enable;
@@ -624,7 +627,7 @@ module rsv_slice_tb;
 
   // Driving at every falling edge
 
-  always @(negedge clk) begin
+  always @(negedge clk) if (model != null) begin
     lite_clock_enable = !lite_clock_enable;
     drive_core_reset();
     if (lite_edge)
@@ -1597,9 +1600,14 @@ module rsv_slice_tb;
     register_write(ADDRESS_STAGE + 16'd8, 32'h1234_5678);
     stage_shadow[2] = 32'h1234_5678;
     wait_cycles(200);
-    lite_reset_pulse(8);
+    lite_reset_start(8);
+    while (lite_reset_left > 0)
+      @(sampled);
     expect_register(ADDRESS_PAUSE_LO, 0);
+    lite_reset_finish();
     expect_register(ADDRESS_STAGE + 16'd8, 0);
+    for (int column = 0; column < 8; column++)
+      check_table_row(engines - 1, TABLE_START_STATE, 8'(column));
 
     for (int offset = -2; offset < TABLE_RESPONSE_LIMIT + 4; offset++) begin
       engine = (offset + 2) % engines;
@@ -1650,6 +1658,17 @@ module rsv_slice_tb;
     check_quiet_state();
   endtask
 
+  // Traffic on every port for the first cycle after a core reset ends
+  task automatic queue_first_cycle_accesses();
+    rsv_packet packet;
+    while (rst_n)
+      @(sampled);
+    packet = make_packet(random_range(64, 400));
+    void'(add_hit(packet, walk_group(), random_range(0, packet.length), 1, 0));
+    packet_queue.push_front(packet);
+    hit_queue.push_back(loose_hit(unused_handle(), random_group(), 5));
+  endtask
+
   // Both resets at their minimum lengths, alone and together, in each cycle of a transfer between the clocks
   task automatic run_reset_lengths();
     axi_result_t result;
@@ -1689,6 +1708,8 @@ module rsv_slice_tb;
         core_reset_left = 16;
       if (kind != 0)
         lite_reset_start(8);
+      if (kind == 2)
+        queue_first_cycle_accesses();
       while (!axi_results.exists(request_id))
         @(sampled);
       result = axi_results[request_id];
@@ -2039,8 +2060,7 @@ module rsv_slice_tb;
       seed = 1;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'd0, seed};
     void'(random32());
-    engines = 0;
-    model = new(8);
+    wait (model != null);
     case (test_name)
       "workload": watchdog_cycles = 90000;
       "random_mix": watchdog_cycles = 90000;
