@@ -67,6 +67,10 @@ module rsv_dispatch
     logic [11:0] anchor;
     logic [5:0]  group;
     logic [15:0] tag;
+  } hit_t;
+
+  typedef struct packed {
+    hit_t        hit;
     logic        ready;
     logic [2:0]  code;
   } entry_t;
@@ -79,6 +83,9 @@ module rsv_dispatch
 
   // buffer, oldest entry first
   logic [DEPTH-1:0] valid_q;
+  hit_t             hit_q [DEPTH];
+  logic [DEPTH-1:0] ready_bits_q;
+  logic [2:0]       code_q [DEPTH];
   entry_t           entry_q [DEPTH];
   logic [5:0]       count_q;
   logic             bypass_q;
@@ -175,10 +182,10 @@ module rsv_dispatch
 
   // Decide the outcome at acceptance
   always_comb begin
-    incoming.descriptor = match_index;
-    incoming.anchor = in_anchor[11:0];
-    incoming.group = in_group;
-    incoming.tag = in_tag;
+    incoming.hit.descriptor = match_index;
+    incoming.hit.anchor = in_anchor[11:0];
+    incoming.hit.group = in_group;
+    incoming.hit.tag = in_tag;
     incoming.ready = 14'(match_bytes) >= in_anchor;
     if (!matched) begin
       incoming.code = 3'(ERROR_UNKNOWN_HANDLE);
@@ -205,11 +212,11 @@ module rsv_dispatch
       logic same;
 
       updated[k] = entry_q[k];
-      same = update_valid && entry_q[k].descriptor == update_descriptor;
-      if (same && entry_q[k].anchor <= update_bytes) begin
+      same = update_valid && entry_q[k].hit.descriptor == update_descriptor;
+      if (same && entry_q[k].hit.anchor <= update_bytes) begin
         updated[k].ready = 1'b1;
       end
-      if (same && update_complete && entry_q[k].anchor > update_bytes && entry_q[k].code == '0) begin
+      if (same && update_complete && entry_q[k].hit.anchor > update_bytes && entry_q[k].code == '0) begin
         updated[k].code = 3'(ERROR_ANCHOR_RANGE);
       end
     end
@@ -222,10 +229,10 @@ module rsv_dispatch
       credit_ok[e] = credit_q[e] != '0;
     end
     for (int k = 0; k < DEPTH; k++) begin
-      paused[k] = pause_groups[entry_q[k].group];
+      paused[k] = pause_groups[entry_q[k].hit.group];
       error_candidate[k] = valid_q[k] && (entry_q[k].code != '0 || paused_q[k]);
       walk_candidate[k] = valid_q[k] && entry_q[k].code == '0 && !paused_q[k] && entry_q[k].ready
-                          && credit_ok[entry_q[k].group[5:3]];
+                          && credit_ok[entry_q[k].hit.group[5:3]];
       candidate[k] = (error_candidate[k] && error_credit_q != '0) || walk_candidate[k];
     end
   end
@@ -250,7 +257,7 @@ module rsv_dispatch
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      engine_pick[e] = (pick && !pick_error && picked.group[5:3] == 3'(e)) || (bypass && in_group[5:3] == 3'(e));
+      engine_pick[e] = (pick && !pick_error && picked.hit.group[5:3] == 3'(e)) || (bypass && in_group[5:3] == 3'(e));
     end
   end
 
@@ -297,7 +304,39 @@ module rsv_dispatch
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < DEPTH; k++) begin
-      entry_q[k] <= insert[k] ? incoming : shifted[k];
+      ready_bits_q[k] <= insert[k] ? incoming.ready : shifted[k].ready;
+      code_q[k] <= insert[k] ? incoming.code : shifted[k].code;
+    end
+  end
+
+  // Move a hit's fixed fields only when it shifts or arrives
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic gated_clk;
+    hit_t data_q;
+
+    rsv_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (shift[k] || insert[k]),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    if (k < DEPTH - 1) begin : g_shift
+      always_ff @(posedge gated_clk) begin
+        data_q <= insert[k] ? incoming.hit : hit_q[k + 1];
+      end
+    end else begin : g_last
+      always_ff @(posedge gated_clk) begin
+        data_q <= incoming.hit;
+      end
+    end
+
+    assign hit_q[k] = data_q;
+  end
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      entry_q[k] = {hit_q[k], ready_bits_q[k], code_q[k]};
     end
   end
 
@@ -355,15 +394,15 @@ module rsv_dispatch
   // Select by the pick, which is known early, and let the late bypass act only on the gate
   always_ff @(posedge out_clk) begin
     if (pick) begin
-      out_descriptor_q <= picked.descriptor;
-      out_anchor_q <= picked.anchor;
-      out_group_q <= picked.group;
-      out_tag_q <= picked.tag;
+      out_descriptor_q <= picked.hit.descriptor;
+      out_anchor_q <= picked.hit.anchor;
+      out_group_q <= picked.hit.group;
+      out_tag_q <= picked.hit.tag;
     end else begin
-      out_descriptor_q <= incoming.descriptor;
-      out_anchor_q <= incoming.anchor;
-      out_group_q <= incoming.group;
-      out_tag_q <= incoming.tag;
+      out_descriptor_q <= incoming.hit.descriptor;
+      out_anchor_q <= incoming.hit.anchor;
+      out_group_q <= incoming.hit.group;
+      out_tag_q <= incoming.hit.tag;
     end
     out_code_q <= picked.code != '0 ? picked.code : 3'(ERROR_PAUSED);
   end
@@ -386,7 +425,7 @@ module rsv_dispatch
     active_next = engine_active;
     for (int k = 0; k < DEPTH; k++) begin
       if (valid_q[k]) begin
-        active_next[entry_q[k].group] = 1'b1;
+        active_next[entry_q[k].hit.group] = 1'b1;
       end
     end
     if (|engine_valid_q) begin
