@@ -1028,3 +1028,42 @@ own share. The base's hold repair margin must therefore leave most macro
 inputs with more than 5 ps of hold slack at FF, so that the ECO does not need
 a cell at each of them. The ECO's count is estimated from the base's hold and
 slew margins at the first full layout.
+
+Verification
+------------
+
+The behaviour at the ports is checked by the top-level testbench against the
+reference model, which holds the walk, the packet store with its release and
+reclaim rules, and the hit outcomes of the interface document. The testbench
+has twelve runs (``+test=`` plusargs), which the design review record maps to
+its findings. The sign-off command runs them on the RTL and on the netlists
+and checks everything else that it measures. The targets that it does not
+measure have scripts of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Target
+     - Checked by
+   * - No control output unknown after reset, in four-state simulation
+     - ``scripts/xprop_check.sh``
+   * - Shift through every scan chain of the stitched netlist
+     - ``scripts/scan_shift.sh``
+   * - Outline, utilization, macro bands and orientations, pin edges and
+       layers, chains
+     - ``scripts/check_floorplan.tcl``
+   * - Insertion window, sink ceilings and skew in each mode at each corner
+     - ``scripts/clock_check.tcl``
+   * - SLVT share
+     - ``scripts/vt_share.tcl``
+   * - Hold-buffer area
+     - ``scripts/hold_buffers.tcl``
+   * - Instances changed by the ECO
+     - ``scripts/eco_count.tcl``
+   * - Throughput, 31.0 per 1,000 cycles per engine
+     - The goal of the sign-off configuration, from the workload run
+
+``make signoff`` rebuilds both databases and runs the sign-off command and
+these scripts. At-speed capture is not simulated, so its pattern rule rests
+on the derivation under `Clocks and modes`_.
