@@ -20,7 +20,8 @@ tool-commands:
 	@test -n "$(LAYOUT_RUN)" || { echo "back end: LAYOUT_RUN is not set, tools/tools.mk gives it"; exit 1; }
 
 # Clock tree
-$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/common/cts.tcl flow/rsv_slice/clock.tcl FORCE
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/common/cts.tcl flow/rsv_slice/clock.tcl \
+		flow/common/scan.tcl FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.hash | tool-commands

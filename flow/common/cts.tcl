@@ -17,8 +17,32 @@ set ::clock_tree_built 0
 read_sdc $::func_sdc
 source $::rc_script
 
+# Buffer the inputs that meet logic directly
+# Sign-off wants a cell between every port and its logic, and the register-interface inputs fed gates.
+set port_buffers 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [$port getName] eq "clk" || $net eq "NULL"} {
+    continue
+  }
+  foreach load [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] \
+        -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+      incr port_buffers
+      break
+    }
+  }
+}
+puts "cts: $port_buffers input ports buffered"
+
 # Build the tree
 source flow/rsv_slice/clock.tcl
+
+# Reorder the scan chains along the leaf clock nets
+# Flops that share a leaf shift into each other, which spares most of the hold padding on scan inputs.
+source flow/common/scan.tcl
+reorder_chains_by_clock $::build_dir/scan_chains.txt $::build_dir/scan_chains.cts.txt
 
 # Time the ports from the built tree
 set ::clock_tree_built 1
@@ -31,7 +55,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup, then hold at both corners
-repair_design
+# The scan enable is held by case analysis in this mode, so its net is named for repair, or it keeps every
+# load on a few buffers and breaks the slew limit in shift mode.
+repair_design -case_ports
 repair_timing -setup -setup_margin $::setup_margin
 
 # Free the delay cells for hold

@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin 5
 
 # Free the delay cells for hold
