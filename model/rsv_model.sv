@@ -115,6 +115,7 @@ package rsv_model_pkg;
     rsv_packet packet;
     int after_beat;
     bit check_latency;
+    int latency_allowance;
     bit must_be_paused;
   endclass
 
@@ -128,6 +129,7 @@ package rsv_model_pkg;
     bit allow_paused;
     bit must_be_paused;
     bit check_latency;
+    int latency_allowance;
     bit pausable;
     bit may_be_lost;
     longint accept_cycle;
@@ -427,6 +429,7 @@ package rsv_model_pkg;
       expectation.allow_paused = 0;
       expectation.must_be_paused = 0;
       expectation.check_latency = 0;
+      expectation.latency_allowance = 0;
       expectation.pausable = 0;
       expectation.may_be_lost = 0;
       hit_count++;

@@ -480,6 +480,7 @@ module rsv_slice_tb;
       expectation = model.accept_hit(presented_hit.fields, presented_hit.packet, cycle);
       check_model();
       expectation.check_latency = presented_hit.check_latency;
+      expectation.latency_allowance = presented_hit.latency_allowance;
       if (presented_hit.must_be_paused)
         expectation.must_be_paused = 1;
       if (presented_hit.packet != null && presented_hit.fields.last)
@@ -518,6 +519,7 @@ module rsv_slice_tb;
         if (expectation.check_latency && !(m_vrd_data[18:17] == END_ERROR && m_vrd_data[25:19] == ERROR_ANCHOR_RANGE
                                            && expectation.hit.anchor <= 2048)) begin
           limit = (m_vrd_data[18:17] == END_ERROR) ? ERROR_LATENCY : 2 * expectation.steps + LATENCY_BASE;
+          limit += expectation.latency_allowance;
           latency = int'(verdict_appear_cycle - 1 - expectation.accept_cycle);
           latency_checked++;
           if (limit - latency < worst_latency_margin)
@@ -844,6 +846,7 @@ module rsv_slice_tb;
     hit.packet = packet;
     hit.after_beat = after_beat;
     hit.check_latency = 0;
+    hit.latency_allowance = 0;
     hit.must_be_paused = 0;
     packet.hits.push_back(hit);
     packet.hit_count++;
@@ -862,6 +865,7 @@ module rsv_slice_tb;
     hit.packet = null;
     hit.after_beat = 0;
     hit.check_latency = 0;
+    hit.latency_allowance = 0;
     hit.must_be_paused = 0;
     return hit;
   endfunction
@@ -1400,6 +1404,31 @@ module rsv_slice_tb;
       end
     end
 
+    // A hit for an engine that walks in one context starts at once in the other. The allowance covers a
+    // line request that meets the other context's request at the crossbar.
+    $display("[%0t] second hits on engines already walking", $time);
+    serialize_hits = 0;
+    for (int engine = 0; engine < engines; engine++) begin
+      packet = make_packet(random_range(300, 600));
+      hit = add_hit(packet, 8 * engine + 7, random_range(120, 250), 0, 0);
+      packet_queue.push_back(packet);
+      while (packet_queue.size() > 0 || sending != null || hit_queue.size() > 0)
+        @(sampled);
+      wait_cycles(random_range(10, 40));
+      hit = new();
+      hit.fields.handle = packet.handle;
+      hit.fields.anchor = random_range(1, 100);
+      hit.fields.group = 8 * engine + random_range(0, 6);
+      hit.fields.last = 1;
+      hit.packet = packet;
+      hit.after_beat = 0;
+      hit.check_latency = 1;
+      hit.latency_allowance = 4;
+      hit_queue.push_back(hit);
+      drain(2000);
+    end
+    serialize_hits = 1;
+
     // a paused group answers at once
     set_pause(64'h1 << (8 * engines - 4));
     packet = make_packet(128);
@@ -1863,6 +1892,8 @@ module rsv_slice_tb;
     rsv_hit hit;
     bit [9:0] handle;
     bit [31:0] status;
+    bit [63:0] pause_mask;
+    int paused_count;
     int anchors[$];
 
     load_random_tables();
@@ -1873,6 +1904,12 @@ module rsv_slice_tb;
     packet = make_packet(3000);
     foreach (anchors[i])
       void'(add_hit(packet, 8 * (i % engines) + (i % 7), anchors[i], i == anchors.size() - 1, 0));
+    packet_queue.push_back(packet);
+
+    // a length past 14 bits saturates
+    packet = make_packet(16500);
+    void'(add_hit(packet, walk_group(), 2000, 0, 0));
+    void'(add_hit(packet, walk_group(), 16383, 1, 0));
     packet_queue.push_back(packet);
     packet = make_packet(700);
     void'(add_hit(packet, 5, 700, 0, 0));
@@ -1894,6 +1931,35 @@ module rsv_slice_tb;
       fail($sformatf("%0d hits answered before their packet ended", 2 - model.pending.size()));
     packet_hold = 0;
     drain(20000);
+
+    // many hits waiting together, then answered by walks and by errors found while they wait
+    packet = make_packet(1300);
+    packet.stall_beat = 2;
+    packet_hold = 1;
+    for (int i = 0; i < 20; i++)
+      void'(add_hit(packet, walk_group(), (i % 4 == 0) ? random_range(1301, 2048) : random_range(200, 1300), i == 19,
+                    0));
+    packet_queue.push_back(packet);
+    while (packet.beats_accepted == 0)
+      @(sampled);
+    for (int i = 0; i < 4; i++)
+      hit_queue.push_back(loose_hit(unused_handle(), random_group(), random_range(0, 3000)));
+    wait_cycles(300);
+    pause_mask = '0;
+    foreach (packet.hits[i])
+      if (i % 5 == 1)
+        pause_mask[packet.hits[i].fields.group] = 1;
+    paused_count = 0;
+    foreach (model.pending[tag])
+      if (pause_mask[model.pending[tag].hit.group]) begin
+        model.pending[tag].must_be_paused = 1;
+        paused_count++;
+      end
+    $display("[%0t] %0d hits waiting, %0d of them in groups to be paused", $time, model.pending.size(), paused_count);
+    set_pause(pause_mask);
+    packet_hold = 0;
+    drain(20000);
+    set_pause(64'h0);
 
     // unknown handles: never used, and released
     hit_queue.push_back(loose_hit(unused_handle(), 3, 10));
@@ -1992,10 +2058,9 @@ module rsv_slice_tb;
         tags.push_back(tag);
     if (tags.size() != 4)
       fail($sformatf("%0d of 4 hits waiting for their bytes", tags.size()));
-    set_pause(64'hF << 8);
     foreach (tags[i])
-      if (model.pending.exists(tags[i]))
-        model.pending[tags[i]].must_be_paused = 1;
+      model.pending[tags[i]].must_be_paused = 1;
+    set_pause(64'hF << 8);
     packet_hold = 0;
     drain(4000);
     set_pause(64'h0);
