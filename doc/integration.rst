@@ -159,9 +159,11 @@ Every register is a scan flop. The flops are stitched after global placement
 into 16 chains, chain ``i`` running from ``scan_in[i]`` to ``scan_out[i]``.
 The ``clk_lite`` flops of the register interface have a chain of their own,
 and the others are cut into columns and stitched up one half of each column
-and down the other. The flow writes the chains to ``scan_chains.txt`` beside
-the stitched netlist, one line a chain: index, scan input, the flops in shift
-order, scan output. Each flop passes the chain on from its inverted output, so
+and down the other. After the clock tree is built, each chain is reordered
+so that flops on one leaf clock net follow each other. The flow writes the
+final chains to ``build/flow/scan_chains.cts.txt`` (the order before the tree
+is in ``scan_chains.txt``), one line a chain: index, scan input, the flops in
+shift order, scan output. Each flop passes the chain on from its inverted output, so
 a chain inverts the data once per flop.
 
 Shift runs at 200 MHz with ``scan_en`` at 1. ``scan_en`` is also the test
