@@ -1,6 +1,6 @@
-`timescale 1ns / 1ps
-
 // Verifier slice testbench
+
+`timescale 1ns / 1ps
 
 module rsv_slice_tb;
 
@@ -489,7 +489,7 @@ module rsv_slice_tb;
       presented_hit = null;
     end
 
-    // verdicts: stability, latency and content
+    // verdicts, their stability, latency and content
     if (rst_n && core_reset_done && verdict_valid_before && !verdict_ready_before) begin
       if (m_vrd_valid !== 1'b1)
         fail("m_vrd_valid fell before m_vrd_ready");
@@ -656,7 +656,7 @@ module rsv_slice_tb;
     end
   endtask
 
-  // The neighbours are reset with the core: drop the packet in flight and every hit not yet sent.
+  // Drop the packet in flight and every hit not yet sent, because the neighbours are reset with the core.
   task automatic upstream_reset();
     if (sending != null) begin
       sending.interrupted = 1;
@@ -1135,7 +1135,7 @@ module rsv_slice_tb;
     $display("[%0t] chain tables loaded", $time);
   endtask
 
-  // Random tables over eight states and sixteen byte values; column 7 walks to the packet start
+  // Random tables over eight states and sixteen byte values, where column 7 walks to the packet start
   task automatic load_random_tables();
     bit [127:0] row;
     bit [31:0] classes;
@@ -1458,7 +1458,7 @@ module rsv_slice_tb;
 
     load_random_tables();
 
-    // descriptors: hold every hit back, so nothing is released
+    // hold every hit back until the descriptors run out
     $display("[%0t] filling the descriptors", $time);
     hits_enabled = 0;
     for (int index = 0; index < 40; index++) begin
@@ -1478,7 +1478,7 @@ module rsv_slice_tb;
     drain(20000);
     check_quiet_state();
 
-    // ring space: 2 KB packets held, with back-to-back packets behind them
+    // hold 2 KB packets until the ring runs out, with back-to-back packets behind them
     $display("[%0t] filling the ring", $time);
     hits_enabled = 0;
     for (int index = 0; index < 20; index++) begin
@@ -1820,7 +1820,7 @@ module rsv_slice_tb;
       check_table_row(engine, TABLE_CLASS_MAP, 8'(16 + index));
     end
 
-    // a live group rewritten under pause: wait until it is idle, change its start state, resume
+    // rewrite a live group under pause, once it is idle
     group = 8 * random_range(0, engines - 1) + random_range(0, 7);
     set_pause(64'h1 << group);
     for (int poll = 0; poll < 100; poll++) begin
@@ -1838,7 +1838,7 @@ module rsv_slice_tb;
     axi_ready_percent = 100;
     drain(20000);
 
-    // table code 3 is refused; TABLE_CMD reads zero
+    // refuse table code 3 and absent engines
     table_command(1, 2'd3, 8'd0, 1, result);
     if (result.response != RESP_SLVERR)
       fail($sformatf("table code 3 answered %b", result.response));
@@ -1867,7 +1867,7 @@ module rsv_slice_tb;
     if (word[31:24] != 8'h11 || word[15:8] != 8'h33)
       fail($sformatf("STAGE3 after a strobed write reads %h", word));
 
-    // a read and a write of one register in the same cycle: the write goes first
+    // read and write one register in the same cycle, where the write goes first
     write_id_now = axi_next_id++;
     read_id_now = axi_next_id++;
     write_requests.push_back('{id: write_id_now, address: ADDRESS_STAGE + 16'd4, data: 32'hC0DE_0001,
@@ -1961,7 +1961,7 @@ module rsv_slice_tb;
     drain(20000);
     set_pause(64'h0);
 
-    // unknown handles: never used, and released
+    // unknown handles, never used and released
     hit_queue.push_back(loose_hit(unused_handle(), 3, 10));
     drain(2000);
     handle = packet.handle;
@@ -1991,7 +1991,7 @@ module rsv_slice_tb;
     drain(4000);
     set_pause(64'h0);
 
-    // long back-pressure on verdicts: hits back up and nothing is lost or repeated
+    // hold verdicts back until hits back up, and lose or repeat none
     $display("[%0t] verdicts held back", $time);
     verdict_stall = 1;
     for (int index = 0; index < 40; index++) begin
@@ -2010,7 +2010,7 @@ module rsv_slice_tb;
     drain(40000);
     check_quiet_state();
 
-    // a handle reused while its packet is held: the new packet takes the hits, the old one stays held
+    // reuse a held packet's handle, so the new packet takes the hits and the old one stays held
     older = make_packet(200);
     void'(add_hit(older, 9, 100, 0, 0));
     packet_queue.push_back(older);
@@ -2065,7 +2065,7 @@ module rsv_slice_tb;
     drain(4000);
     set_pause(64'h0);
 
-    // all groups of engine 7 paused under full load
+    // pause every group of the last engine under full load
     set_pause(64'hFF << (8 * (engines - 1)));
     window_group_mask = ~(64'hFF << (8 * (engines - 1)));
     start_traffic(TRAFFIC_ROUNDS, -1);
@@ -2081,7 +2081,7 @@ module rsv_slice_tb;
     check_quiet_state();
   endtask
 
-  // The only hit, flagged last, comes in the packet's second cycle; the descriptor waits for tlast
+  // The only hit, flagged last, comes in the packet's second cycle and the descriptor waits for tlast
   task automatic run_release();
     rsv_packet packet;
     rsv_hit hit;

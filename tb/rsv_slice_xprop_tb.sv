@@ -1,6 +1,6 @@
-`timescale 1ns / 1ps
-
 // Verifier slice four-state check
+
+`timescale 1ns / 1ps
 
 module rsv_slice_xprop_tb;
 
