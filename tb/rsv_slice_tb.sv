@@ -1991,6 +1991,26 @@ module rsv_slice_tb;
     drain(4000);
     set_pause(64'h0);
 
+    // hold error verdicts back while more error hits arrive and their packet completes
+    $display("[%0t] error verdicts held back", $time);
+    verdict_stall = 1;
+    packet = make_packet(900);
+    packet.stall_beat = 1;
+    packet_hold = 1;
+    for (int i = 0; i < 12; i++)
+      void'(add_hit(packet, engines < 8 ? 8 * engines + random_range(0, 8 * (8 - engines) - 1) : walk_group(), 1000,
+                    i == 11, 0));
+    packet_queue.push_back(packet);
+    while (packet.beats_accepted == 0)
+      @(sampled);
+    for (int i = 0; i < 30; i++)
+      hit_queue.push_back(loose_hit(unused_handle(), random_group(), random_range(0, 3000)));
+    wait_cycles(400);
+    packet_hold = 0;
+    wait_cycles(200);
+    verdict_stall = 0;
+    drain(20000);
+
     // hold verdicts back until hits back up, and lose or repeat none
     $display("[%0t] verdicts held back", $time);
     verdict_stall = 1;
