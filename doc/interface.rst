@@ -680,7 +680,9 @@ domain fall on the second edge of its clock at which the pin is low. A
 transfer on the first such edge is lost with the rest of the traffic. After
 the reset ends the outputs rise a few cycles late, because the reset is
 pipelined, but every port follows its handshake from the first cycle. The
-tables in SRAM and the start states survive both resets.
+tables in SRAM and the start states survive both resets. From an arbitrary
+start state, such as power-up, the outputs of a domain carry no meaning until
+its reset has been asserted for its minimum length.
 
 A core reset alone leaves the AXI4-Lite side working. A table access in
 flight when it is asserted ends with SLVERR, and so does one issued during it.
