@@ -102,7 +102,7 @@ equiv: equiv-run
 
 # Run continuous integration
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 ci-flow: $(FLOW_DIR)/3_1_global.odb
 
