@@ -99,7 +99,8 @@ eco: $(ECO_DIR)/6_final.odb
 eco-gds: $(ECO_DIR)/6_final.gds
 
 # Sign-off of both databases: the command's checks, then the project's own
-# Every part runs, and the target fails if any of them failed.
+# Every part runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the figures
+# to runs/signoff.csv.
 signoff: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
@@ -108,13 +109,13 @@ signoff: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
 
 signoff-base: $(FLOW_DIR)/6_final.gds
 	@echo "signoff: base, log in build/signoff_base.log"
-	@signoff run signoff/rsv_slice.toml > build/signoff_base.log 2>&1; status=$$?; tail -40 build/signoff_base.log; \
+	@signoff run signoff/rsv_slice.toml $(SIGNOFF_FLAGS) > build/signoff_base.log 2>&1; status=$$?; tail -40 build/signoff_base.log; \
 	$(MAKE) --no-print-directory own-checks DESIGN_DIR=$(FLOW_DIR) HOLD_LISTS="cts route" || status=1; \
 	exit $$status
 
 signoff-eco: $(ECO_DIR)/6_final.gds
 	@echo "signoff: ECO, log in build/signoff_eco.log"
-	@signoff run signoff/rsv_slice_eco.toml > build/signoff_eco.log 2>&1; status=$$?; tail -40 build/signoff_eco.log; \
+	@signoff run signoff/rsv_slice_eco.toml $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1; status=$$?; tail -40 build/signoff_eco.log; \
 	$(MAKE) --no-print-directory own-checks DESIGN_DIR=$(ECO_DIR) CHECK_DIR=build/checks_eco HOLD_LISTS="cts route" \
 		EXTRA_HOLD_LISTS=$(ECO_DIR)/hold_cells.eco.txt ECO_CHECK=1 || status=1; \
 	exit $$status
