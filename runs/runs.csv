@@ -14,3 +14,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 11_six_engine_flow,2026-12-25,7d2396d,detailed placement,69.6,0.0,-7.0,,,13084,78470,six engines in build/flow after the collector fix (a9393be) and the working tree; early sign-off PARTIAL with 5 of 5 groups passed; equiv PASS; floorplan check PASS; SLVT 2.2%
 12_chain_reorder_after_tree,2026-12-25,bc7c3e0,clock tree (trial),102.5,0.0,,,,,,trial: chains reordered by leaf clock net after the back end's tree; SI pins under 8 ps hold slack at FF 2216 -> 252; reordered netlist EQUIVALENT to the RTL; floorplan check PASS on the reordered chains
 13_make_ci_clean,2026-12-25,b52ade3,global placement,,,,,,,,make ci from an empty flow folder (build/f1/ci): signoff lock/design/bench PASS 15 of 15; flow checks; check-floorplan PASS; early PARTIAL 5 passed; equiv PASS; 4 min 58 s
+13_first_whole_signoff,2026-12-25,3651fa5,sign-off,72.2,0.0,0.7,0,0,13604,,six engines; trial database in build/f2/six; 22 checks pass; electrical (scan enable slew 975 pins; 31 unbuffered inputs) and structure fixed after; bench fails on the netlist
