@@ -7,9 +7,9 @@ set design $::env(CHECK_DESIGN)
 set sdc constraints/rsv_slice.$mode.sdc
 puts "clock_check: $design, mode $mode, corner $corner"
 
-# Limits in ps
-# The mean insertion window follows the neighbours' tree, scaled from the slow corner by the ratio of
-# clock-buffer delay (specification, clocking section).
+# Set the limits, in ps
+# The window of the mean insertion follows the neighbours' trees, scaled from the slow corner by the ratio
+# of clock-buffer delay.
 array set window {SS {310 350} TT {218 263} FF {161 207}}
 array set ceiling {clk_core 350 clk_lite 420 clk_scan 420}
 set skew_limit 80
@@ -152,7 +152,7 @@ if {[regexp -- {set_max_transition\s+-clock_path\s+([0-9.]+)} $text found limit]
   puts "clock_check: the constraints set no clock-path slew limit, so clock slew is not judged here"
 }
 
-# Verdict
+# Give the verdict
 if {$failures > 0} {
   puts "clock_check: FAIL, $failures misses in mode $mode at $corner"
   exit 1

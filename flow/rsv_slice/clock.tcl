@@ -57,7 +57,7 @@ while {[llength $nets] > 0} {
 set leaf_buffers [lsort -unique $leaf_buffers]
 puts "clock: [llength $leaf_buffers] leaf buffers drive ungated registers"
 
-# Mean clock arrival over the register clock pins of one clock
+# Average the clock arrival over the register clock pins of one clock
 proc mean_arrival {clock} {
   set total 0.0
   set count 0
