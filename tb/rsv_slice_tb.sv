@@ -1149,7 +1149,7 @@ module rsv_slice_tb;
     $display("[%0t] chain tables loaded", $time);
   endtask
 
-  // Random tables over eight states and sixteen byte values, where column 7 walks to the packet start
+  // Random tables over eight states and sixteen byte values, where columns 6 and 7 walk far
   task automatic load_random_tables();
     bit [127:0] row;
     bit [31:0] classes;
@@ -1187,14 +1187,17 @@ module rsv_slice_tb;
           next = (accept || fail_flag) ? 7'(random_range(0, 127)) : 7'(random_range(0, 7));
           row[16 * column +: 16] = entry(next, accept, fail_flag, limit);
         end
-        // class 15 is the long walk of column 7
-        if (row_index % 2 == 1)
+        // class 15 is the long walk of column 7, class 14 the distance limits above 60 of column 6
+        if (row_index % 2 == 1) begin
           row[127:112] = entry(7'((row_index / 2 + 1) % 8), 0, 0, 0);
+          row[111:96] = entry(7'((row_index / 2 + 3) % 8), 0, 0, 7'(random_range(60, 127)));
+        end
         table_write(engine, TABLE_TRANSITION, 8'(row_index), row);
       end
       foreach (alphabet[i]) begin
-        for (int column = 0; column < 7; column++)
+        for (int column = 0; column < 6; column++)
           classes[4 * column +: 4] = 4'(random_range(0, 15));
+        classes[27:24] = 4'hE;
         classes[31:28] = 4'hF;
         table_write(engine, TABLE_CLASS_MAP, alphabet[i], {96'd0, classes});
       end
@@ -1289,6 +1292,13 @@ module rsv_slice_tb;
       end
     end
     wait_cycles(40);
+  endtask
+
+  // Wait until the queued hits are sent and every answer that can come at once has come
+  task automatic drain_hits(int cycles);
+    while (hit_queue.size() > 0)
+      @(sampled);
+    wait_cycles(cycles);
   endtask
 
   // STATUS and counters against the model, once traffic has drained
@@ -1974,6 +1984,42 @@ module rsv_slice_tb;
     packet_hold = 0;
     drain(20000);
     set_pause(64'h0);
+
+    // an error hit behind every number of waiting hits still leaves at once
+    $display("[%0t] error hits behind 0 to 31 waiting hits", $time);
+    packet = make_packet(1300);
+    packet.stall_beat = 1;
+    packet_hold = 1;
+    void'(add_hit(packet, walk_group(), random_range(100, 1300), 0, 0));
+    packet_queue.push_back(packet);
+    while (model.pending.size() == 0)
+      @(sampled);
+    for (int waiting = 1; waiting < 32; waiting++) begin
+      case (waiting % 3)
+        0: hit = loose_hit(unused_handle(), random_group(), random_range(0, 3000));
+        1: begin
+          hit = loose_hit(packet.handle, walk_group(), random_range(2049, 16383));
+          hit.packet = packet;
+          hit.fields.last = 0;
+        end
+        default: begin
+          hit = loose_hit(packet.handle, engines < 8 ? 8 * engines : walk_group(), engines < 8 ? 5 : 2049);
+          hit.packet = packet;
+          hit.fields.last = 0;
+        end
+      endcase
+      hit.check_latency = 1;
+      hit_queue.push_back(hit);
+      drain_hits(200);
+      hit = loose_hit(packet.handle, walk_group(), random_range(100, 1300));
+      hit.packet = packet;
+      hit.fields.last = (waiting == 31);
+      hit_queue.push_back(hit);
+      while (hit_queue.size() > 0)
+        @(sampled);
+    end
+    packet_hold = 0;
+    drain(20000);
 
     // unknown handles, never used and released
     hit_queue.push_back(loose_hit(unused_handle(), 3, 10));
