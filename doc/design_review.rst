@@ -12,8 +12,9 @@ document carry the fixes. No limit of the specification was eased.
 The last column names the testbench run (``+test=`` plusarg) or the check that
 covers each finding, and its state. The testbench states are those of the
 sign-off command's bench check on the RTL of commit eafef43 at six engines,
-in which all twelve runs passed. Runs of the layout flow are cited by the
-title of their run record.
+in which all twelve runs passed. On the netlist of the first whole sign-off
+run the testbench failed on two of its own checks, which have since been
+changed. Runs of the layout flow are cited by the title of their run record.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +120,8 @@ title of their run record.
        and spills onto M6 over the engine band.
      - The first global route, with no overflow in the channels. Passed at
        eight engines (run records *First global route of the placed slice*
-       and *First routed slice*), six engines not yet routed
+       and *First routed slice*) and at six (run record *First whole
+       sign-off run*, overflow 0)
    * - R11
      - A macro clock 30 ps early at SS is only about 18 ps early at FF, and
        the separate branch's derates take about 12 ps of that. Each
@@ -130,9 +132,11 @@ title of their run record.
      - The macro clock pins are leaves at the register depth. About two delay
        cells are budgeted for each register-fed macro input, with room beside
        the pin edges.
-     - Hold at FF in sign-off and ``scripts/hold_buffers.tcl``. The script
-       passes on the first routed trial at eight engines (hold cells 4.52% of
-       the cell area, run record *First routed slice*). Sign-off not run
+     - Hold at FF in sign-off and ``scripts/hold_buffers.tcl``. Hold passes
+       in the first whole sign-off run at six engines (worst hold slack
+       +0.7 ps, run record *First whole sign-off run*). The script passes on
+       the first routed trial at eight engines (hold cells 4.52% of the cell
+       area, run record *First routed slice*)
    * - R12
      - In shift mode the register-interface flops, reached through the
        divider's gate, arrive 66 to 79 ps after the core registers, so the
@@ -144,8 +148,9 @@ title of their run record.
        in each mode over every sink of each clock.
      - ``scripts/clock_check.tcl`` in both modes at every corner. Passes on
        the first routed tree at eight engines (skew 39 ps in func, 43 ps in
-       shift, run record *Clock tree structure on the full slice*). Six
-       engines not yet checked
+       shift, run record *Clock tree structure on the full slice*). At six
+       engines the sign-off command's clock check passes (run record *First
+       whole sign-off run*), and the script has not yet been run
    * - S1
      - The only hit of a 24-beat packet is flagged last, has anchor 1 and is
        accepted in the packet's second cycle. Its verdict returns before
@@ -166,7 +171,7 @@ title of their run record.
        ratio at the other corners.
      - ``scripts/clock_check.tcl`` at every corner. Passes on the first
        routed tree at eight engines (mean 321.9 ps at SS, 238.3 ps at TT,
-       191.5 ps at FF). Six engines not yet checked
+       191.5 ps at FF). Six engines not yet checked by the script
    * - S3
      - If ``rst_n`` cleared the start states, a core reset alone would keep
        the SRAM tables but start every walk in state 0 afterwards, with wrong
