@@ -11,7 +11,8 @@ document carry the fixes. No limit of the specification was eased.
 
 The last column names the testbench run (``+test=`` plusarg) or the check that
 covers each finding, and its state. The testbench states are those of the
-sign-off command's bench check on the RTL of commit eafef43 at six engines,
+sign-off command's bench check on the RTL and testbench of commit 622776f
+at six engines,
 in which all twelve runs passed. On the netlist of the first whole sign-off
 run the testbench failed on two of its own checks, which have since been
 changed. Runs of the layout flow are cited by the title of their run record.
@@ -53,7 +54,7 @@ changed. Runs of the layout flow are cited by the title of their run record.
        came at 2N + 31 against 2N + 12.
      - Serious
      - A hit is ready once its packet's bytes written reach its anchor.
-     - ``+test=latency``, passes (329 verdicts, worst margin 1 cycle)
+     - ``+test=latency``, passes (312 verdicts, worst margin 1 cycle)
    * - R4
      - Uniformly random groups at full load. A hit for a full engine queue
        sat in the single input register and stopped all eight engines, which
@@ -61,8 +62,8 @@ changed. Runs of the layout flow are cited by the title of their run record.
      - Moderate
      - One shared buffer of 32 hits, from which each engine takes its oldest
        ready hit.
-     - ``+test=random_mix`` (reported, no goal), passes (156.2 verdicts per
-       1,000 cycles, 26.0 per engine)
+     - ``+test=random_mix`` (reported, no goal), passes (153.3 verdicts per
+       1,000 cycles, 25.6 per engine)
    * - R5
      - Resources run out while packet P is followed back to back by P+1. A
        ready register loaded before the beat is seen either takes the first
