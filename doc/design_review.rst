@@ -11,11 +11,11 @@ document carry the fixes. No limit of the specification was eased.
 
 The last column names the testbench run (``+test=`` plusarg) or the check that
 covers each finding, and its state. The testbench states are those of the
-sign-off command's bench check on the RTL and testbench of commit 622776f
-at six engines,
-in which all twelve runs passed. On the netlist of the first whole sign-off
-run the testbench failed on two of its own checks, which have since been
-changed. Runs of the layout flow are cited by the title of their run record.
+sign-off command's bench check on the RTL and testbench of commit 622776f at
+six engines, in which all twelve runs passed. On the netlist of the first
+whole sign-off run the testbench failed on two of its own checks, which have
+since been changed. Runs of the layout flow are cited by the title of their
+run record.
 
 .. list-table::
    :header-rows: 1
