@@ -32,6 +32,13 @@ set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_hei
 puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height]
 
+# Keep the outline frozen at RTL freeze, whatever a later netlist would ask for
+if {[info exists core_frozen]} {
+    lassign $core_frozen core_width core_height
+    puts [format "floorplan: outline frozen at core %.3f x %.3f um, %.1f%% starting utilization" \
+        $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
+
 # Check the band fit
 set bank_width [to_um [$transition_master getWidth]]
 set bank_height [to_um [$transition_master getHeight]]

@@ -30,6 +30,9 @@ set site asap7sc7p5t
 # Floorplan
 set core_utilization 0.52
 set core_aspect 1.5
+
+# Fix the core outline from the frozen RTL's synthesis with scan flops (52% and 3:2)
+set core_frozen {204.660 306.990}
 set die_margin 4.32
 set macro_halo 1.0
 set channel_min 20.0
