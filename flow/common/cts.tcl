@@ -54,10 +54,14 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup, then hold at both corners
-# The scan enable is held by case analysis in this mode, so its net is named for repair, or it keeps every
-# load on a few buffers and breaks the slew limit in shift mode.
+# Repair slew and load with the scan enable free
+# Case analysis holds scan_en in this mode, which hides the slew of its net from repair, and sign-off
+# judges that slew in both modes.
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $::setup_margin
 
 # Free the delay cells for hold

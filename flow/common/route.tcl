@@ -35,7 +35,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 
 # Free the delay cells for hold

@@ -22,8 +22,10 @@ set_propagated_clock [all_clocks]
 source $::rc_script
 
 # Count what the tighter limits break on the routed wires
+# Slew is counted and repaired with the scan enable free, because case analysis hides the slew of its net.
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
 set hold_misses [sta::endpoint_violation_count min]
+unset_case_analysis [get_ports scan_en]
 set slew_misses [sta::max_slew_violation_count]
 puts "eco: $hold_misses hold endpoints and $slew_misses pins miss the ECO limits before repair"
 report_worst_slack -max -digits 1
@@ -66,7 +68,8 @@ foreach inst [$block getInsts] {
 
 # Repair slew, then hold, on incremental routes
 global_route -start_incremental
-repair_design -slew_margin 3
+repair_design -slew_margin 3 -case_ports
+set_case_analysis 0 [get_ports scan_en]
 
 # Free the delay cells for hold
 # The platform bars every *xp* cell to ease congestion, which also bars the HB delay cells that pad hold
@@ -102,7 +105,12 @@ detailed_route -output_drc $::build_dir/5_route_drc.rpt -droute_end_iter 64 -ver
 
 # Report the result
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
-puts "eco: [sta::endpoint_violation_count min] hold endpoints, [sta::endpoint_violation_count max] setup endpoints and [sta::max_slew_violation_count] pins miss the ECO limits after repair"
+set hold_misses [sta::endpoint_violation_count min]
+set setup_misses [sta::endpoint_violation_count max]
+unset_case_analysis [get_ports scan_en]
+set slew_misses [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: $hold_misses hold endpoints, $setup_misses setup endpoints and $slew_misses pins miss the ECO limits after repair"
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
