@@ -641,9 +641,11 @@ of cells, which gives a core of 67,656 um2, about 212 um by 319 um. The cell
 area comes from synthesis, so the outline is fixed from the synthesis at the
 chosen engine count, with scan flops counted. The first synthesis at eight
 engines had about 13,100 to 13,400 um2 of cells with scan, 35% above the plan.
-At six engines the flow derives a core of 205.7 um by 308.6 um (run record
-*Six-engine floorplan and placement*), which holds about 11,240 um2 of cells
-with scan at 52%. The die adds 4.32 um around the core for the pins.
+At six engines the first derivation gave 205.7 um by 308.6 um (run record
+*Six-engine floorplan and placement*). At RTL freeze the outline was fixed
+from the frozen RTL's synthesis with scan at 204.66 um by 306.99 um, which
+holds about 10,900 um2 of cells at 52%, and later netlists and the ECO keep
+it. The die adds 4.32 um around the core for the pins.
 
 Bands
 ~~~~~
@@ -667,14 +669,14 @@ the arrangement needs three macro rows and two channels of at least 20 um,
 292 um in all, and the width of the replay band (four bank pairs and an intake
 of at least 14 um, about 196 um). The flow checks both before it places
 anything. With the plan's cell area at six engines the core would have been
-about 194 um by 291 um, which is at the limit, but the synthesized area gives
-308.6 um, so the two channels get 28.3 um each.
+about 194 um by 291 um, which is at the limit, but the frozen outline is
+306.99 um tall, so the two channels get 27.5 um each.
 
 The replay band holds the four bank pairs, packed against the east edge.
 Banks ``j`` and ``j + 4`` face each other across a 12 um gap, one mirrored, so
 both take write slice ``j % 4`` and their read registers sit in the gap. Each
 pair is 2 x 16.72 + 12 = 45.4 um wide, and the intake takes the rest of the
-band at the west end (24.0 um) beside the packet pins.
+band at the west end (22.9 um) beside the packet pins.
 It drives the four write slices east over the banks on M6. The dispatch and
 the descriptor table sit beside the intake, the verdict collector at the east
 end of the channels, and the register interface at the middle of the south
@@ -696,11 +698,11 @@ pitch) and M6 (64 nm pitch).
      - M6 tracks
      - Wires
      - Share of the tracks
-   * - 28.3 um, 6 engines
-     - 589
-     - 442
+   * - 27.5 um, 6 engines
+     - 572
+     - 429
      - 684
-     - 66%
+     - 68%
    * - 20 um, 6 engines
      - 416
      - 312
@@ -748,7 +750,7 @@ the logic that drives and reads it.
        face the transition bank's read data and its read data faces the
        transition bank's address pins
 
-An engine tile takes a third of the core width, 68.6 um, with the
+An engine tile takes a third of the core width, 68.2 um, with the
 transition bank at its west end and the class map at its east end. Macros are placed flush with the core edge or at least 14 um from it,
 so that every row beside them gets taps, and each pin edge keeps room for the
 delay cells that its inputs need.
