@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/rsv_slice.toml
 LAYOUT_SETTINGS := flow/rsv_slice/setup.tcl flow/common/procs.tcl
 
 .PHONY: all synth floorplan global place ci ci-flow ci-signoff check-floorplan early equiv image clean-flow FORCE
-all: place
+all: gds views eco-gds
 
 include tools/tools.mk
 
