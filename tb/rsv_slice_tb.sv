@@ -1390,6 +1390,7 @@ module rsv_slice_tb;
   task automatic run_latency();
     rsv_packet packet;
     rsv_hit hit;
+    int engine;
     int length;
     int anchor;
     int limit;
@@ -1432,13 +1433,14 @@ module rsv_slice_tb;
     // line request that meets the other context's request at the crossbar.
     $display("[%0t] second hits on engines already walking", $time);
     serialize_hits = 0;
-    for (int engine = 0; engine < engines; engine++) begin
+    for (int trial = 0; trial < 4 * engines; trial++) begin
+      engine = trial % engines;
       packet = make_packet(random_range(300, 600));
       hit = add_hit(packet, 8 * engine + 7, random_range(120, 250), 0, 0);
       packet_queue.push_back(packet);
       while (packet_queue.size() > 0 || sending != null || hit_queue.size() > 0)
         @(sampled);
-      wait_cycles(random_range(10, 40));
+      wait_cycles(10 + trial / engines + 4 * random_range(0, 5));
       hit = new();
       hit.fields.handle = packet.handle;
       hit.fields.anchor = random_range(1, 100);
@@ -2051,9 +2053,12 @@ module rsv_slice_tb;
     drain(4000);
     set_pause(64'h0);
 
-    // hold error verdicts back while more error hits arrive and their packet completes
+    // hold error verdicts back, then let a packet complete under hits that already carry another error
     $display("[%0t] error verdicts held back", $time);
     verdict_stall = 1;
+    for (int i = 0; i < 12; i++)
+      hit_queue.push_back(loose_hit(unused_handle(), random_group(), random_range(0, 3000)));
+    drain_hits(100);
     packet = make_packet(900);
     packet.stall_beat = 1;
     packet_hold = 1;
@@ -2063,9 +2068,7 @@ module rsv_slice_tb;
     packet_queue.push_back(packet);
     while (packet.beats_accepted == 0)
       @(sampled);
-    for (int i = 0; i < 30; i++)
-      hit_queue.push_back(loose_hit(unused_handle(), random_group(), random_range(0, 3000)));
-    wait_cycles(400);
+    drain_hits(200);
     packet_hold = 0;
     wait_cycles(200);
     verdict_stall = 0;
