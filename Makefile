@@ -17,7 +17,7 @@ SHIFT_SDC := constraints/rsv_slice.shift.sdc
 SIGNOFF_CONFIG := signoff/rsv_slice.toml
 LAYOUT_SETTINGS := flow/rsv_slice/setup.tcl flow/common/procs.tcl
 
-.PHONY: all synth floorplan global place ci ci-flow ci-signoff check-floorplan early equiv image clean-flow FORCE
+.PHONY: all synth floorplan global place bench xprop ci ci-flow ci-signoff check-floorplan early equiv image clean-flow FORCE
 all: gds views eco-gds
 
 include tools/tools.mk
@@ -101,6 +101,13 @@ early: $(FLOW_DIR)/3_1_global.def
 equiv: equiv-run
 
 # Run continuous integration
+# Testbench runs and the four-state check of control outputs after reset
+bench:
+	scripts/bench.sh
+
+xprop:
+	scripts/xprop_check.sh
+
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
