@@ -205,8 +205,9 @@ estimates, because the macros have only a typical model.
 Hand-off views
 --------------
 
-``make views`` builds the block from a clean checkout through routing and
-writes the hand-off views of the base database to ``build/flow/views/``.
+``make`` builds the block from a clean checkout through routing, writes the
+hand-off views of the base database to ``build/flow/views/`` and builds the
+ECO database. ``make views`` builds the views alone.
 
 .. list-table::
    :header-rows: 1
@@ -240,9 +241,9 @@ writes the hand-off views of the base database to ``build/flow/views/``.
 Two databases are delivered: the base, closed to the specification's limits,
 and the ECO database, which adds hold margin and cuts the transition limit on
 data nets from 140 ps to 100 ps with the logic, clock tree, macros and pins
-frozen. The ECO is a script applied to the routed base. ``make eco`` and
-``make eco-gds`` build it in ``build/flow/eco/``, and ``make signoff`` runs
-the sign-off of both databases and the project's own checks.
+frozen. The ECO is a script applied to the routed base, and ``make eco-gds``
+builds it in ``build/flow/eco/``. ``make signoff`` runs the sign-off of both
+databases and the project's own checks.
 
 Status
 ------

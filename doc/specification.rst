@@ -1048,8 +1048,10 @@ measure have scripts of their own.
 
    * - Target
      - Checked by
+   * - Every testbench run on the RTL
+     - ``make bench`` (``scripts/bench.sh``)
    * - No control output unknown after reset, in four-state simulation
-     - ``scripts/xprop_check.sh``
+     - ``make xprop`` (``scripts/xprop_check.sh``)
    * - Shift through every scan chain of the stitched netlist
      - ``scripts/scan_shift.sh``
    * - Outline, utilization, macro bands and orientations, pin edges and
