@@ -27,6 +27,7 @@ extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timin
 set hold_misses [sta::endpoint_violation_count min]
 unset_case_analysis [get_ports scan_en]
 set slew_misses [sta::max_slew_violation_count]
+set_case_analysis 0 [get_ports scan_en]
 puts "eco: $hold_misses hold endpoints and $slew_misses pins miss the ECO limits before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -55,34 +56,61 @@ while {[llength $nets] > 0} {
 }
 puts "eco: $clock_cells clock tree cells held as they are"
 
-# Hold every standing cell in place
-# Only the cells that the repair adds or resizes may then move, which keeps the change count small.
-remove_fillers
-set standing {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend standing $inst
-  }
-}
-
-# Repair slew, then hold, on incremental routes
-global_route -start_incremental
-repair_design -slew_margin 3 -case_ports
-set_case_analysis 0 [get_ports scan_en]
-
 # Free the delay cells for hold
 # The platform bars every *xp* cell to ease congestion, which also bars the HB delay cells that pad hold
 # with the fewest cells.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-set cells_before_hold [get_cells *]
-repair_timing -hold -hold_margin 1 -hold_missed_only -setup_margin 0
-set hold_cells [delete_from_list [get_cells *] $cells_before_hold]
-detailed_placement
-foreach inst $standing {
-  $inst setPlacementStatus PLACED
+set fillers {}
+foreach vt {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
 }
-global_route -end_incremental
+
+# Repair and route in rounds until the routed wires meet the limits
+# Repair works on estimated wires, so a second round mends what extraction still finds.
+set hold_cells {}
+for {set round 1} {$round <= 2 && $hold_misses + $slew_misses > 0} {incr round} {
+
+  # Hold every standing cell in place
+  # Only the cells that the repair adds or resizes may then move, which keeps the change count small.
+  remove_fillers
+  set standing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend standing $inst
+    }
+  }
+
+  # Repair slew, then hold, on incremental routes
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 5 -case_ports
+  set_case_analysis 0 [get_ports scan_en]
+  set cells_before_hold [get_cells *]
+  repair_timing -hold -hold_margin 1 -hold_missed_only -setup_margin 0
+  set hold_cells [concat $hold_cells [delete_from_list [get_cells *] $cells_before_hold]]
+  detailed_placement
+  foreach inst $standing {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+
+  # Fill the rows and route the changes
+  filler_placement $fillers
+  global_connect
+  detailed_route -output_drc $::build_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Count what the routed wires still break
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+  set hold_misses [sta::endpoint_violation_count min]
+  set setup_misses [sta::endpoint_violation_count max]
+  unset_case_analysis [get_ports scan_en]
+  set slew_misses [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco: after round $round, $hold_misses hold endpoints, $setup_misses setup endpoints and $slew_misses pins miss the ECO limits"
+}
 
 # Record the cells that hold repair added
 set hold_list [open $::build_dir/hold_cells.eco.txt w]
@@ -92,25 +120,7 @@ foreach cell $hold_cells {
 close $hold_list
 puts "eco: hold repair added [llength $hold_cells] cells"
 
-# Fill the rows and route the changes
-set fillers {}
-foreach vt {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-detailed_route -output_drc $::build_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-
 # Report the result
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
-set hold_misses [sta::endpoint_violation_count min]
-set setup_misses [sta::endpoint_violation_count max]
-unset_case_analysis [get_ports scan_en]
-set slew_misses [sta::max_slew_violation_count]
-set_case_analysis 0 [get_ports scan_en]
-puts "eco: $hold_misses hold endpoints, $setup_misses setup endpoints and $slew_misses pins miss the ECO limits after repair"
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
