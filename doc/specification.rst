@@ -1071,3 +1071,6 @@ measure have scripts of their own.
 ``make signoff`` rebuilds both databases and runs the sign-off command and
 these scripts. At-speed capture is not simulated, so its pattern rule rests
 on the derivation under `Clocks and modes`_.
+
+The block is implemented flat, with no hardened partition inside it, so flat
+timing across a hierarchy does not apply and no script is written for it.
