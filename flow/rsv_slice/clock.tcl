@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set ::setup_margin 10
 set ::hold_margin 8
-set ::insertion_target 335
+set ::insertion_target 330
 
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
