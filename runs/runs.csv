@@ -9,10 +9,10 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 08_flow_checks_on_bad_inputs,2026-12-25,c7466a1,global placement,,,,,,,,each CI check of the flow run on a spoiled copy of 3_1_global.odb or the SDC; all four stopped with exit 1
 09_engine_count_sizing,2026-12-25,4388b2e,synthesis,,,,,,,64917,sizing: 76003 cells at 8 engines (build/flow) 70190 at 7 (build/ne7) 64917 at 6 (build/ne6); 6 engines chosen as nearest 48000
 10_six_engine_placement,2026-12-25,4388b2e,detailed placement,63.0,0.0,-6.3,,,13351,,RTL from the working tree; trial without the constraint check: 304 dead collector flops of absent engines are unclocked; core 205.7 x 308.6 um; 20 macros abutting exactly
-11_clock_tree_structure,2026-12-25,60c86ca,detailed route,52.3,0.0,4.4,0,27,16361,110369,trial on the placement of 03:37; two-buffer macro branches; clock check passes at SS TT FF (mean 321.9 / 238.3 / 191.5 ps; skew 39 ps)
-12_first_routed_slice,2026-12-25,60c86ca,GDS,52.3,0.0,4.4,0,27,16361,110369,same database; 27 router faults between macros 10 to 20 nm apart; own checks pass; sign-off command not run
 11_six_engine_flow,2026-12-25,7d2396d,detailed placement,69.6,0.0,-7.0,,,13084,78470,six engines in build/flow after the collector fix (a9393be) and the working tree; early sign-off PARTIAL with 5 of 5 groups passed; equiv PASS; floorplan check PASS; SLVT 2.2%
 12_chain_reorder_after_tree,2026-12-25,bc7c3e0,clock tree (trial),102.5,0.0,,,,,,trial: chains reordered by leaf clock net after the back end's tree; SI pins under 8 ps hold slack at FF 2216 -> 252; reordered netlist EQUIVALENT to the RTL; floorplan check PASS on the reordered chains
 13_make_ci_clean,2026-12-25,b52ade3,global placement,,,,,,,,make ci from an empty flow folder (build/f1/ci): signoff lock/design/bench PASS 15 of 15; flow checks; check-floorplan PASS; early PARTIAL 5 passed; equiv PASS; 4 min 58 s
-13_first_whole_signoff,2026-12-25,3651fa5,sign-off,72.2,0.0,0.7,0,0,13604,,six engines; trial database in build/f2/six; 22 checks pass; electrical (scan enable slew 975 pins; 31 unbuffered inputs) and structure fixed after; bench fails on the netlist
-14_grid_and_base_signoff,2026-12-25,37c44ba,sign-off,122.8,0.0,4.6,0,0,13163,,six engines in build/flow; M6 and M7 straps every 10.8 um took the drop from 5.37% to 1.39%; SIGNOFF PASS; own clock check failed (SS mean 343.7 ps; a macro at 353.6 ps) and the padding target was lowered
+14_clock_tree_structure,2026-12-25,60c86ca,detailed route,52.3,0.0,4.4,0,27,16361,110369,trial on the placement of 03:37; two-buffer macro branches; clock check passes at SS TT FF (mean 321.9 / 238.3 / 191.5 ps; skew 39 ps)
+15_first_routed_slice,2026-12-25,60c86ca,GDS,52.3,0.0,4.4,0,27,16361,110369,same database; 27 router faults between macros 10 to 20 nm apart; own checks pass; sign-off command not run
+16_first_whole_signoff,2026-12-25,3651fa5,sign-off,72.2,0.0,0.7,0,0,13604,,six engines; trial database in build/f2/six; 22 checks pass; electrical (scan enable slew 975 pins; 31 unbuffered inputs) and structure fixed after; bench fails on the netlist
+17_grid_and_base_signoff,2026-12-25,37c44ba,sign-off,122.8,0.0,4.6,0,0,13163,,six engines in build/flow; M6 and M7 straps every 10.8 um took the drop from 5.37% to 1.39%; SIGNOFF PASS; own clock check failed (SS mean 343.7 ps; a macro at 353.6 ps) and the padding target was lowered

@@ -1,7 +1,7 @@
 Power grid and the base sign-off
 ================================
 
-After the electrical faults of runs 13 were mended, the slice was rebuilt in ``build/flow`` from committed
+After the electrical faults of run 16 were mended, the slice was rebuilt in ``build/flow`` from committed
 files and judged by a whole run. Everything passed except the static drop.
 
 .. code-block:: text

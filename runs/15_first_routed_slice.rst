@@ -1,7 +1,7 @@
 First routed slice
 ==================
 
-The eight-engine placement of 03:37 was taken through the clock tree of runs 11, global and detailed
+The eight-engine placement of 03:37 was taken through the clock tree of run 14, global and detailed
 routing, fill, the final database and the GDS merge in a folder of its own, and the project's own
 sign-off scripts were run on it. The sign-off command itself was not run on this database.
 

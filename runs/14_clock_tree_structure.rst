@@ -38,4 +38,4 @@ clock check                not run             fails               passes
 =========================  ==================  ==================  ==================
 
 The core register mean is 238.3 ps at TT and 191.5 ps at FF, inside the windows of the specification.
-The placement used here has the macro gaps that runs 12 describes, so its router faults remain.
+The placement used here has the macro gaps that run 15 describes, so its router faults remain.
