@@ -2,16 +2,16 @@ name,figure,value
 rsv_slice,bench_engines,6
 rsv_slice,bench_hits_per_kcycle,187.5
 rsv_slice,bench_random_hits_per_kcycle,153.33
-rsv_slice,cell_area_um2,13162.9
+rsv_slice,cell_area_um2,13123.5
 rsv_slice,core_area_um2,62828.6
 rsv_slice,die_area_um2,67323.9
 rsv_slice,excepted_endpoints,0
 rsv_slice,exceptions,2
 rsv_slice,hits_per_kcycle_per_engine,31.25
-rsv_slice,hold_slack_ns,0.004594
+rsv_slice,hold_slack_ns,0.009198
 rsv_slice,period_ns,1.06667
-rsv_slice,power_mw,136.793
-rsv_slice,setup_slack_ns,0.122765
+rsv_slice,power_mw,136.739
+rsv_slice,setup_slack_ns,0.133587
 rsv_slice,synth_cells,61786
 rsv_slice,timed_endpoints,74688
-rsv_slice,wire_length_um,970690
+rsv_slice,wire_length_um,970089
