@@ -11,11 +11,10 @@ document carry the fixes. No limit of the specification was eased.
 
 The last column names the testbench run (``+test=`` plusarg) or the check that
 covers each finding, and its state. The testbench states are those of the
-sign-off command's bench check on the RTL and testbench of commit 622776f at
-six engines, in which all twelve runs passed. On the netlist of the first
-whole sign-off run the testbench failed on two of its own checks, which have
-since been changed. Runs of the layout flow are cited by the title of their
-run record.
+final whole sign-off run of the base database (run record *Final sign-off of
+both databases*), in which all twelve runs passed on the RTL and, from random
+start states, on the synthesized and the final netlists. Runs of the layout
+flow are cited by the title of their run record.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +120,8 @@ run record.
        and spills onto M6 over the engine band.
      - The first global route, with no overflow in the channels. Passed at
        eight engines (run records *First global route of the placed slice*
-       and *First routed slice*) and at six (run record *First whole
-       sign-off run*, overflow 0)
+       and *First routed slice*) and at six (run record *Final sign-off of
+       both databases*, no overflow and no router violation)
    * - R11
      - A macro clock 30 ps early at SS is only about 18 ps early at FF, and
        the separate branch's derates take about 12 ps of that. Each
@@ -133,11 +132,10 @@ run record.
      - The macro clock pins are leaves at the register depth. About two delay
        cells are budgeted for each register-fed macro input, with room beside
        the pin edges.
-     - Hold at FF in sign-off and ``scripts/hold_buffers.tcl``. Hold passes
-       in the first whole sign-off run at six engines (worst hold slack
-       +0.7 ps, run record *First whole sign-off run*). The script passes on
-       the first routed trial at eight engines (hold cells 4.52% of the cell
-       area, run record *First routed slice*)
+     - Hold at FF in sign-off and ``scripts/hold_buffers.tcl``. Both pass
+       on the final base database (worst hold slack +9.2 ps at FF, hold
+       cells 2.51% of the cell area, run record *Final sign-off of both
+       databases*)
    * - R12
      - In shift mode the register-interface flops, reached through the
        divider's gate, arrive 66 to 79 ps after the core registers, so the
@@ -148,10 +146,9 @@ run record.
        ``clk_lite`` registers arrive with the core registers. Skew is measured
        in each mode over every sink of each clock.
      - ``scripts/clock_check.tcl`` in both modes at every corner. Passes on
-       the first routed tree at eight engines (skew 39 ps in func, 43 ps in
-       shift, run record *Clock tree structure on the full slice*). At six
-       engines the sign-off command's clock check passes (run record *First
-       whole sign-off run*), and the script has not yet been run
+       the final base database (skew 46.2 ps in func and in shift at SS, the
+       ``clk_lite`` mean 316.1 ps against 320.5 ps for ``clk_core``, run
+       record *Final sign-off of both databases*)
    * - S1
      - The only hit of a 24-beat packet is flagged last, has anchor 1 and is
        accepted in the packet's second cycle. Its verdict returns before
@@ -170,9 +167,11 @@ run record.
      - The mean insertion to the ``clk_core`` registers must lie within 310
        to 350 ps at SS, and within that window scaled by the neighbours'
        ratio at the other corners.
-     - ``scripts/clock_check.tcl`` at every corner. Passes on the first
-       routed tree at eight engines (mean 321.9 ps at SS, 238.3 ps at TT,
-       191.5 ps at FF). Six engines not yet checked by the script
+     - ``scripts/clock_check.tcl`` at every corner. Passes on the final base
+       database (mean 320.5 ps at SS, 241.4 ps at TT, 196.9 ps at FF, run
+       record *Final sign-off of both databases*). The windows at TT and FF
+       rest on the kit's clock-buffer ratio until the chip team gives the
+       neighbours' figures
    * - S3
      - If ``rst_n`` cleared the start states, a core reset alone would keep
        the SRAM tables but start every walk in state 0 afterwards, with wrong

@@ -16,4 +16,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 15_first_routed_slice,2026-12-25,60c86ca,GDS,52.3,0.0,4.4,0,27,16361,110369,same database; 27 router faults between macros 10 to 20 nm apart; own checks pass; sign-off command not run
 16_first_whole_signoff,2026-12-25,3651fa5,sign-off,72.2,0.0,0.7,0,0,13604,,six engines; trial database in build/f2/six; 22 checks pass; electrical (scan enable slew 975 pins; 31 unbuffered inputs) and structure fixed after; bench fails on the netlist
 17_grid_and_base_signoff,2026-12-25,37c44ba,sign-off,122.8,0.0,4.6,0,0,13163,,six engines in build/flow; M6 and M7 straps every 10.8 um took the drop from 5.37% to 1.39%; SIGNOFF PASS; own clock check failed (SS mean 343.7 ps; a macro at 353.6 ps) and the padding target was lowered
-15_base_and_eco_signoff,2026-12-25,a13dcc1,sign-off,133.6,0.0,9.2,0,0,13123,83855,make signoff; base SIGNOFF PASS and own checks pass; ECO 1033 buffers (1.23%) fails only sdc (ECO SDC limited data paths only); own checks pass on both
+18_final_signoff,2026-12-25,a13dcc1,sign-off,133.6,0.0,9.2,0,0,13123,83855,base SIGNOFF PASS and every own check passes; ECO database: 28 checks pass (hold +4.2 ps at 10 ps; slew 93.4 ps); sdc failed on the base 140 ps limit read ahead of 100 ps; 1.23% of instances changed
