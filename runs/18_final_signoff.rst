@@ -59,8 +59,17 @@ Every check but sdc passed, and so did every project check (clock, scan shift, f
 share 2.16%, hold cells 2.50% of the cell area, 1.23% of the instances changed). The ECO constraints sourced
 the base constraints, whose 140 ps limit the sdc check read ahead of the ECO's 100 ps. The ECO constraints
 now read the base file with its transition limit left out. The timing that the ECO was closed to is
-unchanged, because the later 100 ps limit already bound every check. The whole run of the ECO database has
-not been repeated since that change, so the ECO database is not signed off yet.
+unchanged, because the later 100 ps limit already bound every check. A run of the sdc and electrical checks
+alone (``--only sdc,electrical``) on the same ECO database with the changed constraints then passed.
+
+.. code-block:: text
+
+   PASS  sdc          22 of 22 items passed
+           limits/func: holds at 3 corners
+   PASS  electrical   13 of 13 items passed
+
+The whole run of the ECO database has not been repeated since that change, so the ECO database is not
+signed off yet.
 
 =================================  ================  ================
 figure                             base              ECO
