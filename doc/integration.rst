@@ -250,9 +250,8 @@ Status
 
 No measured figure is given here. Area, timing, insertion delay, skew, power,
 IR drop and throughput come from the run records, which list each run with the
-stage that it reached and what was not checked. The first whole sign-off run,
-on a trial database of the six-engine slice, passed timing, routing, DRC and
-LVS and failed on slew, port buffers, structure and the testbench on the
-netlist, so power and IR drop were not measured. Its run record lists the
-causes and their fixes. The block is not signed off until a whole sign-off
-run passes on both databases, and the ECO database has not been judged yet.
+stage that it reached and what was not checked. The base database passes a
+whole sign-off run and every project check (run record *Final sign-off of
+both databases*). The ECO database passed every check of its whole run except
+the constraint check, which has since been mended and passes when run alone,
+so the ECO database is signed off only after its whole run has been repeated.
