@@ -23,17 +23,17 @@ Base database
 The lower padding target brought the clock check back within its limits: the transition bank of engine 0,
 which came at 353.6 ps in run 17, now comes at 331.7 ps, and the FF mean fell from 210.6 to 196.9 ps.
 
-=================================  ================  ================
-figure                             run 17            this run
-=================================  ================  ================
-setup / hold slack (sign-off)      +122.8 / +4.6 ps  +133.6 / +9.2 ps
-core register mean SS / TT / FF    343.7 / - / 210.6  320.5 / 241.4 / 196.9 ps
-latest core sink, SS               353.6 ps          331.7 ps
-skew, func / shift at SS           43.0 / 43.0 ps    46.2 / 46.2 ps
-static drop, VDD / VSS             1.30% / 1.39%     1.30% / 1.39%
-SLVT share / hold-cell area        1.55% / 2.61%     2.19% / 2.51%
-cell area / placed cells           13,163 um2        13,123 um2 / 83,855
-=================================  ================  ================
+===============================  ==================  ==================
+figure                           run 17              this run
+===============================  ==================  ==================
+setup / hold slack (sign-off)    +122.8 / +4.6 ps    +133.6 / +9.2 ps
+core register mean SS / FF       343.7 / 210.6 ps    320.5 / 196.9 ps
+latest core sink, SS             353.6 ps            331.7 ps
+skew, func / shift at SS         43.0 / 43.0 ps      46.2 / 46.2 ps
+static drop, VDD / VSS           1.30% / 1.39%       1.30% / 1.39%
+SLVT share / hold-cell area      1.55% / 2.61%       2.19% / 2.51%
+cell area                        13,163 um2          13,123 um2
+===============================  ==================  ==================
 
 ECO database
 ------------
