@@ -88,3 +88,8 @@ macro_mw.fakeram7_256x32 = 1.5
 figure = "hits_per_kcycle_per_engine"
 value = "bench_hits_per_kcycle / bench_engines"
 min = 31.0
+
+# Outline fixed at RTL freeze: core 204.66 x 306.99 um (3:2, 52% starting utilization), die 213.30 x 315.63 um.
+[[goal]]
+figure = "die_area_um2"
+max = 67330

@@ -89,6 +89,11 @@ figure = "hits_per_kcycle_per_engine"
 value = "bench_hits_per_kcycle / bench_engines"
 min = 31.0
 
+# Outline fixed at RTL freeze, as in the base limits: core 204.66 x 306.99 um, die 213.30 x 315.63 um.
+[[goal]]
+figure = "die_area_um2"
+max = 67330
+
 # The ECO's own budget: at most 4% of the instances added, resized or moved.
 [[goal]]
 figure = "eco_changed_pct"
