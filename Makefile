@@ -16,6 +16,7 @@ FUNC_SDC := constraints/rsv_slice.func.sdc
 SHIFT_SDC := constraints/rsv_slice.shift.sdc
 SIGNOFF_CONFIG := signoff/rsv_slice.toml
 LAYOUT_SETTINGS := flow/rsv_slice/setup.tcl flow/common/procs.tcl
+PIN_ORDER := flow/rsv_slice/pin_order.txt
 
 .PHONY: all synth floorplan global place bench xprop ci ci-flow ci-signoff check-floorplan early equiv image clean-flow FORCE
 all: gds views eco-gds
@@ -43,7 +44,7 @@ synth: $(FLOW_DIR)/1_synth.v
 
 # Build floorplan, grid and scan flops
 $(FLOW_DIR)/floorplan.hash: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/common/floorplan.tcl \
-		flow/rsv_slice/floorplan.tcl flow/common/pdn.tcl flow/common/scan.tcl FORCE
+		flow/rsv_slice/floorplan.tcl $(PIN_ORDER) flow/common/pin_order.tcl flow/common/pdn.tcl flow/common/scan.tcl FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.hash

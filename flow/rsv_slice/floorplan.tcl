@@ -137,54 +137,55 @@ for {set pair 0} {$pair < 4} {incr pair} {
     place_bank u_replay/u_bank_[expr {$pair + 4}]/u_macro [expr {$pair_east - $bank_width}] $replay_y R0
 }
 
-# Spread a list of ports along one edge between two positions, alternating the layers given
-proc place_edge_pins {edge ports from to layers} {
-    set block [ord::get_db_block]
-    set die [$block getDieArea]
-    set count [llength $ports]
-    set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
-    set index 0
-    foreach port $ports {
-        set along [expr {$from + $index * $step}]
-        set layer [lindex $layers [expr {$index % [llength $layers]}]]
-        switch $edge {
-            west { set location [list [to_um [$die xMin]] $along] }
-            east { set location [list [to_um [$die xMax]] $along] }
-            south { set location [list $along [to_um [$die yMin]]] }
-            north { set location [list $along [to_um [$die yMax]]] }
-        }
-        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-        incr index
+# Read the pin order
+source flow/common/pin_order.tcl
+set pin_file flow/rsv_slice/pin_order.txt
+if {[catch {read_pin_order $pin_file} pins]} {
+    flow_fail $pins
+}
+
+# Match the pin order to the signal ports
+set ports {}
+foreach term [$block getBTerms] {
+    if {[[$term getNet] getSigType] ni {POWER GROUND}} {
+        dict set ports [$term getName] 1
     }
 }
-
-# List an interface's ports
-proc ports_of {pattern} {
-    set names [lmap term [[ord::get_db_block] getBTerms] { $term getName }]
-    lsort -dictionary [lsearch -all -inline -glob $names $pattern]
+set unknown {}
+set listed {}
+foreach row $pins {
+    set port [lindex $row 0]
+    if {![dict exists $ports $port]} {
+        lappend unknown $port
+    }
+    dict set listed $port 1
+}
+set unlisted {}
+foreach port [lsort -dictionary [dict keys $ports]] {
+    if {![dict exists $listed $port]} {
+        lappend unlisted $port
+    }
+}
+if {[llength $unknown] > 0} {
+    puts "floorplan: $pin_file names [llength $unknown] ports that the design lacks: [join [lrange $unknown 0 9] {, }]"
+}
+if {[llength $unlisted] > 0} {
+    puts "floorplan: [llength $unlisted] ports are missing from $pin_file: [join [lrange $unlisted 0 9] {, }]"
+}
+if {[llength $unknown] + [llength $unlisted] > 0} {
+    flow_fail "the pin order does not list every port exactly once"
 }
 
-# Pin the west edge
-# The packet stream faces the replay band, and the hits sit above it.
-set middle [expr {$core_y + $core_height / 2}]
-set packet_ports [concat [ports_of s_pkt_tvalid] [ports_of s_pkt_tready] [ports_of s_pkt_tlast] \
-    [ports_of s_pkt_tuser*] [ports_of s_pkt_tkeep*] [ports_of s_pkt_tdata*]]
-place_edge_pins west $packet_ports [expr {$middle - 50}] [expr {$middle + 50}] $pin_layers_horizontal
-set hit_ports [concat [ports_of s_hit_valid] [ports_of s_hit_ready] [ports_of s_hit_data*]]
-place_edge_pins west $hit_ports [expr {$middle + 54}] [expr {$middle + 74}] $pin_layers_horizontal
-
-# Pin verdicts east
-set verdict_ports [concat [ports_of m_vrd_valid] [ports_of m_vrd_ready] [ports_of m_vrd_data*]]
-place_edge_pins east $verdict_ports [expr {$middle - 10}] [expr {$middle + 10}] $pin_layers_horizontal
-
-# Pin the south edge
-# Scan inputs and outputs flank the register interface, which surrounds the clock.
-set centre [expr {$core_x + $core_width / 2}]
-set write_ports [concat [ports_of s_axil_aresetn] [ports_of s_axil_aw*] [ports_of s_axil_w*]]
-set read_ports [concat [ports_of s_axil_b*] [ports_of s_axil_ar*] [ports_of s_axil_r*]]
-place_edge_pins south [concat [ports_of scan_in*] [ports_of scan_en]] \
-    [expr {$centre - 90}] [expr {$centre - 70}] $pin_layers_vertical
-place_edge_pins south $write_ports [expr {$centre - 50}] [expr {$centre - 3}] $pin_layers_vertical
-place_edge_pins south [list rst_n clk lite_clock_enable] [expr {$centre - 1.5}] [expr {$centre + 1.5}] M5
-place_edge_pins south $read_ports [expr {$centre + 3}] [expr {$centre + 50}] $pin_layers_vertical
-place_edge_pins south [ports_of scan_out*] [expr {$centre + 70}] [expr {$centre + 90}] $pin_layers_vertical
+# Place the pins on the die boundary
+set die [$block getDieArea]
+foreach row $pins {
+    lassign $row port edge order layer position
+    switch $edge {
+        west { set location [list [to_um [$die xMin]] $position] }
+        east { set location [list [to_um [$die xMax]] $position] }
+        south { set location [list $position [to_um [$die yMin]]] }
+        north { set location [list $position [to_um [$die yMax]]] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+}
+puts "floorplan: [llength $pins] pins placed from $pin_file"
