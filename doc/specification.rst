@@ -36,7 +36,7 @@ one module in its own file.
    * - Unit
      - Module
      - Function
-     - Planned cells
+     - First estimate, cells
    * - Packet intake
      - ``rsv_intake``
      - Takes the 512-bit stream, reserves ring space and a packet descriptor,
@@ -80,7 +80,9 @@ one module in its own file.
      - The only modules that name kit macros and cells
      - 300
 
-The planned total was about 49,000 cells at eight engines. Rule group ``g``
+The estimates were made before the first synthesis and add up to about 49,000
+cells at eight engines. The slice is now planned at the size of the frozen
+RTL's synthesis, given under `Engine count`_. Rule group ``g``
 (6 bits) is held by engine ``g[5:3]`` in column ``g[2:0]`` of its class map.
 The top always contains the eight instances ``u_engine_0`` to ``u_engine_7``.
 An instance at or above ``NUM_ENGINES`` is built with ``PRESENT = 0``, holds
@@ -116,11 +118,26 @@ the slice at SS with every register kept.
      - 0 to 47
 
 The slice is therefore built with six engines (run record *Engine count from
-the first synthesis*). Every count lies well above the plan, because the kit's
-flops have only an inverted output, which adds an inverter to most of the
-registers (13,284 inverters for 20,684 registers in the first synthesis at
-eight engines). All three stay under the specification's ceiling of 96,000
-cells. Groups 48 to 63 have no engine and are answered with error 2.
+the first synthesis*). Groups 48 to 63 have no engine and are answered with
+error 2.
+
+The planned size of the six-engine slice is that of the frozen RTL's synthesis
+(commit ``cc392ac``), which every later netlist and both databases are built
+from: 61,786 cells and 20 macros. The sign-off runs record the same count
+(run record *Final sign-off of both databases*). Counted with the macros, as
+in the table above, that is 61,806, below the sizing run's 64,917 because the
+RTL changed before the freeze. Among the changes, the verdict collector
+stopped building queues for absent engines (run record *Six-engine floorplan
+and placement*).
+
+The estimates of the units table come to about 41,400 cells at six engines,
+so the frozen RTL synthesizes to about 20,400 cells more. The kit's
+flip-flops (``DFFHQNx1``) have only an inverted output, so a register whose
+true value is used carries an inverter unless the logic behind it can take the
+inverted value. The synthesis cell report holds 17,438 flops and 12,889
+inverters, and 9,252 of those inverters are driven straight from a flop's
+output, which is close to half of the excess. The count stays under the
+specification's ceiling of 96,000 cells.
 
 Packet intake and replay buffer
 -------------------------------
