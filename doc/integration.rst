@@ -3,11 +3,14 @@ Heron-RSV verifier slice: integration notes
 
 The verifier slice (``rsv_slice``) is a flat ASAP7 block that sits between the
 packet parser and the action stage of one 400 Gb/s port. It exchanges data
-with both flop to flop on the 937.5 MHz core clock and is loaded by software
-over AXI4-Lite on the half-rate clock. These notes tell you what the block
-needs from the chip around it. The ports, formats and ordering rules are in
-*Heron-RSV verifier slice: interface*, and the derivations of the budgets
-quoted here are in *Heron-RSV verifier slice: specification*.
+with both flop to flop on the 937.5 MHz core clock, and software loads its
+tables over AXI4-Lite on the half-rate clock. Two databases are delivered. The
+base is closed to the specification's limits, and the ECO database adds hold
+margin and cuts the transition limit on data nets with the logic, clock tree,
+macros and pins frozen. These notes give what the block needs from the chip
+around it and what was measured on both databases. The ports, formats and
+ordering rules are in *Heron-RSV verifier slice: interface*, and the budgets
+quoted here are derived in *Heron-RSV verifier slice: specification*.
 
 Clocks
 ------
@@ -49,45 +52,131 @@ Insertion delay
 
 The parser and the action stage are built to an insertion delay of 350 ps at
 SS, and the port budgets of the three sides count from the mean clock arrival
-at their registers. The block's tree is therefore built to match, not only to
-stay below a ceiling. The mean insertion to the ``clk_core`` registers lies
-within 310 to 350 ps at SS, every ``clk_core`` sink is within 350 ps, every
-``clk_lite`` sink is within 420 ps, and the skew over every sink of a clock in
-a mode, macro clock pins included, is at most 80 ps. The window at TT and FF is
-given in the specification, section Clock tree.
+at their registers. The block's tree is therefore built to match that
+insertion, not only to stay below it. The mean insertion to the ``clk_core``
+registers must lie within 310 to 350 ps at SS, every ``clk_core`` sink within
+350 ps and every ``clk_lite`` sink within 420 ps, and the skew over every sink
+of a clock in a mode, macro clock pins included, must stay within 80 ps. The
+windows at TT and FF are given in the specification, section Clock tree.
+
+The table gives the insertion that the project's clock check
+(``scripts/clock_check.tcl``) measures on each routed database, with extracted
+parasitics and without on-chip variation. The mean is taken over the
+registers, and the earliest and latest arrivals include the macro clock pins.
+Every figure is in ps and comes from the clock check of the run recorded as
+*Final sign-off of both databases*. That record keeps only the functional SS
+figures and the FF ``clk_core`` mean of the base, so the other base figures
+are to be taken from the sign-off run of commit [fill: commit of the new
+sign-off run].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 17 21 17 21
+
+   * - Clock
+     - Corner
+     - Base, mean
+     - Base, earliest to latest
+     - ECO, mean
+     - ECO, earliest to latest
+   * - ``clk_core``
+     - SS
+     - 320.5
+     - 285.5 to 331.7
+     - 320.5
+     - 285.5 to 331.7
+   * - ``clk_core``
+     - TT
+     - [fill: base func TT clk_core mean]
+     - [fill: base func TT clk_core earliest to latest]
+     - 241.4
+     - 218.1 to 252.4
+   * - ``clk_core``
+     - FF
+     - 196.9
+     - [fill: base func FF clk_core earliest to latest]
+     - 196.9
+     - 180.0 to 207.8
+   * - ``clk_lite``
+     - SS
+     - 316.1
+     - 307.8 to 321.7
+     - 316.1
+     - 307.8 to 321.7
+   * - ``clk_lite``
+     - TT
+     - [fill: base func TT clk_lite mean]
+     - [fill: base func TT clk_lite earliest to latest]
+     - 237.0
+     - 231.5 to 240.1
+   * - ``clk_lite``
+     - FF
+     - [fill: base func FF clk_lite mean]
+     - [fill: base func FF clk_lite earliest to latest]
+     - 192.7
+     - 188.1 to 195.8
+   * - ``clk_scan``, shift
+     - SS
+     - [fill: base shift SS clk_scan mean]
+     - [fill: base shift SS clk_scan earliest to latest]
+     - 320.4
+     - 285.5 to 331.7
+   * - ``clk_scan``, shift
+     - TT
+     - [fill: base shift TT clk_scan mean]
+     - [fill: base shift TT clk_scan earliest to latest]
+     - 241.3
+     - 218.1 to 252.4
+   * - ``clk_scan``, shift
+     - FF
+     - [fill: base shift FF clk_scan mean]
+     - [fill: base shift FF clk_scan earliest to latest]
+     - 196.8
+     - 180.0 to 207.8
+
+The earliest and the latest sink of ``clk_core`` and ``clk_scan`` are
+transition-bank clock pins (``u_engine_3`` and ``u_engine_0``). The ECO holds
+the clock tree as it is, and the sign-off command's frozen check confirms it.
 
 If the block's mean arrival is earlier than the neighbours' by up to 40 ps,
 that difference comes off the setup of the paths into the block and off the
 hold of the paths out of it, at chip level. Account for it when you close the
-paths between the three blocks. The window at TT and FF stands on the kit's
+paths between the three blocks. The windows at TT and FF stand on the kit's
 clock-buffer ratio until you give the neighbours' own insertion at those
-corners. Send those figures with the neighbours' clock views, and the window
+corners. Send those figures with the neighbours' clock views, and the windows
 will be set from them.
 
 Resets
 ------
 
-Both resets are active low and synchronous to their own clock.
+Both resets are active low and synchronous to their own clock. Each can be
+applied alone, and the tables in SRAM and the start states survive both, so
+software does not reload them after a reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 18 20 62
 
    * - Reset
      - Minimum length
-     - Drive it
+     - Applied alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - Together with the reset of the parser and the action stage, from the
-       core clock domain
+     - Stops the packet, hit and verdict ports (their ready and valid
+       outputs are low) and drops the verdicts of hits in flight. Every
+       descriptor is free afterwards. The register interface keeps working,
+       shows the core reset in STATUS[24] and ends a table access that is in
+       flight or issued during the reset with SLVERR.
    * - ``s_axil_aresetn``
-     - 8 ``clk_lite`` cycles
-     - From the AXI4-Lite master's reset, on ``clk_lite``
+     - 8 ``clk_lite`` cycles (16 ``clk`` cycles)
+     - Clears PAUSE, STAGE and the AXI4-Lite handshake state. The packet,
+       hit and verdict ports keep running. A table access in flight
+       completes in the core domain, so a row write is done whole, and its
+       response is dropped.
 
-Each reset can be applied alone. A core reset stops the packet, hit and
-verdict ports and leaves the AXI4-Lite side working. An AXI4-Lite reset leaves
-the data ports running. The tables and start states survive both, so software
-does not reload them after a reset.
+Drive ``rst_n`` together with the reset of the parser and the action stage,
+from the core clock domain, and ``s_axil_aresetn`` from the AXI4-Lite master's
+reset on ``clk_lite``.
 
 The upstream blocks must keep these rules, which the block relies on:
 
@@ -102,52 +191,138 @@ The upstream blocks must keep these rules, which the block relies on:
 * Drive ``s_pkt_tkeep`` as the interface document's section Packets
   requires.
 
-Port budgets
-------------
+Port timing
+-----------
 
-Every data port is given an outside delay in both directions, and a ready
-output carries the budget of the data that it answers. The budgets count from
-the mean clock arrival at the block's registers, and the minimum outside delay
-is zero, so each side must hold its own hold margin.
+Every port has an outside delay in both directions, counted from the mean
+clock arrival at the block's registers. A ready output carries the budget of
+the data that it answers. The minimum outside delay is zero on every port, so
+the block meets hold on its side of each path without help from yours, and
+your blocks must do the same on theirs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 15 15 35
+   :widths: 34 12 14 20 20
 
    * - Interface
      - Edge
      - Clock
-     - Outside delay, each way
+     - Maximum outside delay
+     - Minimum outside delay
    * - Packet stream (``s_pkt_*``)
      - West
      - ``clk_core``
      - 430 ps
+     - 0 ps
    * - Hits (``s_hit_*``)
      - West
      - ``clk_core``
      - 480 ps
+     - 0 ps
    * - Verdicts (``m_vrd_*``)
      - East
      - ``clk_core``
      - 535 ps
-   * - Register interface (``s_axil_*``)
+     - 0 ps
+   * - Register interface (``s_axil_*``, ``s_axil_aresetn`` included)
      - South
      - ``clk_lite``
      - 850 ps
+     - 0 ps
    * - ``rst_n``, ``lite_clock_enable``, scan ports, func
      - South
      - ``clk_core``
      - 533 ps
+     - 0 ps
    * - Every port, shift
      -
      - ``clk_scan``
      - 2000 ps
+     - 0 ps
 
 Every output comes straight from a register, and every input reaches its
 first register through no more than its handshake logic. The longest input
-paths are those of ``s_pkt_tvalid`` and ``s_pkt_tlast``, which also feed the
-next value of the ``s_pkt_tready`` register, and of ``m_vrd_ready``, which
-moves the two-entry output queue of the verdicts.
+paths are those of ``s_pkt_tvalid`` and ``s_pkt_tlast``, which feed the next
+value of the ``s_pkt_tready`` register, and of ``m_vrd_ready``, which moves
+the two-entry output queue of the verdicts.
+
+Every port that is read or driven has a buffer or inverter at its pin, and
+the unread inputs (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and
+``s_hit_data[63:47]``) connect to nothing. Note that six AXI4-Lite outputs
+(``awready``, ``wready``, ``bvalid``, ``bresp[0]``, ``arready`` and
+``rvalid``) share the pin's net with the register interface's handshake
+logic, so the load that you put on them also slows those paths inside the
+block. The block is timed with 5 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 30 38
+
+   * - Ports
+     - Register
+     - Logic between port and register
+   * - ``s_pkt_tdata``, ``s_pkt_tkeep``, ``s_pkt_tuser``
+     - ``u_intake``: ``in_data_q``, ``in_keep_q``, ``in_user_q``
+     - None
+   * - ``s_pkt_tvalid``, ``s_pkt_tlast``
+     - ``u_intake``: ``in_valid_q``, ``in_last_q`` and ``tready_q``
+     - The next value of ``tready_q``, from the reservation state
+   * - ``s_pkt_tready``
+     - ``u_intake``: ``tready_q``
+     - None
+   * - ``s_hit_valid``, ``s_hit_data[46:0]``
+     - ``u_dispatch``: ``in_valid_q``, ``in_data_q``
+     - None
+   * - ``s_hit_ready``
+     - ``u_dispatch``: ``ready_q``
+     - None
+   * - ``m_vrd_valid``, ``m_vrd_data``
+     - ``u_collector``: ``out_valid_q``, ``out_data_q``
+     - None
+   * - ``m_vrd_ready``
+     - ``u_collector``: ``out_count_q``, ``out_valid_q``, ``ready_q`` and the
+       enables of the gates of ``out_data_q`` and its spare entry
+     - The output queue's handshake
+   * - ``s_axil_awaddr``, ``s_axil_araddr``, ``s_axil_wdata``,
+       ``s_axil_wstrb``
+     - ``u_axil_regs``: ``write_word``, ``read_word``, ``write_data``,
+       ``write_strobe``
+     - None on the data. The handshake loads the register.
+   * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_arvalid``,
+       ``s_axil_bready``, ``s_axil_rready``
+     - ``u_axil_regs``: ``aw_held``, ``w_held``, ``ar_held`` and the ready
+       and valid registers of the port
+     - The channel handshakes
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_bresp``, ``s_axil_arready``, ``s_axil_rvalid``,
+       ``s_axil_rdata``, ``s_axil_rresp``
+     - ``u_axil_regs``: registers of the same names
+     - None
+   * - ``rst_n``
+     - ``u_reset_tree``: ``pin_q``
+     - None
+   * - ``s_axil_aresetn``
+     - ``u_axil_regs``: ``reset_pin_n``
+     - None
+   * - ``lite_clock_enable``
+     - ``u_clock_divider``: ``enable_q``
+     - None
+   * - ``scan_en``
+     - None. It drives the scan enable of every flop and the test enable of
+       every clock gate over a buffer tree.
+     - Buffers only
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - First and last flop of chain ``i``
+     - None
+
+Pin order
+---------
+
+The floorplan places every signal pin from the team's pin order
+(``flow/rsv_slice/pin_order.txt``), and the ECO keeps it. The table below is
+generated from that file.
+
+.. include:: pin_order.rst
 
 Test
 ----
@@ -163,8 +338,8 @@ and down the other. After the clock tree is built, each chain is reordered
 so that flops on one leaf clock net follow each other. The flow writes the
 final chains to ``build/flow/scan_chains.cts.txt`` (the order before the tree
 is in ``scan_chains.txt``), one line a chain: index, scan input, the flops in
-shift order, scan output. Each flop passes the chain on from its inverted output, so
-a chain inverts the data once per flop.
+shift order, scan output. Each flop passes the chain on from its inverted
+output, so a chain inverts the data once per flop.
 
 Shift runs at 200 MHz with ``scan_en`` at 1. ``scan_en`` is also the test
 enable of every clock gate, so every register, the ``clk_lite`` ones included,
@@ -187,6 +362,7 @@ With any other pattern ``clk_lite`` can pulse on two consecutive core edges.
 Paths in the register interface are then captured after one core period
 instead of two, and good parts fail the test.
 
+
 Power
 -----
 
@@ -194,13 +370,132 @@ The supplies are VDD and VSS, brought in as the M9 straps of the block's M8
 and M9 mesh. Connect the chip grid to those straps over the whole block. No
 signal uses M8 or M9.
 
-The static drop within the block is at most 3% of the supply on each rail.
-That limit is the block's share. In a hierarchy the drops of the levels add,
-so the chip's grid above the block must keep its own drop within what remains
-of the chip's budget. The block is built with six engines and holds 20 SRAM
-macros. The drop analysis uses 4 mW for each of the 14 256x128 macros and
-1.5 mW for each of the 6 256x32 macros, 65 mW in all. These macro figures are
-estimates, because the macros have only a typical model.
+The static drop within the block must stay within 3% of the supply on each
+rail. That limit is the block's share. In a hierarchy the drops of the levels
+add, so the chip's grid above the block must keep its own drop within what
+remains of the chip's budget.
+
+Power is measured on the testbench's workload run (``+test=workload``) on the
+final netlist with extracted parasitics, at 937.5 MHz and the typical corner,
+and the drop analysis takes its currents from that power. The 20 SRAM macros
+have only a typical model and no power model, so the analysis adds their
+stated power: 4 mW for each of the 14 256x128 macros and 1.5 mW for each of
+the 6 256x32 macros, 65 mW in all. Every figure in the table is therefore an
+estimate. The figures come from the run recorded as *Final sign-off of both
+databases*, except the ECO's drop, which that record does not keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 25 20
+
+   * - Estimate
+     - Limit
+     - Base
+     - ECO
+   * - Power on the workload, TT
+     -
+     - 136.7 mW
+     - 136.8 mW
+   * - SRAM macros within that power
+     -
+     - 65 mW
+     - 65 mW
+   * - Static drop, VDD
+     - 3%
+     - 1.30%
+     - [fill: ECO ir drop VDD, sign-off run of commit [fill: commit]]
+   * - Static drop, VSS
+     - 3%
+     - 1.39%
+     - [fill: ECO ir drop VSS, sign-off run of commit [fill: commit]]
+
+The ECO database
+----------------
+
+The ECO database is a deliverable of its own, for the stepping that takes the
+tighter limits. It is made from the routed base by one script,
+``flow/rsv_slice/eco.tcl``, and signed off with its own configuration
+(``signoff/rsv_slice_eco.toml``), which keeps every base limit but the hold
+uncertainty and the transition limit.
+
+The script reads the routed base (``build/flow/6_final.odb``) and the ECO
+constraints (``eco/rsv_slice.func.sdc``). The ECO constraints are the base
+constraints with the hold uncertainty raised from 5 ps to 10 ps and the
+transition limit on data nets cut from 140 ps to 100 ps. The script repairs
+slew and then hold on the routed wires and routes the changed nets again.
+Where extraction of the new routes still finds a miss, it runs one more
+round.
+
+The script may add buffers and delay cells on data nets and resize cells, and
+only the cells that it adds or resizes may move. Every other cell is locked in
+place during the repair, the cells and nets of the clock tree are held as
+they are, and the macros are fixed. Fill cells are taken out and placed again
+around the new cells. At most 4% of the base's instances may be
+added, resized or moved. The sign-off configuration checks that share
+(``eco_changed_pct``) and holds the ECO database to the base in its frozen
+check: logic, clock tree, ports, pins, pin order and outline. The project's
+``scripts/eco_count.tcl`` counts the same changes from the two DEFs.
+
+From a clean checkout you run it as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Command
+     - Result
+   * - ``make eco``
+     - Builds the base to its final database if needed, then the ECO
+       database in ``build/flow/eco/`` (``6_final.odb``, ``.def``, ``.v``)
+   * - ``make eco-gds``
+     - Adds the ECO database's merged GDS, ``build/flow/eco/6_final.gds``
+   * - ``make signoff``
+     - Rebuilds both databases, runs the whole sign-off of each and then the
+       project's checks on each, those of the ECO in ``build/checks_eco/``
+
+The table gives what the ECO changed in the sign-off run of commit
+[fill: commit of the ECO's signed-off run].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Limit
+     - Base
+     - ECO
+   * - Cells added
+     -
+     -
+     - [fill: cells added]
+   * - Cells resized
+     -
+     -
+     - [fill: cells resized]
+   * - Cells moved
+     -
+     -
+     - [fill: cells moved]
+   * - Share of the base's instances changed
+     - 4%
+     -
+     - [fill: eco_changed_pct]
+   * - Hold cells added by the ECO
+     -
+     -
+     - [fill: hold cells added]
+   * - Worst data-net slew, SS
+     - 100 ps
+     - [fill: worst slew before]
+     - [fill: worst slew after]
+   * - Worst hold slack, FF, with 10 ps uncertainty
+     - 0 ps
+     - [fill: hold slack before]
+     - [fill: hold slack after]
+   * - Worst setup slack, SS
+     - 0 ps
+     - [fill: setup slack before]
+     - [fill: setup slack after]
 
 Hand-off views
 --------------
@@ -238,20 +533,27 @@ ECO database. ``make views`` builds the views alone.
      - ``rsv_slice.func.sdc``, ``rsv_slice.shift.sdc``
      - The functional and shift constraints
 
-Two databases are delivered: the base, closed to the specification's limits,
-and the ECO database, which adds hold margin and cuts the transition limit on
-data nets from 140 ps to 100 ps with the logic, clock tree, macros and pins
-frozen. The ECO is a script applied to the routed base, and ``make eco-gds``
-builds it in ``build/flow/eco/``. ``make signoff`` runs the sign-off of both
-databases and the project's own checks.
+What was not run or modelled
+----------------------------
+
+* At-speed capture is not simulated. Its pattern rule under `At-speed
+  capture`_ rests on the derivation in the specification.
+* No test patterns were generated, so fault coverage is not known. Scan is
+  checked by a shift simulation through every chain of the final netlist,
+  and equivalence with the RTL is proved in functional mode only.
+* The SRAM macros have a typical-only Liberty view, which every corner uses
+  with a 10% derate, no power model beyond their stated power, and no layout.
+  Paths through them, the power and the drop are estimates.
+* The insertion windows at TT and FF rest on the kit's clock-buffer ratio.
+* The drop is static. Dynamic drop and current density are not analysed.
+* Crosstalk is not analysed.
+* ASAP7 has no antenna rules, so no antenna check applies.
 
 Status
 ------
 
-No measured figure is given here. Area, timing, insertion delay, skew, power,
-IR drop and throughput come from the run records, which list each run with the
-stage that it reached and what was not checked. The base database passes a
-whole sign-off run and every project check (run record *Final sign-off of
-both databases*). The ECO database passed every check of its whole run except
-the constraint check, which has since been mended and passes when run alone,
-so the ECO database is signed off only after its whole run has been repeated.
+The base database passed a whole sign-off run and every project check (run
+record *Final sign-off of both databases*). In that run the ECO database
+passed every check but the constraint check, which has since been mended and
+passes when run alone. The ECO database is signed off only by a whole run,
+[fill: verdict of the ECO's whole run, and its commit].
