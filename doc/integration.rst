@@ -382,7 +382,8 @@ have only a typical model and no power model, so the analysis adds their
 stated power: 4 mW for each of the 14 256x128 macros and 1.5 mW for each of
 the 6 256x32 macros, 65 mW in all. Every figure in the table is therefore an
 estimate. The figures come from the run recorded as *Final sign-off of both
-databases*, except the ECO's drop, which that record does not keep.
+databases*, except the ECO's drop, which that record does not keep. That drop
+comes from the sign-off run of commit [fill: commit of the new sign-off run].
 
 .. list-table::
    :header-rows: 1
@@ -396,18 +397,14 @@ databases*, except the ECO's drop, which that record does not keep.
      -
      - 136.7 mW
      - 136.8 mW
-   * - SRAM macros within that power
-     -
-     - 65 mW
-     - 65 mW
    * - Static drop, VDD
      - 3%
      - 1.30%
-     - [fill: ECO ir drop VDD, sign-off run of commit [fill: commit]]
+     - [fill: ECO drop on VDD]
    * - Static drop, VSS
      - 3%
      - 1.39%
-     - [fill: ECO ir drop VSS, sign-off run of commit [fill: commit]]
+     - [fill: ECO drop on VSS]
 
 The ECO database
 ----------------
