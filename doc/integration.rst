@@ -362,6 +362,19 @@ With any other pattern ``clk_lite`` can pulse on two consecutive core edges.
 Paths in the register interface are then captured after one core period
 instead of two, and good parts fail the test.
 
+``make signoff`` simulates the capture on the final netlist of each database
+(``scripts/capture_check.sh``). The check finds the divider's enable flop in
+the traced scan chains and loads every chain by shift, that flop by the rule
+above and the others with a fixed pseudo-random pattern. It then lowers
+``scan_en`` and gives two pulses at the core period. It passes when every
+register-interface flop on ``clk_lite`` sees exactly one rising edge, once
+with ``lite_clock_enable`` at 1 on the first pulse and once at 0. With the
+enable flop loaded against the rule (``CAPTURE_PATTERN=bad``) the flops see
+two edges in one capture and none in the other, and the check fails. The
+simulation runs without the cells' timing, so it shows which core edges reach
+``clk_lite``, not that the capture paths meet their timing at speed. Flops
+behind the register interface's own clock gates are not counted.
+
 
 Power
 -----

@@ -140,6 +140,9 @@ own-checks: | tool-commands
 	scripts/scan_shift.sh $(DESIGN_DIR)/6_final.v $(CHECK_DIR)/scan_shift > $(CHECK_DIR)/scan_shift.log 2>&1 \
 		|| failed="$$failed scan_shift"; \
 	grep -E "^scan_(trace|shift): (all|chain [0-9]+,|PASS|FAIL)" $(CHECK_DIR)/scan_shift.log; \
+	scripts/capture_check.sh $(DESIGN_DIR)/6_final.v $(CHECK_DIR)/capture > $(CHECK_DIR)/capture.log 2>&1 \
+		|| failed="$$failed capture"; \
+	grep -E "^capture: (PASS|FAIL)" $(CHECK_DIR)/capture.log; \
 	scripts/xprop_check.sh > $(CHECK_DIR)/xprop.log 2>&1 || failed="$$failed xprop"; \
 	grep -E "^xprop: (PASS|FAIL)" $(CHECK_DIR)/xprop.log; \
 	CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_STAGE=legal FLOW_BUILD=$(FLOW_DIR) openroad -no_init -exit -threads 4 \
