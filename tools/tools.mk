@@ -10,8 +10,9 @@ SYNTHESIZE = TMPDIR=/tmp DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(FLOW_DIR) SYNTH_TH
 	gatesyn tools/synth.tcl
 
 # Run one layout stage script
-# Each script runs from the root of the checkout.
-LAYOUT_RUN = env TMPDIR=/tmp FLOW_BUILD=$(FLOW_DIR) laypnr -exit
+# Each script runs from the root of the checkout, with the router's own options from tools/layout_options.tcl.
+LAYOUT_TOOL_FILES := tools/layout_options.tcl
+LAYOUT_RUN = env TMPDIR=/tmp FLOW_BUILD=$(FLOW_DIR) LAYOUT_OPTIONS=tools/layout_options.tcl laypnr -exit
 
 # Simulate benches and netlists
 # Netlists run without timing checks, and the top name follows the command.
