@@ -15,7 +15,7 @@ RTL_FILES = rtl/rsv_pkg.sv $(filter-out rtl/rsv_pkg.sv,$(sort $(wildcard rtl/*.s
 FUNC_SDC := constraints/rsv_slice.func.sdc
 SHIFT_SDC := constraints/rsv_slice.shift.sdc
 SIGNOFF_CONFIG := signoff/rsv_slice.toml
-LAYOUT_SETTINGS := flow/rsv_slice/setup.tcl flow/common/procs.tcl
+LAYOUT_SETTINGS = flow/rsv_slice/setup.tcl flow/common/procs.tcl $(LAYOUT_TOOL_FILES)
 PIN_ORDER := flow/rsv_slice/pin_order.txt
 
 .PHONY: all synth floorplan global place bench xprop ci ci-flow ci-signoff check-floorplan early equiv image clean-flow FORCE

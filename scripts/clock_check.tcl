@@ -29,7 +29,7 @@ read_db $design
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
 
 # Time insertion without on-chip variation
 unset_timing_derate

@@ -58,7 +58,7 @@ report_worst_slack -min -digits 1
 # Case analysis holds scan_en in this mode, which hides the slew of its net from repair, and sign-off
 # judges that slew in both modes.
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports
+repair_design {*}$::repair_design_options
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup, then hold at both corners

@@ -13,7 +13,7 @@ set_dont_use $dont_use_cells
 
 # Repair slew, load and fanout, scan enable included
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::repair_design_options
 
 # Repair setup with ideal clocks
 repair_timing -setup

@@ -13,7 +13,7 @@ source $rc_script
 set_dont_use $dont_use_cells
 
 # Place for timing, with ideal clocks
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -density $place_density {*}$::place_options
 
 # Stitch the scan chains by location
 stitch_scan_chains $scan_chains clk_lite $build_dir/scan_chains.txt

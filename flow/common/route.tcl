@@ -36,7 +36,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports
+repair_design {*}$::repair_design_options
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 
@@ -80,7 +80,7 @@ puts "route: $antenna_nets nets break the antenna rules after detailed routing"
 
 # Report the stage
 report_wire_length -summary -detailed_route
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -56,3 +56,13 @@ set place_threads 8
 set place_seed 1
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+
+# Tool options
+# Options that only the current router takes stand in the file that LAYOUT_OPTIONS names, so that these
+# scripts keep to OpenROAD's commands. Without it the router runs with its defaults.
+set extract_options {}
+set place_options {}
+set repair_design_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+    source $::env(LAYOUT_OPTIONS)
+}
