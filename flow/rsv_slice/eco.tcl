@@ -21,14 +21,35 @@ read_sdc $eco_sdc
 set_propagated_clock [all_clocks]
 source $::rc_script
 
+# Set the hold margin
+# Chip-level flat timing reads hold inside a block a few picoseconds worse than the block alone, so the ECO
+# repairs hold to the 8 ps margin of the base flow's tree stage, on top of the ECO's 10 ps uncertainty.
+set hold_margin 8
+
+# Count the hold endpoints within the margin
+proc hold_short_count {margin} {
+  set report $::build_dir/eco_hold_short.rpt
+  report_checks -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
+    -format end > $report
+  set count 0
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {\((MET|VIOLATED)\)\s*$} $line]} {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+
 # Count what the tighter limits break on the routed wires
 # Slew is counted and repaired with the scan enable free, because case analysis hides the slew of its net.
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
-set hold_misses [sta::endpoint_violation_count min]
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
+set hold_short [hold_short_count $hold_margin]
 unset_case_analysis [get_ports scan_en]
 set slew_misses [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_en]
-puts "eco: $hold_misses hold endpoints and $slew_misses pins miss the ECO limits before repair"
+puts "eco: $hold_short hold endpoints within the $hold_margin ps margin and $slew_misses pins over the ECO limits before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators > $::build_dir/eco_slew_before.rpt
@@ -70,7 +91,7 @@ foreach vt {L SL} {
 # Repair and route in rounds until the routed wires meet the limits
 # Repair works on estimated wires, so a second round mends what extraction still finds.
 set hold_cells {}
-for {set round 1} {$round <= 2 && $hold_misses + $slew_misses > 0} {incr round} {
+for {set round 1} {$round <= 2 && $hold_short + $slew_misses > 0} {incr round} {
 
   # Hold every standing cell in place
   # Only the cells that the repair adds or resizes may then move, which keeps the change count small.
@@ -83,13 +104,13 @@ for {set round 1} {$round <= 2 && $hold_misses + $slew_misses > 0} {incr round} 
     }
   }
 
-  # Repair slew, then hold, on incremental routes
+  # Repair slew, then hold to the margin, on incremental routes
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 5 -case_ports
+  repair_design -slew_margin 5 {*}$::repair_design_options
   set_case_analysis 0 [get_ports scan_en]
   set cells_before_hold [get_cells *]
-  repair_timing -hold -hold_margin 1 -hold_missed_only -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set hold_cells [concat $hold_cells [delete_from_list [get_cells *] $cells_before_hold]]
   detailed_placement
   foreach inst $standing {
@@ -103,13 +124,14 @@ for {set round 1} {$round <= 2 && $hold_misses + $slew_misses > 0} {incr round} 
   detailed_route -output_drc $::build_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 
   # Count what the routed wires still break
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
-  set hold_misses [sta::endpoint_violation_count min]
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
+  set hold_short [hold_short_count $hold_margin]
   set setup_misses [sta::endpoint_violation_count max]
   unset_case_analysis [get_ports scan_en]
   set slew_misses [sta::max_slew_violation_count]
   set_case_analysis 0 [get_ports scan_en]
-  puts "eco: after round $round, $hold_misses hold endpoints, $setup_misses setup endpoints and $slew_misses pins miss the ECO limits"
+  puts "eco: after round $round, $hold_short hold endpoints within the margin, $setup_misses setup endpoints and $slew_misses pins over the ECO limits"
+  report_worst_slack -min -digits 1
 }
 
 # Record the cells that hold repair added
