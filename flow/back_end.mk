@@ -148,6 +148,10 @@ own-checks: | tool-commands
 	CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_STAGE=legal FLOW_BUILD=$(FLOW_DIR) openroad -no_init -exit -threads 4 \
 		scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1 || failed="$$failed check_floorplan"; \
 	grep -E "^check_floorplan: (PASS|FAIL|MISS|cells)" $(CHECK_DIR)/floorplan.log; \
+	CHECK_DEF=$(DESIGN_DIR)/6_final.def CHECK_STAGE=legal CHECK_CHAINS=$(FLOW_DIR)/scan_chains.cts.txt FLOW_BUILD=$(FLOW_DIR) \
+		openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_final.log 2>&1 \
+		|| failed="$$failed check_floorplan_final"; \
+	grep -E "^check_floorplan: (reading|PASS|FAIL|MISS|[0-9]+ signal pins)" $(CHECK_DIR)/floorplan_final.log; \
 	if [ -n "$(ECO_CHECK)" ]; then \
 		tclsh scripts/eco_count.tcl $(FLOW_DIR)/6_final.def $(DESIGN_DIR)/6_final.def || failed="$$failed eco_count"; \
 	fi; \

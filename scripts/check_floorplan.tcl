@@ -1,8 +1,9 @@
 # Floorplan and scan check
 
 source flow/rsv_slice/setup.tcl
+source flow/common/pin_order.tcl
 set def_file $::env(CHECK_DEF)
-set chain_file [file join $build_dir scan_chains.txt]
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : [file join $build_dir scan_chains.txt]}]
 set misses 0
 
 # Count a miss and say what it was
@@ -57,6 +58,7 @@ puts [format "check_floorplan: core %.3f x %.3f um, ratio %.3f" $core_width $cor
 if {abs($core_height / $core_width - 1.5) > 0.01} {
     miss "the core is not 1.5 times as tall as wide"
 }
+# Filler and decap cells of a routed design are left out of the area, since they only close the rows.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -68,7 +70,9 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
     } else {
-        set cell_area [expr {$cell_area + $area}]
+        if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
         lappend cells $inst
     }
 }
@@ -232,6 +236,17 @@ set sides {
     lite_clock_enable south
     scan_* south
 }
+set pin_file flow/rsv_slice/pin_order.txt
+if {[catch {read_pin_order $pin_file} rows]} {
+    miss $rows
+    set rows {}
+}
+set planned {}
+foreach row $rows {
+    dict set planned [lindex $row 0] [lrange $row 1 end]
+}
+set tolerance_dbu 0.5
+set differing 0
 set packet_top -1e9
 set hit_bottom 1e9
 set pins 0
@@ -240,6 +255,13 @@ foreach term [$block getBTerms] {
         continue
     }
     set name [$term getName]
+    if {[dict exists $planned $name]} {
+        lassign [dict get $planned $name] planned_edge order planned_layer position
+        dict unset planned $name
+    } else {
+        miss "port $name is not in $pin_file"
+        set planned_edge ""
+    }
     set side ""
     foreach {pattern edge} $sides {
         if {[string match $pattern $name]} {
@@ -269,6 +291,17 @@ foreach term [$block getBTerms] {
             if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} {
                 miss "port $name is on $layer, outside M1 to M7"
             }
+
+            # Compare the pin with its row in the pin order
+            set along [expr {$found in {south north} ? $x : $y}]
+            if {$planned_edge ne "" && ($found ne $planned_edge || $layer ne $planned_layer
+                    || abs($along - $position) * $units > $tolerance_dbu)} {
+                incr differing
+                if {$differing <= 10} {
+                    miss [format "port %s lies on the %s edge at %.3f on %s, the pin order gives %s at %.3f on %s" \
+                        $name $found $along $layer $planned_edge $position $planned_layer]
+                }
+            }
             if {[string match s_pkt_* $name]} {
                 set packet_top [expr {max($packet_top, $y)}]
             }
@@ -285,7 +318,13 @@ foreach term [$block getBTerms] {
 if {$hit_bottom <= $packet_top} {
     miss "the hit pins are not above the packet stream"
 }
-puts "check_floorplan: $pins signal pins on their edges"
+if {$differing > 10} {
+    miss "$differing pins in all differ from $pin_file"
+}
+foreach name [dict keys $planned] {
+    miss "$pin_file lists $name, which the design lacks"
+}
+puts "check_floorplan: $pins signal pins on their edges, [expr {[llength $rows] - [dict size $planned]}] of [llength $rows] rows of $pin_file compared"
 
 # Check supply pins on M9
 set supply_layers {}
@@ -307,6 +346,8 @@ if {[dict keys $supply_layers] ne "M9"} {
 
 # Check wire layers
 set high_wires 0
+set routed_nets 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -315,17 +356,18 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-            continue
-        }
-        if {[[$shape getTechLayer] getName] in {M8 M9 Pad}} {
+    incr routed_nets
+    $decoder begin $wire
+    for {set step [$decoder next]} {$step != $odb::dbWireDecoder_END_DECODE} {set step [$decoder next]} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getName] in {M8 M9 Pad}} {
             incr high_wires
         }
     }
 }
+puts "check_floorplan: wire layers of $routed_nets routed signal nets"
 if {$high_wires > 0} {
-    miss "$high_wires signal wire shapes above M7"
+    miss "$high_wires signal wire steps above M7"
 }
 
 # Check the scan chains
