@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/rsv_slice.toml
 LAYOUT_SETTINGS = flow/rsv_slice/setup.tcl flow/common/procs.tcl $(LAYOUT_TOOL_FILES)
 PIN_ORDER := flow/rsv_slice/pin_order.txt
 
-.PHONY: all synth floorplan global place bench xprop ci ci-flow ci-signoff check-floorplan early equiv image clean-flow FORCE
+.PHONY: all synth floorplan global place bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
 all: gds views eco-gds
 
 include tools/tools.mk
@@ -93,6 +93,10 @@ image: $(FLOW_DIR)/3_place.def
 		openroad -no_init -exit -threads 4 flow/common/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
 	convert $(FLOW_DIR)/layout_full.png -resize 600x -colors 32 doc/images/layout.png
 	@echo "image: doc/images/layout.png"
+
+# Write the pin table of the documents from the pin order
+pin-table:
+	tclsh scripts/pin_table.tcl $(PIN_ORDER) doc/pin_order.rst
 
 # Check constraints and taps early
 early: $(FLOW_DIR)/3_1_global.def

@@ -326,6 +326,13 @@ foreach name [dict keys $planned] {
 }
 puts "check_floorplan: $pins signal pins on their edges, [expr {[llength $rows] - [dict size $planned]}] of [llength $rows] rows of $pin_file compared"
 
+# Check that the pin table of the documents follows the pin order
+if {[catch {exec tclsh scripts/pin_table.tcl -check $pin_file doc/pin_order.rst} result]} {
+    miss [lindex [split $result "\n"] 0]
+} else {
+    puts "check_floorplan: $result"
+}
+
 # Check supply pins on M9
 set supply_layers {}
 foreach net {VDD VSS} {
