@@ -7,6 +7,7 @@ VIEW_CORNERS := SS TT FF
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LAYOUT_SETTINGS ?= flow/rsv_slice/setup.tcl flow/common/procs.tcl
 FUNC_SDC ?= constraints/rsv_slice.func.sdc
+SHIFT_SDC ?= constraints/rsv_slice.shift.sdc
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 LEF_FILES = $(shell echo 'source flow/rsv_slice/setup.tcl; puts [concat $$tech_lef $$cell_lefs]' | tclsh)
 
@@ -61,20 +62,48 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/common/stream.py
 
 gds: $(FLOW_DIR)/6_final.gds
 
-# Hand-off views, one corner a session
-$(FLOW_DIR)/views/rsv_slice.lef: $(FLOW_DIR)/6_final.gds flow/common/views.tcl | tool-commands
-	@mkdir -p $(FLOW_DIR)/views
-	@for corner in $(VIEW_CORNERS); do \
-		echo "views: $$corner"; \
-		VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/common/views.tcl > $(FLOW_DIR)/views/views.$$corner.log 2>&1 \
-			|| { tail -20 $(FLOW_DIR)/views/views.$$corner.log; exit 1; }; \
-	done
-	@cp $(FLOW_DIR)/6_final.v $(FLOW_DIR)/views/rsv_slice.v
-	@cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/views/rsv_slice.gds
-	@cp constraints/rsv_slice.func.sdc constraints/rsv_slice.shift.sdc $(FLOW_DIR)/views/
-	@ls $(FLOW_DIR)/views
+# Hand-off views of one database, in its views folder
+# $(1) is the database folder, $(2) and $(3) its functional and shift constraints, and $(4) names the layout command.
+# Timing views take one corner a session. The constraints are written out flat, so that they need neither the
+# files that they source nor the sign-off helper. The checksum list is written last and stands for the set.
+VIEW_FILES = rsv_slice.gds rsv_slice.lef rsv_slice.v rsv_slice.func.sdc rsv_slice.shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),rsv_slice.$(corner).lib rsv_slice.$(corner).spef)
 
-views: $(FLOW_DIR)/views/rsv_slice.lef
+define write_views
+	@rm -rf $(1)/views
+	@mkdir -p $(1)/views
+	@for corner in $(VIEW_CORNERS); do \
+		echo "views: $$corner corner of $(1)"; \
+		VIEW_CORNER=$$corner VIEW_SDC=$(2) $($(4)) flow/common/views.tcl > $(1)/views.$$corner.log 2>&1 \
+			|| { tail -20 $(1)/views.$$corner.log; exit 1; }; \
+	done
+	@for sdc in $(2) $(3); do \
+		mode=$$(basename $$sdc .sdc); \
+		echo "views: $$sdc written flat"; \
+		VIEW_SDC=$$sdc $($(4)) flow/common/view_constraints.tcl > $(1)/views.$$mode.log 2>&1 \
+			|| { tail -20 $(1)/views.$$mode.log; exit 1; }; \
+	done
+	@cp $(1)/6_final.v $(1)/views/rsv_slice.v
+	@cp $(1)/6_final.gds $(1)/views/rsv_slice.gds
+	@tclsh scripts/view_corners.tcl $(1)/views
+endef
+
+define list_views
+	@cd $(1)/views && sha256sum $(VIEW_FILES) > rsv_slice.sha256.new && mv rsv_slice.sha256.new rsv_slice.sha256
+	@echo "views: $(words $(VIEW_FILES)) files in $(1)/views, listed in rsv_slice.sha256"
+endef
+
+$(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/views.hash: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) \
+		$(LAYOUT_SETTINGS) flow/common/views.tcl flow/common/view_constraints.tcl scripts/view_corners.tcl FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/views/rsv_slice.sha256: $(FLOW_DIR)/views.hash | tool-commands
+	$(call write_views,$(FLOW_DIR),$(FUNC_SDC),$(SHIFT_SDC),LAYOUT_RUN)
+	$(call list_views,$(FLOW_DIR))
+
+views: $(FLOW_DIR)/views/rsv_slice.sha256
 
 # ECO on the routed base, in a folder of its own
 $(ECO_DIR)/eco.hash: $(FLOW_DIR)/6_final.odb eco/rsv_slice.func.sdc $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/rsv_slice/eco.tcl FORCE

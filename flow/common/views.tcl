@@ -3,6 +3,7 @@
 source flow/rsv_slice/setup.tcl
 set_thread_count 4
 set corner $::env(VIEW_CORNER)
+set sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : $::func_sdc}]
 set views $::build_dir/views
 file mkdir $views
 
@@ -13,21 +14,22 @@ foreach lib $::liberty_files {
 }
 read_db $::build_dir/6_final.odb
 
-# Read the constraints without port drivers
-# The driving cell would be counted into every arc of the timing model.
-set ::clock_tree_built 1
-set ::hand_off_views 1
-read_sdc $::func_sdc
-set_propagated_clock [all_clocks]
-
 # Extract the routed wires
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $views/rsv_slice.$corner.spef
 read_spef $views/rsv_slice.$corner.spef
 
+# Read the constraints without port drivers
+# The driving cell would be counted into every arc of the timing model. The wires are read first, because the
+# port budgets take their reference register from the routed clock arrivals.
+set ::clock_tree_built 1
+set ::hand_off_views 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
 # Write the timing model
 write_timing_model -library_name rsv_slice_$corner $views/rsv_slice.$corner.lib
-puts "views: wrote $views/rsv_slice.$corner.lib and .spef"
+puts "views: wrote $views/rsv_slice.$corner.lib and .spef from $sdc"
 
 # Write the abstract once, with the slow corner
 if {$corner eq "SS"} {
