@@ -19,7 +19,7 @@ LAYOUT_SETTINGS = flow/rsv_slice/setup.tcl flow/common/procs.tcl $(LAYOUT_TOOL_F
 PIN_ORDER := flow/rsv_slice/pin_order.txt
 
 .PHONY: all synth floorplan global place bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
-all: gds views eco-gds
+all: gds views eco-gds eco-views
 
 include tools/tools.mk
 

@@ -14,7 +14,7 @@ LEF_FILES = $(shell echo 'source flow/rsv_slice/setup.tcl; puts [concat $$tech_l
 # The layout command with the ECO's folder as its build folder
 ECO_LAYOUT_RUN = $(subst FLOW_BUILD=$(FLOW_DIR),FLOW_BUILD=$(ECO_DIR),$(LAYOUT_RUN))
 
-.PHONY: cts route final gds views signoff signoff-base signoff-eco signoff-record own-checks eco eco-gds tool-commands
+.PHONY: cts route final gds views eco-views signoff signoff-base signoff-eco signoff-record own-checks eco eco-gds tool-commands
 
 # Stop with a clear message where the tool commands are missing
 tool-commands:
@@ -126,6 +126,22 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/common/stream.py
 
 eco: $(ECO_DIR)/6_final.odb
 eco-gds: $(ECO_DIR)/6_final.gds
+
+# Hand-off views of the ECO, whose abstract must keep the base's pins and outline
+$(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/views.hash: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.gds eco/rsv_slice.func.sdc \
+		eco/rsv_slice.shift.sdc $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/common/views.tcl \
+		flow/common/view_constraints.tcl scripts/view_corners.tcl scripts/compare_lef.tcl \
+		$(FLOW_DIR)/views/rsv_slice.sha256 FORCE
+	$(call stamp)
+
+$(ECO_DIR)/views/rsv_slice.sha256: $(ECO_DIR)/views.hash | tool-commands
+	$(call write_views,$(ECO_DIR),eco/rsv_slice.func.sdc,eco/rsv_slice.shift.sdc,ECO_LAYOUT_RUN)
+	@tclsh scripts/compare_lef.tcl $(FLOW_DIR)/views/rsv_slice.lef $(ECO_DIR)/views/rsv_slice.lef
+	$(call list_views,$(ECO_DIR))
+
+eco-views: $(ECO_DIR)/views/rsv_slice.sha256
 
 # Sign-off of both databases: the command's checks, then the project's own
 # Every part runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the figures
