@@ -87,12 +87,11 @@ CHECK_STAGE ?= global
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) FLOW_BUILD=$(FLOW_DIR) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
 
-# Draw the layout picture
-image: $(FLOW_DIR)/3_place.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(FLOW_DIR)/layout_full.png \
+# Draw the layout picture from the routed database
+image: $(FLOW_DIR)/6_final.odb
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WORK=$(FLOW_DIR)/image IMAGE_PNG=doc/images/layout.png \
 		openroad -no_init -exit -threads 4 flow/common/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
-	convert $(FLOW_DIR)/layout_full.png -resize 600x -colors 32 doc/images/layout.png
-	@echo "image: doc/images/layout.png"
+	@grep "^image:" $(FLOW_DIR)/image.log
 
 # Write the pin table of the documents from the pin order
 pin-table:
