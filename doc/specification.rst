@@ -784,7 +784,7 @@ Pins
      - Count
    * - West
      - ``s_pkt_*`` in the middle, ``s_hit_*`` above them
-     - 656
+     - 655
    * - East
      - ``m_vrd_*``
      - 34
@@ -799,6 +799,11 @@ sit together on M5 at the middle of the south edge, with the AXI4-Lite write
 ports to their west, the read ports to their east and the scan ports beyond
 them. The die adds 4.32 um around the core for the pins. The supply pins are
 the M9 straps of the power grid.
+
+The pin order file (``flow/rsv_slice/pin_order.txt``) gives every port bit's
+edge, order along the edge, layer and position. The floorplan places the pins
+from it, and the floorplan check compares the pins of both routed databases
+with it.
 
 Power grid and IR drop
 ----------------------
@@ -1071,8 +1076,8 @@ measure have scripts of their own.
      - ``make xprop`` (``scripts/xprop_check.sh``)
    * - Shift through every scan chain of the stitched netlist
      - ``scripts/scan_shift.sh``
-   * - Outline, utilization, macro bands and orientations, pin edges and
-       layers, chains
+   * - Outline, utilization, macro bands and orientations, pins against the
+       pin order file, routing layers, chains
      - ``scripts/check_floorplan.tcl``
    * - Insertion window, sink ceilings and skew in each mode at each corner
      - ``scripts/clock_check.tcl``
@@ -1082,12 +1087,20 @@ measure have scripts of their own.
      - ``scripts/hold_buffers.tcl``
    * - Instances changed by the ECO
      - ``scripts/eco_count.tcl``
+   * - ``clk_lite`` pulses in at-speed capture under the pattern rule
+     - ``scripts/capture_check.sh``
+   * - ECO abstract keeps the base's pins and outline
+     - ``scripts/compare_lef.tcl``
+   * - Hand-off timing views at SS, TT and FF
+     - ``scripts/view_corners.tcl``
    * - Throughput, 31.0 per 1,000 cycles per engine
      - The goal of the sign-off configuration, from the workload run
 
 ``make signoff`` rebuilds both databases and runs the sign-off command and
-these scripts. At-speed capture is not simulated, so its pattern rule rests
-on the derivation under `Clocks and modes`_.
+these scripts. The capture check simulates one at-speed capture on each
+final netlist without delays, so it shows which core edges reach ``clk_lite``
+under the pattern rule of `Clocks and modes`_, and the timing of that capture
+rests on the functional mode's timing.
 
 The block is implemented flat, with no hardened partition inside it, so flat
 timing across a hierarchy does not apply and no script is written for it.
