@@ -796,8 +796,17 @@ module rsv_walk_engine #(
     assign class_write_data = table_data[31:0];
 
     // check the dispatch contract
+    // Hold the checks until the reset has been low for its minimum length, because from a random start state
+    // the hit port and the credits can show anything before then. Only the checks read these variables, so
+    // synthesis drops them with their start values.
+    localparam int RESET_MIN_CYCLES = 16;
+    int reset_low_cycles = 0;
+    bit reset_acted = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n && hit_valid) begin
+      reset_low_cycles <= rst_n ? 0 : reset_low_cycles + 1;
+      reset_acted <= reset_acted || (!rst_n && reset_low_cycles >= RESET_MIN_CYCLES - 1);
+      if (reset_acted && rst_n && hit_valid) begin
         assert (hit_group[5:3] == 3'(ENGINE_INDEX))
         else $error("engine %0d: hit for group %0d", ENGINE_INDEX, hit_group);
         assert (!next_valid[hit_context])
