@@ -4,22 +4,38 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # Runs are given by name; BENCH_FOUR_STATE=1 uses the four-state simulator instead of Verilator
+# BENCH_START_SEED starts the design from a random state in the four-state runs, and BENCH_RTL_DIR replaces
+# rtl/ in the design's file list, to run a changed copy of the RTL.
 work=${BENCH_DIR:-build/t/bench}
+rtl_dir=${BENCH_RTL_DIR:-rtl}
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload random_mix short_hits latency full_buffer core_reset lite_reset reset_lengths tables errors pause release)
+fi
+if [ -n "${BENCH_START_SEED:-}" ] && [ "${BENCH_FOUR_STATE:-0}" != 1 ]; then
+  echo "bench: BENCH_START_SEED needs BENCH_FOUR_STATE=1" >&2
+  exit 1
 fi
 mkdir -p "$work"
 export TMPDIR=/tmp
 
 echo "bench: preparing memory and clock-gate models in $work"
 scripts/sim_models.sh "$work"
-python3 - "$work" <<'LIST'
-import json, sys
+python3 - "$work" "$rtl_dir" <<'LIST'
+import json, os, sys
+work, rtl_dir = sys.argv[1], sys.argv[2]
 design = json.load(open("design.json"))
-models = [sys.argv[1] + "/" + name for name in ("fakeram_256x128.v", "fakeram7_256x32.v", "icg_model.v")]
-open(sys.argv[1] + "/files.f", "w").write("\n".join(models + design["files"] + design["bench"]["files"]) + "\n")
+files = [os.path.join(rtl_dir, os.path.relpath(name, "rtl")) if name.startswith("rtl/") else name
+         for name in design["files"]]
+models = [work + "/" + name for name in ("fakeram_256x128.v", "fakeram7_256x32.v", "icg_model.v")]
+for name in files:
+    if not os.path.exists(name):
+        sys.exit("bench: missing source " + name)
+open(work + "/files.f", "w").write("\n".join(models + files + design["bench"]["files"]) + "\n")
 LIST
+if [ "$rtl_dir" != rtl ]; then
+  echo "bench: RTL from $rtl_dir"
+fi
 
 # Build the Verilator bench once
 if [ "${BENCH_FOUR_STATE:-0}" != 1 ]; then
@@ -33,6 +49,8 @@ if [ "${BENCH_FOUR_STATE:-0}" != 1 ]; then
 fi
 
 # Run each test and keep its log
+# An error line is the bench's own ERROR or BENCH FAIL, or a simulator's error, fatal or failed assertion.
+error_lines='BENCH FAIL|(^|[^[:alnum:]_])(ERROR|FATAL|%Error|%Fatal)([^[:alnum:]_]|$)|: error: '
 failed=0
 for run in "${runs[@]}"; do
   start=$(date +%s.%N)
@@ -42,15 +60,22 @@ for run in "${runs[@]}"; do
   fi
   status=0
   if [ "${BENCH_FOUR_STATE:-0}" = 1 ]; then
-    tools/four_state_sim.sh "$work/files.f" rsv_slice_tb "${arguments[@]}" > "$work/$run.log" 2>&1 || status=$?
+    FOUR_STATE_RANDOM_START=${BENCH_START_SEED:-} FOUR_STATE_RANDOM_MODULE=rsv_slice \
+      timeout 600 tools/four_state_sim.sh "$work/files.f" rsv_slice_tb "${arguments[@]}" > "$work/$run.log" 2>&1 \
+      || status=$?
   else
     timeout 300 "$work/obj/Vrsv_slice_tb" "${arguments[@]}" > "$work/$run.log" 2>&1 || status=$?
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(grep -v '^- \|^$' "$work/$run.log" | tail -1)
+  last=$(grep -v '^- \|^$' "$work/$run.log" | tail -1 || true)
   figures=$(grep '^FIGURE' "$work/$run.log" | tr '\n' ' ' || true)
   printf 'bench: %-14s %6.1f s  %s %s\n' "$run" "$seconds" "$last" "$figures"
-  if [ "$last" != "BENCH PASS" ] || [ "$status" -ne 0 ] || grep -q 'BENCH FAIL\|%Error\|ERROR' "$work/$run.log"; then
+
+  # Fail on the exit status, a missing pass line or any error line
+  errors=$(grep -Ec "$error_lines" "$work/$run.log" || true)
+  if [ "$status" -ne 0 ] || [ "$last" != "BENCH PASS" ] || [ "$errors" -ne 0 ]; then
+    echo "bench: $run FAIL (exit $status, $errors error lines, log $work/$run.log)"
+    grep -E -m 3 "$error_lines" "$work/$run.log" || true
     failed=$((failed + 1))
   fi
 done

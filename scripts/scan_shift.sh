@@ -2,8 +2,10 @@
 # Scan shift simulation of the stitched netlist
 set -euo pipefail
 
+# SCAN_SHIFT_BENCH replaces the bench, to run a changed copy
 netlist=${1:?usage: scan_shift.sh NETLIST [WORK_FOLDER]}
 work=${2:-build/scan_shift}
+bench=${SCAN_SHIFT_BENCH:-scripts/scan_shift_tb.sv}
 chains=16
 models=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
 if [ -z "${SIM_NETLIST_RUN:-}" ]; then
@@ -42,17 +44,22 @@ awk '
   > "$work/cells.v"
 
 # Shift a random pattern through every chain
-echo "scan_shift: simulating"
+echo "scan_shift: simulating $bench"
 status=0
-$SIM_NETLIST_RUN scan_shift_tb scripts/scan_shift_tb.sv "$netlist" "$work/cells.v" \
+timeout 3600 $SIM_NETLIST_RUN scan_shift_tb "$bench" "$netlist" "$work/cells.v" \
   "$models/fakeram_256x128.v" "$models/fakeram7_256x32.v" "+chains=$work/chains.txt" "+seed=1" \
   > "$work/simulation.log" 2>&1 || status=$?
 grep "scan_shift:" "$work/simulation.log" || true
 
-# Judge the run
-if [ "$status" -ne 0 ] || ! grep -q "scan_shift: done" "$work/simulation.log" \
-  || [ "$(grep -c 'bits checked, 0 mismatches' "$work/simulation.log")" -ne "$chains" ]; then
-  echo "scan_shift: FAIL, see $work/simulation.log"
+# Judge the run on its exit status, its error lines and every chain's count
+# An error line is a simulator's error, fatal or failed assertion, the bench's own $error included.
+error_lines='(^|[^[:alnum:]_])(ERROR|FATAL|%Error|%Fatal)([^[:alnum:]_]|$)|: error: '
+errors=$(grep -Ec "$error_lines" "$work/simulation.log" || true)
+passed=$(grep -c 'bits checked, 0 mismatches' "$work/simulation.log" || true)
+if [ "$status" -ne 0 ] || [ "$errors" -ne 0 ] || ! grep -q "scan_shift: done" "$work/simulation.log" \
+  || [ "$passed" -ne "$chains" ]; then
+  grep -E -m 5 "$error_lines" "$work/simulation.log" || true
+  echo "scan_shift: FAIL (exit $status, $errors error lines, $passed of $chains chains clean), see $work/simulation.log"
   exit 1
 fi
 echo "scan_shift: PASS, every one of the $chains chains shifted its pattern to scan_out"

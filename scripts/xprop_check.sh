@@ -28,9 +28,14 @@ timeout 600 tools/four_state_sim.sh "$work/files.f" rsv_slice_xprop_tb +period_n
 status=${PIPESTATUS[0]}
 set -e
 grep '^xprop:\|UNKNOWN' "$work/xprop.log" || true
-if [ "$status" -ne 0 ] || ! grep -q '^XPROP PASS' "$work/xprop.log"; then
-  tail -5 "$work/xprop.log"
-  echo "xprop: FAIL (exit $status, log $work/xprop.log)"
+
+# Fail on the exit status, a missing pass line or any error line
+# An error line is the bench's XPROP FAIL, or a simulator's error, fatal or failed assertion.
+error_lines='XPROP FAIL|(^|[^[:alnum:]_])(ERROR|FATAL|%Error|%Fatal)([^[:alnum:]_]|$)|: error: '
+errors=$(grep -Ec "$error_lines" "$work/xprop.log" || true)
+if [ "$status" -ne 0 ] || [ "$errors" -ne 0 ] || ! grep -q '^XPROP PASS' "$work/xprop.log"; then
+  grep -E -m 5 "$error_lines" "$work/xprop.log" || tail -5 "$work/xprop.log"
+  echo "xprop: FAIL (exit $status, $errors error lines, log $work/xprop.log)"
   exit 1
 fi
 echo "xprop: PASS"
