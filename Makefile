@@ -18,7 +18,7 @@ SIGNOFF_CONFIG := signoff/rsv_slice.toml
 LAYOUT_SETTINGS = flow/rsv_slice/setup.tcl flow/common/procs.tcl $(LAYOUT_TOOL_FILES)
 PIN_ORDER := flow/rsv_slice/pin_order.txt
 
-.PHONY: all synth floorplan global place bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
+.PHONY: all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
 all: gds views eco-gds eco-views
 
 include tools/tools.mk
@@ -109,6 +109,10 @@ equiv: equiv-run
 bench:
 	scripts/bench.sh
 
+# Walk engine unit testbench
+engine-bench:
+	scripts/engine_bench.sh
+
 xprop:
 	scripts/xprop_check.sh
 
@@ -120,6 +124,7 @@ ci-flow: $(FLOW_DIR)/3_1_global.odb
 # Run in this order and stop at the first failure
 ci:
 	$(MAKE) --no-print-directory ci-signoff
+	$(MAKE) --no-print-directory engine-bench
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early

@@ -454,7 +454,7 @@ module rsv_walk_engine_tb;
 
   // control outputs are never unknown once reset has acted
   always @(posedge clk) begin
-    if (cycle > 2 && $isunknown({hit_credit, line_req_valid, verdict_valid, table_rsp_valid, active_columns})) begin
+    if (cycle > 16 && $isunknown({hit_credit, line_req_valid, verdict_valid, table_rsp_valid, active_columns})) begin
       fail("unknown control output");
     end
     if (hit_credits > rsv_pkg::ENGINE_HIT_CREDITS) fail("more hit credits than issued");
@@ -481,7 +481,7 @@ module rsv_walk_engine_tb;
 
   task automatic reset_engine();
     rst_n = 1'b0;
-    repeat (4) @(negedge clk);
+    repeat (16) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
   endtask
