@@ -63,11 +63,9 @@ The table gives the insertion that the project's clock check
 (``scripts/clock_check.tcl``) measures on each routed database, with extracted
 parasitics and without on-chip variation. The mean is taken over the
 registers, and the earliest and latest arrivals include the macro clock pins.
-Every figure is in ps and comes from the clock check of the run recorded as
-*Final sign-off of both databases*. That record keeps only the functional SS
-figures and the FF ``clk_core`` mean of the base, so the other base figures
-are to be taken from the sign-off run of commit [fill: commit of the new
-sign-off run].
+Every figure is in ps and comes from the clock checks of the run recorded as
+*ECO hold margin and whole sign-off from an empty build folder* (commit
+``0e33929``).
 
 .. list-table::
    :header-rows: 1
@@ -87,16 +85,16 @@ sign-off run].
      - 285.5 to 331.7
    * - ``clk_core``
      - TT
-     - [fill: base func TT clk_core mean]
-     - [fill: base func TT clk_core earliest to latest]
+     - 241.4
+     - 218.1 to 252.4
      - 241.4
      - 218.1 to 252.4
    * - ``clk_core``
      - FF
      - 196.9
-     - [fill: base func FF clk_core earliest to latest]
-     - 196.9
      - 180.0 to 207.8
+     - 196.9
+     - 180.0 to 207.7
    * - ``clk_lite``
      - SS
      - 316.1
@@ -105,34 +103,34 @@ sign-off run].
      - 307.8 to 321.7
    * - ``clk_lite``
      - TT
-     - [fill: base func TT clk_lite mean]
-     - [fill: base func TT clk_lite earliest to latest]
+     - 237.0
+     - 231.5 to 240.1
      - 237.0
      - 231.5 to 240.1
    * - ``clk_lite``
      - FF
-     - [fill: base func FF clk_lite mean]
-     - [fill: base func FF clk_lite earliest to latest]
+     - 192.7
+     - 188.1 to 195.8
      - 192.7
      - 188.1 to 195.8
    * - ``clk_scan``, shift
      - SS
-     - [fill: base shift SS clk_scan mean]
-     - [fill: base shift SS clk_scan earliest to latest]
      - 320.4
+     - 285.5 to 331.7
+     - 320.5
      - 285.5 to 331.7
    * - ``clk_scan``, shift
      - TT
-     - [fill: base shift TT clk_scan mean]
-     - [fill: base shift TT clk_scan earliest to latest]
+     - 241.3
+     - 218.1 to 252.4
      - 241.3
      - 218.1 to 252.4
    * - ``clk_scan``, shift
      - FF
-     - [fill: base shift FF clk_scan mean]
-     - [fill: base shift FF clk_scan earliest to latest]
      - 196.8
      - 180.0 to 207.8
+     - 196.8
+     - 180.0 to 207.7
 
 The earliest and the latest sink of ``clk_core`` and ``clk_scan`` are
 transition-bank clock pins (``u_engine_3`` and ``u_engine_0``). The ECO holds
@@ -394,9 +392,8 @@ and the drop analysis takes its currents from that power. The 20 SRAM macros
 have only a typical model and no power model, so the analysis adds their
 stated power: 4 mW for each of the 14 256x128 macros and 1.5 mW for each of
 the 6 256x32 macros, 65 mW in all. Every figure in the table is therefore an
-estimate. The figures come from the run recorded as *Final sign-off of both
-databases*, except the ECO's drop, which that record does not keep. That drop
-comes from the sign-off run of commit [fill: commit of the new sign-off run].
+estimate. The figures come from the run recorded as
+*ECO hold margin and whole sign-off from an empty build folder* (commit ``0e33929``).
 
 .. list-table::
    :header-rows: 1
@@ -413,11 +410,11 @@ comes from the sign-off run of commit [fill: commit of the new sign-off run].
    * - Static drop, VDD
      - 3%
      - 1.30%
-     - [fill: ECO drop on VDD]
+     - 1.30%
    * - Static drop, VSS
      - 3%
      - 1.39%
-     - [fill: ECO drop on VSS]
+     - 1.40%
 
 The ECO database
 ----------------
@@ -433,6 +430,9 @@ constraints (``eco/rsv_slice.func.sdc``). The ECO constraints are the base
 constraints with the hold uncertainty raised from 5 ps to 10 ps and the
 transition limit on data nets cut from 140 ps to 100 ps. The script repairs
 slew and then hold on the routed wires and routes the changed nets again.
+Hold is repaired to 8 ps above the 10 ps uncertainty, the margin that the
+base flow's clock-tree stage keeps, because chip-level flat timing reads hold
+inside a block a few picoseconds worse than the block alone.
 Where extraction of the new routes still finds a miss, it runs one more
 round.
 
@@ -463,8 +463,9 @@ From a clean checkout you run it as follows:
      - Rebuilds both databases, runs the whole sign-off of each and then the
        project's checks on each, those of the ECO in ``build/checks_eco/``
 
-The table gives what the ECO changed in the sign-off run of commit
-[fill: commit of the ECO's signed-off run].
+The table gives what the ECO changed in the run recorded as
+*ECO hold margin and whole sign-off from an empty build folder* (commit ``0e33929``). The base's hold slack at the ECO's 10 ps
+uncertainty is its sign-off slack at 5 ps less 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -477,42 +478,49 @@ The table gives what the ECO changed in the sign-off run of commit
    * - Cells added
      -
      -
-     - [fill: cells added]
+     - 2,693
    * - Cells resized
      -
      -
-     - [fill: cells resized]
+     - 0
    * - Cells moved
      -
      -
-     - [fill: cells moved]
+     - 0
    * - Share of the base's instances changed
      - 4%
      -
-     - [fill: eco_changed_pct]
+     - 3.21%
    * - Hold cells added by the ECO
      -
      -
-     - [fill: hold cells added]
+     - 1,660
    * - Worst data-net slew, SS
      - 100 ps
-     - [fill: worst slew before]
-     - [fill: worst slew after]
+     - 127.1 ps
+     - 93.3 ps
    * - Worst hold slack, FF, with 10 ps uncertainty
      - 0 ps
-     - [fill: hold slack before]
-     - [fill: hold slack after]
+     - +4.2 ps
+     - +10.0 ps
    * - Worst setup slack, SS
      - 0 ps
-     - [fill: setup slack before]
-     - [fill: setup slack after]
+     - +133.6 ps
+     - +133.5 ps
 
 Hand-off views
 --------------
 
-``make`` builds the block from a clean checkout through routing, writes the
-hand-off views of the base database to ``build/flow/views/`` and builds the
-ECO database. ``make views`` builds the views alone.
+``make`` builds both databases from a clean checkout and writes the hand-off
+views of each to a folder of its own: the base's to ``build/flow/views/``
+(``make views``) and the ECO's to ``build/flow/eco/views/``
+(``make eco-views``). Each timing view is written in a session of its own
+with one corner loaded, and without the driving cell of the port
+constraints. ``make eco-views`` also checks that the ECO's abstract has the
+base's pins and outline (``scripts/compare_lef.tcl``), and both targets check
+that the fast view is faster than the typical and the typical faster than
+the slow (``scripts/view_corners.tcl``). A file ``rsv_slice.sha256`` is
+written last and lists the delivered files.
 
 .. list-table::
    :header-rows: 1
@@ -528,26 +536,29 @@ ECO database. ``make views`` builds the views alone.
        memory views.
    * - LEF
      - ``rsv_slice.lef``
-     - Outline, pins and obstructions
+     - Outline, pins and obstructions, equal in both folders
    * - Liberty
      - ``rsv_slice.SS.lib``, ``.TT.lib``, ``.FF.lib``
-     - A timing model for each corner, written without the driving cell of
-       the port constraints
+     - A timing model for each corner
    * - Netlist
      - ``rsv_slice.v``
      - The final netlist with the scan chains stitched
    * - SPEF
      - ``rsv_slice.SS.spef``, ``.TT.spef``, ``.FF.spef``
-     - Parasitics for each corner
+     - Parasitics for each corner. The kit has one set of extraction rules,
+       so the three files differ only in rounding.
    * - SDC
      - ``rsv_slice.func.sdc``, ``rsv_slice.shift.sdc``
-     - The functional and shift constraints
+     - The constraints of each mode, written flat, with the port drivers and
+       with each port budget resolved to a fixed reference register. The
+       ECO's folder holds the ECO constraints.
 
 What was not run or modelled
 ----------------------------
 
-* At-speed capture is not simulated. Its pattern rule under `At-speed
-  capture`_ rests on the derivation in the specification.
+* At-speed capture is simulated on each final netlist without cell delays.
+  The simulation shows which core edges reach ``clk_lite`` under the pattern
+  rule, and the timing of the capture rests on the functional mode's timing.
 * No test patterns were generated, so fault coverage is not known. Scan is
   checked by a shift simulation through every chain of the final netlist,
   and equivalence with the RTL is proved in functional mode only.
@@ -562,8 +573,7 @@ What was not run or modelled
 Status
 ------
 
-The base database passed a whole sign-off run and every project check (run
-record *Final sign-off of both databases*). In that run the ECO database
-passed every check but the constraint check, which has since been mended and
-passes when run alone. The ECO database is signed off only by a whole run,
-[fill: verdict of the ECO's whole run, and its commit].
+Both databases are signed off. The whole sign-off run of each, rebuilt from
+an empty build folder, ends in SIGNOFF PASS, and every project check passes
+on both (run record *ECO hold margin and whole sign-off from an empty build
+folder*, commit ``0e33929``).
