@@ -18,6 +18,10 @@ package rsv_model_pkg;
   localparam bit [6:0] ERROR_ANCHOR_RANGE = 7'd3;
   localparam bit [6:0] ERROR_PAUSED = 7'd4;
 
+  // Verdict cycles after the acceptance edge in an idle block
+  localparam int IDLE_LATENCY_BASE = 9;
+  localparam int IDLE_LATENCY_ZERO_BYTES = 5;
+
   localparam bit [1:0] TABLE_TRANSITION = 2'd0;
   localparam bit [1:0] TABLE_CLASS_MAP = 2'd1;
   localparam bit [1:0] TABLE_START_STATE = 2'd2;
@@ -116,6 +120,7 @@ package rsv_model_pkg;
     int after_beat;
     bit check_latency;
     int latency_allowance;
+    bit check_exact;
     bit must_be_paused;
   endclass
 
@@ -130,6 +135,9 @@ package rsv_model_pkg;
     bit must_be_paused;
     bit check_latency;
     int latency_allowance;
+    bit check_exact;
+    int exact_latency;
+    longint beats_at_accept;
     bit pausable;
     bit may_be_lost;
     longint accept_cycle;
@@ -312,6 +320,13 @@ package rsv_model_pkg;
       end
     endfunction
 
+    // Cycles from the acceptance edge to the verdict's valid when the block holds no other hit
+    function int idle_latency(int steps);
+      if (steps == 0)
+        return IDLE_LATENCY_ZERO_BYTES;
+      return 2 * steps + IDLE_LATENCY_BASE;
+    endfunction
+
     // Packet intake
     function int free_lines();
       int used;
@@ -430,6 +445,9 @@ package rsv_model_pkg;
       expectation.must_be_paused = 0;
       expectation.check_latency = 0;
       expectation.latency_allowance = 0;
+      expectation.check_exact = 0;
+      expectation.exact_latency = -1;
+      expectation.beats_at_accept = 0;
       expectation.pausable = 0;
       expectation.may_be_lost = 0;
       hit_count++;
@@ -466,6 +484,7 @@ package rsv_model_pkg;
             expectation.verdict = pack_verdict(hit.tag, reason, hit.group, value);
             expectation.walked = 1;
             expectation.steps = steps;
+            expectation.exact_latency = idle_latency(steps);
           end
         end
       end

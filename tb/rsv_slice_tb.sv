@@ -216,7 +216,15 @@ module rsv_slice_tb;
   longint walked_verdicts;
   int worst_latency_margin;
   int latency_checked;
+  int exact_checked;
   longint last_progress_cycle;
+
+  // verdict cycles of one engine's traffic, for comparison between engines
+  rsv_packet compared_packet;
+  int compared_index[int];
+  int compared_count;
+  longint compared_start;
+  longint compared_cycles[int];
 
   // throughput window
   bit window_open;
@@ -345,7 +353,11 @@ module rsv_slice_tb;
     walked_verdicts = 0;
     worst_latency_margin = 1 << 30;
     latency_checked = 0;
+    exact_checked = 0;
     last_progress_cycle = 0;
+    compared_packet = null;
+    compared_count = 0;
+    compared_start = 0;
     window_open = 0;
     window_verdicts = 0;
     window_walks = 0;
@@ -495,6 +507,14 @@ module rsv_slice_tb;
       check_model();
       expectation.check_latency = presented_hit.check_latency;
       expectation.latency_allowance = presented_hit.latency_allowance;
+      expectation.check_exact = presented_hit.check_exact;
+      expectation.beats_at_accept = packet_beats;
+      if (compared_packet != null && presented_hit.packet == compared_packet) begin
+        compared_index[presented_hit.fields.tag] = compared_count;
+        compared_count++;
+      end
+      if (presented_hit.check_exact && (model.pending.size() != 1 || sending != null))
+        fail($sformatf("hit tag %0d for an exact latency did not find the block idle", presented_hit.fields.tag));
       if (presented_hit.must_be_paused)
         expectation.must_be_paused = 1;
       if (presented_hit.packet != null && presented_hit.fields.last)
@@ -516,6 +536,10 @@ module rsv_slice_tb;
     if (verdict_fire) begin
       last_progress_cycle = cycle;
       verdicts_seen++;
+      if (compared_packet != null && compared_index.exists(m_vrd_data[15:0])) begin
+        compared_cycles[compared_index[m_vrd_data[15:0]]] = verdict_appear_cycle - compared_start;
+        compared_index.delete(m_vrd_data[15:0]);
+      end
       good = model.take_verdict(m_vrd_data, expectation);
       if (!good)
         fail($sformatf("verdict at cycle %0d: %s", cycle, model.take_problem()));
@@ -541,6 +565,19 @@ module rsv_slice_tb;
           if (latency > limit)
             fail($sformatf("hit tag %0d: verdict after %0d cycles, limit %0d for %0d bytes", expectation.hit.tag,
                            latency, limit, expectation.steps));
+        end
+
+        // exact cycle of a walk through an idle block
+        if (expectation.check_exact) begin
+          latency = int'(verdict_appear_cycle - 1 - expectation.accept_cycle);
+          exact_checked++;
+          if (expectation.exact_latency < 0)
+            fail($sformatf("hit tag %0d for an exact latency was not walked", expectation.hit.tag));
+          else if (packet_beats != expectation.beats_at_accept)
+            fail($sformatf("hit tag %0d for an exact latency met a packet beat", expectation.hit.tag));
+          else if (latency != expectation.exact_latency)
+            fail($sformatf("hit tag %0d: verdict after %0d cycles, exactly %0d expected for %0d bytes",
+                           expectation.hit.tag, latency, expectation.exact_latency, expectation.steps));
         end
       end
     end
@@ -861,6 +898,7 @@ module rsv_slice_tb;
     hit.after_beat = after_beat;
     hit.check_latency = 0;
     hit.latency_allowance = 0;
+    hit.check_exact = 0;
     hit.must_be_paused = 0;
     packet.hits.push_back(hit);
     packet.hit_count++;
@@ -880,6 +918,7 @@ module rsv_slice_tb;
     hit.after_beat = 0;
     hit.check_latency = 0;
     hit.latency_allowance = 0;
+    hit.check_exact = 0;
     hit.must_be_paused = 0;
     return hit;
   endfunction
@@ -1345,6 +1384,218 @@ module rsv_slice_tb;
     group_rate = 1000.0 * real'(window_group_verdicts) / real'(window_cycles);
   endtask
 
+  // Walks of a chosen length
+
+  // Find a group of the engine whose walk from the given line and offset reads low to high bytes
+  function automatic bit find_walk(rsv_packet packet, int engine, int line, int offset, int low, int high,
+                                   output int group, output int anchor);
+    hit_fields_t fields;
+    bit [1:0] reason;
+    bit [6:0] value;
+    int steps;
+    int first;
+    anchor = 16 * line + offset + 1;
+    first = random_range(0, 6);
+    for (int column = 0; column < 7; column++) begin
+      group = 8 * engine + (first + column) % 7;
+      fields.handle = packet.handle;
+      fields.anchor = anchor;
+      fields.group = group;
+      fields.last = 0;
+      fields.tag = 0;
+      if (model.walk(fields, packet, reason, value, steps) && steps >= low && steps <= high)
+        return 1;
+    end
+    void'(model.take_problem());
+    group = 8 * engine + 7;
+    return 0;
+  endfunction
+
+  // A hit that keeps its packet held
+  function automatic rsv_hit held_hit(rsv_packet packet, int group, int anchor);
+    rsv_hit hit;
+    hit = loose_hit(packet.handle, group, anchor);
+    hit.fields.last = 0;
+    hit.packet = packet;
+    return hit;
+  endfunction
+
+  // Line requests of two engines on one bank. The other engine walks from a line boundary, so that its request
+  // for the line before meets the first line request of a hit on an idle engine, and two more hits follow at
+  // once for the other engine with their first lines in the same bank. The other engine then asks for that bank
+  // in three cycles in a row, and the round robin must still grant the waiting engine within one of them.
+  task automatic contend_one_bank();
+    rsv_packet packet;
+    rsv_hit hit;
+    rsv_descriptor descriptor;
+    int base;
+    int group;
+    int anchor;
+    int offset;
+    int line;
+    int trials;
+    longint accepted;
+
+    packet = make_packet(2048);
+    packet_queue.push_back(packet);
+    while (!packet.tlast_accepted)
+      @(sampled);
+    descriptor = model.find_packet(packet);
+    base = descriptor.base_line % 8;
+    serialize_hits = 0;
+    trials = 0;
+    for (int other = 0; other < engines; other++) begin
+      for (int engine = 0; engine < engines; engine++) begin
+        if (engine == other)
+          continue;
+        for (int bank = 0; bank < 8; bank++) begin
+
+          // a walk on the other engine that enters the line before the bank's line at its byte offset + 2
+          offset = random_range(0, 15);
+          line = 2 + (bank - base + 8) % 8;
+          void'(find_walk(packet, other, line, offset, offset + 2, offset + 12, group, anchor));
+          hit_queue.push_back(held_hit(packet, group, anchor));
+          while (hit_queue.size() > 0)
+            @(sampled);
+          accepted = last_hit_cycle;
+
+          // Accept the hit under test 2 * offset + 8 cycles after that walk's hit, so that its first line request
+          // leaves in the same cycle as the walk's request for the line before, then the other engine's two hits.
+          while (cycle < accepted + 2 * offset + 7)
+            @(sampled);
+          line = 8 * random_range(0, 15) + (bank - base + 8) % 8;
+          void'(find_walk(packet, engine, line, random_range(0, 15), 1, 10, group, anchor));
+          hit = held_hit(packet, group, anchor);
+          hit.check_latency = 1;
+          hit_queue.push_back(hit);
+          for (int i = 0; i < 2; i++) begin
+            line = 8 * random_range(0, 15) + (bank - base + 8) % 8;
+            void'(find_walk(packet, other, line, random_range(0, 15), 1, 10, group, anchor));
+            hit_queue.push_back(held_hit(packet, group, anchor));
+          end
+          while (hit_queue.size() > 0 || model.pending.size() > 0)
+            @(sampled);
+          trials++;
+        end
+      end
+    end
+    hit = loose_hit(packet.handle, 0, 0);
+    hit.packet = packet;
+    hit_queue.push_back(hit);
+    drain(4000);
+    serialize_hits = 1;
+    $display("[%0t] %0d hits met another engine's requests on their bank", $time, trials);
+  endtask
+
+  // One engine's traffic, replayed on another engine
+
+  // Give the hits to one engine alone, starting at a core cycle of the given parity with the ring head on a
+  // multiple of eight lines, and return the cycle of each verdict counted from the start. Eight 2 KB packets
+  // stream behind the walked one, so that bank writes hold up line requests.
+  task automatic play_on_engine(input int engine, input int parity, input byte unsigned data[],
+                                input int columns[$], input int anchors[$], output longint cycles[int]);
+    rsv_packet packet;
+    rsv_packet filler;
+    rsv_packet streamed[$];
+    rsv_hit hit;
+
+    drain(20000);
+    if (model.ring_head % 8 != 0) begin
+      filler = make_packet(64);
+      void'(add_hit(filler, 8 * engine, 0, 1, 0));
+      packet_queue.push_back(filler);
+      drain(4000);
+    end
+    while (cycle % 2 != parity)
+      @(sampled);
+
+    packet = make_packet(data.size());
+    packet.data = data;
+    foreach (anchors[i])
+      void'(add_hit(packet, 8 * engine + columns[i], anchors[i], 0, packet.beats() - 1));
+    packet_queue.push_back(packet);
+    for (int index = 0; index < 8; index++) begin
+      streamed.push_back(make_packet(2048));
+      packet_queue.push_back(streamed[index]);
+    end
+    compared_index.delete();
+    compared_cycles.delete();
+    compared_count = 0;
+    compared_start = cycle;
+    compared_packet = packet;
+    while (compared_cycles.size() < anchors.size() && cycle - compared_start < 4000)
+      @(sampled);
+    compared_packet = null;
+    cycles = compared_cycles;
+
+    // release the packets
+    streamed.push_front(packet);
+    foreach (streamed[i]) begin
+      hit = loose_hit(streamed[i].handle, 8 * engine, 0);
+      hit.packet = streamed[i];
+      hit_queue.push_back(hit);
+    end
+    drain(20000);
+  endtask
+
+  // Each trial gives one engine a long walk and, in its other context, a walk that ends just after entering
+  // the line before, then one that enters the line before at its third byte and ends there, then one that
+  // enters it at its second byte. Each of these asks for a line before while the context's earlier requests
+  // for lines before may still be out. The trials step through both phases, and through both bank groups for
+  // the first such request and for the last walk's lines, so that bank writes hold some of them up.
+  task automatic compare_engines();
+    int lengths[8];
+    int columns[$];
+    int anchors[$];
+    int other;
+    int parity;
+    int mismatches;
+    byte unsigned data[];
+    longint first_cycles[int];
+    longint other_cycles[int];
+
+    // column c walks lengths[c] bytes
+    lengths = '{2, 3, 6, 10, 14, 30, 20, 32};
+    for (int engine = 0; engine < engines; engine++)
+      for (int column = 0; column < 8; column++)
+        table_write(engine, TABLE_START_STATE, 8'(column), 128'(32 - lengths[column]));
+
+    mismatches = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      parity = trial % 2;
+      other = 1 + trial % (engines - 1);
+      // The first long walk takes one context and the short walks the other, while the second long walk waits
+      // behind the first, so the last walk follows the others into the same context.
+      columns = '{5, random_range(2, 4), 6, 1, 0};
+      anchors.delete();
+      anchors.push_back(16 * random_range(4, 100) + random_range(0, 15) + 1);
+      anchors.push_back(16 * (8 * random_range(1, 14) + 2 + 4 * ((trial / 2) % 2) + random_range(0, 3))
+                        + lengths[columns[1]] - 1);
+      anchors.push_back(16 * random_range(4, 100) + random_range(0, 15) + 1);
+      anchors.push_back(16 * random_range(2, 127) + 2);
+      anchors.push_back(16 * (8 * random_range(1, 14) + 4 * ((trial / 4) % 2)) + 1);
+      data = new[2048];
+      foreach (data[i])
+        data[i] = alphabet[random_range(0, alphabet.size() - 1)];
+
+      play_on_engine(0, parity, data, columns, anchors, first_cycles);
+      play_on_engine(other, parity, data, columns, anchors, other_cycles);
+      foreach (anchors[i]) begin
+        if (!first_cycles.exists(i) || !other_cycles.exists(i)) begin
+          fail($sformatf("trial %0d: hit %0d got no verdict on engine 0 or %0d", trial, i, other));
+          mismatches++;
+        end
+        else if (first_cycles[i] != other_cycles[i]) begin
+          fail($sformatf("trial %0d: verdict of hit %0d after %0d cycles on engine 0, %0d on engine %0d", trial, i,
+                         first_cycles[i], other_cycles[i], other));
+          mismatches++;
+        end
+      end
+    end
+    $display("[%0t] one engine's traffic on another engine: %0d of %0d verdicts in other cycles", $time, mismatches,
+             16 * 5);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1368,6 +1619,11 @@ module rsv_slice_tb;
     measure_rate(3000, 12000, rate, group_rate);
     $display("FIGURE random_hits_per_kcycle %0.2f", rate);
     drain(20000);
+    check_quiet_state();
+
+    // every engine keeps the same cycles
+    $display("[%0t] one engine's traffic replayed on another engine", $time);
+    compare_engines();
     check_quiet_state();
   endtask
 
@@ -1428,6 +1684,30 @@ module rsv_slice_tb;
         drain(1000);
       end
     end
+
+    // One hit at a time into an idle block, sent after the last beat of its packet, gives its verdict at the
+    // exact cycle that the model predicts; anchor 0 is the zero-byte walk.
+    $display("[%0t] hits on an idle block, each at its exact latency", $time);
+    for (int index = 0; index < 96; index++) begin
+      length = random_range(1, 2600);
+      limit = (length > 2048) ? 2048 : length;
+      packet = make_packet(length);
+      group = (index % 4 == 3) ? 8 * random_range(0, engines - 1) + 7 : walk_group();
+      anchor = (index % 12 == 0) ? 0 : random_range(1, (group % 8 == 7 && limit > 160) ? 160 : limit);
+      hit = add_hit(packet, group, anchor, 1, packet.beats() - 1);
+      hit.check_latency = 1;
+      hit.check_exact = 1;
+      packet_queue.push_back(packet);
+      while (packet_queue.size() > 0 || sending != null || model.pending.size() > 0 || hit_queue.size() > 0)
+        @(sampled);
+    end
+    $display("[%0t] %0d verdicts at their exact cycle", $time, exact_checked);
+    if (exact_checked < 96)
+      fail($sformatf("only %0d of 96 verdicts had their exact latency checked", exact_checked));
+
+    // A hit on an idle engine keeps the bound while one other engine walks
+    $display("[%0t] hits on an idle engine against another engine's line requests", $time);
+    contend_one_bank();
 
     // A hit for an engine that walks in one context starts at once in the other. The allowance covers a
     // line request that meets the other context's request at the crossbar.
