@@ -637,6 +637,10 @@ below, or the order is free and either outcome is correct.
      - While ``m_vrd_ready`` is low, verdicts wait, the engines stop, hits
        back up and ``s_hit_ready`` falls when the buffer is full. No verdict
        is lost or duplicated.
+   * - Line requests of several engines for one replay bank
+     - Order free, but a waiting request is granted before any other engine
+       is granted that bank twice. The grants are not visible at the ports,
+       only their effect on latency (section `Latency and throughput`_).
 
 Latency and throughput
 ----------------------
@@ -644,7 +648,34 @@ Latency and throughput
 With no contention, ``m_vrd_ready`` high and the anchor's bytes already
 written, the verdict of an N-byte walk is valid on ``m_vrd_valid`` no later
 than 2N + 12 cycles after the hit's acceptance edge. Errors 1, 2 and 4, and
-error 3 for an anchor above 2,048, arrive within 12 cycles.
+error 3 for an anchor above 2,048, arrive within 12 cycles. The bound of
+2N + 12 also holds for a hit on an idle engine while one other engine walks
+and no beat is accepted, because of the order of line requests given under
+`Ordering and conflicts`_.
+
+In an idle block the latency is exact. The block is idle for a hit when every
+earlier hit has had its verdict transferred, all beats of its packet were
+accepted before the hit, no beat is accepted until its verdict and no table
+access is in progress. The verdict is then valid this many cycles after the
+acceptance edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Walk
+     - Cycles to ``m_vrd_valid``
+   * - N bytes, N of 1 or more
+     - 2N + 9
+   * - Zero bytes (anchor 0)
+     - 5
+
+These cycles do not depend on the engine. When one engine alone has hits and
+no table access is in progress, the same packets and hits give their verdicts
+in the same cycles on every engine, as long as the traffic starts in a cycle
+of the same parity counted from the end of the core reset, and the number of
+beats stored since the core reset (the first 32 of each packet) has the same
+parity before each packet.
 
 A busy engine walks one byte per cycle, and a context starts its next walk in
 its next slot when the hit and its first lines are there. With 32-byte walks

@@ -317,6 +317,16 @@ register. Each bank grants one request a cycle, round robin from the engine
 after its last winner, and the other requests stay raised. A bank of the group
 that the intake writes in that cycle grants nothing.
 
+The order in which engines are granted a bank is free, but the round robin
+bounds it. A raised request is granted before any other engine is granted the
+same bank twice, so it waits for at most ``NUM_ENGINES - 1`` grants, one to
+each other engine, besides the cycles in which the intake writes its bank.
+Consecutive beats write alternate groups, so no bank is written in two cycles
+in a row. The grants cannot be seen at the ports, only their effect on
+latency. With one other engine walking, each first-line request of a hit on an
+idle engine waits for at most one grant, and the hit keeps the bound of
+2N + 12 cycles (see `Latency`_).
+
 At full rate the engines need about three lines per hit. Six engines finish
 a hit every 5.3 cycles, which is 0.56 reads a cycle against at least four free
 banks.
@@ -586,7 +596,10 @@ Latency
 
 Without contention, with ``m_vrd_ready`` high and the anchor's bytes already
 written, the verdict of an N-byte walk must be valid within 2N + 12 cycles of
-the hit's acceptance edge. The pipeline is planned as follows.
+the hit's acceptance edge. In an idle block, as the interface document defines
+it in section Latency and throughput, the block as built gives the verdict
+exactly 2N + 9 cycles after the acceptance edge, and 5 cycles after it for a
+zero-byte walk. The stages add up as follows.
 
 .. list-table::
    :header-rows: 1
@@ -594,29 +607,47 @@ the hit's acceptance edge. The pipeline is planned as follows.
 
    * - Stage
      - Cycles
-   * - Input register and descriptor lookup
+   * - Descriptor lookup and the hit register to the engine
      - 1
-   * - Dispatch buffer to the engine and a context
+   * - Line request register of the engine
      - 1
-   * - Line request, grant and bank address
+   * - Grant and bank read
      - 1
-   * - Bank read into the read-data register
+   * - Read-data register of the bank
      - 1
-   * - Crossbar stage and line register
-     - 2
-   * - Byte select and first class read
-     - 2
-   * - Wait for the context's phase
-     - 0 or 1
-   * - N steps, the first class read already counted
-     - 2N - 1
-   * - Collector and output register
+   * - Crossbar stage
+     - 1
+   * - First-byte register of the engine
+     - 1
+   * - N steps of a class read and a transition read
+     - 2N
+   * - Verdict register of the engine
+     - 1
+   * - Collector queue and output register
      - 2
    * - Total
-     - 2N + 10
+     - 2N + 9
 
-Two cycles remain for the stages that long wires may need, such as the hit
-path to the far engines and the verdict path from the west engines.
+Two rules keep the idle figure at 2N + 9. A hit that is ready at its lookup
+goes straight to its engine (see `Hit dispatch`_), so it spends no cycle in the
+buffer, and without this bypass the figure would be 2N + 10. An idle engine
+gives the hit to the context whose class slot comes first after the line
+arrives, so the walk never waits for its phase. A zero-byte walk needs no
+line. The engine takes it one cycle after the hit register and writes its
+verdict in the next cycle, and the collector adds two cycles.
+
+Every engine has the same pipeline, and the hit and verdict paths of every
+engine have the same depth. The cycles of a walk therefore do not depend on
+the engine that takes it.
+
+The bound leaves 3 cycles for contention and for stages that long wires may
+need later, such as the hit path to the far engines. If each of a hit's two
+first-line requests waits at most one cycle at its bank, the walk starts or
+enters its second line at most one step late, and the collector can hold the
+verdict for one cycle behind another source. This covers a hit whose packet is
+still streaming, because no bank is written in two consecutive cycles, and a
+hit on an idle engine while one other engine walks, because of the round robin
+(see `Line crossbar`_).
 
 Floorplan
 ---------
