@@ -210,5 +210,9 @@ flow are cited by the title of their run record.
      - The test patterns load the inverse of the pin into the enable register
        and alternate the pin on each capture pulse, as the integration notes
        state.
-     - A constraint on pattern generation. No run covers it, because at-speed
-       capture is not simulated.
+     - ``scripts/capture_check.sh`` among the project checks of
+       ``make signoff``: one capture simulated on each final netlist, which
+       passes with exactly one ``clk_lite`` edge under the rule and fails on
+       a pattern that breaks it (``CAPTURE_PATTERN=bad``). It simulates
+       without cell delays, so the capture's timing rests on the functional
+       mode's
