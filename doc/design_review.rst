@@ -11,9 +11,9 @@ document carry the fixes. No limit of the specification was eased.
 
 The last column names the testbench run (``+test=`` plusarg) or the check that
 covers each finding, and its state. The testbench states are those of the
-final whole sign-off run of the base database (run record *Final sign-off of
-both databases*), in which all twelve runs passed on the RTL and, from random
-start states, on the synthesized and the final netlists. Runs of the layout
+release sign-off of both databases (run record *Release 1.0 sign-off of both
+databases*), in which all twelve runs passed on the RTL and, from random start
+states, on the synthesized and the final netlists. Runs of the layout
 flow are cited by the title of their run record.
 
 .. list-table::
@@ -53,7 +53,9 @@ flow are cited by the title of their run record.
        came at 2N + 31 against 2N + 12.
      - Serious
      - A hit is ready once its packet's bytes written reach its anchor.
-     - ``+test=latency``, passes (312 verdicts, worst margin 1 cycle)
+     - ``+test=latency``, passes (666 verdicts within 2N + 12, worst margin
+       0 cycles with one other engine walking, and 96 verdicts of an idle
+       block at their exact cycle, 2N + 9)
    * - R4
      - Uniformly random groups at full load. A hit for a full engine queue
        sat in the single input register and stopped all eight engines, which
@@ -120,7 +122,7 @@ flow are cited by the title of their run record.
        and spills onto M6 over the engine band.
      - The first global route, with no overflow in the channels. Passed at
        eight engines (run records *First global route of the placed slice*
-       and *First routed slice*) and at six (run record *Final sign-off of
+       and *First routed slice*) and at six (run record *Release 1.0 sign-off of
        both databases*, no overflow and no router violation)
    * - R11
      - A macro clock 30 ps early at SS is only about 18 ps early at FF, and
@@ -133,8 +135,8 @@ flow are cited by the title of their run record.
        cells are budgeted for each register-fed macro input, with room beside
        the pin edges.
      - Hold at FF in sign-off and ``scripts/hold_buffers.tcl``. Both pass
-       on the final base database (worst hold slack +9.2 ps at FF, hold
-       cells 2.51% of the cell area, run record *Final sign-off of both
+       on the released base database (worst hold slack +9.2 ps at FF, hold
+       cells 2.51% of the cell area, run record *Release 1.0 sign-off of both
        databases*)
    * - R12
      - In shift mode the register-interface flops, reached through the
@@ -146,9 +148,9 @@ flow are cited by the title of their run record.
        ``clk_lite`` registers arrive with the core registers. Skew is measured
        in each mode over every sink of each clock.
      - ``scripts/clock_check.tcl`` in both modes at every corner. Passes on
-       the final base database (skew 46.2 ps in func and in shift at SS, the
+       the released base database (skew 46.2 ps in func and in shift at SS, the
        ``clk_lite`` mean 316.1 ps against 320.5 ps for ``clk_core``, run
-       record *Final sign-off of both databases*)
+       record *Release 1.0 sign-off of both databases*)
    * - S1
      - The only hit of a 24-beat packet is flagged last, has anchor 1 and is
        accepted in the packet's second cycle. Its verdict returns before
@@ -169,7 +171,7 @@ flow are cited by the title of their run record.
        ratio at the other corners.
      - ``scripts/clock_check.tcl`` at every corner. Passes on the final base
        database (mean 320.5 ps at SS, 241.4 ps at TT, 196.9 ps at FF, run
-       record *Final sign-off of both databases*). The windows at TT and FF
+       record *Release 1.0 sign-off of both databases*). The windows at TT and FF
        rest on the kit's clock-buffer ratio until the chip team gives the
        neighbours' figures
    * - S3

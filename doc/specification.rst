@@ -1084,6 +1084,13 @@ inputs with more than 5 ps of hold slack at FF, so that the ECO does not need
 a cell at each of them. The ECO's count is estimated from the base's hold and
 slew margins at the first full layout.
 
+The ECO repairs hold to 8 ps above its 10 ps uncertainty, the margin that the
+base flow's clock-tree stage keeps, because chip-level flat timing reads hold
+inside a block a few picoseconds worse than the block alone. In the run
+recorded as *ECO hold margin and whole sign-off from an empty build folder*
+that took 1,033 slew buffers and 1,660 delay cells, 3.21% of the base's
+instances, and hold cells came to 3.21% of the cell area.
+
 Verification
 ------------
 
