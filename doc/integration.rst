@@ -64,8 +64,7 @@ The table gives the insertion that the project's clock check
 parasitics and without on-chip variation. The mean is taken over the
 registers, and the earliest and latest arrivals include the macro clock pins.
 Every figure is in ps and comes from the clock checks of the run recorded as
-*ECO hold margin and whole sign-off from an empty build folder* (commit
-``0e33929``).
+*Release 1.0 sign-off of both databases* (commit ``bad1a0b``).
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +392,7 @@ have only a typical model and no power model, so the analysis adds their
 stated power: 4 mW for each of the 14 256x128 macros and 1.5 mW for each of
 the 6 256x32 macros, 65 mW in all. Every figure in the table is therefore an
 estimate. The figures come from the run recorded as
-*ECO hold margin and whole sign-off from an empty build folder* (commit ``0e33929``).
+*Release 1.0 sign-off of both databases* (commit ``bad1a0b``).
 
 .. list-table::
    :header-rows: 1
@@ -463,9 +462,9 @@ From a clean checkout you run it as follows:
      - Rebuilds both databases, runs the whole sign-off of each and then the
        project's checks on each, those of the ECO in ``build/checks_eco/``
 
-The table gives what the ECO changed in the run recorded as
-*ECO hold margin and whole sign-off from an empty build folder* (commit ``0e33929``). The base's hold slack at the ECO's 10 ps
-uncertainty is its sign-off slack at 5 ps less 5 ps.
+The table gives what the ECO changed in the run recorded as *Release 1.0
+sign-off of both databases* (commit ``bad1a0b``). The base's hold slack at
+the ECO's 10 ps uncertainty is its sign-off slack at 5 ps less 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +572,7 @@ What was not run or modelled
 Status
 ------
 
-Both databases are signed off. The whole sign-off run of each, rebuilt from
-an empty build folder, ends in SIGNOFF PASS, and every project check passes
-on both (run record *ECO hold margin and whole sign-off from an empty build
-folder*, commit ``0e33929``).
+Release 1.0 (commit ``bad1a0b``) is signed off. Rebuilt from a clean
+checkout, both databases end in SIGNOFF PASS in the whole sign-off run and in
+the release run, and every project check passes on both (run record *Release
+1.0 sign-off of both databases*).

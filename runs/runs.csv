@@ -18,3 +18,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 17_grid_and_base_signoff,2026-12-25,37c44ba,sign-off,122.8,0.0,4.6,0,0,13163,,six engines in build/flow; M6 and M7 straps every 10.8 um took the drop from 5.37% to 1.39%; SIGNOFF PASS; own clock check failed (SS mean 343.7 ps; a macro at 353.6 ps) and the padding target was lowered
 18_final_signoff,2026-12-25,a13dcc1,sign-off,133.6,0.0,9.2,0,0,13123,83855,base SIGNOFF PASS and every own check passes; ECO database: 28 checks pass (hold +4.2 ps at 10 ps; slew 93.4 ps); sdc failed on the base 140 ps limit read ahead of 100 ps; 1.23% of instances changed
 19_eco_hold_margin_signoff,2026-12-25,0e33929,sign-off,133.5,0.0,10.0,0,0,13296,86568,base and ECO SIGNOFF PASS from an empty build folder; ECO hold repaired to an 8 ps margin over 10 ps (+4.2 to +10.0 ps at FF) with 1660 delay cells; 3.21% of instances changed; every own check passes
+20_release_signoff,2026-12-25,bad1a0b,sign-off,133.5,0.0,10.0,0,0,13296,86568,release 1.0 from a clean checkout: make signoff then --release on both configurations all SIGNOFF PASS; base +133.6 / +9.2 ps; ECO +133.5 / +10.0 ps; mutants 29/30 and 20/20; every own check passes
