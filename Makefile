@@ -11,7 +11,7 @@ FLOW_DIR := build/flow
 export FLOW_DIR
 DESIGN_TOP := rsv_slice
 NUM_ENGINES ?= 6
-RTL_FILES = rtl/rsv_pkg.sv $(filter-out rtl/rsv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES = rtl/rsv_pkg.sv $(filter-out rtl/rsv_pkg.sv rtl/rsv_slice8.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/rsv_slice.func.sdc
 SHIFT_SDC := constraints/rsv_slice.shift.sdc
 SIGNOFF_CONFIG := signoff/rsv_slice.toml
