@@ -28,7 +28,12 @@ set_dont_use {
 set_flatten_separator /
 
 # Read the design
-read_rtl -top $top -parameter NUM_ENGINES=$::env(NUM_ENGINES) {*}$::env(RTL_FILES)
+# A top without the engine-count parameter, such as the eight-engine wrapper, gets an empty NUM_ENGINES.
+set parameters {}
+if {$::env(NUM_ENGINES) ne ""} {
+    lappend parameters -parameter NUM_ENGINES=$::env(NUM_ENGINES)
+}
+read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
 
 # Keep every register, in its own polarity
 set_register_policy keep

@@ -34,7 +34,7 @@ equiv-run: $(FLOW_DIR)/3_1_global.v $(FLOW_DIR)/1_synth.v tools/equiv.yaml tools
 	@echo "equiv: writing the reference and the candidate in $(EQUIV_DIR)"
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	TMPDIR=/tmp gatesyn ref --top $(DESIGN_TOP) -G NUM_ENGINES=$(NUM_ENGINES) --threads $(EQUIV_THREADS) \
+	TMPDIR=/tmp gatesyn ref --top $(DESIGN_TOP) $(if $(NUM_ENGINES),-G NUM_ENGINES=$(NUM_ENGINES)) --threads $(EQUIV_THREADS) \
 		$(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
 	tclsh tools/strip_ports.tcl $(FLOW_DIR)/3_1_global.v $(EQUIV_DIR)/in/candidate.v scan_out
