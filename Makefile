@@ -7,19 +7,38 @@
 #   3_2_repair.odb, .def            slew, load and fanout repair
 #   3_place.odb, .def, .v           detailed placement
 #   4_cts, 5_route, 6_final         clock tree, routing and final database (flow/back_end.mk)
+# DESIGN=rsv_slice8 builds the eight-engine derivative in build/flow8 with the same targets.
+DESIGN ?= rsv_slice
+ifeq ($(DESIGN),rsv_slice)
 FLOW_DIR := build/flow
-export FLOW_DIR
-DESIGN_TOP := rsv_slice
 NUM_ENGINES ?= 6
 RTL_FILES = rtl/rsv_pkg.sv $(filter-out rtl/rsv_pkg.sv rtl/rsv_slice8.sv,$(sort $(wildcard rtl/*.sv)))
-FUNC_SDC := constraints/rsv_slice.func.sdc
-SHIFT_SDC := constraints/rsv_slice.shift.sdc
-SIGNOFF_CONFIG := signoff/rsv_slice.toml
+FLOW_SETUP := flow/rsv_slice/setup.tcl
 LAYOUT_SETTINGS = flow/rsv_slice/setup.tcl flow/common/procs.tcl $(LAYOUT_TOOL_FILES)
-PIN_ORDER := flow/rsv_slice/pin_order.txt
+else ifeq ($(DESIGN),rsv_slice8)
+FLOW_DIR := build/flow8
+NUM_ENGINES :=
+RTL_FILES = rtl/rsv_pkg.sv $(filter-out rtl/rsv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SETUP := flow/rsv_slice8/setup.tcl
+LAYOUT_SETTINGS = flow/rsv_slice8/setup.tcl flow/rsv_slice/setup.tcl flow/common/procs.tcl $(LAYOUT_TOOL_FILES)
+else
+$(error DESIGN is rsv_slice or rsv_slice8, not $(DESIGN))
+endif
+export FLOW_DIR FLOW_SETUP
+DESIGN_TOP := $(DESIGN)
+FUNC_SDC := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PIN_ORDER := flow/$(DESIGN)/pin_order.txt
+PIN_TABLE := doc/$(if $(filter rsv_slice,$(DESIGN)),pin_order.rst,pin_order_$(DESIGN).rst)
+VIEW_CELL := $(DESIGN_TOP)
 
-.PHONY: all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
-all: gds views eco-gds eco-views
+.PHONY: derivative derive-pin-order all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
+all: gds views eco-gds eco-views derivative
+
+# Build the eight-engine derivative and its views
+derivative:
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8 gds views
 
 include tools/tools.mk
 
@@ -35,7 +54,7 @@ $(FLOW_DIR)/synth.hash: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(SYNTHESIZE))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
-	@echo "synth: $(words $(RTL_FILES)) RTL files, NUM_ENGINES=$(NUM_ENGINES)"
+	@echo "synth: $(DESIGN_TOP), $(words $(RTL_FILES)) RTL files"
 	$(SYNTHESIZE) > $(FLOW_DIR)/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/1_synth.log; exit 1; }
 	@grep -E "FLOW-040" $(FLOW_DIR)/1_synth.log || true
 	@head -4 $(FLOW_DIR)/synth_cells.rpt | tail -1
@@ -95,7 +114,13 @@ image: $(FLOW_DIR)/6_final.odb
 
 # Write the pin table of the documents from the pin order
 pin-table:
-	tclsh scripts/pin_table.tcl $(PIN_ORDER) doc/pin_order.rst
+	tclsh scripts/pin_table.tcl $(PIN_ORDER) $(PIN_TABLE)
+
+# Derive the eight-engine pin order from the six-engine one for the frozen derivative die
+DERIVATIVE_DIE := 230.796 342.090
+derive-pin-order:
+	tclsh scripts/derive_pin_order.tcl flow/rsv_slice/pin_order.txt 213.300 315.630 $(DERIVATIVE_DIE) \
+		flow/rsv_slice8/pin_order.txt
 
 # Check constraints and taps early
 early: $(FLOW_DIR)/3_1_global.def

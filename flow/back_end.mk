@@ -14,7 +14,7 @@ LEF_FILES = $(shell echo 'source flow/rsv_slice/setup.tcl; puts [concat $$tech_l
 # The layout command with the ECO's folder as its build folder
 ECO_LAYOUT_RUN = $(subst FLOW_BUILD=$(FLOW_DIR),FLOW_BUILD=$(ECO_DIR),$(LAYOUT_RUN))
 
-.PHONY: cts route final gds views eco-views signoff signoff-base signoff-eco signoff-record own-checks eco eco-gds tool-commands
+.PHONY: cts route final gds views eco-views signoff signoff-base signoff-eco signoff-derivative signoff-record own-checks eco eco-gds tool-commands
 
 # Stop with a clear message where the tool commands are missing
 tool-commands:
@@ -66,8 +66,9 @@ gds: $(FLOW_DIR)/6_final.gds
 # $(1) is the database folder, $(2) and $(3) its functional and shift constraints, and $(4) names the layout command.
 # Timing views take one corner a session. The constraints are written out flat, so that they need neither the
 # files that they source nor the sign-off helper. The checksum list is written last and stands for the set.
-VIEW_FILES = rsv_slice.gds rsv_slice.lef rsv_slice.v rsv_slice.func.sdc rsv_slice.shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),rsv_slice.$(corner).lib rsv_slice.$(corner).spef)
+VIEW_CELL ?= rsv_slice
+VIEW_FILES = $(foreach kind,gds lef v func.sdc shift.sdc,$(VIEW_CELL).$(kind)) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_CELL).$(corner).lib $(VIEW_CELL).$(corner).spef)
 
 define write_views
 	@rm -rf $(1)/views
@@ -83,27 +84,29 @@ define write_views
 		VIEW_SDC=$$sdc $($(4)) flow/common/view_constraints.tcl > $(1)/views.$$mode.log 2>&1 \
 			|| { tail -20 $(1)/views.$$mode.log; exit 1; }; \
 	done
-	@cp $(1)/6_final.v $(1)/views/rsv_slice.v
-	@cp $(1)/6_final.gds $(1)/views/rsv_slice.gds
-	@tclsh scripts/view_corners.tcl $(1)/views
+	@cp $(1)/6_final.v $(1)/views/$(VIEW_CELL).v
+	@cp $(1)/6_final.gds $(1)/views/$(VIEW_CELL).gds
+	@tclsh scripts/view_corners.tcl $(1)/views $(VIEW_CELL)
+	@python3 scripts/view_names.py $(1)/views $(VIEW_CELL)
 endef
 
 define list_views
-	@cd $(1)/views && sha256sum $(VIEW_FILES) > rsv_slice.sha256.new && mv rsv_slice.sha256.new rsv_slice.sha256
-	@echo "views: $(words $(VIEW_FILES)) files in $(1)/views, listed in rsv_slice.sha256"
+	@cd $(1)/views && sha256sum $(VIEW_FILES) > $(VIEW_CELL).sha256.new && mv $(VIEW_CELL).sha256.new $(VIEW_CELL).sha256
+	@echo "views: $(words $(VIEW_FILES)) files in $(1)/views, listed in $(VIEW_CELL).sha256"
 endef
 
 $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
 
 $(FLOW_DIR)/views.hash: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.gds $(FUNC_SDC) $(SHIFT_SDC) \
-		$(LAYOUT_SETTINGS) flow/common/views.tcl flow/common/view_constraints.tcl scripts/view_corners.tcl FORCE
+		$(LAYOUT_SETTINGS) flow/common/views.tcl flow/common/view_constraints.tcl scripts/view_corners.tcl \
+		scripts/view_names.py FORCE
 	$(call stamp)
 
-$(FLOW_DIR)/views/rsv_slice.sha256: $(FLOW_DIR)/views.hash | tool-commands
+$(FLOW_DIR)/views/$(VIEW_CELL).sha256: $(FLOW_DIR)/views.hash | tool-commands
 	$(call write_views,$(FLOW_DIR),$(FUNC_SDC),$(SHIFT_SDC),LAYOUT_RUN)
 	$(call list_views,$(FLOW_DIR))
 
-views: $(FLOW_DIR)/views/rsv_slice.sha256
+views: $(FLOW_DIR)/views/$(VIEW_CELL).sha256
 
 # ECO on the routed base, in a folder of its own
 $(ECO_DIR)/eco.hash: $(FLOW_DIR)/6_final.odb eco/rsv_slice.func.sdc $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/rsv_slice/eco.tcl FORCE
@@ -132,7 +135,7 @@ $(ECO_DIR)/6_final.v: $(ECO_DIR)/6_final.odb
 
 $(ECO_DIR)/views.hash: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.gds eco/rsv_slice.func.sdc \
 		eco/rsv_slice.shift.sdc $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/common/views.tcl \
-		flow/common/view_constraints.tcl scripts/view_corners.tcl scripts/compare_lef.tcl \
+		flow/common/view_constraints.tcl scripts/view_corners.tcl scripts/view_names.py scripts/compare_lef.tcl \
 		$(FLOW_DIR)/views/rsv_slice.sha256 FORCE
 	$(call stamp)
 
@@ -147,9 +150,11 @@ eco-views: $(ECO_DIR)/views/rsv_slice.sha256
 # Every part runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the figures
 # to runs/signoff.csv.
 signoff: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
+	@$(MAKE) --no-print-directory DESIGN=rsv_slice8 gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8 signoff-derivative || status=1; \
 	exit $$status
 
 signoff-base: $(FLOW_DIR)/6_final.gds
@@ -163,6 +168,13 @@ signoff-eco: $(ECO_DIR)/6_final.gds
 	@signoff run signoff/rsv_slice_eco.toml $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1; status=$$?; tail -40 build/signoff_eco.log; \
 	$(MAKE) --no-print-directory own-checks DESIGN_DIR=$(ECO_DIR) CHECK_DIR=build/checks_eco HOLD_LISTS="cts route" \
 		EXTRA_HOLD_LISTS=$(ECO_DIR)/hold_cells.eco.txt ECO_CHECK=1 || status=1; \
+	exit $$status
+
+signoff-derivative: $(FLOW_DIR)/6_final.gds
+	@echo "signoff: eight-engine derivative, log in build/signoff_rsv_slice8.log"
+	@signoff run signoff/rsv_slice8.toml $(SIGNOFF_FLAGS) > build/signoff_rsv_slice8.log 2>&1; status=$$?; \
+	tail -40 build/signoff_rsv_slice8.log; \
+	$(MAKE) --no-print-directory own-checks DESIGN_DIR=$(FLOW_DIR) CHECK_DIR=build/checks8 HOLD_LISTS="cts route" || status=1; \
 	exit $$status
 
 # Sign-off of the base with its figures recorded in runs/signoff.csv

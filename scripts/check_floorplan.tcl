@@ -1,6 +1,6 @@
 # Floorplan and scan check
 
-source flow/rsv_slice/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
 source flow/common/pin_order.tcl
 set def_file $::env(CHECK_DEF)
 set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : [file join $build_dir scan_chains.txt]}]
@@ -11,6 +11,15 @@ proc miss {text} {
     global misses
     incr misses
     puts "check_floorplan: MISS $text"
+}
+
+# Name an instance by its path below the slice
+proc unit_name {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first $::hier_prefix $name] == 0} {
+        set name [string range $name [string length $::hier_prefix] end]
+    }
+    return $name
 }
 
 # Read the placed design and the functional constraints
@@ -83,7 +92,7 @@ if {$utilization < 0.50 || $utilization > 0.70} {
 }
 
 # Check macro bands and orientations
-set names [lmap inst $macros { string map {\\ {}} [$inst getName] }]
+set names [lmap inst $macros { unit_name $inst }]
 set engines [llength [lsearch -all -glob $names u_engine_*/u_transition/u_macro]]
 set columns [expr {($engines + 1) / 2}]
 puts "check_floorplan: macros of $engines engines"
@@ -92,7 +101,7 @@ if {[llength $macros] != 8 + 2 * $engines} {
 }
 set tolerance 0.1
 foreach inst $macros {
-    set name [string map {\\ {}} [$inst getName]]
+    set name [unit_name $inst]
     set box [$inst getBBox]
     set x0 [expr {double([$box xMin]) / $units}]
     set y0 [expr {double([$box yMin]) / $units}]
@@ -157,7 +166,7 @@ set south_band -1e9
 set replay_low 1e9
 set replay_high -1e9
 foreach inst $macros {
-    set name [string map {\\ {}} [$inst getName]]
+    set name [unit_name $inst]
     set box [$inst getBBox]
     set y0 [expr {double([$box yMin]) / $units}]
     set y1 [expr {double([$box yMax]) / $units}]
@@ -236,7 +245,6 @@ set sides {
     lite_clock_enable south
     scan_* south
 }
-set pin_file flow/rsv_slice/pin_order.txt
 if {[catch {read_pin_order $pin_file} rows]} {
     miss $rows
     set rows {}
@@ -327,7 +335,7 @@ foreach name [dict keys $planned] {
 puts "check_floorplan: $pins signal pins on their edges, [expr {[llength $rows] - [dict size $planned]}] of [llength $rows] rows of $pin_file compared"
 
 # Check that the pin table of the documents follows the pin order
-if {[catch {exec tclsh scripts/pin_table.tcl -check $pin_file doc/pin_order.rst} result]} {
+if {[catch {exec tclsh scripts/pin_table.tcl -check $pin_file $pin_table} result]} {
     miss [lindex [split $result "\n"] 0]
 } else {
     puts "check_floorplan: $result"

@@ -1,10 +1,10 @@
 # Clock insertion and skew check
 
-source flow/rsv_slice/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set design $::env(CHECK_DESIGN)
-set sdc constraints/rsv_slice.$mode.sdc
+set sdc [set ::${mode}_sdc]
 puts "clock_check: $design, mode $mode, corner $corner"
 
 # Set the limits, in ps

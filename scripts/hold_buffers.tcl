@@ -1,6 +1,6 @@
 # Hold-buffer share of the cell area
 
-source flow/rsv_slice/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
 set def_file [lindex $argv 0]
 set listings [lrange $argv 1 end]
 set limit_percent 10.0

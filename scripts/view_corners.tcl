@@ -7,11 +7,12 @@ set ratio_limit 0.9
 set corners {SS TT FF}
 set shown {clk m_vrd_valid s_pkt_tready s_hit_ready s_axil_rvalid scan_out[0]}
 
-if {[llength $argv] != 1} {
-    puts "usage: tclsh scripts/view_corners.tcl VIEWS_DIR"
+if {[llength $argv] ni {1 2}} {
+    puts "usage: tclsh scripts/view_corners.tcl VIEWS_DIR ?CELL?"
     exit 2
 }
 set views [lindex $argv 0]
+set cell [expr {[llength $argv] == 2 ? [lindex $argv 1] : "rsv_slice"}]
 
 proc fail {message} {
     puts "view_corners: FAIL: $message"
@@ -117,7 +118,7 @@ proc read_arcs {file} {
 
 # Read the three corners
 foreach corner $corners {
-    set arcs($corner) [read_arcs $views/rsv_slice.$corner.lib]
+    set arcs($corner) [read_arcs $views/$cell.$corner.lib]
     puts "view_corners: $corner has [dict size $arcs($corner)] clock arcs"
 }
 

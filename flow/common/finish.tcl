@@ -1,6 +1,6 @@
 # Final stage
 
-source flow/rsv_slice/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
 source flow/common/procs.tcl
 set_thread_count 4
 read_db $::build_dir/5_route.odb

@@ -1,6 +1,6 @@
 # Floorplan stage
 
-source flow/rsv_slice/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
 source flow/common/procs.tcl
 source flow/common/scan.tcl
 set_thread_count 4

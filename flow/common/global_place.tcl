@@ -1,6 +1,6 @@
 # Global placement stage
 
-source flow/rsv_slice/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
 source flow/common/procs.tcl
 source flow/common/scan.tcl
 set_thread_count $place_threads

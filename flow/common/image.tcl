@@ -1,6 +1,6 @@
 # Layout picture
 
-source flow/rsv_slice/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
 source flow/common/procs.tcl
 set work [file normalize $::env(IMAGE_WORK)]
 set picture [file normalize $::env(IMAGE_PNG)]
@@ -73,6 +73,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [string map {\\ {}} [$inst getName]]
+    if {[string first $hier_prefix $name] == 0} {
+        set name [string range $name [string length $hier_prefix] end]
+    }
     set label ""
     foreach {pattern unit} $units {
         if {[regexp $pattern $name -> number]} {

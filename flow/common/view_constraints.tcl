@@ -1,6 +1,6 @@
 # Hand-off constraints of one mode
 
-source flow/rsv_slice/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
 set_thread_count 4
 set sdc $::env(VIEW_SDC)
 set views $::build_dir/views
@@ -10,7 +10,7 @@ foreach lib $::liberty_files {
   read_liberty $lib
 }
 read_db $::build_dir/6_final.odb
-read_spef $views/rsv_slice.SS.spef
+read_spef $views/$::design_top.SS.spef
 
 # Read the constraints as the block was closed
 # The port drivers stay in, unlike in the timing models.

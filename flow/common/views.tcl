@@ -1,6 +1,6 @@
 # Hand-off views of one corner
 
-source flow/rsv_slice/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
 set_thread_count 4
 set corner $::env(VIEW_CORNER)
 set sdc [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : $::func_sdc}]
@@ -16,8 +16,8 @@ read_db $::build_dir/6_final.odb
 
 # Extract the routed wires
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $views/rsv_slice.$corner.spef
-read_spef $views/rsv_slice.$corner.spef
+write_spef $views/$::design_top.$corner.spef
+read_spef $views/$::design_top.$corner.spef
 
 # Read the constraints without port drivers
 # The driving cell would be counted into every arc of the timing model. The wires are read first, because the
@@ -28,11 +28,11 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Write the timing model
-write_timing_model -library_name rsv_slice_$corner $views/rsv_slice.$corner.lib
-puts "views: wrote $views/rsv_slice.$corner.lib and .spef from $sdc"
+write_timing_model -library_name ${::design_top}_$corner $views/$::design_top.$corner.lib
+puts "views: wrote $views/$::design_top.$corner.lib and .spef from $sdc"
 
 # Write the abstract once, with the slow corner
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/rsv_slice.lef
-  puts "views: wrote $views/rsv_slice.lef"
+  write_abstract_lef -bloat_occupied_layers $views/$::design_top.lef
+  puts "views: wrote $views/$::design_top.lef"
 }

@@ -25,7 +25,7 @@ puts "clock: [llength $macro_clock_pins] macro clock pins taken off [$root_net g
 # Build the tree through every clock gate
 # The gates drive 16 to 64 registers spread over up to 150 um, more than a gate can drive within the clock
 # slew limit, so each gets a level of buffers below it and the tree builder balances it against free registers.
-set divider [$block findInst u_clock_divider/u_gate/u_cell]
+set divider [$block findInst ${::hier_prefix}u_clock_divider/u_gate/u_cell]
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -154,7 +154,7 @@ for {set step 0} {$step < 10} {incr step} {
     $divider_clock connect $parent_net
     puts "clock: divider gate moved up to [$parent_net getName]"
   } elseif {$lag < -10.0} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins u_clock_divider/u_gate/u_cell/CLK] \
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins ${::hier_prefix}u_clock_divider/u_gate/u_cell/CLK] \
       -buffer_name divider_delay_$step -net_name divider_delay_net_$step
     puts "clock: delay buffer put ahead of the divider gate"
   } else {
@@ -173,7 +173,7 @@ for {set step 0} {$step < 12} {incr step} {
   if {$mean >= $::insertion_target - 8.0} {
     break
   }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$root_net getName] \
+  insert_buffer -buffer_cell $::trunk_pad_cell -net [$root_net getName] \
     -buffer_name trunk_pad_$step -net_name trunk_pad_net_$step
   estimate_parasitics -placement
 }

@@ -108,7 +108,7 @@ proc site_x {x} {
 # Macros that meet stand exactly edge to edge, because a gap under the spacing rule between their
 # obstructions cannot be routed.
 set engines [llength [lsearch -all -glob [lmap inst [$block getInsts] { string map {\\ {}} [$inst getName] }] \
-    u_engine_*/u_transition/u_macro]]
+    ${hier_prefix}u_engine_*/u_transition/u_macro]]
 set columns [expr {($engines + 1) / 2}]
 set tile_width [expr {$core_width / $columns}]
 for {set engine 0} {$engine < $engines} {incr engine} {
@@ -119,11 +119,11 @@ for {set engine 0} {$engine < $engines} {incr engine} {
         set east [expr {$core_right - $class_width}]
     }
     if {$engine < $columns} {
-        place_bank u_engine_$engine/u_transition/u_macro $west [expr {$core_top - $bank_height}] MY
-        place_bank u_engine_$engine/u_class_map/u_macro $east [expr {$core_top - $class_height}] MX
+        place_bank ${hier_prefix}u_engine_$engine/u_transition/u_macro $west [expr {$core_top - $bank_height}] MY
+        place_bank ${hier_prefix}u_engine_$engine/u_class_map/u_macro $east [expr {$core_top - $class_height}] MX
     } else {
-        place_bank u_engine_$engine/u_transition/u_macro $west $core_y R180
-        place_bank u_engine_$engine/u_class_map/u_macro $east $core_y R0
+        place_bank ${hier_prefix}u_engine_$engine/u_transition/u_macro $west $core_y R180
+        place_bank ${hier_prefix}u_engine_$engine/u_class_map/u_macro $east $core_y R0
     }
 }
 puts "floorplan: $engines engines in $columns columns of [format %.1f $tile_width] um"
@@ -133,13 +133,12 @@ set replay_y [expr {$core_y + ($core_height - $bank_height) / 2}]
 for {set pair 0} {$pair < 4} {incr pair} {
     set pair_west [site_x [expr {$core_right - (4 - $pair) * $pair_width}]]
     set pair_east [expr {$pair == 3 ? $core_right : [site_x [expr {$core_right - (3 - $pair) * $pair_width}]]}]
-    place_bank u_replay/u_bank_$pair/u_macro $pair_west $replay_y MY
-    place_bank u_replay/u_bank_[expr {$pair + 4}]/u_macro [expr {$pair_east - $bank_width}] $replay_y R0
+    place_bank ${hier_prefix}u_replay/u_bank_$pair/u_macro $pair_west $replay_y MY
+    place_bank ${hier_prefix}u_replay/u_bank_[expr {$pair + 4}]/u_macro [expr {$pair_east - $bank_width}] $replay_y R0
 }
 
 # Read the pin order
 source flow/common/pin_order.tcl
-set pin_file flow/rsv_slice/pin_order.txt
 if {[catch {read_pin_order $pin_file} pins]} {
     flow_fail $pins
 }

@@ -5,6 +5,10 @@ set design_top rsv_slice
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set func_sdc constraints/rsv_slice.func.sdc
+set shift_sdc constraints/rsv_slice.shift.sdc
+
+# Hierarchy above the slice's units, empty where the slice is the top
+set hier_prefix ""
 
 # Libraries: slow corner, LVT and SLVT
 set lib_dir $platform_dir/lib/NLDM
@@ -40,6 +44,14 @@ set pair_channel 12.0
 set edge_min 14.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
+
+# Pins
+set pin_file flow/rsv_slice/pin_order.txt
+set pin_table doc/pin_order.rst
+
+# Clock tree
+# Each pad on the trunk adds about 24 ps at the slow corner.
+set trunk_pad_cell BUFx4_ASAP7_75t_L
 
 # Layers
 set signal_layers M2-M7

@@ -1,0 +1,23 @@
+# Eight-engine slice settings
+
+# Start from the six-engine slice
+source flow/rsv_slice/setup.tcl
+
+# Design
+set design_top rsv_slice8
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow8"}]
+set func_sdc constraints/rsv_slice8.func.sdc
+set shift_sdc constraints/rsv_slice8.shift.sdc
+set hier_prefix u_slice/
+
+# Floorplan
+# The outline is fixed at the derivative's first synthesis with scan flops, 52% and 3:2.
+set core_frozen {222.156 333.450}
+
+# Pins
+set pin_file flow/rsv_slice8/pin_order.txt
+set pin_table doc/pin_order_rsv_slice8.rst
+
+# Clock tree
+# The eight-engine tree arrives about 8 ps short of the window's lower third, so the trunk takes a faster pad.
+set trunk_pad_cell BUFx12f_ASAP7_75t_L
