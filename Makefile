@@ -32,6 +32,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PIN_ORDER := flow/$(DESIGN)/pin_order.txt
 PIN_TABLE := doc/$(if $(filter rsv_slice,$(DESIGN)),pin_order.rst,pin_order_$(DESIGN).rst)
 VIEW_CELL := $(DESIGN_TOP)
+IMAGE_PNG := doc/images/$(if $(filter rsv_slice,$(DESIGN)),layout.png,layout_$(DESIGN).png)
 
 .PHONY: derivative derive-pin-order all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
 all: gds views eco-gds eco-views derivative
@@ -108,7 +109,7 @@ check-floorplan: $(CHECK_DEF)
 
 # Draw the layout picture from the routed database
 image: $(FLOW_DIR)/6_final.odb
-	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WORK=$(FLOW_DIR)/image IMAGE_PNG=doc/images/layout.png \
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WORK=$(FLOW_DIR)/image IMAGE_PNG=$(IMAGE_PNG) \
 		openroad -no_init -exit -threads 4 flow/common/image.tcl > $(FLOW_DIR)/image.log 2>&1 || { tail $(FLOW_DIR)/image.log; exit 1; }
 	@grep "^image:" $(FLOW_DIR)/image.log
 
@@ -124,7 +125,7 @@ derive-pin-order:
 
 # Check constraints and taps early
 early: $(FLOW_DIR)/3_1_global.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff_early_$(DESIGN)
 
 # Prove the CI netlist equal
 equiv: equiv-run
@@ -141,8 +142,10 @@ engine-bench:
 xprop:
 	scripts/xprop_check.sh
 
+comma := ,
+CI_GROUPS := $(if $(filter rsv_slice,$(DESIGN)),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,lock$(comma)design$(comma)bench)
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) --out build/signoff_ci_$(DESIGN)
 
 ci-flow: $(FLOW_DIR)/3_1_global.odb
 
@@ -154,8 +157,12 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8 ci-signoff
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8 ci-flow
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8 check-floorplan
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8 early
 
 clean-flow:
-	rm -rf $(FLOW_DIR) build/equiv build/signoff_early
+	rm -rf $(FLOW_DIR) build/equiv build/signoff_early_$(DESIGN)
 
 -include flow/back_end.mk

@@ -45,7 +45,7 @@ repair_timing -setup -setup_margin 5
 # with the fewest cells.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set cells_before_hold [get_cells *]
-repair_timing -hold -hold_margin 2 -setup_margin 0
+repair_timing -hold -hold_margin $::route_hold_margin -setup_margin 0
 set hold_cells [delete_from_list [get_cells *] $cells_before_hold]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::build_dir/5_route_congestion.rpt

@@ -53,6 +53,9 @@ set pin_table doc/pin_order.rst
 # Each pad on the trunk adds about 24 ps at the slow corner.
 set trunk_pad_cell BUFx4_ASAP7_75t_L
 
+# Hold margin of the repair on the global routes, in ps
+set route_hold_margin 2
+
 # Layers
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -21,3 +21,8 @@ set pin_table doc/pin_order_rsv_slice8.rst
 # Clock tree
 # The eight-engine tree arrives about 8 ps short of the window's lower third, so the trunk takes a faster pad.
 set trunk_pad_cell BUFx12f_ASAP7_75t_L
+
+# Routing
+# Input ports straight into a chain's first flop missed hold at FF by 1.5 ps at sign-off with a 2 ps margin, so
+# the repair on the global routes keeps the clock tree's 8 ps.
+set route_hold_margin 8
