@@ -25,11 +25,24 @@ if [ "$pattern" != good ] && [ "$pattern" != bad ]; then
   fail "CAPTURE_PATTERN must be good or bad, not $pattern"
 fi
 mkdir -p "$work"
-rm -f "$work"/{chains.txt,enable.txt,probes.v,cells.v,trace.log,simulation.log}
+rm -f "$work"/{chains.txt,enable.txt,probes.v,cells.v,defines.sv,trace.log,simulation.log}
+
+# Read the design's top and instance prefix
+# The bench picks its instance by a define named after the top (RSV_SLICE8), which stands in a file of its
+# own, compiled ahead of the bench. The trace finds the units under the prefix.
+setup=${FLOW_SETUP:-flow/rsv_slice/setup.tcl}
+design=$(echo "source $setup; puts \$design_top; puts \$hier_prefix" | tclsh)
+top=$(sed -n 1p <<< "$design")
+prefix=$(sed -n 2p <<< "$design")
+if [ -z "$top" ]; then
+  fail "cannot read the design's top from $setup"
+fi
+echo "\`define ${top^^}" > "$work/defines.sv"
+echo "capture: top $top, instance prefix '$prefix', from $setup"
 
 # Trace the chains, the divider's enable flop and the register flops on clk_lite
 echo "capture: tracing $netlist"
-if ! tclsh scripts/capture_trace.tcl "$netlist" "$work" > "$work/trace.log" 2>&1; then
+if ! tclsh scripts/capture_trace.tcl "$netlist" "$work" "$prefix" > "$work/trace.log" 2>&1; then
   grep -E "FAIL|failed" "$work/trace.log" || tail -5 "$work/trace.log"
   fail "the chains or the clock probes could not be traced, see $work/trace.log"
 fi
@@ -43,7 +56,7 @@ scripts/cell_models.sh "$work/cells.v"
 # The run is cut off after 15 minutes, because a hung simulation must fail the check rather than stall it.
 echo "capture: simulating with the $pattern pattern"
 status=0
-timeout 900 $SIM_NETLIST_RUN capture_tb scripts/capture_tb.sv "$work/probes.v" "$netlist" "$work/cells.v" \
+timeout 900 $SIM_NETLIST_RUN capture_tb "$work/defines.sv" scripts/capture_tb.sv "$work/probes.v" "$netlist" "$work/cells.v" \
   "$models/fakeram_256x128.v" "$models/fakeram7_256x32.v" "+chains=$work/chains.txt" "+enable=$work/enable.txt" \
   "+pattern=$pattern" > "$work/simulation.log" 2>&1 || status=$?
 grep "^capture: " "$work/simulation.log" || true

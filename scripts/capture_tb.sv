@@ -29,7 +29,11 @@ module capture_tb;
   bit bad_pattern;
 
   // Hold every functional input quiet, out of reset
+`ifdef RSV_SLICE8
+  rsv_slice8 dut (
+`else
   rsv_slice dut (
+`endif
     .clk              (clk),
     .rst_n            (1'b1),
     .lite_clock_enable(lite_clock_enable),

@@ -2,6 +2,7 @@
 
 set netlist [lindex $argv 0]
 set work [lindex $argv 1]
+set prefix [lindex $argv 2]
 set chain_count 16
 
 # Trace the scan chains
@@ -16,10 +17,11 @@ proc cannot_find {message} {
 }
 
 # Find the instances of a hierarchy by cell pattern
+# The design's own instance prefix (u_slice/ in a wrapper) stands ahead of every unit's name.
 proc find_instances {scope pattern} {
   set found {}
   foreach inst [lsort [array names ::cell_of]] {
-    if {[string first "\\$scope/" $inst] == 0 && [regexp $pattern $::cell_of($inst)]} {
+    if {[string first "\\$::prefix$scope/" $inst] == 0 && [regexp $pattern $::cell_of($inst)]} {
       lappend found $inst
     }
   }
@@ -110,7 +112,7 @@ foreach stop [reach [dict get $pins_of($gate) GCLK]] {
     lappend unexpected "$inst/$pin ($cell, parity $parity)"
   } elseif {[regexp {^ICG} $cell]} {
     incr sub_gates
-  } elseif {[string first "\\u_axil_regs/" $inst] == 0} {
+  } elseif {[string first "\\${prefix}u_axil_regs/" $inst] == 0} {
     lappend register_flops $inst
   } else {
     incr other_flops

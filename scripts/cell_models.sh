@@ -9,6 +9,7 @@ mkdir -p "$(dirname "$output")"
 # Rename the RVT models for LVT and SLVT
 # The kit ships models of its RVT cells alone. Each flop output gets 10 ps of delay, because with a
 # zero-delay clock tree a flop clocked a few buffers later would take its neighbour's new value.
+# The empty tap, fill and decap modules are kept, so that a placed netlist with its taps also runs.
 awk '
   /^primitive / { name = $2; sub(/\(.*/, "", name); skip = (name in seen); seen[name] = 1 }
   /^module / { in_module = 1; body = "" }
@@ -28,4 +29,4 @@ awk '
   !skip { print }
   /^endprimitive/ { skip = 0 }
 ' "$models"/stdcell/asap7sc7p5t_{SEQ_RVT_TT_220101,INVBUF_RVT_TT_201020,SIMPLE_RVT_TT_201020,AO_RVT_TT_201020,OA_RVT_TT_201020}.v \
-  > "$output"
+  "$models/stdcell/empty.v" > "$output"

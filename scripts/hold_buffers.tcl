@@ -46,6 +46,7 @@ if {[catch {open $def_file} handle]} {
   cannot_run "cannot read $def_file"
 }
 set in_components 0
+set design {}
 set cells 0
 set total_area 0.0
 set hold_area 0.0
@@ -53,6 +54,9 @@ set hold_cells 0
 set named_only 0
 array set hold_masters {}
 while {[gets $handle line] >= 0} {
+  if {[regexp {^DESIGN\s+(\S+)\s*;} $line found design]} {
+    continue
+  }
   if {[regexp {^COMPONENTS } $line]} {
     set in_components 1
     continue
@@ -84,6 +88,9 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
+if {$design ne $design_top} {
+  cannot_run "$def_file holds the design '$design', not $design_top"
+}
 if {$cells == 0} {
   cannot_run "no standard cell was found in $def_file"
 }

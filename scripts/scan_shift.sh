@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Scan shift simulation of the stitched netlist
 set -euo pipefail
+trap 'echo "scan_shift: FAIL, the script stopped at line $LINENO"' ERR
 
 # SCAN_SHIFT_BENCH replaces the bench, to run a changed copy
 netlist=${1:?usage: scan_shift.sh NETLIST [WORK_FOLDER]}
@@ -14,39 +15,30 @@ if [ -z "${SIM_NETLIST_RUN:-}" ]; then
 fi
 mkdir -p "$work"
 
+# Name the design's top for the bench
+# The bench picks its instance by a define named after the top (RSV_SLICE8), which stands in a file of its
+# own, compiled ahead of the bench.
+setup=${FLOW_SETUP:-flow/rsv_slice/setup.tcl}
+top=$(echo "source $setup; puts \$design_top" | tclsh)
+if [ -z "$top" ]; then
+  echo "scan_shift: FAIL, cannot read the design's top from $setup"
+  exit 1
+fi
+echo "\`define ${top^^}" > "$work/defines.sv"
+echo "scan_shift: top $top from $setup"
+
 # Trace the chains in the netlist
 echo "scan_shift: tracing $netlist"
 tclsh scripts/scan_trace.tcl "$netlist" "$chains" "$work/chains.txt"
 
 # Build the cell models for both threshold voltages
-# The kit ships models of its RVT cells alone. Each flop output gets 10 ps of delay, because with a
-# zero-delay clock tree a flop clocked a few buffers later would take its neighbour's new value.
 echo "scan_shift: building LVT and SLVT cell models in $work/cells.v"
-awk '
-  /^primitive / { name = $2; sub(/\(.*/, "", name); skip = (name in seen); seen[name] = 1 }
-  /^module / { in_module = 1; body = "" }
-  in_module {
-    line = $0
-    sub(/buf \(QN, int_fwire_IQN\)/, "buf #0.01 (QN, int_fwire_IQN)", line)
-    sub(/buf \(Q, int_fwire_IQ\)/, "buf #0.01 (Q, int_fwire_IQ)", line)
-    body = body line "\n"
-    if ($0 ~ /^endmodule/) {
-      in_module = 0
-      low = body; gsub(/_ASAP7_75t_R/, "_ASAP7_75t_L", low)
-      super = body; gsub(/_ASAP7_75t_R/, "_ASAP7_75t_SL", super)
-      printf "%s%s", low, super
-    }
-    next
-  }
-  !skip { print }
-  /^endprimitive/ { skip = 0 }
-' "$models"/stdcell/asap7sc7p5t_{SEQ_RVT_TT_220101,INVBUF_RVT_TT_201020,SIMPLE_RVT_TT_201020,AO_RVT_TT_201020,OA_RVT_TT_201020}.v \
-  > "$work/cells.v"
+scripts/cell_models.sh "$work/cells.v"
 
 # Shift a random pattern through every chain
 echo "scan_shift: simulating $bench"
 status=0
-timeout 3600 $SIM_NETLIST_RUN scan_shift_tb "$bench" "$netlist" "$work/cells.v" \
+timeout 3600 $SIM_NETLIST_RUN scan_shift_tb "$work/defines.sv" "$bench" "$netlist" "$work/cells.v" \
   "$models/fakeram_256x128.v" "$models/fakeram7_256x32.v" "+chains=$work/chains.txt" "+seed=1" \
   > "$work/simulation.log" 2>&1 || status=$?
 grep "scan_shift:" "$work/simulation.log" || true

@@ -23,7 +23,11 @@ module scan_shift_tb;
   // Shift at 200 MHz with every clock gate open through scan_en
   always #2.5 clk = ~clk;
 
+`ifdef RSV_SLICE8
+  rsv_slice8 dut (
+`else
   rsv_slice dut (
+`endif
     .clk(clk),
     .scan_en(1'b1),
     .scan_in(scan_in),

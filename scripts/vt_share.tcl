@@ -1,5 +1,6 @@
 # SLVT share of the cells
 
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
 set netlist [lindex $argv 0]
 set limit_percent 28.0
 puts "vt_share: reading $netlist"
@@ -13,7 +14,12 @@ if {[catch {open $netlist} handle]} {
 array set count {L 0 SL 0 R 0 SRAM 0}
 set macros 0
 set unknown {}
+set modules {}
 while {[gets $handle line] >= 0} {
+  if {[regexp {^module\s+(\S+?)\s*\(} $line found module]} {
+    lappend modules $module
+    continue
+  }
   if {![regexp {^\s+([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(} $line found cell]} {
     continue
   }
@@ -29,6 +35,12 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
+
+# Check that the netlist is the design's own
+if {$modules ne [list $design_top]} {
+  puts "vt_share: FAIL, $netlist holds the modules {$modules}, not $design_top alone"
+  exit 1
+}
 
 # Judge the share
 set cells [expr {$count(L) + $count(SL) + $count(R) + $count(SRAM)}]

@@ -7,18 +7,37 @@ cd "$(dirname "$0")/.."
 work=${XPROP_DIR:-build/t/xprop}
 rtl_dir=${XPROP_RTL_DIR:-rtl}
 mkdir -p "$work"
+
+# Take the top from FLOW_SETUP and its file list from its design description
+# The bench picks its instance by a define named after the top (RSV_SLICE8), which stands in a file of its
+# own, ahead of the others in the list.
+setup=${FLOW_SETUP:-flow/rsv_slice/setup.tcl}
+top=$(echo "source $setup; puts \$design_top" | tclsh)
+if [ -z "$top" ]; then
+  echo "xprop: FAIL, cannot read the design's top from $setup"
+  exit 1
+fi
+description=design.json
+if [ "$top" != rsv_slice ]; then
+  description=designs/$top.json
+fi
+echo "\`define ${top^^}" > "$work/defines.sv"
+echo "xprop: top $top, files from $description"
+
 scripts/sim_models.sh "$work"
-python3 - "$work" "$rtl_dir" <<'LIST'
+python3 - "$work" "$rtl_dir" "$description" "$top" <<'LIST'
 import json, os, sys
-work, rtl_dir = sys.argv[1], sys.argv[2]
-design = json.load(open("design.json"))
+work, rtl_dir, description, top = sys.argv[1:]
+design = json.load(open(description))
+if design["top"] != top:
+    sys.exit("xprop: " + description + " describes " + design["top"] + ", not " + top)
 files = [os.path.join(rtl_dir, os.path.relpath(name, "rtl")) if name.startswith("rtl/") else name
          for name in design["files"]]
 models = [work + "/" + name for name in ("fakeram_256x128.v", "fakeram7_256x32.v", "icg_model.v")]
 for name in files:
     if not os.path.exists(name):
         sys.exit("xprop: missing source " + name)
-open(work + "/files.f", "w").write("\n".join(models + files + ["tb/rsv_slice_xprop_tb.sv"]) + "\n")
+open(work + "/files.f", "w").write("\n".join([work + "/defines.sv"] + models + files + ["tb/rsv_slice_xprop_tb.sv"]) + "\n")
 LIST
 
 echo "xprop: simulating from $rtl_dir in four states"

@@ -44,7 +44,11 @@ module rsv_slice_xprop_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+`ifdef RSV_SLICE8
+  rsv_slice8 dut (
+`else
   rsv_slice dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .lite_clock_enable(lite_clock_enable),
