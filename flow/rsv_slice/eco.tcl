@@ -24,6 +24,7 @@ source $::rc_script
 # Set the hold margin
 # Chip-level flat timing reads hold inside a block a few picoseconds worse than the block alone, so the ECO
 # repairs hold to the 8 ps margin of the base flow's tree stage, on top of the ECO's 10 ps uncertainty.
+set hold_uncertainty 10
 set hold_margin 8
 
 # Count the hold endpoints within the margin
@@ -110,7 +111,14 @@ for {set round 1} {$round <= 2 && $hold_short + $slew_misses > 0} {incr round} {
   repair_design -slew_margin 5 {*}$::repair_design_options
   set_case_analysis 0 [get_ports scan_en]
   set cells_before_hold [get_cells *]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+  # Repair hold to the margin through the uncertainty
+  # The margin is added to the hold uncertainty and the repair gets a margin just under zero, because with a
+  # margin above zero the router's repair also pads endpoints that already meet it, against crosstalk that
+  # sign-off does not count. That took 1,660 delay cells where 119 endpoints were short of the margin.
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_margin}] [all_clocks]
+  repair_timing -hold -hold_margin -0.01 -setup_margin 0
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
   set hold_cells [concat $hold_cells [delete_from_list [get_cells *] $cells_before_hold]]
   detailed_placement
   foreach inst $standing {
