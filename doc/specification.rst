@@ -14,7 +14,9 @@ The block is implemented flat in ASAP7 at 937.5 MHz, timed at SS, 0.63 V and
 100 C. It is built with six walk engines and 20 SRAM macros. It is delivered
 twice: a base database closed to the specification's limits, and an ECO
 database that adds hold margin and cuts the transition limit with the logic,
-clock tree, macros and pins frozen.
+clock tree, macros and pins frozen. The same RTL with eight engines is also
+built as a block of its own for a later chip, described under
+`Eight-engine derivative`_.
 
 Everything that you can see at the ports and registers (formats, codes, walk
 semantics, ordering rules and the reset behaviour at the ports) is given in
@@ -92,8 +94,8 @@ sends it a hit.
 Engine count
 ~~~~~~~~~~~~
 
-``NUM_ENGINES`` may lie from 6 to 8, and it is set to the count whose first
-synthesis comes nearest the planned 48,000 cells. The sizing run synthesized
+``NUM_ENGINES`` may lie from 6 to 8. The slice takes the count whose first
+synthesis came nearest the planned 48,000 cells. The sizing run synthesized
 the slice at SS with every register kept.
 
 .. list-table::
@@ -119,7 +121,9 @@ the slice at SS with every register kept.
 
 The slice is therefore built with six engines (run record *Engine count from
 the first synthesis*). Groups 48 to 63 have no engine and are answered with
-error 2.
+error 2. The eight-engine derivative holds the same RTL with ``NUM_ENGINES``
+at 8 and serves every group, at the size given under `Eight-engine
+derivative`_.
 
 The planned size of the six-engine slice is that of the frozen RTL's synthesis
 (commit ``cc392ac``), which every later netlist and both databases are built
@@ -858,11 +862,16 @@ Signals use M1 to M7, and M8 and M9 carry only power.
      - 2.16 um
      - Dense straps down to the macros' M4 supply pins
    * - M6, M7
-     - 21.6 um
+     - 10.8 um
      - Straps from M5 up to the mesh
    * - M8, M9
      - 16.2 um
      - Mesh, fed over its M9 straps, which are the block's supply pins
+
+M6 and M7 run at the M5 pitch because a class map (8.36 um wide) needs more
+than one path up to the mesh. At 21.6 um its current left through one M6 to
+M7 via array, and the drop reached 5.37% on VSS (run record *Power grid and
+the base sign-off*).
 
 The static drop must stay within 3% of the supply on each rail, which is 21 mV
 at the typical corner's 0.70 V. The analysis adds the estimated macro power of
@@ -1142,3 +1151,300 @@ rests on the functional mode's timing.
 
 The block is implemented flat, with no hardened partition inside it, so flat
 timing across a hierarchy does not apply and no script is written for it.
+
+Eight-engine derivative
+-----------------------
+
+The eight-engine derivative (``rsv_slice8``) is the slice at the size that
+the plan first laid out: eight walk engines, 24 SRAM macros and every rule
+group served. It is a new partition for a later chip, not the next stepping
+of this one. The next stepping takes the six-engine ECO database, whose logic,
+clock tree, macros and pins are frozen, and both six-engine databases must
+still rebuild unchanged. The derivative has its own outline, pins, cell name
+and sign-off configuration.
+
+The derivative is closed directly to the tightened limits (10 ps of hold
+uncertainty and 100 ps of maximum transition on data nets), because the chip
+now holds every block to them, so it has no ECO of its own. Every other target
+is the slice's: the clocks and modes, the port budgets, the insertion and skew
+targets, the SLVT share, hold cells under 10% of the cell area, the signal
+layers, the drop limit and the pin edges.
+
+Design and build
+~~~~~~~~~~~~~~~~
+
+``rsv_slice8`` (``rtl/rsv_slice8.sv``) has the slice's ports and holds the
+frozen ``rsv_slice`` as ``u_slice`` with ``NUM_ENGINES`` at 8. No other RTL
+changes, and the six-engine synthesis keeps its own file list. Every unit
+therefore lies one level lower than in the slice, and ``clk_lite`` is defined
+on ``u_slice/u_clock_divider/u_gate/u_cell/GCLK``. CONFIG reads 8. The
+testbench and the reference model take the engine count from CONFIG, so one
+testbench serves both blocks. The testbench takes no parameter from outside,
+so the derivative's design description (``designs/rsv_slice8.json``) selects
+its top by the define ``RSV_SLICE8``.
+
+You build the derivative with the slice's targets and ``DESIGN=rsv_slice8``
+(for example ``make DESIGN=rsv_slice8 gds views``), which writes to
+``build/flow8``. ``make derivative`` builds its GDS and views, and
+``make signoff`` runs its sign-off and the project's checks after those of the
+two slice databases. Its settings (``flow/rsv_slice8/setup.tcl``) start from
+the slice's and change only the top, the constraints, the outline, the pin
+order, the trunk pad cell and the hold margin on the global routes.
+
+Its constraints (``constraints/rsv_slice8.func.sdc`` and
+``constraints/rsv_slice8.shift.sdc``) differ from the slice's in three lines:
+the pin of the ``clk_lite`` generated clock under ``u_slice/``, the hold
+uncertainty of 10 ps and the maximum transition of 100 ps. The sign-off
+configuration ``signoff/rsv_slice8.toml`` includes the locked limits
+``signoff/rsv_slice8.limits.toml``.
+
+Every hand-off view (LEF macro, Liberty cell, GDS top structure, netlist
+module and SPEF design) is named ``rsv_slice8``, so that a chip library can
+hold both blocks. ``scripts/view_names.py`` checks each view's cell name when
+the views are built.
+
+Size
+~~~~
+
+The derivative is planned at the sizing run's 76,003 cells at eight engines,
+scaled to the frozen RTL by 61,786 against 64,917, which gives about 72,000.
+Its first synthesis (commit ``139c62a``, the RTL of release 1.0) gave 74,238
+cells counted with the macros, as in `Engine count`_, which is 2.6% above
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Slice, release 1.0
+     - Derivative
+   * - Top and cell name
+     - ``rsv_slice``
+     - ``rsv_slice8``
+   * - ``NUM_ENGINES``, rule groups served
+     - 6, groups 0 to 47
+     - 8, groups 0 to 63
+   * - Macros
+     - 14 ``fakeram_256x128``, 6 ``fakeram7_256x32``
+     - 16 ``fakeram_256x128``, 8 ``fakeram7_256x32``
+   * - Planned cells, with the macros
+     - 61,806 (frozen RTL)
+     - about 72,000
+   * - Synthesized cells, without the macros
+     - 61,786
+     - 74,214
+   * - Registers
+     - 17,438
+     - 21,113
+   * - Cell ceiling
+     - 96,000
+     - 144,000
+   * - Hold uncertainty and maximum transition
+     - 5 ps and 140 ps, 10 ps and 100 ps after the ECO
+     - 10 ps and 100 ps
+   * - Die
+     - 213.30 x 315.63 um, 67,324 um2
+     - 230.796 x 342.090 um, 78,953 um2
+
+Outline and die
+~~~~~~~~~~~~~~~
+
+The outline follows the rule of `Outline`_ (52% starting utilization, 3:2)
+from the derivative's first synthesis with scan flops counted: 13,210 um2 of
+cells and 25,281 um2 of macros.
+
+.. math::
+
+   A_{core} = \frac{13{,}210 + 25{,}281}{0.52} = 74{,}021 \text{ um}^2,
+   \qquad W = \sqrt{\frac{74{,}021}{1.5}} = 222.14 \text{ um}
+
+Rounded up to the site and row grids, the core is 222.156 um by 333.450 um.
+The die adds the slice's margin of 4.32 um for the pins, which gives
+230.796 um by 342.090 um, or 78,953 um2. The plan had estimated about 15,000
+um2 of cells and a die of about 83,000 um2, so the outline came out smaller.
+It is frozen in the derivative's settings, and the sign-off configuration
+holds the die area to at most 78,960 um2 as a goal.
+
+Floorplan and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement is that of `Bands`_ with four columns. Engine ``E`` sits in
+the north band for ``E`` from 0 to 3 and in the south band for 4 to 7, in
+column ``E % 4``.
+
+.. code-block:: text
+
+           north
+     +------------------------------------------------------+
+     | E0 tile    | E1 tile    | E2 tile    | E3 tile        |  engine band, 84 um
+     |------------- channel: buses of E0 to E3 ---------------|  40.7 um
+     | IN | B0 > < B4 | B1 > < B5 | B2 > < B6 | B3 > < B7     |  replay band, 84 um
+     |------------- channel: buses of E4 to E7 ---------------|  40.7 um
+     | E4 tile    | E5 tile    | E6 tile    | E7 tile        |  engine band, 84 um
+     +------------------------------------------------------+
+
+Each tile is a quarter of the core width, 55.5 um, which leaves a logic column
+of about 30.5 um between the transition bank at its west end and the class map
+at its east end. The four bank pairs stand against the east edge with their
+12 um pair channels, as in the slice, and the intake takes the 40.4 um left at
+the west end. The three macro rows take 252 um of the 333.45 um core, so each
+channel between the bands is 40.7 um high, against 27.5 um in the slice.
+
+Each channel now carries four engines' 128-bit buses, 512 wires, and about
+300 hit, verdict and table wires on M4 (48 nm pitch) and M6 (64 nm pitch).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Channel
+     - M4 tracks
+     - M6 tracks
+     - Wires
+     - Share of the tracks
+   * - 27.5 um, slice, 6 engines
+     - 572
+     - 429
+     - 684
+     - 68%
+   * - 40.7 um, derivative, 8 engines
+     - 848
+     - 636
+     - 812
+     - 55%
+
+The layout flow stops at global routing if any overflow remains. The first
+global route of the derivative ended without overflow, and detailed routing
+ended with no violation (run record *Eight-engine derivative: first layout*).
+
+Pin positions
+~~~~~~~~~~~~~
+
+The derivative keeps the slice's pin edges, the order along each edge and the
+layers. Its pin order file (``flow/rsv_slice8/pin_order.txt``) is written from
+the slice's by ``scripts/derive_pin_order.tcl`` (``make derive-pin-order``).
+Every pin moves with the centre of the die, rounded to 0.192 um, the common
+pitch of the M4 to M7 tracks. Pins on the west and east edges move by
+13.248 um and pins on the south edge by 8.832 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Edge
+     - Ports
+     - Count
+   * - West
+     - ``s_pkt_*`` in the middle, ``s_hit_*`` above them
+     - 655
+   * - East
+     - ``m_vrd_*``
+     - 34
+   * - South
+     - ``s_axil_*``, ``clk``, ``rst_n``, ``lite_clock_enable``, scan ports
+     - 151
+
+The pin table of the derivative is generated from its pin order file
+(``make DESIGN=rsv_slice8 pin-table``), and the floorplan check compares the
+routed pins with the file.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The tree is built by the slice's clock script and now reaches 24 macro clock
+pins and 21,113 registers. The targets of `Clock tree`_ apply unchanged, and
+the ceilings of 350 ps for every ``clk_core`` sink and 420 ps for every
+``clk_lite`` sink hold at every corner, not only at SS. The mean insertion to
+the ``clk_core`` registers must lie in the window of each corner, and the skew
+over every sink of one clock in each mode and corner, macro clock pins
+included, must stay within 80 ps. ``scripts/clock_check.tcl`` measures both
+levels in both modes at SS, TT and FF. If the tree misses a target, the tree
+is changed, not the target.
+
+The clock script pads the trunk until the mean at SS comes within 8 ps of
+330 ps. The derivative's tree arrived at 317.5 ps before padding. The
+slice's pad cell, ``BUFx4``, adds about 24 ps and would have taken the mean to
+341.7 ps and the latest sinks over 350 ps, so the derivative pads with a
+``BUFx12f``, which gave 324.5 ps at the clock-tree stage. On the first routed
+layout the clock check measured a mean of 324.1 ps at SS, a latest sink of
+341.4 ps and 45.2 ps of skew, and a mean of 195.2 ps at FF (run record
+*Eight-engine derivative: first layout*).
+
+Hold repair
+~~~~~~~~~~~
+
+The derivative repairs hold in the flow to 8 ps above its 10 ps uncertainty,
+after the clock tree and again on the global routes. This is the margin that
+the slice's ECO keeps, because chip-level flat timing reads hold inside a
+block a few picoseconds worse than the block alone. With the slice's 2 ps
+margin on the global routes, the first layout missed hold at FF by 1.5 ps
+from ``scan_in[10]`` into the first flop of its chain, and with 8 ps that path
+is repaired. On the first layout, hold cells took 2.25% of the cell area and
+SLVT cells were 1.97% of the cells.
+
+Power grid and macro power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' estimated power rises to 16 x 4.0 + 8 x 1.5 = 76 mW. The
+grid of `Power grid and IR drop`_ is kept as it is, because neither the local
+load that set its pitches nor the average load per unit area changes.
+
+Locally, each macro is the same master with the same stated power, placed the
+same way against straps of the same pitches. A 256x128 macro draws about
+5.7 mA at 0.70 V, shared by the seven or more M6 strap pairs that cross its
+84 um height, and a class map about 2.1 mA over the three or more that cross
+its 42 um. The currents in the straps and via arrays next to each macro are
+therefore those of the slice.
+
+On average, the mesh is fed over its M9 straps across the whole block, so
+its drop depends on the current per unit area, not on the size of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Load
+     - Slice
+     - Derivative
+   * - Core area
+     - 62,829 um2
+     - 74,078 um2
+   * - Macro power
+     - 65 mW
+     - 76 mW
+   * - Macro power per 1,000 um2 of core
+     - 1.03 mW
+     - 1.03 mW
+   * - Cells with scan, at the freezing synthesis
+     - 10,900 um2 (17.3% of the core)
+     - 13,210 um2 (17.8% of the core)
+
+The cells take about 3% more of the core than in the slice, and the macro
+load per unit area is unchanged. The derivative's drop is therefore expected
+close to the slice's worst, 1.40% of the supply (run record *Release 1.0
+sign-off of both databases*), well inside the 3% limit. The macro power and
+the drop are estimates, because the macros have only a typical model.
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative has the slice's 16 chains and the same stitching and
+reordering. The 304 register-interface flops form their own chain, and the
+other 20,809 flops are shared among 15 chains of 1,387 or 1,388 flops, against
+1,141 or 1,142 in the slice.
+
+Throughput goal
+~~~~~~~~~~~~~~~
+
+Eight busy engines give 8 x 31.25 = 250 verdicts per 1,000 cycles at
+32-byte walks, one hit every four cycles. The goals are 31.0 per 1,000
+cycles per engine and 248 for the slice, with the same allowance of 0.8% for
+the walks that the window's ends cut, and the workload run must report eight
+engines. The crossbar then serves about 0.75 reads a cycle against at least
+four free banks.
+
+The goal workload deals each hit to an engine that exists, in shuffled
+rounds, on short packets, so it offers more hits than eight engines take. The
+throughput figures count walked verdicts only, and the workload run fails on
+an error verdict in its measuring window.
