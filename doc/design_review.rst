@@ -6,15 +6,22 @@ no part in it and who were given only the requirements and the plan. They
 worked concrete cases through it step by step, recomputed its budgets and
 reported only the faults that they could show with a failing case (R1 to R12).
 A second review worked six more cases through the corrected plan (S1 to S6).
-The plan was fixed for every finding, and the specification and the interface
-document carry the fixes. No limit of the specification was eased.
+The plan for the eight-engine derivative was reviewed in the same way by one
+reviewer, who was given the requirements, that part of the plan and its
+proposed limits, and who reported five faults (D1 to D5). The third of them
+held only in part, because the plan described an older workload than the
+testbench runs. The plan was fixed for every finding, and the specification
+and the interface document carry the fixes. No limit of the specification was
+eased.
 
 The last column names the testbench run (``+test=`` plusarg) or the check that
 covers each finding, and its state. The testbench states are those of the
 release sign-off of both databases (run record *Release 1.0 sign-off of both
 databases*), in which all twelve runs passed on the RTL and, from random start
-states, on the synthesized and the final netlists. Runs of the layout
-flow are cited by the title of their run record.
+states, on the synthesized and the final netlists. The states of D1 to D5
+are those of the derivative's first layout (run record *Eight-engine
+derivative: first layout*), and each names what has not yet been run. Runs of
+the layout flow are cited by the title of their run record.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +225,71 @@ flow are cited by the title of their run record.
        a pattern that breaks it (``CAPTURE_PATTERN=bad``). It simulates
        without cell delays, so the capture's timing rests on the functional
        mode's
+   * - D1
+     - The plan took the derivative as the next stepping, which takes the
+       six-engine ECO database with its logic, clock tree, macros and pins
+       frozen. The derivative has 24 macros against 20, serves groups 48 to
+       63 and needs its own tree. Its planned die of about 83,000 um2 is 23%
+       larger than the released 67,324 um2, with every pin moved, and its
+       cells and macros would fill the released core to 64% at the start.
+     - Serious
+     - The derivative is a new partition for a later chip. It is closed
+       directly to the tightened hold and transition limits, and its outline,
+       pins, views and integration notes are its own.
+     - *Heron-RSV verifier slice: specification* and *Heron-RSV verifier
+       slice: integration notes*, each in its section Eight-engine
+       derivative, and both slice databases rebuilt unchanged in the release
+       run, which is not yet made
+   * - D2
+     - A tree with registers from 310 to 390 ps has a mean of 350 ps and
+       80 ps of skew, so it met the proposed mean window at SS while its late
+       sinks missed the 350 ps ceiling by 40 ps, and nothing was checked at
+       FF. The longest clock route grows from about 409 um to 456 um.
+     - Serious
+     - The derivative keeps the slice's targets: every sink within 350 ps
+       (420 ps for ``clk_lite``) at every corner, the mean in the window of
+       each corner, and skew within 80 ps over every sink in each mode and
+       corner. The same script checks both levels, and the tree is changed
+       if it misses, not the targets.
+     - ``scripts/clock_check.tcl`` on the derivative in both modes at SS, TT
+       and FF. Passes in func at SS (mean 324.1 ps, latest sink 341.4 ps,
+       skew 45.2 ps) and at FF (mean 195.2 ps, skew 24.3 ps) on the first
+       layout. Shift mode and TT not yet checked
+   * - D3
+     - The proposed goal workload, packets of 64 to 1,500 bytes with two hits
+       on average, offers about 157 hits per 1,000 cycles against the 248 of
+       the goal, and with groups drawn from all 64 the six-engine slice's
+       error verdicts would count toward its rate. The testbench's goal run
+       in fact deals hits to existing engines on packets of one to six beats.
+     - Moderate, holds in part
+     - The plan describes the dealt workload. The throughput figures count
+       walked verdicts only, and the workload run fails on an error verdict
+       in its measuring window.
+     - ``+test=workload`` on both levels, with the offered rate and the
+       error count in its log. Not yet run on the derivative
+   * - D4
+     - The proposed limits set a ceiling of 152,000 cells from the sizing
+       run's 76,003 while the plan gave about 72,000, so an outline computed
+       from the lower figure would start at 52.8% with the higher one. The
+       limits had no die-area goal.
+     - Moderate
+     - One planned figure, about 72,000 cells (the sizing run scaled to the
+       frozen RTL), with a ceiling of twice that, 144,000. The outline is
+       derived from the derivative's first synthesis and frozen there, and
+       its die area is a goal of at most 78,960 um2.
+     - The size and goal checks of the derivative's sign-off, and the
+       floorplan check's utilization. The first synthesis gave 74,238 cells
+       and the frozen outline starts at 52.0%. The derivative's sign-off
+       not yet run
+   * - D5
+     - Both blocks would write a LEF macro, a Liberty cell, a GDS top
+       structure and a netlist module named ``rsv_slice``, one
+       213.30 x 315.63 um with 20 macros and the other about 237 x 351 um
+       with 24. A library that reads both keeps one definition, and a GDS
+       merge finds two different structures of one name.
+     - Moderate
+     - The derivative's top is ``rsv_slice8``, which holds the frozen
+       ``rsv_slice``, so every view of it, SPEF included, carries that name.
+     - ``scripts/view_names.py`` in the view build of each level, which
+       fails on a view of another cell name. Not yet run on the derivative's
+       views
