@@ -552,6 +552,144 @@ written last and lists the delivered files.
        with each port budget resolved to a fixed reference register. The
        ECO's folder holds the ECO constraints.
 
+Eight-engine derivative
+-----------------------
+
+The eight-engine derivative (``rsv_slice8``) is a block of its own for a later
+chip. It holds the slice's RTL with eight walk engines and 24 SRAM macros
+(16 ``fakeram_256x128`` and 8 ``fakeram7_256x32``), so every rule group from
+0 to 63 is served and CONFIG reads 8. It is closed directly to 10 ps of hold
+uncertainty and 100 ps of maximum transition on data nets, so it is delivered
+as one database with no ECO. Its sizes and targets are derived in
+*Heron-RSV verifier slice: specification*, section Eight-engine derivative.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+The ports, formats and ordering rules are those of the slice, and everything
+in the sections above applies to the derivative except what the next
+subsection lists. This covers the clocks and ``lite_clock_enable``, the
+insertion targets, the resets and their minimum lengths, the rules that the
+upstream blocks must keep, the port budgets and their minimum of zero, the
+load of 5 fF on every output, the scan chains and the pattern rule of
+at-speed capture, the supplies on the M9 straps and the drop limit of 3% as
+the block's share. The slice's insertion targets hold at every corner, and the
+ceilings of 350 ps and 420 ps are checked at SS, TT and FF.
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Slice
+     - Derivative
+   * - Cell name of every view
+     - ``rsv_slice``
+     - ``rsv_slice8``
+   * - Die, with a 4.32 um pin margin
+     - 213.30 x 315.63 um (67,324 um2)
+     - 230.796 x 342.090 um (78,953 um2)
+   * - Core
+     - 204.66 x 306.99 um
+     - 222.156 x 333.450 um
+   * - Pin order
+     - ``flow/rsv_slice/pin_order.txt``
+     - ``flow/rsv_slice8/pin_order.txt``
+   * - Instance path of the units
+     - ``u_intake``, ``u_clock_divider``, ...
+     - ``u_slice/u_intake``, ``u_slice/u_clock_divider``, ...
+   * - ``clk_lite`` source pin
+     - ``u_clock_divider/u_gate/u_cell/GCLK``
+     - ``u_slice/u_clock_divider/u_gate/u_cell/GCLK``
+   * - Rule groups with an engine
+     - 0 to 47, error 2 for the others
+     - 0 to 63
+   * - Hold uncertainty and maximum transition
+     - 5 ps and 140 ps, 10 ps and 100 ps in the ECO database
+     - 10 ps and 100 ps
+   * - Macro power for the drop analysis
+     - 65 mW
+     - 76 mW
+   * - Databases
+     - Base and ECO
+     - One
+   * - Views folder
+     - ``build/flow/views/``, ``build/flow/eco/views/``
+     - ``build/flow8/views/``
+
+Every unit lies one level lower, under ``u_slice``, so the registers behind
+the ports are those of the port table above with ``u_slice/`` in front (for
+example ``u_slice/u_intake`` ``tready_q``), and the divider's enable register
+of the capture rule is in ``u_slice/u_clock_divider``. The final chains are
+written to ``build/flow8/scan_chains.cts.txt``. The 304 register-interface
+flops form one chain, and the other chains hold 1,387 or 1,388 flops each.
+
+Both blocks can sit in one chip library, because no view of the derivative
+uses the slice's cell name. ``make derivative`` builds its database and its
+views into ``build/flow8/views/``, with the same files as the slice's under
+the name ``rsv_slice8`` (``rsv_slice8.gds``, ``.lef``, ``.v``, the Liberty and
+SPEF files of each corner, ``rsv_slice8.func.sdc`` and
+``rsv_slice8.shift.sdc``) and a list ``rsv_slice8.sha256``. The view build
+stops if any view names another cell.
+
+Pin order of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the slice's pin edges, order along each edge and layers,
+840 pins in all. The positions move with the centre of the larger die,
+rounded to the 0.192 um pitch that the M4 to M7 tracks share: 13.248 um on
+the west and east edges and 8.832 um on the south edge. The table below is
+generated from ``flow/rsv_slice8/pin_order.txt``.
+
+.. include:: pin_order_rsv_slice8.rst
+
+First layout
+~~~~~~~~~~~~
+
+The table gives the figures of the derivative's first routed layout (run
+record *Eight-engine derivative: first layout*). The insertion comes from the
+project's clock check in functional mode, in ps, with the mean taken over the
+registers and the earliest and latest arrivals including the macro clock
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - First layout
+   * - Cells at synthesis
+     - 144,000
+     - 74,214, or 74,238 with the macros
+   * - ``clk_core`` at SS: mean, earliest to latest
+     - 310 to 350, latest 350
+     - 324.1, 296.2 to 341.4
+   * - ``clk_core`` at FF: mean, earliest to latest
+     - 161 to 207, latest 350
+     - 195.2, 183.0 to 207.3
+   * - ``clk_lite`` at SS: mean, earliest to latest
+     - latest 420
+     - 332.2, 319.2 to 335.7
+   * - ``clk_lite`` at FF: mean, earliest to latest
+     - latest 420
+     - 201.8, 192.7 to 206.9
+   * - ``clk_core`` skew at SS and FF
+     - 80
+     - 45.2 and 24.3
+   * - Global route overflow, detailed-route violations
+     - 0
+     - 0 and 0
+   * - Hold cells, share of the cell area
+     - under 10%
+     - 2.25%
+   * - SLVT cells, share of the cells
+     - at most 28%
+     - 1.97%
+
 What was not run or modelled
 ----------------------------
 
@@ -576,3 +714,7 @@ Release 1.0 (commit ``bad1a0b``) is signed off. Rebuilt from a clean
 checkout, both databases end in SIGNOFF PASS in the whole sign-off run and in
 the release run, and every project check passes on both (run record *Release
 1.0 sign-off of both databases*).
+
+The eight-engine derivative has been built to its first routed layout (run
+record *Eight-engine derivative: first layout*) and has not yet been through
+sign-off.
