@@ -72,7 +72,12 @@ module rsv_slice_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  // Select the level, which sets its own engine count
+`ifdef RSV_SLICE8
+  rsv_slice8 dut (
+`else
   rsv_slice dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .lite_clock_enable(lite_clock_enable),
@@ -121,6 +126,8 @@ module rsv_slice_tb;
   rsv_model model;
 
   // Own generator, so that every simulator draws the same stimulus
+  // Draw at most one random value in an expression, because simulators evaluate function arguments and
+  // operands in different orders.
   bit [63:0] random_state;
 
   function automatic int unsigned random32();
@@ -138,6 +145,13 @@ module rsv_slice_tb;
 
   function automatic bit chance(int percent);
     return (random32() % 100) < percent;
+  endfunction
+
+  function automatic bit [127:0] random_row();
+    bit [127:0] row;
+    for (int word = 3; word >= 0; word--)
+      row[32 * word +: 32] = random32();
+    return row;
   endfunction
 
   function automatic void fail(string text);
@@ -679,8 +693,10 @@ module rsv_slice_tb;
   endtask
 
   // Driving at every falling edge
+  // The step of clk from X to 0 at time 0 is a falling edge in four states alone, so driving starts after the
+  // first rising edge.
 
-  always @(negedge clk) if (model != null) begin
+  always @(negedge clk) if (model != null && cycle > 0) begin
     lite_clock_enable = !lite_clock_enable;
     drive_core_reset();
     if (lite_edge)
@@ -954,7 +970,39 @@ module rsv_slice_tb;
 
   // A group whose column walks no further than the random tables end it
   function automatic int walk_group();
-    return 8 * random_range(0, engines - 1) + random_range(0, 6);
+    int engine;
+    engine = random_range(0, engines - 1);
+    return 8 * engine + random_range(0, 6);
+  endfunction
+
+  // A group at or above the engine count
+  function automatic int absent_group();
+    return 8 * engines + random_range(0, 8 * (8 - engines) - 1);
+  endfunction
+
+  // Hits with a random group, then a random anchor
+  function automatic rsv_hit add_walk_hit(rsv_packet packet, int low, int high, bit last);
+    int group;
+    group = walk_group();
+    return add_hit(packet, group, random_range(low, high), last, 0);
+  endfunction
+
+  function automatic rsv_hit add_random_hit(rsv_packet packet, int low, int high, bit last);
+    int group;
+    group = random_group();
+    return add_hit(packet, group, random_range(low, high), last, 0);
+  endfunction
+
+  function automatic rsv_hit loose_walk_hit(bit [9:0] handle, int low, int high);
+    int group;
+    group = walk_group();
+    return loose_hit(handle, group, random_range(low, high));
+  endfunction
+
+  function automatic rsv_hit loose_random_hit(bit [9:0] handle, int low, int high);
+    int group;
+    group = random_group();
+    return loose_hit(handle, group, random_range(low, high));
   endfunction
 
   function automatic void refill_packets();
@@ -1550,6 +1598,7 @@ module rsv_slice_tb;
     int other;
     int parity;
     int mismatches;
+    int line;
     byte unsigned data[];
     longint first_cycles[int];
     longint other_cycles[int];
@@ -1568,10 +1617,12 @@ module rsv_slice_tb;
       // behind the first, so the last walk follows the others into the same context.
       columns = '{5, random_range(2, 4), 6, 1, 0};
       anchors.delete();
-      anchors.push_back(16 * random_range(4, 100) + random_range(0, 15) + 1);
-      anchors.push_back(16 * (8 * random_range(1, 14) + 2 + 4 * ((trial / 2) % 2) + random_range(0, 3))
-                        + lengths[columns[1]] - 1);
-      anchors.push_back(16 * random_range(4, 100) + random_range(0, 15) + 1);
+      line = random_range(4, 100);
+      anchors.push_back(16 * line + random_range(0, 15) + 1);
+      line = 8 * random_range(1, 14) + 2 + 4 * ((trial / 2) % 2);
+      anchors.push_back(16 * (line + random_range(0, 3)) + lengths[columns[1]] - 1);
+      line = random_range(4, 100);
+      anchors.push_back(16 * line + random_range(0, 15) + 1);
       anchors.push_back(16 * random_range(2, 127) + 2);
       anchors.push_back(16 * (8 * random_range(1, 14) + 4 * ((trial / 4) % 2)) + 1);
       data = new[2048];
@@ -1678,7 +1729,7 @@ module rsv_slice_tb;
 
       // unknown handle
       if (index % 20 == 19) begin
-        hit = loose_hit(unused_handle(), random_group(), random_range(0, 2048));
+        hit = loose_random_hit(unused_handle(), 0, 2048);
         hit.check_latency = 1;
         hit_queue.push_back(hit);
         drain(1000);
@@ -1769,7 +1820,7 @@ module rsv_slice_tb;
     hits_enabled = 0;
     for (int index = 0; index < 40; index++) begin
       packet = make_packet(random_range(32, 200));
-      void'(add_hit(packet, walk_group(), random_range(32, packet.length), 1, 0));
+      void'(add_walk_hit(packet, 32, packet.length, 1));
       packet_queue.push_back(packet);
     end
     wait_cycles(600);
@@ -1789,7 +1840,7 @@ module rsv_slice_tb;
     hits_enabled = 0;
     for (int index = 0; index < 20; index++) begin
       packet = make_packet(random_range(1985, 3000));
-      void'(add_hit(packet, walk_group(), random_range(32, 2048), 1, 0));
+      void'(add_walk_hit(packet, 32, 2048, 1));
       packet_queue.push_back(packet);
     end
     wait_cycles(1200);
@@ -1806,13 +1857,13 @@ module rsv_slice_tb;
     // a long packet held at the ring tail while the head comes round to it
     $display("[%0t] ring wrap behind a held packet", $time);
     oldest = make_packet(2600);
-    void'(add_hit(oldest, walk_group(), random_range(1, 64), 0, 0));
+    void'(add_walk_hit(oldest, 1, 64, 0));
     packet_queue.push_back(oldest);
     verdict_ready_percent = 50;
     for (int index = 0; index < 400; index++) begin
       packet = make_packet(random_range(200, 1500));
       for (int i = 0; i < 2; i++)
-        void'(add_hit(packet, walk_group(), random_range(0, packet.length), i == 1, 0));
+        void'(add_walk_hit(packet, 0, packet.length, i == 1));
       packet_queue.push_back(packet);
     end
     while (packet_queue.size() > 0 && model.free_lines() >= 128)
@@ -1829,7 +1880,7 @@ module rsv_slice_tb;
       hit = new();
       hit.fields.handle = oldest.handle;
       hit.fields.anchor = anchors[i];
-      hit.fields.group = 8 * random_range(0, engines - 1) + random_range(0, 6);
+      hit.fields.group = walk_group();
       hit.fields.last = (i == anchors.size() - 1);
       hit.packet = oldest;
       hit.after_beat = 0;
@@ -1846,7 +1897,7 @@ module rsv_slice_tb;
     packet_valid_percent = 80;
     for (int index = 0; index < 600; index++) begin
       packet = make_packet(random_range(32, 64));
-      void'(add_hit(packet, walk_group(), random_range(32, packet.length), 1, 0));
+      void'(add_walk_hit(packet, 32, packet.length, 1));
       packet_queue.push_back(packet);
     end
     drain(60000);
@@ -1885,7 +1936,7 @@ module rsv_slice_tb;
 
       // an access on every port in the first cycle after the reset
       packet = make_packet(random_range(64, 400));
-      void'(add_hit(packet, random_group(), random_range(0, packet.length), 1, 0));
+      void'(add_random_hit(packet, 0, packet.length, 1));
       packet_queue.push_front(packet);
       hit_queue.push_back(loose_hit(unused_handle(), random_group(), 5));
       while (core_reset_left > 0)
@@ -1947,7 +1998,7 @@ module rsv_slice_tb;
     for (int offset = -2; offset < TABLE_RESPONSE_LIMIT + 4; offset++) begin
       engine = (offset + 2) % engines;
       row = 8'(32 + offset + 2);
-      old_row = {random32(), random32(), random32(), random32()};
+      old_row = random_row();
       table_write(engine, TABLE_TRANSITION, row, old_row);
       new_row = ~old_row;
       for (int word = 0; word < 4; word++)
@@ -1999,7 +2050,7 @@ module rsv_slice_tb;
     while (rst_n)
       @(sampled);
     packet = make_packet(random_range(64, 400));
-    void'(add_hit(packet, walk_group(), random_range(0, packet.length), 1, 0));
+    void'(add_walk_hit(packet, 0, packet.length, 1));
     packet_queue.push_front(packet);
     hit_queue.push_back(loose_hit(unused_handle(), random_group(), 5));
   endtask
@@ -2120,14 +2171,15 @@ module rsv_slice_tb;
     // rows that no walk reads, written and read back
     for (int index = 0; index < 24; index++) begin
       engine = index % engines;
-      table_write(engine, TABLE_TRANSITION, 8'(100 + index), {random32(), random32(), random32(), random32()});
+      table_write(engine, TABLE_TRANSITION, 8'(100 + index), random_row());
       check_table_row(engine, TABLE_TRANSITION, 8'(100 + index));
       table_write(engine, TABLE_CLASS_MAP, 8'(16 + index), {96'd0, random32()});
       check_table_row(engine, TABLE_CLASS_MAP, 8'(16 + index));
     end
 
     // rewrite a live group under pause, once it is idle
-    group = 8 * random_range(0, engines - 1) + random_range(0, 7);
+    engine = random_range(0, engines - 1);
+    group = 8 * engine + random_range(0, 7);
     set_pause(64'h1 << group);
     for (int poll = 0; poll < 100; poll++) begin
       register_read(group < 32 ? ADDRESS_ACTIVE_LO : ADDRESS_ACTIVE_HI, active);
@@ -2200,6 +2252,7 @@ module rsv_slice_tb;
     bit [31:0] status;
     bit [63:0] pause_mask;
     int paused_count;
+    int group;
     int anchors[$];
 
     load_random_tables();
@@ -2243,13 +2296,12 @@ module rsv_slice_tb;
     packet.stall_beat = 2;
     packet_hold = 1;
     for (int i = 0; i < 20; i++)
-      void'(add_hit(packet, walk_group(), (i % 4 == 0) ? random_range(1301, 2048) : random_range(200, 1300), i == 19,
-                    0));
+      void'(add_walk_hit(packet, (i % 4 == 0) ? 1301 : 200, (i % 4 == 0) ? 2048 : 1300, i == 19));
     packet_queue.push_back(packet);
     while (packet.beats_accepted == 0)
       @(sampled);
     for (int i = 0; i < 4; i++)
-      hit_queue.push_back(loose_hit(unused_handle(), random_group(), random_range(0, 3000)));
+      hit_queue.push_back(loose_random_hit(unused_handle(), 0, 3000));
     wait_cycles(300);
     pause_mask = '0;
     foreach (packet.hits[i])
@@ -2272,15 +2324,15 @@ module rsv_slice_tb;
     packet = make_packet(1300);
     packet.stall_beat = 1;
     packet_hold = 1;
-    void'(add_hit(packet, walk_group(), random_range(100, 1300), 0, 0));
+    void'(add_walk_hit(packet, 100, 1300, 0));
     packet_queue.push_back(packet);
     while (model.pending.size() == 0)
       @(sampled);
     for (int waiting = 1; waiting < 32; waiting++) begin
       case (waiting % 3)
-        0: hit = loose_hit(unused_handle(), random_group(), random_range(0, 3000));
+        0: hit = loose_random_hit(unused_handle(), 0, 3000);
         1: begin
-          hit = loose_hit(packet.handle, walk_group(), random_range(2049, 16383));
+          hit = loose_walk_hit(packet.handle, 2049, 16383);
           hit.packet = packet;
           hit.fields.last = 0;
         end
@@ -2293,7 +2345,7 @@ module rsv_slice_tb;
       hit.check_latency = 1;
       hit_queue.push_back(hit);
       drain_hits(200);
-      hit = loose_hit(packet.handle, walk_group(), random_range(100, 1300));
+      hit = loose_walk_hit(packet.handle, 100, 1300);
       hit.packet = packet;
       hit.fields.last = (waiting == 31);
       hit_queue.push_back(hit);
@@ -2315,7 +2367,8 @@ module rsv_slice_tb;
     if (engines < 8) begin
       packet = make_packet(100);
       for (int i = 0; i < 3; i++) begin
-        hit = add_hit(packet, 8 * engines + random_range(0, 8 * (8 - engines) - 1), random_range(0, 100), 0, 0);
+        group = absent_group();
+        hit = add_hit(packet, group, random_range(0, 100), 0, 0);
         hit.check_latency = 1;
       end
       void'(add_hit(packet, 2, 50, 1, 0));
@@ -2337,14 +2390,13 @@ module rsv_slice_tb;
     $display("[%0t] error verdicts held back", $time);
     verdict_stall = 1;
     for (int i = 0; i < 12; i++)
-      hit_queue.push_back(loose_hit(unused_handle(), random_group(), random_range(0, 3000)));
+      hit_queue.push_back(loose_random_hit(unused_handle(), 0, 3000));
     drain_hits(100);
     packet = make_packet(900);
     packet.stall_beat = 1;
     packet_hold = 1;
     for (int i = 0; i < 12; i++)
-      void'(add_hit(packet, engines < 8 ? 8 * engines + random_range(0, 8 * (8 - engines) - 1) : walk_group(), 1000,
-                    i == 11, 0));
+      void'(add_hit(packet, engines < 8 ? absent_group() : walk_group(), 1000, i == 11, 0));
     packet_queue.push_back(packet);
     while (packet.beats_accepted == 0)
       @(sampled);
@@ -2360,7 +2412,7 @@ module rsv_slice_tb;
     for (int index = 0; index < 40; index++) begin
       packet = make_packet(random_range(100, 600));
       for (int i = 0; i < 8; i++)
-        void'(add_hit(packet, random_group(), random_range(0, packet.length), i == 7, 0));
+        void'(add_random_hit(packet, 0, packet.length, i == 7));
       packet_queue.push_back(packet);
     end
     wait_cycles(3000);
