@@ -200,7 +200,7 @@ own-checks: | tool-commands
 	scripts/capture_check.sh $(DESIGN_DIR)/6_final.v $(CHECK_DIR)/capture > $(CHECK_DIR)/capture.log 2>&1 \
 		|| failed="$$failed capture"; \
 	grep -E "^capture: (PASS|FAIL)" $(CHECK_DIR)/capture.log; \
-	scripts/xprop_check.sh > $(CHECK_DIR)/xprop.log 2>&1 || failed="$$failed xprop"; \
+	XPROP_DIR=$(CHECK_DIR)/xprop scripts/xprop_check.sh > $(CHECK_DIR)/xprop.log 2>&1 || failed="$$failed xprop"; \
 	grep -E "^xprop: (PASS|FAIL)" $(CHECK_DIR)/xprop.log; \
 	CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_STAGE=legal FLOW_BUILD=$(FLOW_DIR) openroad -no_init -exit -threads 4 \
 		scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1 || failed="$$failed check_floorplan"; \

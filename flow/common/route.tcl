@@ -46,6 +46,19 @@ repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 set cells_before_hold [get_cells *]
 repair_timing -hold -hold_margin $::route_hold_margin -setup_margin 0
+
+# Pad the scan inputs
+# In shift mode the port budgets count from the scan clock's mean arrival, which the functional repair does not
+# see, and a chain's first flop then missed hold at FF by a fraction of a picosecond.
+if {$::scan_in_pad_cell ne ""} {
+  set block [ord::get_db_block]
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    insert_buffer -buffer_cell $::scan_in_pad_cell -net [$net getName] \
+      -buffer_name scan_in_pad_$chain -net_name scan_in_pad_net_$chain
+  }
+  puts "route: $::scan_chains scan inputs padded with $::scan_in_pad_cell"
+}
 set hold_cells [delete_from_list [get_cells *] $cells_before_hold]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::build_dir/5_route_congestion.rpt

@@ -56,6 +56,9 @@ set trunk_pad_cell BUFx4_ASAP7_75t_L
 # Hold margin of the repair on the global routes, in ps
 set route_hold_margin 2
 
+# Delay cell on each scan input, none where the repair suffices
+set scan_in_pad_cell ""
+
 # Layers
 set signal_layers M2-M7
 set clock_layers M4-M7

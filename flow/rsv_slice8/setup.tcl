@@ -19,10 +19,14 @@ set pin_file flow/rsv_slice8/pin_order.txt
 set pin_table doc/pin_order_rsv_slice8.rst
 
 # Clock tree
-# The eight-engine tree arrives about 8 ps short of the window's lower third, so the trunk takes a faster pad.
+# The eight-engine tree reaches its registers at about 318 ps at SS, and a BUFx4 pad would take its late sinks
+# past 350 ps, so the trunk takes a faster pad.
 set trunk_pad_cell BUFx12f_ASAP7_75t_L
 
 # Routing
 # Input ports straight into a chain's first flop missed hold at FF by 1.5 ps at sign-off with a 2 ps margin, so
 # the repair on the global routes keeps the clock tree's 8 ps.
 set route_hold_margin 8
+
+# A scan input missed hold in shift mode at FF by 0.1 ps, so each gets a delay cell.
+set scan_in_pad_cell HB1xp67_ASAP7_75t_L
