@@ -240,10 +240,18 @@ module rsv_slice_tb;
   longint compared_start;
   longint compared_cycles[int];
 
+  // walked verdicts and no-engine errors by group, over the run
+  longint group_walks[64];
+  longint group_no_engine[64];
+
   // throughput window
   bit window_open;
   longint window_verdicts;
   longint window_walks;
+  longint window_errors;
+  longint window_hits;
+  longint window_offered_hits;
+  longint window_offered_beats;
   bit [63:0] window_group_mask;
   longint window_group_verdicts;
 
@@ -372,9 +380,17 @@ module rsv_slice_tb;
     compared_packet = null;
     compared_count = 0;
     compared_start = 0;
+    foreach (group_walks[i]) begin
+      group_walks[i] = 0;
+      group_no_engine[i] = 0;
+    end
     window_open = 0;
     window_verdicts = 0;
     window_walks = 0;
+    window_errors = 0;
+    window_hits = 0;
+    window_offered_hits = 0;
+    window_offered_beats = 0;
     window_group_mask = '1;
     window_group_verdicts = 0;
     traffic = TRAFFIC_NONE;
@@ -450,6 +466,7 @@ module rsv_slice_tb;
   task automatic sample_core();
     rsv_expectation expectation;
     bit good;
+    bit walked;
     int limit;
     int latency;
     bit core_in_reset;
@@ -517,6 +534,8 @@ module rsv_slice_tb;
     if (hit_fire && presented_hit != null) begin
       last_progress_cycle = cycle;
       last_hit_cycle = cycle;
+      if (window_open)
+        window_hits++;
       expectation = model.accept_hit(presented_hit.fields, presented_hit.packet, cycle);
       check_model();
       expectation.check_latency = presented_hit.check_latency;
@@ -558,13 +577,20 @@ module rsv_slice_tb;
       if (!good)
         fail($sformatf("verdict at cycle %0d: %s", cycle, model.take_problem()));
       if (expectation != null) begin
-        if (expectation.walked && m_vrd_data[18:17] != END_ERROR)
+        walked = expectation.walked && m_vrd_data[18:17] != END_ERROR;
+        if (walked) begin
           walked_verdicts++;
+          group_walks[expectation.hit.group]++;
+        end
+        if (m_vrd_data[18:17] == END_ERROR && m_vrd_data[25:19] == ERROR_NO_ENGINE)
+          group_no_engine[expectation.hit.group]++;
         if (window_open) begin
           window_verdicts++;
-          if (m_vrd_data[18:17] != END_ERROR)
+          if (walked)
             window_walks++;
-          if (window_group_mask[expectation.hit.group])
+          else
+            window_errors++;
+          if (walked && window_group_mask[expectation.hit.group])
             window_group_verdicts++;
         end
         // an anchor past the length of a packet waits for its end, so only its error has no bound
@@ -1063,6 +1089,10 @@ module rsv_slice_tb;
       void'(add_hit(packet, group, anchor, i == hits - 1, 0));
     end
     packet_queue.push_back(packet);
+    if (window_open) begin
+      window_offered_hits += hits;
+      window_offered_beats += packet.beats();
+    end
   endfunction
 
   // Register access
@@ -1419,18 +1449,51 @@ module rsv_slice_tb;
     window_open = 1;
     window_verdicts = 0;
     window_walks = 0;
+    window_errors = 0;
+    window_hits = 0;
+    window_offered_hits = 0;
+    window_offered_beats = 0;
     window_group_verdicts = 0;
   endfunction
 
-  // Verdicts per 1,000 cycles over a window of steady traffic
+  // Walked verdicts per 1,000 cycles over a window of steady traffic; error verdicts are counted apart
   task automatic measure_rate(int warm_cycles, int window_cycles, output real rate, output real group_rate);
     wait_cycles(warm_cycles);
     open_window();
     wait_cycles(window_cycles);
     window_open = 0;
-    rate = 1000.0 * real'(window_verdicts) / real'(window_cycles);
+    rate = 1000.0 * real'(window_walks) / real'(window_cycles);
     group_rate = 1000.0 * real'(window_group_verdicts) / real'(window_cycles);
   endtask
+
+  // Hits that the generator offered in the window per 1,000 cycles, at one packet beat a cycle
+  function automatic real offered_rate();
+    if (window_offered_beats == 0)
+      return 0.0;
+    return 1000.0 * real'(window_offered_hits) / real'(window_offered_beats);
+  endfunction
+
+  // Every group of a present engine was walked, and no hit was answered as having no engine
+  function automatic void check_served_groups(string where);
+    int missing;
+    longint walks;
+    longint no_engine;
+    missing = 0;
+    walks = 0;
+    no_engine = 0;
+    for (int group = 0; group < 8 * engines; group++) begin
+      walks += group_walks[group];
+      no_engine += group_no_engine[group];
+      if (group_walks[group] == 0) begin
+        missing++;
+        fail($sformatf("%s: group %0d of engine %0d was never walked", where, group, group / 8));
+      end
+    end
+    if (no_engine != 0)
+      fail($sformatf("%s: %0d hits of present engines answered with error 2", where, no_engine));
+    $display("[%0t] %s: groups 0 to %0d served, %0d walks, %0d without a walk, %0d answered with error 2", $time,
+             where, 8 * engines - 1, walks, missing, no_engine);
+  endfunction
 
   // Walks of a chosen length
 
@@ -1655,7 +1718,16 @@ module rsv_slice_tb;
     load_chain_tables();
     start_traffic(TRAFFIC_ROUNDS, -1);
     measure_rate(2000, 16000, rate, group_rate);
-    $display("[%0t] workload: %0d verdicts in the window, %0d walks", $time, window_verdicts, window_walks);
+    $display("[%0t] workload: %0.1f hits per 1000 cycles offered, %0d hits taken, %0d verdicts in the window",
+             $time, offered_rate(), window_hits, window_verdicts);
+    $display("[%0t] workload: %0d walked verdicts, %0d error verdicts", $time, window_walks, window_errors);
+    if (window_errors != 0)
+      fail($sformatf("workload: %0d error verdicts in the measuring window", window_errors));
+
+    // The offered rate must exceed what the engines can take, 1000 / 32 per engine at 32-byte walks
+    if (offered_rate() < 31.25 * engines)
+      fail($sformatf("workload offers %0.1f hits per 1000 cycles, below the %0.2f that the engines take",
+                     offered_rate(), 31.25 * engines));
     $display("FIGURE engines %0d", engines);
     $display("FIGURE hits_per_kcycle %0.2f", rate);
     drain(20000);
@@ -1697,12 +1769,14 @@ module rsv_slice_tb;
   task automatic run_latency();
     rsv_packet packet;
     rsv_hit hit;
+    rsv_hit older;
     int engine;
     int length;
     int anchor;
     int limit;
     int hits;
     int group;
+    longint walk_end;
 
     load_random_tables();
     serialize_hits = 1;
@@ -1781,6 +1855,30 @@ module rsv_slice_tb;
       hit.after_beat = 0;
       hit.check_latency = 1;
       hit.latency_allowance = 4;
+      hit_queue.push_back(hit);
+      drain(2000);
+    end
+
+    // A zero-byte hit for an engine whose two contexts both walk waits for the older walk to end. It is
+    // accepted in each cycle from four before to three after the one whose idle verdict would meet that end.
+    $display("[%0t] zero-byte hits on engines with both contexts walking", $time);
+    for (int trial = 0; trial < 8 * engines; trial++) begin
+      engine = trial % engines;
+      packet = make_packet(256);
+      older = add_hit(packet, 8 * engine + 7, random_range(40, 60), 0, packet.beats() - 1);
+      packet_queue.push_back(packet);
+      while (packet_queue.size() > 0 || sending != null || hit_queue.size() > 0)
+        @(sampled);
+      if (!model.pending.exists(older.fields.tag)) begin
+        fail($sformatf("long walk of engine %0d answered before the zero-byte hit was sent", engine));
+        continue;
+      end
+      walk_end = last_hit_cycle + model.idle_latency(model.pending[older.fields.tag].steps);
+      hit_queue.push_back(held_hit(packet, 8 * engine + 7, older.fields.anchor + 30));
+      while (cycle < walk_end - IDLE_LATENCY_ZERO_BYTES + trial / engines - 5)
+        @(sampled);
+      hit = held_hit(packet, 8 * engine + random_range(0, 6), 0);
+      hit.fields.last = 1;
       hit_queue.push_back(hit);
       drain(2000);
     end
@@ -2195,6 +2293,7 @@ module rsv_slice_tb;
 
     axi_ready_percent = 100;
     drain(20000);
+    check_served_groups("tables");
 
     // refuse table code 3 and absent engines
     table_command(1, 2'd3, 8'd0, 1, result);
@@ -2253,6 +2352,7 @@ module rsv_slice_tb;
     bit [63:0] pause_mask;
     int paused_count;
     int group;
+    int anchor;
     int anchors[$];
 
     load_random_tables();
@@ -2363,6 +2463,16 @@ module rsv_slice_tb;
     hit_queue.push_back(loose_hit(handle, 3, 10));
     drain(2000);
 
+    // one hit in every group of a present engine, each walked
+    packet = make_packet(300);
+    for (group = 0; group < 8 * engines; group++) begin
+      anchor = random_range(1, group % 8 == 7 ? 96 : 300);
+      void'(add_hit(packet, group, anchor, group == 8 * engines - 1, 0));
+    end
+    packet_queue.push_back(packet);
+    drain(8000);
+    check_served_groups("errors");
+
     // group without an engine
     if (engines < 8) begin
       packet = make_packet(100);
@@ -2445,8 +2555,6 @@ module rsv_slice_tb;
     core_reset_pulse(16);
     wait_cycles(20);
     check_quiet_state();
-    if (engines == 8)
-      $display("[%0t] error 2 (group without engine) cannot occur with all 8 engines present", $time);
   endtask
 
   // A paused group's hits get error 4 at once, buffered ones too, while the other groups keep their rate
