@@ -18,17 +18,17 @@ rsv_slice,wire_length_um,970089
 rsv_slice_eco,bench_engines,6
 rsv_slice_eco,bench_hits_per_kcycle,187.5
 rsv_slice_eco,bench_random_hits_per_kcycle,153.33
-rsv_slice_eco,cell_area_um2,13296.2
+rsv_slice_eco,cell_area_um2,13214
 rsv_slice_eco,core_area_um2,62828.6
 rsv_slice_eco,die_area_um2,67323.9
-rsv_slice_eco,eco_changed_pct,3.11157
+rsv_slice_eco,eco_changed_pct,1.50812
 rsv_slice_eco,excepted_endpoints,0
 rsv_slice_eco,exceptions,2
 rsv_slice_eco,hits_per_kcycle_per_engine,31.25
-rsv_slice_eco,hold_slack_ns,0.010026
+rsv_slice_eco,hold_slack_ns,0.008428
 rsv_slice_eco,period_ns,1.06667
-rsv_slice_eco,power_mw,136.803
-rsv_slice_eco,setup_slack_ns,0.13345
+rsv_slice_eco,power_mw,136.78
+rsv_slice_eco,setup_slack_ns,0.134434
 rsv_slice_eco,synth_cells,61786
 rsv_slice_eco,timed_endpoints,74688
-rsv_slice_eco,wire_length_um,972038
+rsv_slice_eco,wire_length_um,971019
