@@ -1095,10 +1095,14 @@ slew margins at the first full layout.
 
 The ECO repairs hold to 8 ps above its 10 ps uncertainty, the margin that the
 base flow's clock-tree stage keeps, because chip-level flat timing reads hold
-inside a block a few picoseconds worse than the block alone. In the run
-recorded as *ECO hold margin and whole sign-off from an empty build folder*
-that took 1,033 slew buffers and 1,660 delay cells, 3.21% of the base's
-instances, and hold cells came to 3.21% of the cell area.
+inside a block a few picoseconds worse than the block alone. The margin is
+added to the hold uncertainty for the repair alone, and the repair itself
+runs with a margin just under zero. With a positive repair margin the router
+also pads endpoints that already meet it, as an allowance that sign-off does
+not count, which in release 1.0 gave 1,660 delay cells where 119 endpoints
+lay within the margin. The ECO now takes 1,033 slew buffers and 251 delay
+cells, 1.53% of the base's instances, and hold cells come to 2.60% of the
+cell area (run record *ECO hold padding beyond the margin*).
 
 Verification
 ------------
