@@ -34,7 +34,7 @@ PIN_TABLE := doc/$(if $(filter rsv_slice,$(DESIGN)),pin_order.rst,pin_order_$(DE
 VIEW_CELL := $(DESIGN_TOP)
 IMAGE_PNG := doc/images/$(if $(filter rsv_slice,$(DESIGN)),layout.png,layout_$(DESIGN).png)
 
-.PHONY: derivative derive-pin-order all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
+.PHONY: bench-compare derivative derive-pin-order all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
 all: gds views eco-gds eco-views derivative
 
 # Build the eight-engine derivative and its views
@@ -132,8 +132,13 @@ equiv: equiv-run
 
 # Run continuous integration
 # Testbench runs and the four-state check of control outputs after reset
+BENCH_DESIGN := $(if $(filter rsv_slice8,$(DESIGN)),designs/rsv_slice8.json,design.json)
 bench:
-	scripts/bench.sh
+	BENCH_DESIGN=$(BENCH_DESIGN) scripts/bench.sh
+
+# Run the twelve runs in both simulators and compare their counts
+bench-compare:
+	BENCH_DESIGN=$(BENCH_DESIGN) BENCH_COMPARE=1 scripts/bench.sh
 
 # Walk engine unit testbench
 engine-bench:
