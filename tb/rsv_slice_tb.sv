@@ -1598,6 +1598,95 @@ module rsv_slice_tb;
     $display("[%0t] %0d hits met another engine's requests on their bank", $time, trials);
   endtask
 
+  // Second-line requests on a busy bank. A long walk of the engine takes its first line from the bank, so that
+  // every other engine comes before it there in the round robin. A hit for the other context then asks the bank
+  // for its second line just as each other engine asks for it too, while a streamed packet takes the bank's
+  // group in every other cycle. That hit starts before its second line arrives, and a zero-byte hit fills the
+  // walking context, so the next hit lands in the waiting context. Its own second-line request has the same
+  // tag and must wait for the first response, or one of the two lines is lost. The trials alternate the phase,
+  // so that both contexts take the waiting role.
+  task automatic contend_second_line();
+    rsv_packet packet;
+    rsv_packet streamed;
+    rsv_packet released[2];
+    rsv_hit hit;
+    rsv_descriptor descriptor;
+    int base;
+    int engine;
+    int other;
+    int bank;
+    int line;
+    int group;
+    int anchor;
+    int trials;
+
+    serialize_hits = 0;
+    trials = 0;
+    for (int trial = 0; trial < 4 * engines; trial++) begin
+      engine = trial % engines;
+      bank = random_range(0, 7);
+      packet = make_packet(512);
+      packet_queue.push_back(packet);
+      while (!packet.tlast_accepted)
+        @(sampled);
+      descriptor = model.find_packet(packet);
+      base = descriptor.base_line % 8;
+
+      // start the long walk with its first line in the bank
+      line = (bank - base + 8) % 8;
+      if (line < 3)
+        line += 8;
+      hit_queue.push_back(held_hit(packet, 8 * engine + 7, 16 * line + random_range(1, 16)));
+      while (hit_queue.size() > 0)
+        @(sampled);
+      wait_cycles(8);
+
+      // stream a packet, then align the phase
+      streamed = make_packet(2048);
+      packet_queue.push_back(streamed);
+      released = '{packet, streamed};
+      while (streamed.beats_accepted < 3)
+        @(sampled);
+      while (cycle % 2 != (trial / engines) % 2)
+        @(sampled);
+
+      // queue the hit whose second line is in the bank
+      line = (bank - base + 9) % 8;
+      if (line == 0)
+        line = 8;
+      void'(find_walk(packet, engine, line, random_range(0, 15), 1, 40, group, anchor));
+      hit_queue.push_back(held_hit(packet, group, anchor));
+
+      // queue every other engine on the bank
+      for (int step = 1; step < engines; step++) begin
+        other = (engine + step) % engines;
+        line = (bank - base + 8) % 8 + 8 * random_range(0, 1);
+        void'(find_walk(packet, other, line, random_range(0, 15), 1, 20, group, anchor));
+        hit_queue.push_back(held_hit(packet, group, anchor));
+      end
+
+      // queue the zero-byte hit and a long walk that needs its second line
+      hit_queue.push_back(held_hit(packet, 8 * engine + random_range(0, 6), 0));
+      line = (bank - base + 11) % 8;
+      if (line == 0)
+        line = 8;
+      hit_queue.push_back(held_hit(packet, 8 * engine + 7, 16 * line + random_range(1, 16)));
+
+      // release both packets from another engine
+      foreach (released[i]) begin
+        hit = loose_hit(released[i].handle, 8 * ((engine + 1) % engines), 0);
+        hit.packet = released[i];
+        hit_queue.push_back(hit);
+      end
+      drain(3000);
+      if (errors > 0)
+        break;
+      trials++;
+    end
+    serialize_hits = 1;
+    $display("[%0t] %0d second-line requests met every other engine on their bank", $time, trials);
+  endtask
+
   // One engine's traffic, replayed on another engine
 
   // Give the hits to one engine alone, starting at a core cycle of the given parity with the ring head on a
@@ -1833,6 +1922,10 @@ module rsv_slice_tb;
     // A hit on an idle engine keeps the bound while one other engine walks
     $display("[%0t] hits on an idle engine against another engine's line requests", $time);
     contend_one_bank();
+
+    // A context's second-line request keeps its tag while it waits for a bank
+    $display("[%0t] second-line requests waiting for a bank shared by every engine", $time);
+    contend_second_line();
 
     // A hit for an engine that walks in one context starts at once in the other. The allowance covers a
     // line request that meets the other context's request at the crossbar.
