@@ -431,9 +431,11 @@ transition limit on data nets cut from 140 ps to 100 ps. The script repairs
 slew and then hold on the routed wires and routes the changed nets again.
 Hold is repaired to 8 ps above the 10 ps uncertainty, the margin that the
 base flow's clock-tree stage keeps, because chip-level flat timing reads hold
-inside a block a few picoseconds worse than the block alone.
-Where extraction of the new routes still finds a miss, it runs one more
-round.
+inside a block a few picoseconds worse than the block alone. The margin is
+added to the hold uncertainty for the repair, which itself runs with a
+margin just under zero, so that only the endpoints within the margin get a
+delay cell. Where extraction of the new routes still finds a miss, it runs
+one more round.
 
 The script may add buffers and delay cells on data nets and resize cells, and
 only the cells that it adds or resizes may move. Every other cell is locked in
@@ -462,9 +464,9 @@ From a clean checkout you run it as follows:
      - Rebuilds both databases, runs the whole sign-off of each and then the
        project's checks on each, those of the ECO in ``build/checks_eco/``
 
-The table gives what the ECO changed in the run recorded as *Release 1.0
-sign-off of both databases* (commit ``bad1a0b``). The base's hold slack at
-the ECO's 10 ps uncertainty is its sign-off slack at 5 ps less 5 ps.
+The table gives what the ECO changed in the run recorded as *Release 1.1
+sign-off of the three databases*. The base's hold slack at the ECO's 10 ps
+uncertainty is its sign-off slack at 5 ps less 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +479,7 @@ the ECO's 10 ps uncertainty is its sign-off slack at 5 ps less 5 ps.
    * - Cells added
      -
      -
-     - 2,693
+     - 1,284
    * - Cells resized
      -
      -
@@ -489,23 +491,23 @@ the ECO's 10 ps uncertainty is its sign-off slack at 5 ps less 5 ps.
    * - Share of the base's instances changed
      - 4%
      -
-     - 3.21%
+     - 1.53%
    * - Hold cells added by the ECO
      -
      -
-     - 1,660
+     - 251
    * - Worst data-net slew, SS
      - 100 ps
      - 127.1 ps
-     - 93.3 ps
+     - 93.4 ps
    * - Worst hold slack, FF, with 10 ps uncertainty
      - 0 ps
      - +4.2 ps
-     - +10.0 ps
+     - +8.4 ps
    * - Worst setup slack, SS
      - 0 ps
      - +133.6 ps
-     - +133.5 ps
+     - +134.4 ps
 
 Hand-off views
 --------------
@@ -646,14 +648,14 @@ generated from ``flow/rsv_slice8/pin_order.txt``.
 
 .. include:: pin_order_rsv_slice8.rst
 
-First layout
-~~~~~~~~~~~~
+Sign-off figures
+~~~~~~~~~~~~~~~~
 
-The table gives the figures of the derivative's first routed layout (run
-record *Eight-engine derivative: first layout*). The insertion comes from the
-project's clock check in functional mode, in ps, with the mean taken over the
-registers and the earliest and latest arrivals including the macro clock
-pins.
+The table gives the derivative's figures in the release sign-off (run record
+*Release 1.1 sign-off of the three databases*). The insertion comes from the
+project's clock check, in ps, with the mean taken over the registers and the
+latest arrival including the macro clock pins. The sign-off command measures
+the rest.
 
 .. list-table::
    :header-rows: 1
@@ -661,34 +663,55 @@ pins.
 
    * - Figure
      - Limit
-     - First layout
+     - Derivative
    * - Cells at synthesis
      - 144,000
-     - 74,214, or 74,238 with the macros
-   * - ``clk_core`` at SS: mean, earliest to latest
+     - 74,214
+   * - Die area
+     - 78,960 um2
+     - 78,953 um2
+   * - Setup slack at SS
+     - 0 ps
+     - +110.3 ps
+   * - Hold slack at FF, 10 ps uncertainty
+     - 0 ps
+     - +4.2 ps
+   * - Worst slew at SS
+     - 100 ps
+     - 96.2 ps
+   * - ``clk_core`` mean and latest at SS
      - 310 to 350, latest 350
-     - 324.1, 296.2 to 341.4
-   * - ``clk_core`` at FF: mean, earliest to latest
+     - 324.1, 341.5
+   * - ``clk_core`` mean and latest at TT
+     - 218 to 263, latest 350
+     - 241.6, 254.4
+   * - ``clk_core`` mean and latest at FF
      - 161 to 207, latest 350
-     - 195.2, 183.0 to 207.3
-   * - ``clk_lite`` at SS: mean, earliest to latest
+     - 195.2, 206.8
+   * - ``clk_lite`` mean and latest at SS
      - latest 420
-     - 332.2, 319.2 to 335.7
-   * - ``clk_lite`` at FF: mean, earliest to latest
+     - 331.6, 334.9
+   * - ``clk_scan`` mean and latest at SS, TT and FF
      - latest 420
-     - 201.8, 192.7 to 206.9
-   * - ``clk_core`` skew at SS and FF
+     - 324.2, 341.5; 241.7, 254.4; 195.3, 207.0
+   * - Skew over every sink at SS, functional and shift
      - 80
-     - 45.2 and 24.3
-   * - Global route overflow, detailed-route violations
-     - 0
-     - 0 and 0
+     - 44.7 and 44.7
+   * - Static drop, VDD and VSS (estimate)
+     - 3%
+     - 1.46% and 1.51%
+   * - Power on the workload at TT (estimate)
+     -
+     - 163.7 mW
+   * - Walked verdicts per 1,000 cycles, per engine and for the slice
+     - 31.0 and 248
+     - 31.25 and 250.0
    * - Hold cells, share of the cell area
      - under 10%
-     - 2.25%
+     - 2.26%
    * - SLVT cells, share of the cells
      - at most 28%
-     - 1.97%
+     - 1.96%
 
 What was not run or modelled
 ----------------------------
@@ -710,11 +733,9 @@ What was not run or modelled
 Status
 ------
 
-Release 1.0 (commit ``bad1a0b``) is signed off. Rebuilt from a clean
-checkout, both databases end in SIGNOFF PASS in the whole sign-off run and in
-the release run, and every project check passes on both (run record *Release
-1.0 sign-off of both databases*).
-
-The eight-engine derivative has been built to its first routed layout (run
-record *Eight-engine derivative: first layout*) and has not yet been through
-sign-off.
+Release 1.1 (commit ``59e2eef``) is signed off. Rebuilt from a clean
+checkout, the base database, the ECO database and the eight-engine derivative
+end in SIGNOFF PASS in the sign-off run with the release bars, and every
+project check passes on all three (run record *Release 1.1 sign-off of the
+three databases*). The base database is the same as in release 1.0, and the
+ECO database now holds 251 delay cells in place of 1,660.

@@ -1427,8 +1427,11 @@ its drop depends on the current per unit area, not on the size of the block.
 The cells take about 3% more of the core than in the slice, and the macro
 load per unit area is unchanged. The derivative's drop is therefore expected
 close to the slice's worst, 1.40% of the supply (run record *Release 1.0
-sign-off of both databases*), well inside the 3% limit. The macro power and
-the drop are estimates, because the macros have only a typical model.
+sign-off of both databases*), well inside the 3% limit. The release
+sign-off measured 1.46% on VDD and 1.51% on VSS (run record *Release 1.1
+sign-off of the three databases*), so the slice's mesh is kept. The macro
+power and the drop are estimates, because the macros have only a typical
+model.
 
 Scan chains
 ~~~~~~~~~~~
