@@ -15,13 +15,12 @@ and the interface document carry the fixes. No limit of the specification was
 eased.
 
 The last column names the testbench run (``+test=`` plusarg) or the check that
-covers each finding, and its state. The testbench states are those of the
-release sign-off of both databases (run record *Release 1.0 sign-off of both
-databases*), in which all twelve runs passed on the RTL and, from random start
-states, on the synthesized and the final netlists. The states of D1 to D5
-are those of the derivative's first layout (run record *Eight-engine
-derivative: first layout*), and each names what has not yet been run. Runs of
-the layout flow are cited by the title of their run record.
+covers each finding, and its state. The states are those of the release
+sign-off of the three databases (run record *Release 1.1 sign-off of the
+three databases*), in which all twelve runs passed on the RTL and, from
+random start states, on the synthesized and the final netlists of both
+levels. The testbench figures are the six-engine slice's. Runs of the layout
+flow are cited by the title of their run record.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +60,7 @@ the layout flow are cited by the title of their run record.
      - Serious
      - A hit is ready once its packet's bytes written reach its anchor.
      - ``+test=latency``, passes (666 verdicts within 2N + 12, worst margin
-       0 cycles with one other engine walking, and 96 verdicts of an idle
+       1 cycle with one other engine walking, and 96 verdicts of an idle
        block at their exact cycle, 2N + 9)
    * - R4
      - Uniformly random groups at full load. A hit for a full engine queue
@@ -238,8 +237,9 @@ the layout flow are cited by the title of their run record.
        pins, views and integration notes are its own.
      - *Heron-RSV verifier slice: specification* and *Heron-RSV verifier
        slice: integration notes*, each in its section Eight-engine
-       derivative, and both slice databases rebuilt unchanged in the release
-       run, which is not yet made
+       derivative, and the release run, in which the slice's synthesis and
+       base database came out byte for byte as in release 1.0 and all three
+       databases end in SIGNOFF PASS
    * - D2
      - A tree with registers from 310 to 390 ps has a mean of 350 ps and
        80 ps of skew, so it met the proposed mean window at SS while its late
@@ -252,9 +252,8 @@ the layout flow are cited by the title of their run record.
        corner. The same script checks both levels, and the tree is changed
        if it misses, not the targets.
      - ``scripts/clock_check.tcl`` on the derivative in both modes at SS, TT
-       and FF. Passes in func at SS (mean 324.1 ps, latest sink 341.4 ps,
-       skew 45.2 ps) and at FF (mean 195.2 ps, skew 24.3 ps) on the first
-       layout. Shift mode and TT not yet checked
+       and FF, passes in all six (mean 324.1, 241.6 and 195.2 ps, latest
+       sink 341.5 ps at SS, skew at most 44.7 ps)
    * - D3
      - The proposed goal workload, packets of 64 to 1,500 bytes with two hits
        on average, offers about 157 hits per 1,000 cycles against the 248 of
@@ -265,8 +264,9 @@ the layout flow are cited by the title of their run record.
      - The plan describes the dealt workload. The throughput figures count
        walked verdicts only, and the workload run fails on an error verdict
        in its measuring window.
-     - ``+test=workload`` on both levels, with the offered rate and the
-       error count in its log. Not yet run on the derivative
+     - ``+test=workload`` on both levels, passes (572.1 and 568.3 hits per
+       1,000 cycles offered, no error verdict in the window, 187.5 and 250.0
+       walked verdicts per 1,000 cycles)
    * - D4
      - The proposed limits set a ceiling of 152,000 cells from the sizing
        run's 76,003 while the plan gave about 72,000, so an outline computed
@@ -278,9 +278,8 @@ the layout flow are cited by the title of their run record.
        derived from the derivative's first synthesis and frozen there, and
        its die area is a goal of at most 78,960 um2.
      - The size and goal checks of the derivative's sign-off, and the
-       floorplan check's utilization. The first synthesis gave 74,238 cells
-       and the frozen outline starts at 52.0%. The derivative's sign-off
-       not yet run
+       floorplan check's utilization, pass (74,214 cells at synthesis
+       against 144,000, die 78,953 um2, a start at 52.0%)
    * - D5
      - Both blocks would write a LEF macro, a Liberty cell, a GDS top
        structure and a netlist module named ``rsv_slice``, one
@@ -290,6 +289,6 @@ the layout flow are cited by the title of their run record.
      - Moderate
      - The derivative's top is ``rsv_slice8``, which holds the frozen
        ``rsv_slice``, so every view of it, SPEF included, carries that name.
-     - ``scripts/view_names.py`` in the view build of each level, which
-       fails on a view of another cell name. Not yet run on the derivative's
-       views
+     - ``scripts/view_names.py`` in the view build of each level, passes on
+       the nine named views of each of the three databases, and failed on a
+       copy of the derivative's views whose LEF named ``rsv_slice``

@@ -1,13 +1,37 @@
-Heron-RSV verifier slice: release notes 1.0
-===========================================
+Heron-RSV verifier slice: release notes
+=======================================
 
-Release 1.0 of the verifier slice (``rsv_slice``) is commit ``bad1a0b``. It hands chip integration two
-routed databases of the same block: the base database, for the current stepping, closed to the
-specification's base limits, and the ECO database, for the next stepping, made from the base by the ECO
-script and closed to the tighter hold and transition limits.
+Release 1.1
+-----------
+
+Release 1.1 is commit ``59e2eef``. It adds the eight-engine derivative (``rsv_slice8``), a block of its own
+for a later chip, and hands chip integration three routed databases: the six-engine base and its ECO
+database as in release 1.0, and the derivative. The slice's RTL, synthesis and base database are the same as
+in release 1.0, and the ECO database now comes from a hold repair that pads only the endpoints within its
+margin.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* The derivative: top ``rsv_slice8`` holding the frozen ``rsv_slice`` with eight engines and 24 SRAM
+  macros, every rule group served, its own outline (die 230.796 x 342.090 um, 78,953 um2), pin order, cell
+  name and sign-off configuration, closed directly to 10 ps of hold uncertainty and 100 ps of maximum
+  transition on data nets.
+* The ECO's hold repair adds its 8 ps margin to the hold uncertainty and repairs with a margin just under
+  zero. It now adds 251 delay cells in place of 1,660 and changes 1.53% of the instances in place of 3.21%
+  (run record *ECO hold padding beyond the margin*).
+* The testbench draws each random value in a statement of its own and starts driving after the first
+  rising clock edge. The two simulators gave different traffic in one run (``+test=core_reset``, 795
+  against 812 verdicts) because the order in which a function's arguments are evaluated is not defined.
+  Every run now gives the same cycles, verdicts and walks in both (``make bench-compare``). The cause was in
+  the testbench, not in the design.
+* The testbench serves both levels: the derivative's design description selects ``rsv_slice8`` by a
+  define. The throughput figures count walked verdicts only, the workload run fails on an error verdict in
+  its window, and the tables and errors runs check that every group of a present engine is walked. The
+  latency run adds a second-line request that waits for a contended bank.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -15,69 +39,88 @@ Contents
 
    * - Item
      - Where
-   * - RTL, six walk engines, 20 SRAM macros
-     - ``rtl/``, frozen at ``cc392ac`` with one later change to assertions only
+   * - RTL
+     - ``rtl/``, frozen at ``cc392ac`` with one later change to assertions only; the derivative's top in
+       ``rtl/rsv_slice8.sv``
    * - Reference model and testbenches
      - ``model/``, ``tb/``
+   * - Design descriptions
+     - ``design.json`` (slice), ``designs/rsv_slice8.json`` (derivative)
    * - Constraints of each mode
-     - ``constraints/`` (base), ``eco/`` (ECO)
+     - ``constraints/`` (slice and derivative), ``eco/`` (ECO)
    * - Layout flow and ECO script
-     - ``flow/``, with the ECO in ``flow/rsv_slice/eco.tcl``
-   * - Team's pin order
-     - ``flow/rsv_slice/pin_order.txt``, also as a table in the integration notes
+     - ``flow/``, with the ECO in ``flow/rsv_slice/eco.tcl`` and the derivative's settings in
+       ``flow/rsv_slice8/``
+   * - Pin orders
+     - ``flow/rsv_slice/pin_order.txt`` and ``flow/rsv_slice8/pin_order.txt``, also as tables in the
+       integration notes
    * - Sign-off configurations
-     - ``signoff/rsv_slice.toml`` and ``signoff/rsv_slice_eco.toml``
-   * - Hand-off views of both databases
-     - built by ``make`` into ``build/flow/views/`` and ``build/flow/eco/views/``, not committed
+     - ``signoff/rsv_slice.toml``, ``signoff/rsv_slice_eco.toml`` and ``signoff/rsv_slice8.toml``
+   * - Hand-off views of the three databases
+     - built by ``make`` into ``build/flow/views/``, ``build/flow/eco/views/`` and ``build/flow8/views/``,
+       not committed
    * - Documents
      - the specification, the interface, the design review record and the integration notes in ``doc/``
 
 Sign-off state
---------------
+~~~~~~~~~~~~~~
 
-From a clean checkout of the release commit, ``make signoff`` rebuilt both databases and ran the whole
-sign-off of each and the project's own checks, and ``signoff run --release`` applied the release bars to
-both configurations (run record *Release 1.0 sign-off of both databases*).
-
-Both configurations end in SIGNOFF PASS in the whole run and in the release run, with nothing listed as
-pending, and every project check passes on both databases: clock insertion window and skew in both modes at
-SS, TT and FF, SLVT share, hold-cell area, scan shift through all 16 chains, the at-speed capture of
-``clk_lite``, the four-state check after reset, the floorplan and pin order check, and the ECO's change
-count. The ECO database keeps the base's logic, clock tree, macros, pins and outline, as the sign-off
-command's frozen check and the comparison of the two abstracts show.
+From a clean checkout of the release commit, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` rebuilt the
+three databases and ran the sign-off of each with the release bars, followed by the project's own checks
+(run record *Release 1.1 sign-off of the three databases*). All three end in SIGNOFF PASS with nothing
+listed as pending, and every project check passes on each: clock insertion and skew in both modes at SS, TT
+and FF, SLVT share, hold-cell area, scan shift through all 16 chains, the at-speed capture of ``clk_lite``,
+the four-state check after reset, the floorplan and pin order check, and the ECO's change count. The ECO
+database keeps the base's logic, clock tree, macros, pins and outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Base database
      - ECO database
+     - Derivative
    * - Setup slack at SS
      - +133.6 ps
-     - +133.5 ps
+     - +134.4 ps
+     - +110.3 ps
    * - Hold slack at FF
      - +9.2 ps (5 ps uncertainty)
-     - +10.0 ps (10 ps uncertainty)
-   * - Worst data-net slew at SS
+     - +8.4 ps (10 ps uncertainty)
+     - +4.2 ps (10 ps uncertainty)
+   * - Worst slew at SS
      - 127.1 ps (limit 140 ps)
-     - 93.3 ps (limit 100 ps)
+     - 93.4 ps (limit 100 ps)
+     - 96.2 ps (limit 100 ps)
+   * - Walked verdicts per 1,000 cycles
+     - 187.5
+     - 187.5
+     - 250.0
    * - Instances changed by the ECO
      -
-     - 3.21% (limit 4%)
+     - 1.53% (limit 4%)
+     -
 
-The figures of both databases against the specification's targets are in the README and in the run
+The figures of the three databases against the specification's targets are in the README and in the run
 record.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
-* The block holds 61,786 cells after synthesis, against a plan of about 48,000, because the kit's
-  flip-flops have only an inverted output. It is built with six walk engines and 20 SRAM macros, the count
-  whose synthesis came nearest the plan, so rule groups 48 to 63 get error 2.
+* The six-engine slice holds 61,786 cells after synthesis, against a plan of about 48,000, because the kit's
+  flip-flops have only an inverted output. It is built with six walk engines and 20 SRAM macros, so rule
+  groups 48 to 63 get error 2. The derivative serves them with 74,214 cells and 24 macros.
+* The sign-off's equivalence of the final netlist with the RTL is not a full proof. 10 of 54,594 compare
+  points of the slice and 5 of 65,983 of the derivative, the bits of the intake's ``held_count_q``, rest on
+  64 random runs of 20,000 cycles, which found no difference.
+* The sign-off's DRC checks a draw of one fifth of the die's 10 um windows in each run: 141 of 704 for the
+  slice and its ECO, 168 of 840 for the derivative.
+  Two further seeds ran on each database and passed, but the draws may overlap, so at most 423 of the
+  slice's windows and 504 of the derivative's were checked.
 * The SRAM macros have a typical-only timing view, no power model beyond their stated power and no layout.
-  Paths through them, the power (136.7 mW on the workload) and the static drop (at most 1.40%) are
-  estimates, and the GDS holds the macros as empty cells.
+  Paths through them, the power (136.7 mW, 136.8 mW and 163.7 mW on the workload) and the static drop (at
+  most 1.51%) are estimates, and the GDS holds the macros as empty cells.
 * The insertion windows at TT and FF rest on the kit's clock-buffer ratio.
 * The at-speed capture is simulated without cell delays.
 * Test patterns were not generated, so fault coverage is not known, and equivalence with the RTL is proved
@@ -85,12 +128,24 @@ Known limits
 * Dynamic drop, current density and crosstalk are not analysed.
 
 Open items
-----------
+~~~~~~~~~~
 
 * The chip team's insertion delays of the neighbouring blocks at TT and FF, from which the windows at those
   corners will be set.
-* One mutant of the release run, a stuck bit of engine 2's group register that no input can reach, stands
-  as a survivor because its proof did not finish within the sign-off command's time in the whole and
-  release runs. A run of the mutant check alone proved it equivalent. The bars are met with it.
-* The random-group mix gives 25.6 verdicts per 1,000 cycles per engine, below the 31.0 of the dealt
-  workload that the goal applies to. It is reported only.
+* One mutant of the slice, a stuck bit of engine 2's group register that no input can reach, stands as a
+  survivor because its proof does not finish within the sign-off command's time in whole runs. The bars are
+  met with it.
+* The base flow's hold repairs still pad endpoints that already meet their margin, as the ECO's did. The
+  base is released and stays as it is.
+* The random-group mix gives 25.6 (slice) and 19.9 (derivative) verdicts per 1,000 cycles per engine, below
+  the 31.0 of the dealt workload that the goal applies to. It is reported only.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``bad1a0b``. It handed chip integration two routed databases of the six-engine slice:
+the base database, closed to the specification's base limits, and the ECO database, made from the base by
+the ECO script and closed to the tighter hold and transition limits. From a clean checkout, ``make
+signoff`` and ``signoff run --release`` gave SIGNOFF PASS on both, with every project check passing (run
+record *Release 1.0 sign-off of both databases*). The ECO then added 1,660 delay cells and changed 3.21% of
+the instances.

@@ -21,3 +21,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 20_release_signoff,2026-12-25,bad1a0b,sign-off,133.5,0.0,10.0,0,0,13296,86568,release 1.0 from a clean checkout: make signoff then --release on both configurations all SIGNOFF PASS; base +133.6 / +9.2 ps; ECO +133.5 / +10.0 ps; mutants 29/30 and 20/20; every own check passes
 21_derivative_first_layout,2026-12-25,05b1b72,routing,110.3,0.0,4.2,0,0,16871,109855,eight-engine derivative rsv_slice8; 74238 cells at synthesis; die 78953 um2; sign-off timing groups pass; trunk pad BUFx12f; route hold margin 8 ps; scan inputs padded; hold cells 2.26% of area
 22_eco_hold_padding,2026-12-25,72f984f,ECO,134.4,0.0,8.4,0,0,13214,,ECO hold repair with the 8 ps margin in the uncertainty and a margin of -0.01 ps: 251 delay cells in place of 1660; 1.53% of instances changed; sign-off timing electrical and frozen pass
+23_release_1_1_signoff,2026-12-25,59e2eef,sign-off,110.3,0.0,4.2,0,0,16890,109855,release 1.1 from a clean checkout: make signoff with the release bars on the three databases all SIGNOFF PASS; base +133.6 / +9.2 ps; ECO +134.4 / +8.4 ps; derivative +110.3 / +4.2 ps; every own check passes
