@@ -1193,7 +1193,8 @@ You build the derivative with the slice's targets and ``DESIGN=rsv_slice8``
 ``make signoff`` runs its sign-off and the project's checks after those of the
 two slice databases. Its settings (``flow/rsv_slice8/setup.tcl``) start from
 the slice's and change only the top, the constraints, the outline, the pin
-order, the trunk pad cell and the hold margin on the global routes.
+order, the trunk pad cell, the hold margin on the global routes and a delay
+cell on each scan input.
 
 Its constraints (``constraints/rsv_slice8.func.sdc`` and
 ``constraints/rsv_slice8.shift.sdc``) differ from the slice's in three lines:
@@ -1384,8 +1385,16 @@ the slice's ECO keeps, because chip-level flat timing reads hold inside a
 block a few picoseconds worse than the block alone. With the slice's 2 ps
 margin on the global routes, the first layout missed hold at FF by 1.5 ps
 from ``scan_in[10]`` into the first flop of its chain, and with 8 ps that path
-is repaired. On the first layout, hold cells took 2.25% of the cell area and
-SLVT cells were 1.97% of the cells.
+is repaired. Shift mode then missed by 0.1 ps at FF on another scan input,
+because its port budgets count from the scan clock's arrival, which the
+functional repair does not see, so each scan input carries an HB1xp67 delay
+cell. The repair keeps the slice's flow method, which also pads endpoints
+that already meet the margin (run record *ECO hold padding beyond the
+margin*), because the hold cells stay far under the 10% limit and the extra
+padding covers the few picoseconds by which the flow's port budgets differ
+from sign-off's. In the release sign-off, hold cells took 2.26% of the cell
+area and SLVT cells 1.96% of the cells, and hold at FF met with 4.2 ps to
+spare (run record *Release 1.1 sign-off of the three databases*).
 
 Power grid and macro power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
