@@ -67,7 +67,8 @@ Sign-off state
 
 From a clean checkout of the release commit, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` rebuilt the
 three databases and ran the sign-off of each with the release bars, followed by the project's own checks
-(run record *Release 1.1 sign-off of the three databases*). All three end in SIGNOFF PASS with nothing
+and ``signoff run --release`` then ran once more on each configuration (run record *Release 1.1 sign-off of
+the three databases*). All three end in SIGNOFF PASS in both runs with nothing
 listed as pending, and every project check passes on each: clock insertion and skew in both modes at SS, TT
 and FF, SLVT share, hold-cell area, scan shift through all 16 chains, the at-speed capture of ``clk_lite``,
 the four-state check after reset, the floorplan and pin order check, and the ECO's change count. The ECO

@@ -5,9 +5,9 @@ Release 1.1 is commit ``59e2eef``. It adds the eight-engine derivative, the ECO'
 *ECO hold padding beyond the margin*) and a testbench that gives the same traffic in both simulators and
 serves both levels. The commit was cloned into a new folder beside the project, with ``build/`` linked to an
 empty folder, and ``make signoff SIGNOFF_FLAGS="--release -j 8"`` rebuilt the three databases from synthesis
-and ran the sign-off of each with the release bars, followed by the project's own checks. A release run is
-the whole sign-off with nothing allowed open, the lock and the record checks included, so the whole run and
-the release run of each database are one run here. The make took 98 minutes.
+and ran the sign-off of each with the release bars, followed by the project's own checks. The make took
+98 minutes. ``signoff run --release -j 8`` then ran once more on each of the three configurations in the same
+checkout, each with its own output folder, on the databases that the make had built.
 
 The slice's synthesis and its base database came out byte for byte as in release 1.0 (``1_synth.v`` and
 ``6_final.def`` by checksum), and the ECO database and the derivative came out byte for byte as in the
@@ -27,7 +27,15 @@ Results
    own checks: PASS
    make signoff exit 0
 
-Every project check passed on the three databases, and nothing is listed as pending.
+   signoff run --release, base:
+   SIGNOFF PASS rsv_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run --release, ECO:
+   SIGNOFF PASS rsv_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run --release, derivative:
+   SIGNOFF PASS rsv_slice8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every project check passed on the three databases, and nothing is listed as pending. The separate release
+runs gave the same figures as the make's runs.
 
 =================================  ================  ================  ================
 figure                             base              ECO               derivative
