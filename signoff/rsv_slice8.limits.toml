@@ -100,3 +100,8 @@ min = 31.0
 [[goal]]
 figure = "bench_hits_per_kcycle"
 min = 248
+
+# Outline frozen at the first synthesis: 52% starting utilization, 3:2, the release's pin margin.
+[[goal]]
+figure = "die_area_um2"
+max = 78960

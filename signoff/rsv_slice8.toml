@@ -38,9 +38,3 @@ reason = "the register interface ignores address bits 1 and 0, and hit descripto
 
 [power]
 workload = "test=workload"
-
-# Outline fixed at the derivative's first synthesis: core 222.156 x 333.450 um (3:2, 52% starting utilization),
-# die 230.796 x 342.090 um.
-[[goal]]
-figure = "die_area_um2"
-max = 78960
