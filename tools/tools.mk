@@ -6,7 +6,7 @@ EQUIV_THREADS := 4
 # Synthesize netlist, counts and stages
 # The stages guide the equivalence check.
 SYNTHESIZE = TMPDIR=/tmp DESIGN_TOP=$(DESIGN_TOP) SYNTH_DIR=$(FLOW_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
-	NUM_ENGINES=$(NUM_ENGINES) RTL_FILES="$(RTL_FILES)" FUNC_SDC=$(FUNC_SDC) \
+	NUM_ENGINES=$(NUM_ENGINES) RTL_FILES="$(RTL_FILES)" FUNC_SDC=$(SYNTH_SDC) \
 	gatesyn tools/synth.tcl
 
 # Run one layout stage script
