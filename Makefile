@@ -7,7 +7,8 @@
 #   3_2_repair.odb, .def            slew, load and fanout repair
 #   3_place.odb, .def, .v           detailed placement
 #   4_cts, 5_route, 6_final         clock tree, routing and final database (flow/back_end.mk)
-# DESIGN=rsv_slice8 builds the eight-engine derivative in build/flow8 with the same targets.
+# DESIGN=rsv_slice8 builds the eight-engine derivative in build/flow8 with the same targets, and
+# DESIGN=rsv_slice8_g1094 its 1093.75 MHz speed grade in build/flow8g.
 DESIGN ?= rsv_slice
 ifeq ($(DESIGN),rsv_slice)
 FLOW_DIR := build/flow
@@ -21,25 +22,45 @@ NUM_ENGINES :=
 RTL_FILES = rtl/rsv_pkg.sv $(filter-out rtl/rsv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SETUP := flow/rsv_slice8/setup.tcl
 LAYOUT_SETTINGS = flow/rsv_slice8/setup.tcl flow/rsv_slice/setup.tcl flow/common/procs.tcl $(LAYOUT_TOOL_FILES)
+else ifeq ($(DESIGN),rsv_slice8_g1094)
+FLOW_DIR := build/flow8g
+NUM_ENGINES :=
+RTL_FILES = rtl/rsv_pkg.sv $(filter-out rtl/rsv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SETUP := flow/rsv_slice8_g1094/setup.tcl
+LAYOUT_SETTINGS = flow/rsv_slice8_g1094/setup.tcl flow/rsv_slice8/setup.tcl flow/rsv_slice/setup.tcl flow/common/procs.tcl \
+	$(LAYOUT_TOOL_FILES)
 else
-$(error DESIGN is rsv_slice or rsv_slice8, not $(DESIGN))
+$(error DESIGN is rsv_slice, rsv_slice8 or rsv_slice8_g1094, not $(DESIGN))
 endif
 export FLOW_DIR FLOW_SETUP
-DESIGN_TOP := $(DESIGN)
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SHIFT_SDC := constraints/$(DESIGN).shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-PIN_ORDER := flow/$(DESIGN)/pin_order.txt
-PIN_TABLE := doc/$(if $(filter rsv_slice,$(DESIGN)),pin_order.rst,pin_order_$(DESIGN).rst)
-VIEW_CELL := $(DESIGN_TOP)
 IMAGE_PNG := doc/images/$(if $(filter rsv_slice,$(DESIGN)),layout.png,layout_$(DESIGN).png)
 
-.PHONY: bench-compare derivative derive-pin-order all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
-all: gds views eco-gds eco-views derivative
+# The speed grade is the eight-engine block: same cell, netlist, pins and outline
+ifeq ($(DESIGN),rsv_slice8_g1094)
+DESIGN_TOP := rsv_slice8
+SYNTH_SDC := constraints/rsv_slice8.func.sdc
+PIN_ORDER := flow/rsv_slice8/pin_order.txt
+PIN_TABLE := doc/pin_order_rsv_slice8.rst
+else
+DESIGN_TOP := $(DESIGN)
+SYNTH_SDC := $(FUNC_SDC)
+PIN_ORDER := flow/$(DESIGN)/pin_order.txt
+PIN_TABLE := doc/$(if $(filter rsv_slice,$(DESIGN)),pin_order.rst,pin_order_$(DESIGN).rst)
+endif
+VIEW_CELL := $(DESIGN_TOP)
+.PHONY: bench-compare derivative grade derive-pin-order all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
+all: gds views eco-gds eco-views derivative grade
 
 # Build the eight-engine derivative and its views
 derivative:
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 gds views
+
+# Build the speed grade and its views
+grade:
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 gds views
 
 include tools/tools.mk
 
@@ -51,7 +72,7 @@ define stamp
 endef
 
 # Synthesize
-$(FLOW_DIR)/synth.hash: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
+$(FLOW_DIR)/synth.hash: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl FORCE
 	$(call stamp,$(SYNTHESIZE))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.hash
@@ -132,7 +153,7 @@ equiv: equiv-run
 
 # Run continuous integration
 # Testbench runs and the four-state check of control outputs after reset
-BENCH_DESIGN := $(if $(filter rsv_slice8,$(DESIGN)),designs/rsv_slice8.json,design.json)
+BENCH_DESIGN := $(if $(filter rsv_slice8 rsv_slice8_g1094,$(DESIGN)),designs/rsv_slice8.json,design.json)
 bench:
 	BENCH_DESIGN=$(BENCH_DESIGN) scripts/bench.sh
 

@@ -14,7 +14,7 @@ LEF_FILES = $(shell echo 'source flow/rsv_slice/setup.tcl; puts [concat $$tech_l
 # The layout command with the ECO's folder as its build folder
 ECO_LAYOUT_RUN = $(subst FLOW_BUILD=$(FLOW_DIR),FLOW_BUILD=$(ECO_DIR),$(LAYOUT_RUN))
 
-.PHONY: cts route final gds views eco-views signoff signoff-base signoff-eco signoff-derivative signoff-record own-checks eco eco-gds tool-commands
+.PHONY: cts route final gds views eco-views signoff signoff-base signoff-eco signoff-derivative signoff-grade signoff-record own-checks eco eco-gds tool-commands
 
 # Stop with a clear message where the tool commands are missing
 tool-commands:
@@ -102,9 +102,16 @@ $(FLOW_DIR)/views.hash: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR
 		scripts/view_names.py FORCE
 	$(call stamp)
 
-$(FLOW_DIR)/views/$(VIEW_CELL).sha256: $(FLOW_DIR)/views.hash | tool-commands
+# The speed grade's abstract must keep the 937.5 MHz database's pins and outline
+DROP_IN_LEF := $(if $(filter rsv_slice8_g1094,$(DESIGN)),build/flow8/views/rsv_slice8.lef)
+
+$(FLOW_DIR)/views/$(VIEW_CELL).sha256: $(FLOW_DIR)/views.hash $(DROP_IN_LEF) | tool-commands
 	$(call write_views,$(FLOW_DIR),$(FUNC_SDC),$(SHIFT_SDC),LAYOUT_RUN)
+	$(if $(DROP_IN_LEF),@tclsh scripts/compare_lef.tcl $(DROP_IN_LEF) $(FLOW_DIR)/views/$(VIEW_CELL).lef)
 	$(call list_views,$(FLOW_DIR))
+
+build/flow8/views/rsv_slice8.lef:
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8 views
 
 views: $(FLOW_DIR)/views/$(VIEW_CELL).sha256
 
@@ -151,10 +158,12 @@ eco-views: $(ECO_DIR)/views/rsv_slice.sha256
 # to runs/signoff.csv.
 signoff: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
 	@$(MAKE) --no-print-directory DESIGN=rsv_slice8 gds
+	@$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 signoff-derivative || status=1; \
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 signoff-grade || status=1; \
 	exit $$status
 
 signoff-base: $(FLOW_DIR)/6_final.gds
@@ -175,6 +184,13 @@ signoff-derivative: $(FLOW_DIR)/6_final.gds
 	@signoff run signoff/rsv_slice8.toml $(SIGNOFF_FLAGS) > build/signoff_rsv_slice8.log 2>&1; status=$$?; \
 	tail -40 build/signoff_rsv_slice8.log; \
 	$(MAKE) --no-print-directory own-checks DESIGN_DIR=$(FLOW_DIR) CHECK_DIR=build/checks8 HOLD_LISTS="cts route" || status=1; \
+	exit $$status
+
+signoff-grade: $(FLOW_DIR)/6_final.gds
+	@echo "signoff: speed grade, log in build/signoff_rsv_slice8_g1094.log"
+	@signoff run signoff/rsv_slice8_g1094.toml $(SIGNOFF_FLAGS) > build/signoff_rsv_slice8_g1094.log 2>&1; status=$$?; \
+	tail -40 build/signoff_rsv_slice8_g1094.log; \
+	$(MAKE) --no-print-directory own-checks DESIGN_DIR=$(FLOW_DIR) CHECK_DIR=build/checks8g HOLD_LISTS="cts route" || status=1; \
 	exit $$status
 
 # Sign-off of the base with its figures recorded in runs/signoff.csv

@@ -49,6 +49,15 @@ set ::clock_tree_built 1
 read_sdc $::func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Pick the port reference registers again with the wires estimated
+# The constraints pick them as they are read, and without parasitics the tree's arrivals rank other registers
+# nearest the mean than sign-off's extracted ones do.
+if {$::port_references_with_wires} {
+  read_sdc $::func_sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 puts "cts: tree built, timing before repair"
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1

@@ -32,6 +32,11 @@ report_wire_length -summary -global_route
 
 # Repair timing on the global routes
 estimate_parasitics -global_routing
+if {$::port_references_with_wires} {
+  read_sdc $::func_sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
@@ -94,6 +99,11 @@ puts "route: $antenna_nets nets break the antenna rules after detailed routing"
 # Report the stage
 report_wire_length -summary -detailed_route
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
+if {$::port_references_with_wires} {
+  read_sdc $::func_sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
+}
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

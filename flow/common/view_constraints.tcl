@@ -21,6 +21,7 @@ set_propagated_clock [all_clocks]
 # Write them flat
 # The flat file needs neither the files that the constraints source nor the sign-off helper, and gives every
 # port budget with the reference register that it resolved to.
-set flat $views/[file tail $sdc]
+set mode [lindex [split [file tail $sdc] .] end-1]
+set flat $views/$::design_top.$mode.sdc
 write_sdc -digits 3 $flat
 puts "views: wrote $flat from $sdc"

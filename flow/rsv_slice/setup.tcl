@@ -53,6 +53,9 @@ set pin_table doc/pin_order.rst
 # Each pad on the trunk adds about 24 ps at the slow corner.
 set trunk_pad_cell BUFx4_ASAP7_75t_L
 
+# Pick the port reference registers again once the wires are estimated, where the constraints ask for them
+set port_references_with_wires 0
+
 # Hold margin of the repair on the global routes, in ps
 set route_hold_margin 2
 

@@ -1,0 +1,21 @@
+# Eight-engine slice at 1093.75 MHz
+
+# Start from the eight-engine slice
+source flow/rsv_slice8/setup.tcl
+
+# Design
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow8g"}]
+set func_sdc constraints/rsv_slice8_g1094.func.sdc
+set shift_sdc constraints/rsv_slice8_g1094.shift.sdc
+
+# Routing
+# The port budgets now take the slow corner's reference register for setup and the fast corner's for hold, as
+# sign-off does, so the scan inputs start without a delay cell.
+set scan_in_pad_cell ""
+
+# Port budgets
+# The constraints take the reference registers of the port budgets from this procedure where it is defined, and
+# the clock tree and routing stages read them again once the wires are estimated, as sign-off reads its
+# constraints after the parasitics.
+source flow/common/port_reference.tcl
+set port_references_with_wires 1
