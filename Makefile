@@ -169,7 +169,11 @@ xprop:
 	scripts/xprop_check.sh
 
 comma := ,
-CI_GROUPS := $(if $(filter rsv_slice,$(DESIGN)),lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,lock$(comma)design$(comma)bench)
+CI_GROUPS_rsv_slice := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
+CI_GROUPS_rsv_slice8 := lock$(comma)design$(comma)bench
+# The speed grade runs the eight-engine bench, which CI already runs for the derivative
+CI_GROUPS_rsv_slice8_g1094 := lock$(comma)design
+CI_GROUPS := $(CI_GROUPS_$(DESIGN))
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) --out build/signoff_ci_$(DESIGN)
 
@@ -187,6 +191,10 @@ ci:
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 ci-flow
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 check-floorplan
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 early
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 ci-signoff
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 ci-flow
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 check-floorplan
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 early
 
 clean-flow:
 	rm -rf $(FLOW_DIR) build/equiv build/signoff_early_$(DESIGN)
