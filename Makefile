@@ -28,6 +28,7 @@ NUM_ENGINES :=
 RTL_FILES = rtl/rsv_pkg.sv $(filter-out rtl/rsv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SETUP := flow/rsv_slice8_g1094/setup.tcl
 LAYOUT_SETTINGS = flow/rsv_slice8_g1094/setup.tcl flow/rsv_slice8/setup.tcl flow/rsv_slice/setup.tcl flow/common/procs.tcl \
+	flow/common/port_reference.tcl \
 	$(LAYOUT_TOOL_FILES)
 else
 $(error DESIGN is rsv_slice, rsv_slice8 or rsv_slice8_g1094, not $(DESIGN))

@@ -36,8 +36,9 @@ what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_hit_data[47]", "s_hit_data[48]", "s_hit_data[49]", "s_hit_data[50]", "s_hit_data[51]", "s_hit_data[52]", "s_hit_data[53]", "s_hit_data[54]", "s_hit_data[55]", "s_hit_data[56]", "s_hit_data[57]", "s_hit_data[58]", "s_hit_data[59]", "s_hit_data[60]", "s_hit_data[61]", "s_hit_data[62]", "s_hit_data[63]"]
 reason = "the register interface ignores address bits 1 and 0, and hit descriptor bits 63 to 47 are reserved and ignored"
 
+# The workload runs at the grade's clock, so that the activity is counted at 914.286 ps
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.914286"
 
 # Drop-in for the 937.5 MHz database
 # Chip integration swaps the two databases under one cell name, so the grade keeps that database's ports, pin

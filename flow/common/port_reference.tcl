@@ -6,7 +6,18 @@
 # delays the slow corner's register and the earliest the fast corner's, so that setup at the slow corner and hold at
 # the fast one count from the same register as sign-off.
 proc port_reference {clock corner} {
-    set found [::clock_arrival::sinks $clock]
+    if {[info commands ::clock_arrival::sinks] ne ""} {
+        set found [::clock_arrival::sinks $clock]
+    } else {
+        # Regroup the open timer's arrivals by corner
+        lassign [::clock_arrival::measure $clock] name pins means
+        set found {}
+        dict for {pin corners} $pins {
+            dict for {scene time} $corners {
+                dict set found $scene $pin [sta::time_sta_ui $time]
+            }
+        }
+    }
     if {[dict size $found] < 2} {
         return [at_mean_arrival $clock]
     }
@@ -14,7 +25,7 @@ proc port_reference {clock corner} {
         error "port_reference: $clock has no arrivals at corner $corner, only at [dict keys $found]"
     }
     set pins [dict get $found $corner]
-    set mean [::clock_arrival::mean $pins]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
     set ranked {}
     dict for {pin time} $pins {
         lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
