@@ -10,17 +10,23 @@ The plan for the eight-engine derivative was reviewed in the same way by one
 reviewer, who was given the requirements, that part of the plan and its
 proposed limits, and who reported five faults (D1 to D5). The third of them
 held only in part, because the plan described an older workload than the
-testbench runs. The plan was fixed for every finding, and the specification
-and the interface document carry the fixes. No limit of the specification was
-eased.
+testbench runs. The plan for the 1093.75 MHz speed grade was reviewed by one
+reviewer, who was given the requirements, the whole plan, both eight-engine
+limits, the released figures and the SRAM timing views, and who reported
+three faults in the budgets and limits at the faster clock (G1 to G3). The
+plan was fixed for every finding, and the specification, the interface
+document and the sign-off configurations carry the fixes. No limit of the
+specification was eased.
 
 The last column names the testbench run (``+test=`` plusarg) or the check that
 covers each finding, and its state. The states are those of the release
 sign-off of the three databases (run record *Release 1.1 sign-off of the
 three databases*), in which all twelve runs passed on the RTL and, from
 random start states, on the synthesized and the final netlists of both
-levels. The testbench figures are the six-engine slice's. Runs of the layout
-flow are cited by the title of their run record.
+levels. The testbench figures are the six-engine slice's. The states of G1 to
+G3 are those of the grade's first layout (run record *First layout of the
+speed grade*). Runs of the layout flow are cited by the title of their run
+record.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +298,49 @@ flow are cited by the title of their run record.
      - ``scripts/view_names.py`` in the view build of each level, passes on
        the nine named views of each of the three databases, and failed on a
        copy of the derivative's views whose LEF named ``rsv_slice``
+   * - G1
+     - The draft limits of the speed grade scaled the port budgets with the
+       period and set 458.6 ps outside the block on the verdicts. The block
+       could then use 914.286 - 458.6 - 32 = 423.7 ps inside, and the action
+       stage was left 458.6 ps of its 535 ps. The packet stream lost
+       61.4 ps, the hits 68.5 ps, the register interface 121.4 ps and the
+       reset, phase and scan ports 75.8 ps, with no hand-off that gives the
+       neighbours a new split. The lock could not catch it, because a budget
+       is only the least delay that the constraints may set.
+     - Serious
+     - The grade keeps the sheet's budgets (430, 480, 535 and 850 ps, other
+       functional ports 533 ps), and the block takes the whole 152.4 ps cut
+       in the period. The verdicts keep 347 ps inside.
+     - Sign-off's slack and constrained checks of the grade, and the failing
+       endpoints by class of the 937.5 MHz database at the grade's
+       constraints, none of them on a port path (run record *The 937.5 MHz
+       database at the grade's constraints*). Met in run record *First
+       layout of the speed grade* (setup +37.6 ps at SS, hold +7.1 ps at FF)
+   * - G2
+     - With the latest sink at 341.5 ps and the mean at 324.1 ps at SS, a
+       verdict output register pulled 50 ps early to 274 ps keeps every sink
+       under 350 ps and the skew at 67.4 ps, within the clock targets. Sign-off
+       holds registers on port paths within 5% of the period (45.7 ps) or
+       30 ps of the mean, so its clocks check fails.
+     - Moderate
+     - Useful skew is allowed only on registers off the port paths, so port
+       registers keep their place in the tree. The grade uses no useful skew
+       at all.
+     - Sign-off's clocks check of the grade at every corner. Met in run
+       record *First layout of the speed grade* (port registers at most 17.2 ps
+       from the mean at SS against 45.7 ps)
+   * - G3
+     - The grade's only outline item was the die-area goal, so a database
+       with another core shape of equal area, or with pins moved by the pin
+       placer, passed every limit and was no longer a drop-in for the
+       937.5 MHz LEF and pin order.
+     - Moderate
+     - The grade's configuration carries a frozen table started from the
+       937.5 MHz routed DEF, which keeps ports, pins, pin order and outline.
+       It stands in the configuration, not in the locked limits, because its
+       start file follows the implementation.
+     - Sign-off's frozen check of the grade, and ``scripts/compare_lef.tcl``
+       in ``make grade``, which fails on a copy of the grade's LEF with one
+       pin moved. Met in run record *First layout of the speed grade*
+       (no change in ports, pins, pin order or outline, and the grade's LEF
+       identical to the 937.5 MHz one)

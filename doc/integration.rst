@@ -713,6 +713,178 @@ the rest.
      - at most 28%
      - 1.96%
 
+Speed grade at 1093.75 MHz
+--------------------------
+
+The speed grade is the eight-engine block closed at 1093.75 MHz, delivered
+as a second database of ``rsv_slice8``. It is a drop-in for the 937.5 MHz
+database, so you can swap the two under one cell name without changing the
+chip's floorplan or its routing to the block. Its margins and budgets are
+derived in *Heron-RSV verifier slice: specification*, section Speed grade at
+1093.75 MHz.
+
+Drop-in for the 937.5 MHz database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has the derivative's RTL, synthesized netlist, macros, cell name,
+ports, pin order, pin shapes and outline (230.796 x 342.090 um). Everything
+under `Eight-engine derivative`_ applies to it except the clock frequencies
+and the measured figures. The grade's sign-off configuration holds its ports,
+pins, pin order and outline to the 937.5 MHz database's routed DEF in its
+frozen check. ``make grade`` also compares the grade's LEF with the 937.5 MHz
+one (``scripts/compare_lef.tcl``) and stops if a pin or the outline differs.
+In the first layout the frozen check found no change, and the two LEF files
+came out identical, 842 pins and obstructions included (run record *First
+layout of the speed grade*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - 937.5 MHz database
+     - Speed grade
+   * - ``clk_core``
+     - 937.5 MHz
+     - 1093.75 MHz
+   * - ``clk_lite``
+     - 468.75 MHz
+     - 546.875 MHz
+   * - ``clk_scan``, shift
+     - 200 MHz
+     - 200 MHz
+
+Your clock controller drives ``lite_clock_enable`` as before, high in every
+second core cycle. The port budgets of `Port timing`_ apply unchanged at the
+faster clock, and the block takes the whole cut in the period inside. The
+insertion targets are also unchanged.
+
+Timing views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade`` writes the grade's views to ``build/flow8g/views/``. Every
+file carries the cell name ``rsv_slice8``, the same as the 937.5 MHz views,
+so keep the two sets in separate libraries and read one of them for a chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``rsv_slice8.gds``
+     - The block with the kit's cells merged, the macros empty
+   * - LEF
+     - ``rsv_slice8.lef``
+     - Outline, pins and obstructions
+   * - Liberty
+     - ``rsv_slice8.SS.lib``, ``.TT.lib``, ``.FF.lib``
+     - A timing model for each corner at the grade's constraints
+   * - Netlist
+     - ``rsv_slice8.v``
+     - The final netlist with the scan chains stitched
+   * - SPEF
+     - ``rsv_slice8.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - Parasitics for each corner
+   * - SDC
+     - ``rsv_slice8.func.sdc``, ``rsv_slice8.shift.sdc``
+     - The grade's constraints of each mode, written flat
+   * - List
+     - ``rsv_slice8.sha256``
+     - The delivered files
+
+The flat constraints are written with the slow corner's parasitics loaded,
+so each port budget of a clock resolves to the register nearest the mean at
+SS, for the earliest delays as well as the latest. Sign-off reads the source
+constraints at each corner and takes the fast corner's register for the
+earliest delays.
+
+Clock insertion of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the insertion that the project's clock check measured on the
+grade's first layout, in ps, with extracted parasitics and without on-chip
+variation (run record *First layout of the speed grade*). As in `Insertion
+delay`_, the mean is taken over the registers, and the earliest and latest
+arrivals include the macro clock pins. The limits are those of the 937.5 MHz
+database: the mean window of each corner, every ``clk_core`` sink within
+350 ps, every ``clk_lite`` and ``clk_scan`` sink within 420 ps, and skew
+within 80 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 17 12 24 18
+
+   * - Clock
+     - Corner
+     - Window of the mean
+     - Mean
+     - Earliest to latest
+     - Skew
+   * - ``clk_core``
+     - SS
+     - 310 to 350
+     - 337.7
+     - 315.9 to 356.4
+     - 40.5
+   * - ``clk_core``
+     - TT
+     - 218 to 263
+     - 250.7
+     - 237.4 to 264.7
+     - 27.3
+   * - ``clk_core``
+     - FF
+     - 161 to 207
+     - 201.9
+     - 190.5 to 214.4
+     - 23.9
+   * - ``clk_lite``
+     - SS
+     -
+     - 331.5
+     - 319.5 to 339.4
+     - 20.0
+   * - ``clk_lite``
+     - TT
+     -
+     - 245.8
+     - 234.4 to 252.8
+     - 18.3
+   * - ``clk_lite``
+     - FF
+     -
+     - 197.0
+     - 186.4 to 203.4
+     - 17.0
+   * - ``clk_scan``, shift
+     - SS
+     -
+     - 337.6
+     - 315.9 to 356.4
+     - 40.5
+   * - ``clk_scan``, shift
+     - TT
+     -
+     - 250.6
+     - 234.4 to 264.7
+     - 30.3
+   * - ``clk_scan``, shift
+     - FF
+     -
+     - 201.8
+     - 186.4 to 214.4
+     - 28.1
+
+The latest ``clk_core`` register at SS, ``u_slice/u_intake``
+``near_base_q[1][2]``, arrives 6.4 ps after the 350 ps ceiling, so the clock
+check fails in functional mode at SS. Every other line meets its limit. Sign-off's own
+clocks check, which holds the registers on port paths within 45.7 ps of the
+mean, passes at every corner, with those registers at most 17.2 ps from the
+mean at SS.
+
 What was not run or modelled
 ----------------------------
 
@@ -729,6 +901,8 @@ What was not run or modelled
 * The drop is static. Dynamic drop and current density are not analysed.
 * Crosstalk is not analysed.
 * ASAP7 has no antenna rules, so no antenna check applies.
+* The speed grade's power and drop at 1093.75 MHz are not yet analysed,
+  because the testbench ran the workload at the 937.5 MHz period.
 
 Status
 ------

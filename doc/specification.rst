@@ -1464,3 +1464,251 @@ The goal workload deals each hit to an engine that exists, in shuffled
 rounds, on short packets, so it offers more hits than eight engines take. The
 throughput figures count walked verdicts only, and the workload run fails on
 an error verdict in its measuring window.
+
+Speed grade at 1093.75 MHz
+--------------------------
+
+The speed grade is the eight-engine block closed at 1093.75 MHz, 1.4 times
+the 781.25 MHz that 400 Gb/s needs, which doubles the room that the 1.2
+factor leaves for partial last beats. It is a second database of
+``rsv_slice8`` and a drop-in for the 937.5 MHz database. The cell name, the
+frozen RTL, the synthesized netlist, the 24 macros, the die (230.796 x
+342.090 um, 78,953 um2), the pin order and the pin edges are the same, and
+only the layout below the pins changes. The 937.5 MHz database stays as
+released and rebuilds unchanged.
+
+You build the grade with ``DESIGN=rsv_slice8_g1094``, which writes to
+``build/flow8g``, and ``make grade`` builds its GDS and views. Its settings
+(``flow/rsv_slice8_g1094/setup.tcl``) start from the derivative's and change
+only the constraints, the port references described under `Port references
+by corner`_ and the scan-input delay cells, which the grade does without. Its
+constraints are ``constraints/rsv_slice8_g1094.func.sdc`` and
+``constraints/rsv_slice8_g1094.shift.sdc``, and its sign-off configuration
+``signoff/rsv_slice8_g1094.toml`` includes the locked limits
+``signoff/rsv_slice8_g1094.limits.toml``. The throughput and latency goals
+count cycles, so they are the derivative's.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 28 24
+
+   * - Clock
+     - Period at 937.5 MHz
+     - Period of the grade
+     - Mode
+   * - ``clk_core``
+     - 1066.666 ps
+     - 914.286 ps
+     - func
+   * - ``clk_lite``
+     - 2133.332 ps
+     - 1828.572 ps
+     - func
+   * - ``clk_scan``
+     - 5000 ps
+     - 5000 ps
+     - shift
+
+``clk_lite`` is still ``clk_core`` divided by two through the same gate, so
+the rules of `Clocks and modes`_ for ``lite_clock_enable`` and at-speed
+capture apply unchanged.
+
+The clock targets are those of the derivative, because the
+neighbours' insertion does not change with the period. Every ``clk_core``
+sink must arrive within 350 ps and every ``clk_lite`` sink within 420 ps at
+every corner, the mean to the ``clk_core`` registers must lie in the window of
+each corner (310 to 350 ps at SS, see `Clock tree`_), and the skew over every
+sink of one clock in each mode and corner must stay within 80 ps. Sign-off
+also holds every register on a port path within 5% of the period (45.7 ps) or
+30 ps of the mean arrival at every corner. Useful skew may therefore be used
+only on registers off the port paths. The grade uses none.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets stay exactly as the partition hand-off sheet gives them. A
+budget is the delay outside the block, and the parser, the action stage, the
+register bus and the reset controller keep their own delays at the faster
+clock. The block therefore takes the whole cut of 152.4 ps in the core period,
+and every port path loses that much inside. Scaling the budgets with the
+period would hand the neighbours less time than the sheet gives them.
+
+The time left inside counts from the registers' mean clock arrival and covers
+the register, the wire to the pin and the port buffer, as in `Port budgets`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 14 18 18
+
+   * - Interface
+     - Clock
+     - Outside
+     - Inside at 937.5 MHz, less 32 ps
+     - Inside in the grade, less 32 ps
+   * - Packet stream (``s_pkt_*``)
+     - ``clk_core``
+     - 430 ps
+     - 604.7 ps
+     - 452.3 ps
+   * - Hits (``s_hit_*``)
+     - ``clk_core``
+     - 480 ps
+     - 554.7 ps
+     - 402.3 ps
+   * - Verdicts (``m_vrd_*``)
+     - ``clk_core``
+     - 535 ps
+     - 499.7 ps
+     - 347.3 ps
+   * - Register interface (``s_axil_*``)
+     - ``clk_lite``
+     - 850 ps
+     - 1251.3 ps
+     - 946.6 ps
+   * - Clock, reset, divider phase and scan, func
+     - ``clk_core``
+     - 533 ps
+     - 501.7 ps
+     - 349.3 ps
+   * - Every port, shift
+     - ``clk_scan``
+     - 2000 ps
+     - 2968.0 ps
+     - 2968.0 ps
+
+Margins and cell limits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every other limit is the derivative's: 32 ps of setup uncertainty, 10 ps of
+hold uncertainty at SS and FF, 5% on-chip variation on cells and nets and 10%
+on the SRAM macros, whose views are typical only, 100 ps of maximum
+transition on data nets, SLVT cells at most 28% of the cells, hold cells
+under 10% of the cell area, signals on M1 to M7, and a static drop within 3%
+on each rail. A core path has 914.286 - 32 = 882.3 ps before derates.
+
+The walk recurrence still fits. The transition bank's clock-to-output is
+218 ps typical and 240 ps with its derate, and its address setup is 55 ps,
+which leaves about 587 ps of the cycle, less the uncertainty, for the entry
+select, the distance check and the address back to the bank.
+
+Timing at the start
+~~~~~~~~~~~~~~~~~~~
+
+The 937.5 MHz database signed off with +110.3 ps of setup slack at SS (run
+record *Release 1.1 sign-off of the three databases*), so the 152.4 ps cut
+takes it to about -42 ps. Timed at the grade's constraints without a layout
+change, sign-off's slack check found a worst slack of -42.1 ps at SS, 370 of
+45,000 endpoints short and -4.93 ns in total, with hold met. The failing
+endpoints by class came out as follows (run record *The 937.5 MHz database at
+the grade's constraints*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Class
+     - Endpoints short
+     - Worst slack
+   * - Macro outputs (transition-bank read data into the line and verdict
+       registers)
+     - 158
+     - -42.1 ps
+   * - Dispatch and intake
+     - 182
+     - -41.9 ps
+   * - Verdict collector
+     - 27
+     - -30.9 ps
+   * - Walk recurrence (transition bank to class-map address)
+     - 2
+     - -14.0 ps
+   * - Engine registers
+     - 1
+     - -0.4 ps
+   * - Port paths, register interface, crossbar and scan
+     - 0
+     -
+
+The first layout of the grade, built by the derivative's flow with the port
+references of `Port references by corner`_, met setup at SS by 37.6 ps and
+hold at FF by 7.1 ps in sign-off's timing. Its worst setup path runs from the
+read data of ``u_engine_3``'s transition bank (``rd_out[42]``) to
+``value[4]`` in ``g_engine.u_verdict``. SLVT cells took 7.02% of the cells,
+against 1.96% at 937.5 MHz, and hold cells 2.74% of the cell area. The tree
+came out later than at 937.5 MHz. The mean insertion at SS rose from
+324.1 ps to 337.7 ps, still inside its window, but the latest ``clk_core``
+sink (``near_base_q[1][2]`` in ``u_intake``) arrives at 356.4 ps, 6.4 ps over
+the 350 ps ceiling, so the project's clock check fails in functional mode at
+SS (run record *First layout of the speed grade*).
+
+Port references by corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the register whose clock arrival is nearest the
+mean. Sign-off times one corner in a session and takes that register at each
+corner. A flow session that holds the slow and the fast corner together takes
+the register nearest the mean over both, so the flow's port paths and
+sign-off's counted from different registers. In the 937.5 MHz database the
+flow's hold slack and sign-off's differed by a few picoseconds, and its scan
+inputs carry a delay cell each (see `Hold repair`_).
+
+The grade's functional constraints take each reference from
+``port_reference`` (``flow/common/port_reference.tcl``) where the flow
+defines it. The latest delays count from the slow corner's register nearest
+the mean and the earliest from the fast corner's, so that setup at SS and
+hold at FF count from the same registers as in sign-off. A session of one
+corner takes that corner's register for both. The register is picked when
+the constraints are read, and before the wires are estimated the tree's
+arrivals rank other registers nearest the mean than the extracted ones do.
+The clock-tree and routing stages therefore read the constraints again after
+each estimate or extraction of the wires. The grade's scan inputs carry no
+delay cell.
+
+Netlist of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade is built from the eight-engine netlist, synthesized against the
+937.5 MHz functional constraints, which the make variable ``SYNTH_SDC``
+names. Its ``1_synth.v`` is byte for byte the derivative's. A trial synthesis
+against the 914.286 ps constraints gave 74,403 cells against 74,238, and
+through the same flow a routed worst setup slack of +13.5 ps in the flow's
+own timing against +34.3 ps with the eight-engine netlist (run record *First
+layout of the speed grade*), so the netlist is kept.
+
+Power and drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' stated power is dynamic at 937.5 MHz, so the drop analysis scales
+it with the clock: 4.67 mW for each 256x128 macro and 1.75 mW for each
+256x32 macro, 16 x 4.67 + 8 x 1.75 = 88.7 mW against 76 mW. The grid of
+`Power grid and macro power`_ is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Estimate
+     - 937.5 MHz database
+     - Speed grade, first layout
+   * - Macro power for the drop analysis
+     - 76 mW
+     - 88.7 mW
+   * - Power on the workload, TT
+     - 163.7 mW
+     - 175.9 mW, cells at 937.5 MHz activity
+   * - Static drop, VDD and VSS
+     - 1.46% and 1.51%
+     - not analysed
+
+The 175.9 mW holds the scaled macro power, but the testbench ran the workload
+at the 937.5 MHz period, so the cells' share is that of the slower clock.
+Sign-off's power check failed on that period, and its drop analysis did not
+run (run record *First layout of the speed grade*). The 937.5 MHz figures
+come from run record *Release 1.1 sign-off of the three databases*. Scaled
+with the clock, the cells' dynamic power rises by about a sixth, which puts
+the whole block near 190 mW and the drop near 1.8%, inside the 3% limit. Every
+figure of this table is an estimate, because the macros have only a typical
+model.
