@@ -163,6 +163,17 @@ for {set step 0} {$step < 10} {incr step} {
   estimate_parasitics -placement
 }
 
+# Find the latest clock arrival over the register clock pins of one clock
+proc latest_arrival {clock} {
+  set latest 0.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin is_register_clock] && [get_full_name [get_property $pin clocks]] eq $clock} {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+
 # Pad the trunk up to the neighbours' insertion
 # The parser and the action stage are built to 350 ps, so the mean at the slow corner is brought near the
 # middle of its window, leaving room under the ceiling for the spread of the leaves.
@@ -176,5 +187,25 @@ for {set step 0} {$step < 12} {incr step} {
   insert_buffer -buffer_cell $::trunk_pad_cell -net [$root_net getName] \
     -buffer_name trunk_pad_$step -net_name trunk_pad_net_$step
   estimate_parasitics -placement
+
+  # Take the pad off again where it takes the latest register past the ceiling
+  # A pad adds 7 to 16 ps, so the one that reaches the mean's window can leave the leaves' late end over 350 ps.
+  if {$::insertion_ceiling ne "" && [latest_arrival clk_core] > $::insertion_ceiling} {
+    set pad [[lindex [$root_net getITerms] 0] getInst]
+    set pad_net [[$pad findITerm Y] getNet]
+    foreach load [$pad_net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $root_net
+      }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    estimate_parasitics -placement
+    puts [format "clock: pad %d taken off, it took the latest register past %.1f ps" $step $::insertion_ceiling]
+    puts [format "clock: core registers arrive at %.1f ps on average, the latest at %.1f ps" \
+      [mean_arrival clk_core] [latest_arrival clk_core]]
+    break
+  }
 }
 detailed_placement

@@ -53,6 +53,9 @@ set pin_table doc/pin_order.rst
 # Each pad on the trunk adds about 24 ps at the slow corner.
 set trunk_pad_cell BUFx4_ASAP7_75t_L
 
+# Latest register arrival at the slow corner that a trunk pad may reach, in ps, none where unbounded
+set insertion_ceiling ""
+
 # Pick the port reference registers again once the wires are estimated, where the constraints ask for them
 set port_references_with_wires 0
 

@@ -8,6 +8,12 @@ set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "bui
 set func_sdc constraints/rsv_slice8_g1094.func.sdc
 set shift_sdc constraints/rsv_slice8_g1094.shift.sdc
 
+# Clock tree
+# The grade's tree spreads its leaves up to 19 ps past the mean at SS, and a 16 ps trunk pad took the latest
+# register to 356.4 ps after routing, so a pad that takes the latest register past 344 ps in the estimate is
+# taken off again.
+set insertion_ceiling 344
+
 # Routing
 # The port budgets now take the slow corner's reference register for setup and the fast corner's for hold, as
 # sign-off does, so the scan inputs start without a delay cell.
