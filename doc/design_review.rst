@@ -24,8 +24,8 @@ sign-off of the three databases (run record *Release 1.1 sign-off of the
 three databases*), in which all twelve runs passed on the RTL and, from
 random start states, on the synthesized and the final netlists of both
 levels. The testbench figures are the six-engine slice's. The states of G1 to
-G3 are those of the grade's first layout (run record *First layout of the
-speed grade*). Runs of the layout flow are cited by the title of their run
+G3 are those of the grade's database (run record *First layout of the speed
+grade*, whose second layout it is). Runs of the layout flow are cited by the title of their run
 record.
 
 .. list-table::
@@ -315,7 +315,7 @@ record.
        endpoints by class of the 937.5 MHz database at the grade's
        constraints, none of them on a port path (run record *The 937.5 MHz
        database at the grade's constraints*). Met in run record *First
-       layout of the speed grade* (setup +37.6 ps at SS, hold +7.1 ps at FF)
+       layout of the speed grade* (setup +26.2 ps at SS, hold +1.0 ps at FF)
    * - G2
      - With the latest sink at 341.5 ps and the mean at 324.1 ps at SS, a
        verdict output register pulled 50 ps early to 274 ps keeps every sink
@@ -324,11 +324,11 @@ record.
        30 ps of the mean, so its clocks check fails.
      - Moderate
      - Useful skew is allowed only on registers off the port paths, so port
-       registers keep their place in the tree. The grade uses no useful skew
-       at all.
+       registers keep their place in the tree. The grade's flow adds no useful
+       skew of its own.
      - Sign-off's clocks check of the grade at every corner. Met in run
-       record *First layout of the speed grade* (port registers at most 17.2 ps
-       from the mean at SS against 45.7 ps)
+       record *First layout of the speed grade* (port registers at most 19.2 ps
+       from the mean against 45.7 ps)
    * - G3
      - The grade's only outline item was the die-area goal, so a database
        with another core shape of equal area, or with pins moved by the pin
@@ -342,5 +342,5 @@ record.
      - Sign-off's frozen check of the grade, and ``scripts/compare_lef.tcl``
        in ``make grade``, which fails on a copy of the grade's LEF with one
        pin moved. Met in run record *First layout of the speed grade*
-       (no change in ports, pins, pin order or outline, and the grade's LEF
-       identical to the 937.5 MHz one)
+       (no change in ports, pins, pin order or outline in the first layout,
+       and the LEF of both layouts identical to the 937.5 MHz one)

@@ -1,6 +1,82 @@
 Heron-RSV verifier slice: release notes
 =======================================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the speed grade of the eight-engine derivative: the same block, ``rsv_slice8``, closed at
+1093.75 MHz as a second database that chip integration can drop in for the 937.5 MHz one. The base, its ECO
+database and the 937.5 MHz derivative rebuild byte for byte as in release 1.1 and are signed off again.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+* The speed grade: ``clk_core`` at 914.286 ps and ``clk_lite`` at 1,828.572 ps, with the hand-off sheet's
+  port budgets unchanged, so the block takes the whole 152.4 ps cut in the period. It shares the
+  derivative's RTL, netlist (byte for byte), macros, outline, pins and pin order, which its sign-off
+  configuration freezes against the 937.5 MHz routed DEF, and its LEF equals the 937.5 MHz one.
+* The grade's flow takes the port budgets' reference register corner by corner once the wires are
+  estimated, as sign-off does, and its scan inputs carry no delay cell. Its trunk padding stops below a
+  ceiling on the latest register.
+* The derivative's die-area goal is now a locked limit.
+* New reports: the endpoint-by-endpoint comparison of the flow's timing with sign-off's
+  (``scripts/flow_slack.tcl``, ``scripts/compare_slack.py``), failing endpoints by path class
+  (``scripts/slack_classes.py``), placed cells by the step that added them (``scripts/cell_kinds.py``), and
+  the leakage that SLVT cells add (``scripts/slvt_leakage.py``).
+* CI also runs the grade's lock and design checks, its flow through global placement, the floorplan check
+  and the early sign-off.
+
+Speed grade figures
+~~~~~~~~~~~~~~~~~~~
+
+The figures come from run record *First layout of the speed grade* (commit ``d8bf7fe``). The release
+sign-off of every database is recorded in its own run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Derivative, 937.5 MHz
+     - Speed grade, 1093.75 MHz
+   * - Setup slack at SS
+     - +110.3 ps
+     - +26.2 ps
+   * - Hold slack at FF (10 ps uncertainty)
+     - +4.2 ps
+     - +1.0 ps
+   * - Worst slew at SS (limit 100 ps)
+     - 96.2 ps
+     - 90.8 ps
+   * - ``clk_core`` mean and latest sink at SS
+     - 324.1 and 341.5 ps
+     - 323.6 and 345.0 ps
+   * - SLVT share of cells
+     - 1.96%
+     - 5.53%
+   * - Hold cells, share of cell area
+     - 2.26%
+     - 2.61%
+   * - Placed cells
+     - 109,855
+     - 112,772
+   * - Power on the workload, TT (estimate)
+     - 163.7 mW
+     - 189.8 mW
+   * - Static drop (estimate)
+     - 1.46% VDD, 1.51% VSS
+     - 1.66% VDD, 1.66% VSS
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of release 1.1 stand. The grade adds these:
+
+* Its hold margin on the scan inputs is thin (+1.0 ps at FF on ``scan_in[11]`` in shift mode).
+* Its macro power for the drop analysis is the stated power scaled with the clock (4.67 and 1.75 mW).
+* Its flat SDC views name one reference register per clock, the one that sign-off's session of the slow
+  corner picks.
+
 Release 1.1
 -----------
 

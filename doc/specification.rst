@@ -1524,7 +1524,8 @@ each corner (310 to 350 ps at SS, see `Clock tree`_), and the skew over every
 sink of one clock in each mode and corner must stay within 80 ps. Sign-off
 also holds every register on a port path within 5% of the period (45.7 ps) or
 30 ps of the mean arrival at every corner. Useful skew may therefore be used
-only on registers off the port paths. The grade uses none.
+only on registers off the port paths. The grade's flow adds none of its
+own, and its tree is built and balanced as at 937.5 MHz.
 
 Port budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1632,17 +1633,18 @@ the grade's constraints*).
      - 0
      -
 
-The first layout of the grade, built by the derivative's flow with the port
+The grade's first layout, built by the derivative's flow with the port
 references of `Port references by corner`_, met setup at SS by 37.6 ps and
-hold at FF by 7.1 ps in sign-off's timing. Its worst setup path runs from the
-read data of ``u_engine_3``'s transition bank (``rd_out[42]``) to
-``value[4]`` in ``g_engine.u_verdict``. SLVT cells took 7.02% of the cells,
-against 1.96% at 937.5 MHz, and hold cells 2.74% of the cell area. The tree
-came out later than at 937.5 MHz. The mean insertion at SS rose from
-324.1 ps to 337.7 ps, still inside its window, but the latest ``clk_core``
-sink (``near_base_q[1][2]`` in ``u_intake``) arrives at 356.4 ps, 6.4 ps over
-the 350 ps ceiling, so the project's clock check fails in functional mode at
-SS (run record *First layout of the speed grade*).
+hold at FF by 7.1 ps in sign-off's timing, but its latest ``clk_core``
+register arrived at 356.4 ps at SS, over the 350 ps ceiling. The trunk
+padding now takes a pad off again where it takes the latest register past
+344 ps in the placement estimate. The second layout, the grade's database,
+meets setup at SS by 26.2 ps (from ``u_intake``'s descriptor base registers
+to ``near_base_q``) and hold at FF by 1.0 ps (``scan_in[11]`` into its
+chain's first flop, in shift mode), with a ``clk_core`` mean of 323.6 ps and
+the latest register at 345.0 ps at SS. SLVT cells take 5.53% of the cells,
+against 1.96% at 937.5 MHz, and hold cells 2.61% of the cell area (run
+record *First layout of the speed grade*).
 
 Port references by corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1692,23 +1694,24 @@ it with the clock: 4.67 mW for each 256x128 macro and 1.75 mW for each
 
    * - Estimate
      - 937.5 MHz database
-     - Speed grade, first layout
+     - Speed grade
    * - Macro power for the drop analysis
      - 76 mW
      - 88.7 mW
    * - Power on the workload, TT
      - 163.7 mW
-     - 175.9 mW, cells at 937.5 MHz activity
+     - 189.8 mW
+   * - Leakage that SLVT cells add, TT
+     - 33.1 uW
+     - 84.8 uW
    * - Static drop, VDD and VSS
      - 1.46% and 1.51%
-     - not analysed
+     - 1.66% and 1.66%
 
-The 175.9 mW holds the scaled macro power, but the testbench ran the workload
-at the 937.5 MHz period, so the cells' share is that of the slower clock.
-Sign-off's power check failed on that period, and its drop analysis did not
-run (run record *First layout of the speed grade*). The 937.5 MHz figures
-come from run record *Release 1.1 sign-off of the three databases*. Scaled
-with the clock, the cells' dynamic power rises by about a sixth, which puts
-the whole block near 190 mW and the drop near 1.8%, inside the 3% limit. Every
-figure of this table is an estimate, because the macros have only a typical
-model.
+The workload runs at the grade's period (``+period_ns=0.914286``), so the
+cells' power is counted at 1093.75 MHz. The grade's figures come from run
+record *First layout of the speed grade* and the 937.5 MHz ones from run
+record *Release 1.1 sign-off of the three databases*. The SLVT leakage is
+the difference from the same cells in LVT (``scripts/slvt_leakage.py``).
+Every figure of this table is an estimate, because the macros have only a
+typical model.

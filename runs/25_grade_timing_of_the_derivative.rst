@@ -1,5 +1,5 @@
-Speed grade: the 937.5 MHz database at the grade's constraints
-==============================================================
+The 937.5 MHz database at the grade's constraints
+==================================================
 
 Before any layout work, the routed eight-engine database of release 1.1 (``build/flow8``, unchanged) was timed
 by sign-off's timing group under the grade's configuration, with the build folder pointed at it
