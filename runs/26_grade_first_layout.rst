@@ -90,6 +90,18 @@ The thin hold margin on ``scan_in[11]`` is the detailed routes' doing: the repai
 its 8 ps margin, and the detailed routes took 6 ps of it in the flow's timing as in sign-off's, with the reference
 register picked as sign-off picks it. It is met, so the scan inputs keep no delay cell.
 
+Flow against sign-off
+---------------------
+
+``scripts/flow_slack.tcl`` timed the grade's database as its route stage does (both corners, the constraints read
+again after extraction) and ``scripts/compare_slack.py`` joined it with sign-off's tables of the second layout. The
+reference registers of the flow lie within 0.9 ps of sign-off's at both corners. On sign-off's 200 worst hold
+endpoints at FF, the flow reads a median of +0.5 ps above sign-off (-0.3 to +3.8 ps on registers, ports and scan
+inputs, up to +8.3 ps at macro pins, whose pin capacitance only sign-off's extraction counts). On the 200 worst
+setup endpoints at SS, it reads register paths 12.0 ps low on average and macro paths 3.2 ps high. In the 937.5 MHz
+database the worst hold on an input port read +9.8 ps in the flow against +4.7 ps in sign-off, because the flow's
+reference register arrived 7.1 ps late at FF (run record *Flow and sign-off timing on the eight-engine database*).
+
 Placed cells by kind
 --------------------
 
