@@ -24,8 +24,9 @@ sign-off of the three databases (run record *Release 1.1 sign-off of the
 three databases*), in which all twelve runs passed on the RTL and, from
 random start states, on the synthesized and the final netlists of both
 levels. The testbench figures are the six-engine slice's. The states of G1 to
-G3 are those of the grade's database (run record *First layout of the speed
-grade*, whose second layout it is). Runs of the layout flow are cited by the title of their run
+G3 are those of the release sign-off of the four databases (run record
+*Release 1.2 sign-off of the four databases*), which gave the grade's figures
+of run record *First layout of the speed grade* again. Runs of the layout flow are cited by the title of their run
 record.
 
 .. list-table::
@@ -342,5 +343,5 @@ record.
      - Sign-off's frozen check of the grade, and ``scripts/compare_lef.tcl``
        in ``make grade``, which fails on a copy of the grade's LEF with one
        pin moved. Met in run record *First layout of the speed grade*
-       (no change in ports, pins, pin order or outline in the first layout,
-       and the LEF of both layouts identical to the 937.5 MHz one)
+       (no change in ports, pins, pin order or outline in the release run,
+       and the LEF identical to the 937.5 MHz one)

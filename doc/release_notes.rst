@@ -4,9 +4,10 @@ Heron-RSV verifier slice: release notes
 Release 1.2
 -----------
 
-Release 1.2 adds the speed grade of the eight-engine derivative: the same block, ``rsv_slice8``, closed at
-1093.75 MHz as a second database that chip integration can drop in for the 937.5 MHz one. The base, its ECO
-database and the 937.5 MHz derivative rebuild byte for byte as in release 1.1 and are signed off again.
+Release 1.2 is commit ``6de5a2a``. It adds the speed grade of the eight-engine derivative: the same block,
+``rsv_slice8``, closed at 1093.75 MHz as a second database that chip integration can drop in for the
+937.5 MHz one. The base, its ECO database and the 937.5 MHz derivative rebuild byte for byte as in release
+1.1 and are signed off again.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -26,11 +27,22 @@ Changes since 1.1
 * CI also runs the grade's lock and design checks, its flow through global placement, the floorplan check
   and the early sign-off.
 
+Sign-off state
+~~~~~~~~~~~~~~
+
+From a clean checkout of the release commit, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` rebuilt the
+four databases and ran the sign-off of each with the release bars, followed by the project's own checks.
+The disk filled during the ECO's run, after the base had passed, and the make's three remaining sign-off
+targets then ran in the same checkout. ``signoff run --release`` then ran once more on each configuration
+(run record *Release 1.2 sign-off of the four databases*). All four end in SIGNOFF PASS with nothing listed
+as pending, and every project check passes on each. The base, the ECO database and the derivative are byte
+for byte those of release 1.1.
+
 Speed grade figures
 ~~~~~~~~~~~~~~~~~~~
 
-The figures come from run record *First layout of the speed grade* (commit ``d8bf7fe``). The release
-sign-off of every database is recorded in its own run record.
+The figures come from the release sign-off (run record *Release 1.2 sign-off of the four databases*), and
+are those of the development runs (run record *First layout of the speed grade*).
 
 .. list-table::
    :header-rows: 1

@@ -25,3 +25,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 24_flow_signoff_comparison,2026-12-25,2afb962,analysis,110.3,0.0,4.2,0,0,16890,109855,937.5 MHz derivative: flow and sign-off slack joined endpoint by endpoint; port reference register picked before extraction is 10.1 ps late at SS and 7.1 ps at FF; macro pin capacitance only in sign-off's extraction; placed cells counted by kind
 25_grade_timing_of_the_derivative,2026-12-25,f9e469e,sign-off timing,-42.1,-4932,4.2,,,16890,109855,937.5 MHz database at the grade's 914.286 ps constraints; 370 of 45092 endpoints miss at SS; macro outputs 158 dispatch and intake 182 collector 27 walk recurrence 2; no port path misses
 26_grade_first_layout,2026-12-25,d8bf7fe,sign-off groups,26.2,0.0,1.0,0,,16884,112772,speed grade rsv_slice8_g1094 from the eight-engine netlist; port references by corner; first layout +37.6/+7.1 ps but latest clk_core sink 356.4 ps; trunk pad ceiling 344 ps; second layout mean 323.6 latest 345.0 ps; SLVT 5.53%; hold cells 2.61%; 189.8 mW
+27_release_1_2_signoff,2026-12-26,6de5a2a,sign-off,26.2,0.0,1.0,0,0,16884,112772,release 1.2 from a clean checkout: make signoff with the release bars on the four databases all SIGNOFF PASS (ECO derivative and grade targets rerun after a full disk); base +133.6 / +9.2 ps; ECO +134.4 / +8.4 ps; derivative +110.3 / +4.2 ps; grade +26.2 / +1.0 ps at 914.286 ps; every own check passes
