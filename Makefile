@@ -8,7 +8,8 @@
 #   3_place.odb, .def, .v           detailed placement
 #   4_cts, 5_route, 6_final         clock tree, routing and final database (flow/back_end.mk)
 # DESIGN=rsv_slice8 builds the eight-engine derivative in build/flow8 with the same targets, and
-# DESIGN=rsv_slice8_g1094 its 1093.75 MHz speed grade in build/flow8g.
+# DESIGN=rsv_slice8_g1094 its 1093.75 MHz speed grade in build/flow8g, and DESIGN=rsv_slice8_a1 its metal stepping A1
+# in build/flow8a1, from the frozen sources patched in build/flow8a1/src.
 DESIGN ?= rsv_slice
 ifeq ($(DESIGN),rsv_slice)
 FLOW_DIR := build/flow
@@ -30,12 +31,25 @@ FLOW_SETUP := flow/rsv_slice8_g1094/setup.tcl
 LAYOUT_SETTINGS = flow/rsv_slice8_g1094/setup.tcl flow/rsv_slice8/setup.tcl flow/rsv_slice/setup.tcl flow/common/procs.tcl \
 	flow/common/port_reference.tcl \
 	$(LAYOUT_TOOL_FILES)
+else ifeq ($(DESIGN),rsv_slice8_a1)
+FLOW_DIR := build/flow8a1
+NUM_ENGINES :=
+DESIGN_TOP := rsv_slice8
+RTL_FILES = $(addprefix $(FLOW_DIR)/src/,rtl/rsv_pkg.sv $(filter-out rtl/rsv_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+FUNC_SDC := constraints/rsv_slice8.func.sdc
+SHIFT_SDC := constraints/rsv_slice8.shift.sdc
+SYNTH_SDC := constraints/rsv_slice8.func.sdc
+PIN_ORDER := flow/rsv_slice8/pin_order.txt
+PIN_TABLE := doc/pin_order_rsv_slice8.rst
+FLOW_SETUP := flow/rsv_slice8_a1/setup.tcl
+LAYOUT_SETTINGS = flow/rsv_slice8_a1/setup.tcl flow/rsv_slice8/setup.tcl flow/rsv_slice/setup.tcl flow/common/procs.tcl \
+	$(LAYOUT_TOOL_FILES)
 else
-$(error DESIGN is rsv_slice, rsv_slice8 or rsv_slice8_g1094, not $(DESIGN))
+$(error DESIGN is rsv_slice, rsv_slice8, rsv_slice8_g1094 or rsv_slice8_a1, not $(DESIGN))
 endif
 export FLOW_DIR FLOW_SETUP
-FUNC_SDC := constraints/$(DESIGN).func.sdc
-SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+FUNC_SDC ?= constraints/$(DESIGN).func.sdc
+SHIFT_SDC ?= constraints/$(DESIGN).shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 IMAGE_PNG := doc/images/$(if $(filter rsv_slice,$(DESIGN)),layout.png,layout_$(DESIGN).png)
 
@@ -45,15 +59,15 @@ DESIGN_TOP := rsv_slice8
 SYNTH_SDC := constraints/rsv_slice8.func.sdc
 PIN_ORDER := flow/rsv_slice8/pin_order.txt
 PIN_TABLE := doc/pin_order_rsv_slice8.rst
-else
+else ifneq ($(DESIGN),rsv_slice8_a1)
 DESIGN_TOP := $(DESIGN)
 SYNTH_SDC := $(FUNC_SDC)
 PIN_ORDER := flow/$(DESIGN)/pin_order.txt
 PIN_TABLE := doc/$(if $(filter rsv_slice,$(DESIGN)),pin_order.rst,pin_order_$(DESIGN).rst)
 endif
 VIEW_CELL := $(DESIGN_TOP)
-.PHONY: bench-compare derivative grade derive-pin-order all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
-all: gds views eco-gds eco-views derivative grade
+.PHONY: bench-compare derivative grade stepping derive-pin-order all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
+all: gds views eco-gds eco-views derivative grade stepping
 
 # Build the eight-engine derivative and its views
 derivative:
@@ -62,6 +76,10 @@ derivative:
 # Build the speed grade and its views
 grade:
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 gds views
+
+# Build the metal stepping A1, its reference synthesis and its views
+stepping:
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 synth gds views
 
 include tools/tools.mk
 
@@ -98,7 +116,7 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 # Place globally and stitch scan
 $(FLOW_DIR)/global.hash: $(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/common/global_place.tcl \
-		flow/common/scan.tcl FORCE
+		flow/common/scan.tcl flow/common/spares.tcl FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/3_1_global.odb: $(FLOW_DIR)/global.hash
@@ -174,6 +192,7 @@ CI_GROUPS_rsv_slice := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mu
 CI_GROUPS_rsv_slice8 := lock$(comma)design$(comma)bench
 # The speed grade runs the eight-engine bench, which CI already runs for the derivative
 CI_GROUPS_rsv_slice8_g1094 := lock$(comma)design
+CI_GROUPS_rsv_slice8_a1 := lock$(comma)design$(comma)bench
 CI_GROUPS := $(CI_GROUPS_$(DESIGN))
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) --out build/signoff_ci_$(DESIGN)
@@ -196,8 +215,11 @@ ci:
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 ci-flow
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 check-floorplan
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 early
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 stepping-sources
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 ci-signoff
 
 clean-flow:
 	rm -rf $(FLOW_DIR) build/equiv build/signoff_early_$(DESIGN)
 
+-include flow/stepping.mk
 -include flow/back_end.mk

@@ -14,7 +14,7 @@ LEF_FILES = $(shell echo 'source flow/rsv_slice/setup.tcl; puts [concat $$tech_l
 # The layout command with the ECO's folder as its build folder
 ECO_LAYOUT_RUN = $(subst FLOW_BUILD=$(FLOW_DIR),FLOW_BUILD=$(ECO_DIR),$(LAYOUT_RUN))
 
-.PHONY: cts route final gds views eco-views signoff signoff-base signoff-eco signoff-derivative signoff-grade signoff-record own-checks eco eco-gds tool-commands
+.PHONY: cts route hold final gds views eco-views signoff signoff-base signoff-eco signoff-derivative signoff-grade signoff-stepping signoff-record own-checks eco eco-gds tool-commands
 
 # Stop with a clear message where the tool commands are missing
 tool-commands:
@@ -43,13 +43,66 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.hash | tool-commands
 
 route: $(FLOW_DIR)/5_route.odb
 
+# Hold after detailed routing, in the eight-engine databases
+# The functional mode goes first, then the shift mode, each timed at both corners and repaired to the margin
+# of the repair on the global routes.
+ROUTED_STAGE := $(if $(filter rsv_slice8 rsv_slice8_g1094,$(DESIGN)),5_3_hold,5_route)
+
+$(FLOW_DIR)/hold.hash: $(FLOW_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/common/hold_restore.tcl FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/5_3_hold.odb: $(FLOW_DIR)/hold.hash | tool-commands
+	@echo "hold: running, logs in $(FLOW_DIR)/5_2_hold.log and 5_3_hold.log"
+	@HOLD_MODE=func HOLD_START=5_route HOLD_STAGE=5_2_hold $(LAYOUT_RUN) flow/common/hold_restore.tcl \
+		> $(FLOW_DIR)/5_2_hold.log 2>&1 || { tail -20 $(FLOW_DIR)/5_2_hold.log; exit 1; }
+	@HOLD_MODE=shift HOLD_START=5_2_hold HOLD_STAGE=5_3_hold $(LAYOUT_RUN) flow/common/hold_restore.tcl \
+		> $(FLOW_DIR)/5_3_hold.log 2>&1 || { tail -20 $(FLOW_DIR)/5_3_hold.log; exit 1; }
+	@grep -h -E "^hold:|worst slack max" $(FLOW_DIR)/5_2_hold.log $(FLOW_DIR)/5_3_hold.log
+
+hold: $(FLOW_DIR)/5_3_hold.odb
+
 # Final database and netlist
-$(FLOW_DIR)/final.hash: $(FLOW_DIR)/5_route.odb $(LAYOUT_SETTINGS) flow/common/finish.tcl FORCE
+ifeq ($(DESIGN),rsv_slice8_a1)
+
+# Metal stepping A1 from the routed A0 database
+# The change is made on spare cells by query, the changed nets are routed in a session in which every other
+# net is special wiring, and their wiring is spliced into the patched DEF.
+A0_DIR := build/flow8
+TECH_LEF = $(shell echo 'source flow/rsv_slice/setup.tcl; puts $$tech_lef' | tclsh)
+
+$(A0_DIR)/6_final.def $(A0_DIR)/6_final.v:
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8 final
+
+$(FLOW_DIR)/stepping.hash: $(A0_DIR)/6_final.def $(A0_DIR)/6_final.v $(LAYOUT_SETTINGS) flow/rsv_slice8_a1/word_decode.py \
+		flow/rsv_slice8_a1/eco.tcl flow/rsv_slice8_a1/def_wiring.py flow/rsv_slice8_a1/route_change.tcl \
+		flow/rsv_slice8_a1/finish.tcl FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stepping.hash | tool-commands
+	@echo "stepping: ID change on the spares of $(A0_DIR), logs in $(FLOW_DIR)"
+	@python3 flow/rsv_slice8_a1/word_decode.py $(A0_DIR)/6_final.v $(FLOW_DIR)/eco_nets.tcl
+	@$(LAYOUT_RUN) flow/rsv_slice8_a1/eco.tcl > $(FLOW_DIR)/5_1_patch.log 2>&1 || { tail -20 $(FLOW_DIR)/5_1_patch.log; exit 1; }
+	@grep "^eco:" $(FLOW_DIR)/5_1_patch.log
+	@python3 flow/rsv_slice8_a1/def_wiring.py hold $(FLOW_DIR)/5_1_patch.def $(FLOW_DIR)/eco_nets_changed.txt $(TECH_LEF) \
+		$(FLOW_DIR)/5_2_held.def
+	@$(LAYOUT_RUN) flow/rsv_slice8_a1/route_change.tcl > $(FLOW_DIR)/5_3_change.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/5_3_change.log; exit 1; }
+	@grep -E "^route_change:|Number of violations" $(FLOW_DIR)/5_3_change.log | tail -3
+	@python3 flow/rsv_slice8_a1/def_wiring.py splice $(FLOW_DIR)/5_1_patch.def $(FLOW_DIR)/5_3_change.def \
+		$(FLOW_DIR)/eco_nets_changed.txt $(A0_DIR)/6_final.def $(FLOW_DIR)/5_4_spliced.def \
+		"$$(echo 'source $(FLOW_SETUP); puts $$held_layers' | tclsh)" | tee $(FLOW_DIR)/5_4_splice.log
+	@$(LAYOUT_RUN) flow/rsv_slice8_a1/finish.tcl > $(FLOW_DIR)/6_final.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final.log; exit 1; }
+	@grep "^finish:" $(FLOW_DIR)/6_final.log
+
+else
+$(FLOW_DIR)/final.hash: $(FLOW_DIR)/$(ROUTED_STAGE).odb $(LAYOUT_SETTINGS) flow/common/finish.tcl FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.hash | tool-commands
-	@$(LAYOUT_RUN) flow/common/finish.tcl > $(FLOW_DIR)/6_final.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final.log; exit 1; }
+	@ROUTED_STAGE=$(ROUTED_STAGE) $(LAYOUT_RUN) flow/common/finish.tcl > $(FLOW_DIR)/6_final.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/6_final.log; exit 1; }
 	@grep "^finish:" $(FLOW_DIR)/6_final.log
+endif
 
 final: $(FLOW_DIR)/6_final.odb
 
@@ -102,8 +155,8 @@ $(FLOW_DIR)/views.hash: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR
 		scripts/view_names.py FORCE
 	$(call stamp)
 
-# The speed grade's abstract must keep the 937.5 MHz database's pins and outline
-DROP_IN_LEF := $(if $(filter rsv_slice8_g1094,$(DESIGN)),build/flow8/views/rsv_slice8.lef)
+# The speed grade's and A1's abstracts must keep the 937.5 MHz database's pins and outline
+DROP_IN_LEF := $(if $(filter rsv_slice8_g1094 rsv_slice8_a1,$(DESIGN)),build/flow8/views/rsv_slice8.lef)
 
 $(FLOW_DIR)/views/$(VIEW_CELL).sha256: $(FLOW_DIR)/views.hash $(DROP_IN_LEF) | tool-commands
 	$(call write_views,$(FLOW_DIR),$(FUNC_SDC),$(SHIFT_SDC),LAYOUT_RUN)
@@ -159,11 +212,13 @@ eco-views: $(ECO_DIR)/views/rsv_slice.sha256
 signoff: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
 	@$(MAKE) --no-print-directory DESIGN=rsv_slice8 gds
 	@$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 gds
+	@$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 synth gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 signoff-derivative || status=1; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 signoff-grade || status=1; \
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 signoff-stepping || status=1; \
 	exit $$status
 
 signoff-base: $(FLOW_DIR)/6_final.gds
@@ -183,14 +238,25 @@ signoff-derivative: $(FLOW_DIR)/6_final.gds
 	@echo "signoff: eight-engine derivative, log in build/signoff_rsv_slice8.log"
 	@signoff run signoff/rsv_slice8.toml $(SIGNOFF_FLAGS) > build/signoff_rsv_slice8.log 2>&1; status=$$?; \
 	tail -40 build/signoff_rsv_slice8.log; \
-	$(MAKE) --no-print-directory own-checks DESIGN_DIR=$(FLOW_DIR) CHECK_DIR=build/checks8 HOLD_LISTS="cts route" || status=1; \
+	$(MAKE) --no-print-directory own-checks DESIGN_DIR=$(FLOW_DIR) CHECK_DIR=build/checks8 HOLD_LISTS="cts route 5_2_hold 5_3_hold" \
+		|| status=1; \
 	exit $$status
 
 signoff-grade: $(FLOW_DIR)/6_final.gds
 	@echo "signoff: speed grade, log in build/signoff_rsv_slice8_g1094.log"
 	@signoff run signoff/rsv_slice8_g1094.toml $(SIGNOFF_FLAGS) > build/signoff_rsv_slice8_g1094.log 2>&1; status=$$?; \
 	tail -40 build/signoff_rsv_slice8_g1094.log; \
-	$(MAKE) --no-print-directory own-checks DESIGN_DIR=$(FLOW_DIR) CHECK_DIR=build/checks8g HOLD_LISTS="cts route" || status=1; \
+	$(MAKE) --no-print-directory own-checks DESIGN_DIR=$(FLOW_DIR) CHECK_DIR=build/checks8g HOLD_LISTS="cts route 5_2_hold 5_3_hold" \
+		|| status=1; \
+	exit $$status
+
+# A1 takes A0's placement, chains and hold lists for the project's checks, and keeps its spare count
+signoff-stepping: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/1_synth.v
+	@echo "signoff: metal stepping A1, log in build/signoff_rsv_slice8_a1.log"
+	@signoff run signoff/rsv_slice8_a1.toml $(SIGNOFF_FLAGS) > build/signoff_rsv_slice8_a1.log 2>&1; status=$$?; \
+	tail -40 build/signoff_rsv_slice8_a1.log; \
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8 own-checks DESIGN_DIR=$(FLOW_DIR) CHECK_DIR=build/checks8a1 \
+		HOLD_LISTS="cts route 5_2_hold 5_3_hold" SPARE_CHECK= || status=1; \
 	exit $$status
 
 # Sign-off of the base with its figures recorded in runs/signoff.csv
@@ -198,6 +264,8 @@ signoff-record: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/rsv_slice.toml --record
 
 # The project's own sign-off scripts on one database
+# The eight-engine databases also hold their spare cells to the reach of the flow's settings.
+SPARE_CHECK ?= $(if $(filter rsv_slice8 rsv_slice8_g1094,$(DESIGN)),1)
 own-checks: | tool-commands
 	@mkdir -p $(CHECK_DIR)
 	@failed=""; \
@@ -225,6 +293,11 @@ own-checks: | tool-commands
 		openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_final.log 2>&1 \
 		|| failed="$$failed check_floorplan_final"; \
 	grep -E "^check_floorplan: (reading|PASS|FAIL|MISS|[0-9]+ signal pins)" $(CHECK_DIR)/floorplan_final.log; \
+	if [ -n "$(SPARE_CHECK)" ]; then \
+		python3 scripts/spare_check.py $(DESIGN_DIR)/6_final.def $(FLOW_SETUP) > $(CHECK_DIR)/spare_check.log 2>&1 \
+			|| failed="$$failed spare_check"; \
+		grep -E "^spare_check: (PASS|FAIL|nearest|spare cells by)" $(CHECK_DIR)/spare_check.log; \
+	fi; \
 	if [ -n "$(ECO_CHECK)" ]; then \
 		tclsh scripts/eco_count.tcl $(FLOW_DIR)/6_final.def $(DESIGN_DIR)/6_final.def || failed="$$failed eco_count"; \
 	fi; \

@@ -3,7 +3,8 @@
 source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
 source flow/common/procs.tcl
 set_thread_count 4
-read_db $::build_dir/5_route.odb
+set routed_stage [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_route"}]
+read_db $::build_dir/$routed_stage.odb
 
 # Close any gap left in the rows
 # Routing filled the rows with decap cells already, and decap cells placed now could break spacing to the wires.

@@ -15,6 +15,13 @@ set_dont_use $dont_use_cells
 # Place for timing, with ideal clocks
 global_placement -timing_driven -density $place_density {*}$::place_options
 
+# Add the spare clusters
+# Their flops go in ahead of the stitching, so that they join the chains like any register.
+if {$::spare_radius ne ""} {
+    source flow/common/spares.tcl
+    place_spare_clusters $::spare_radius $::spare_cover $::spare_cluster clk scan_en
+}
+
 # Stitch the scan chains by location
 stitch_scan_chains $scan_chains clk_lite $build_dir/scan_chains.txt
 global_connect

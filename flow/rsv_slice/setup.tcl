@@ -75,6 +75,9 @@ set pin_layers_vertical {M5 M7}
 set scan_chains 16
 set scan_lite_chains 1
 
+# Spare cells, none where the grid radius is empty
+set spare_radius ""
+
 # Placement
 set place_threads 8
 set place_seed 1

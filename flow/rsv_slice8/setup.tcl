@@ -30,3 +30,26 @@ set route_hold_margin 8
 
 # A scan input missed hold in shift mode at FF by 0.1 ps, so each gets a delay cell.
 set scan_in_pad_cell HB1xp67_ASAP7_75t_L
+
+# Spare cells
+# A staggered grid of 23 um radius, with clusters added where logic is still farther than 23 um, keeps every
+# logic cell within the 25 um reach of a cluster. The 2 um kept in hand are for the buffers that repair adds
+# after global placement, which reached 25.4 um from a cluster placed to 24 um. Each cluster holds the gates that small fixes use and two scan flops, each with an
+# AO22 and an inverter as its hold mux.
+set spare_radius 23
+set spare_cover 23
+set spare_reach 25
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_cluster {
+    inv INVx1_ASAP7_75t_L 1
+    buf BUFx2_ASAP7_75t_L 1
+    nand2 NAND2x1_ASAP7_75t_L 1
+    nor2 NOR2x1_ASAP7_75t_L 1
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    oai21 OAI21x1_ASAP7_75t_L 1
+    xor2 XOR2x1_ASAP7_75t_L 1
+    flop SDFHx1_ASAP7_75t_L 2
+    mux AO22x1_ASAP7_75t_L 2
+    mux_inv INVx1_ASAP7_75t_L 2
+}

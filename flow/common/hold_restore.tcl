@@ -1,0 +1,131 @@
+# Hold after detailed routing
+
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
+source flow/common/procs.tcl
+set_thread_count 8
+set mode $::env(HOLD_MODE)
+set start $::env(HOLD_START)
+set stage $::env(HOLD_STAGE)
+set sdc [expr {$mode eq "shift" ? $::shift_sdc : $::func_sdc}]
+
+# Read the routed design at both repair corners
+# The macros have one typical view, which serves every corner.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib $::liberty_files {
+    read_liberty -corner $corner [string map [list _SS_ _${corner}_] $lib]
+  }
+}
+read_db $::build_dir/$start.odb
+source $::rc_script
+
+# Time the mode on the extracted wires
+# The constraints are read after extraction, so that the port budgets take their reference registers from
+# the routed clock tree.
+proc time_mode {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
+  set ::clock_tree_built 1
+  read_sdc $::sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Write the endpoints short of the margin and count them
+proc hold_short {margin report} {
+  report_checks -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 \
+    -format end > $report
+  set count 0
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {\((MET|VIOLATED)\)\s*$} $line]} {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+
+# Report the worst hold path at each corner
+proc report_hold {label} {
+  foreach corner {SS FF} {
+    set report $::build_dir/${::stage}_hold_$corner.rpt
+    report_checks -path_delay min -corner $corner -format end -group_path_count 1 > $report
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set slacks [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text]
+    if {[llength $slacks] == 0} {
+      flow_fail "no hold path in $report"
+    }
+    set worst [lindex [lsort -real [lmap {match slack} $slacks { set slack }]] 0]
+    puts "hold: $label, $::mode mode, $corner corner, worst hold slack $worst ps"
+  }
+}
+
+time_mode
+set margin $::route_hold_margin
+set short [hold_short $margin $::build_dir/${stage}_short_before.rpt]
+report_hold "detailed routes"
+puts "hold: $short endpoints of the $mode mode below the $margin ps margin after detailed routing"
+
+# Restore the margin on the routed database
+# Every standing cell is locked, so only the delay cells that the repair adds can move. The margin goes into
+# the hold uncertainty and the repair gets a margin just under zero, because a margin above zero also pads
+# endpoints that meet it already.
+set hold_cells {}
+if {$short > 0} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set standing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend standing $inst
+    }
+  }
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  set cells_before [get_cells *]
+
+  # Widen the hold uncertainty by the margin
+  # The constraints give every clock 10 ps of hold uncertainty in both modes.
+  set hold_uncertainty 10
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] [all_clocks]
+  repair_timing -hold -hold_margin -0.01 -setup_margin 0
+  set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+  set hold_cells [delete_from_list [get_cells *] $cells_before]
+  detailed_placement
+  foreach inst $standing {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+
+  # Fill the rows and route the changes
+  set fillers {}
+  foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  detailed_route -output_drc $::build_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Time the mode again
+  time_mode
+  set short [hold_short $margin $::build_dir/${stage}_short_after.rpt]
+  report_hold "after repair"
+  puts "hold: $short endpoints of the $mode mode below the $margin ps margin after repair"
+}
+
+# Record the cells that the repair added
+set hold_list [open $::build_dir/hold_cells.$stage.txt w]
+foreach cell $hold_cells {
+  puts $hold_list [get_full_name $cell]
+}
+close $hold_list
+puts "hold: repair added [llength $hold_cells] cells in the $mode mode"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# Save the stage
+save_stage $stage
