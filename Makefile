@@ -66,7 +66,7 @@ PIN_ORDER := flow/$(DESIGN)/pin_order.txt
 PIN_TABLE := doc/$(if $(filter rsv_slice,$(DESIGN)),pin_order.rst,pin_order_$(DESIGN).rst)
 endif
 VIEW_CELL := $(DESIGN_TOP)
-.PHONY: bench-compare derivative grade stepping derive-pin-order all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
+.PHONY: bench-compare derivative grade stepping derive-pin-order spare-check all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
 all: gds views eco-gds eco-views derivative grade stepping
 
 # Build the eight-engine derivative and its views
@@ -147,6 +147,10 @@ CHECK_STAGE ?= global
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) FLOW_BUILD=$(FLOW_DIR) openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl
 
+# Check the spare clusters' reach and mix
+spare-check: $(CHECK_DEF)
+	python3 scripts/spare_check.py $(CHECK_DEF) $(FLOW_SETUP)
+
 # Draw the layout picture from the routed database
 image: $(FLOW_DIR)/6_final.odb
 	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WORK=$(FLOW_DIR)/image IMAGE_PNG=$(IMAGE_PNG) \
@@ -210,6 +214,7 @@ ci:
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 ci-signoff
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 ci-flow
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 check-floorplan
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8 spare-check
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 early
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 ci-signoff
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 ci-flow

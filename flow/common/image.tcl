@@ -2,6 +2,7 @@
 
 source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice/setup.tcl"}]
 source flow/common/procs.tcl
+source flow/common/scan.tcl
 set work [file normalize $::env(IMAGE_WORK)]
 set picture [file normalize $::env(IMAGE_PNG)]
 file mkdir $work
@@ -100,6 +101,26 @@ foreach inst [$block getInsts] {
     incr macros
 }
 
+# Mark each spare cluster at its centre
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> index]} {
+        dict lappend clusters $index [instance_centre $inst]
+    }
+}
+dict for {index centres} $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 0 }]] / [llength $centres]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 1 }]] / [llength $centres]}]
+    set px [pixel_x $x]
+    set py [pixel_y $y]
+    lappend drawing "fill '#ff4040'" "stroke '#000000'" \
+        "rectangle [expr {$px - 3}],[expr {$py - 3}] [expr {$px + 3}],[expr {$py + 3}]"
+}
+if {[dict size $clusters] > 0} {
+    lappend drawing "stroke none" "fill '#ff4040'" "font-size 12" "text-anchor end" \
+        "text [expr {$width - 4}],[expr {$top + $die_pixels_y + 30}] 'spare clusters'"
+}
+
 # Mark every pin on its edge, coloured by interface
 set interfaces {
     s_pkt_*      {{packet stream} #ff9d3b}
@@ -193,4 +214,4 @@ set handle [open $work/overlay.mvg w]
 puts $handle [join $drawing "\n"]
 close $handle
 exec convert mvg:$work/overlay.mvg +dither -colors 64 -strip $picture
-puts "image: $macros macros and $pins pins drawn, $picture is ${width} x $height pixels"
+puts "image: $macros macros, [dict size $clusters] spare clusters and $pins pins drawn, $picture is ${width} x $height pixels"
