@@ -75,7 +75,7 @@ $(A0_DIR)/6_final.def $(A0_DIR)/6_final.v:
 
 $(FLOW_DIR)/stepping.hash: $(A0_DIR)/6_final.def $(A0_DIR)/6_final.v $(LAYOUT_SETTINGS) flow/rsv_slice8_a1/word_decode.py \
 		flow/rsv_slice8_a1/eco.tcl flow/rsv_slice8_a1/def_wiring.py flow/rsv_slice8_a1/route_change.tcl \
-		flow/rsv_slice8_a1/finish.tcl FORCE
+		flow/rsv_slice8_a1/finish.tcl flow/rsv_slice8_a1/report_change.tcl FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stepping.hash | tool-commands
@@ -93,6 +93,9 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stepping.hash | tool-commands
 		"$$(echo 'source $(FLOW_SETUP); puts $$held_layers' | tclsh)" | tee $(FLOW_DIR)/5_4_splice.log
 	@$(LAYOUT_RUN) flow/rsv_slice8_a1/finish.tcl > $(FLOW_DIR)/6_final.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final.log; exit 1; }
 	@grep "^finish:" $(FLOW_DIR)/6_final.log
+	@$(LAYOUT_RUN) flow/rsv_slice8_a1/report_change.tcl > $(FLOW_DIR)/change_timing.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/change_timing.log; exit 1; }
+	@grep "^report_change:" $(FLOW_DIR)/change_timing.log
 
 else
 $(FLOW_DIR)/final.hash: $(FLOW_DIR)/$(ROUTED_STAGE).odb $(LAYOUT_SETTINGS) flow/common/finish.tcl FORCE

@@ -61,18 +61,29 @@ proc report_hold {label} {
   }
 }
 
+# Count the pins over the slew limit
+# Slew is counted with the scan enable free, because case analysis hides the slew of its net.
+proc slew_misses {} {
+  unset_case_analysis [get_ports scan_en]
+  set misses [sta::max_slew_violation_count]
+  set_case_analysis [expr {$::mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+  return $misses
+}
+
 time_mode
 set margin $::route_hold_margin
 set short [hold_short $margin $::build_dir/${stage}_short_before.rpt]
+set slew [slew_misses]
 report_hold "detailed routes"
-puts "hold: $short endpoints of the $mode mode below the $margin ps margin after detailed routing"
+puts "hold: $short endpoints of the $mode mode below the $margin ps margin and $slew pins over the slew limit after detailed routing"
 
-# Restore the margin on the routed database
-# Every standing cell is locked, so only the delay cells that the repair adds can move. The margin goes into
-# the hold uncertainty and the repair gets a margin just under zero, because a margin above zero also pads
-# endpoints that meet it already.
+# Restore the margin and the slew limit on the routed database
+# Every standing cell is locked, so only the cells that the repairs add or resize can move. Slew goes first,
+# because a scan input's delay cell drove a chain that the spare flops had lengthened at 164 ps. The hold
+# margin goes into the hold uncertainty and the repair gets a margin just under zero, because a margin above
+# zero also pads endpoints that meet it already.
 set hold_cells {}
-if {$short > 0} {
+if {$short + $slew > 0} {
   set block [ord::get_db_block]
   remove_fillers
   set standing {}
@@ -83,6 +94,9 @@ if {$short > 0} {
     }
   }
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 5 {*}$::repair_design_options
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   set cells_before [get_cells *]
 
@@ -113,8 +127,9 @@ if {$short > 0} {
   # Time the mode again
   time_mode
   set short [hold_short $margin $::build_dir/${stage}_short_after.rpt]
+  set slew [slew_misses]
   report_hold "after repair"
-  puts "hold: $short endpoints of the $mode mode below the $margin ps margin after repair"
+  puts "hold: $short endpoints of the $mode mode below the $margin ps margin and $slew pins over the slew limit after repair"
 }
 
 # Record the cells that the repair added

@@ -1,0 +1,49 @@
+# Timing of the changed paths
+
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice8_a1/setup.tcl"}]
+source flow/common/procs.tcl
+set_thread_count 4
+
+# Read A1 at both corners with its extracted wires
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib $::liberty_files {
+    read_liberty -corner $corner [string map [list _SS_ _${corner}_] $lib]
+  }
+}
+read_db $::build_dir/6_final.odb
+source $::rc_script
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
+set ::clock_tree_built 1
+read_sdc $::func_sdc
+set_propagated_clock [all_clocks]
+
+# Report the worst path through each new net at each corner
+set report $::build_dir/change_timing.rpt
+set stream [open $report w]
+close $stream
+foreach net [lsort [get_nets eco_a1_*]] {
+  foreach corner {SS FF} {
+    foreach delay {max min} {
+      report_checks -through $net -corner $corner -path_delay $delay -format end >> $report
+    }
+  }
+}
+report_checks -through [get_nets eco_a1_data_0] -corner SS -path_delay max -fields {slew capacitance} >> $report
+report_checks -through [get_nets eco_a1_data_1] -corner FF -path_delay min -fields {slew capacitance} >> $report
+
+# Summarize the slacks
+set stream [open $report]
+set check ""
+set worst [dict create setup 1e9 hold 1e9]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^(max|min)_delay/(setup|hold)} $line -> delay kind]} {
+    set check $kind
+  } elseif {$check ne "" && [regexp {(-?[0-9.]+) \((?:MET|VIOLATED)\)\s*$} $line -> slack]} {
+    dict set worst $check [expr {min([dict get $worst $check], $slack)}]
+    set check ""
+  }
+}
+close $stream
+puts [format "report_change: %d new nets, worst setup slack through them %.1f ps, worst hold slack %.1f ps, paths in %s" \
+  [llength [get_nets eco_a1_*]] [dict get $worst setup] [dict get $worst hold] $report]
