@@ -1394,7 +1394,9 @@ margin*), because the hold cells stay far under the 10% limit and the extra
 padding covers the few picoseconds by which the flow's port budgets differ
 from sign-off's. In the release sign-off, hold cells took 2.26% of the cell
 area and SLVT cells 1.96% of the cells, and hold at FF met with 4.2 ps to
-spare (run record *Release 1.1 sign-off of the three databases*).
+spare (run record *Release 1.1 sign-off of the three databases*). From
+release 1.3 a third repair runs on the detailed routes (see `Hold after
+detailed routing`_).
 
 Power grid and macro power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1448,7 +1450,8 @@ Scan chains
 The derivative has the slice's 16 chains and the same stitching and
 reordering. The 304 register-interface flops form their own chain, and the
 other 20,809 flops are shared among 15 chains of 1,387 or 1,388 flops, against
-1,141 or 1,142 in the slice.
+1,141 or 1,142 in the slice. From release 1.3 the 140 spare flops of `Cluster
+contents`_ join these chains, which then hold 1,396 or 1,397 flops.
 
 Throughput goal
 ~~~~~~~~~~~~~~~
@@ -1474,8 +1477,8 @@ factor leaves for partial last beats. It is a second database of
 ``rsv_slice8`` and a drop-in for the 937.5 MHz database. The cell name, the
 frozen RTL, the synthesized netlist, the 24 macros, the die (230.796 x
 342.090 um, 78,953 um2), the pin order and the pin edges are the same, and
-only the layout below the pins changes. The 937.5 MHz database stays as
-released and rebuilds unchanged.
+only the layout below the pins changes. The grade changes nothing in the
+937.5 MHz database.
 
 You build the grade with ``DESIGN=rsv_slice8_g1094``, which writes to
 ``build/flow8g``, and ``make grade`` builds its GDS and views. Its settings
@@ -1715,3 +1718,328 @@ record *Release 1.1 sign-off of the three databases*. The SLVT leakage is
 the difference from the same cells in LVT (``scripts/slvt_leakage.py``).
 Every figure of this table is an estimate, because the macros have only a
 typical model.
+
+Spare cells and metal steppings
+-------------------------------
+
+Once the base layers of a block are on masks, a fix that later testing calls
+for must be made in metal alone. Every cell keeps its master and its place,
+and only wires, vias and the connections of cells placed for the purpose can
+change. From release 1.3 both eight-engine databases (937.5 MHz and the
+speed grade) therefore carry spare cells in their base layers. These
+databases are the first stepping of ``rsv_slice8``, A0. The first metal
+stepping, A1, is built on those spares from the 937.5 MHz database. The
+six-engine slice and its ECO database have no spares and rebuild byte for
+byte as released.
+
+The spares change the placement, the clock tree and the routes, so release
+1.3 is a new layout of both eight-engine databases, closed again to the same
+limits. Their synthesized netlist is still the released one byte for byte,
+because the spare cells (named ``spare_*``) are added by the layout flow. The
+grade's frozen check starts from the new 937.5 MHz DEF, with the same pins
+and outline. The spare settings are in ``flow/rsv_slice8/setup.tcl``, which
+the grade's settings also read, and ``flow/common/spares.tcl`` places the
+clusters. ``scripts/spare_check.py`` measures the final DEF of each database
+against those settings among the project checks of ``make signoff``.
+
+Cluster pitch
+~~~~~~~~~~~~~
+
+The spares are placed as clusters after global placement, before the scan
+chains are stitched, on a staggered grid over the core. With a radius ``r``
+the grid rows are 1.5 ``r`` apart, the points in a row are √3 ``r`` apart,
+and every other row is shifted by half a point pitch. Every point of the core
+then lies within ``r`` of a grid point, with the fewest points (1,374 um2
+each at the radius below).
+
+.. math::
+
+   r = 23 \text{ um}, \qquad \sqrt{3}\, r = 39.8 \text{ um in a row}, \qquad
+   1.5\, r = 34.5 \text{ um between rows}
+
+The grid points are turned into clusters as follows:
+
+* A point with no logic cell within 23 um is dropped.
+* A point with no logic cell within 5.75 um (a quarter of the radius), which
+  lies on a macro or in a channel, moves to the nearest logic cell.
+* Each cluster takes the free row segment nearest its point, about 7 um of
+  one row clear of the macros' 1 um halo, and is fixed there.
+* Once the grid is placed, a cluster is added at any logic cell that is still
+  farther than 23 um from a placed cluster, until none is left.
+
+The reach that is checked is 25 um: every placed logic cell of the final
+database must lie within 25 um of a cluster that still has a free cell of
+every kind. Placement repair adds buffers after the clusters are placed, and
+these can land outside the grid's cover. A first build that covered to 24 um
+had repair buffers 25.4 um from the nearest cluster, which the spare check
+failed, so the clusters now cover to 23 um and keep 2 um in hand.
+
+A reach of 25 um keeps the wire that a fix adds to about 25 um out to the
+spare and the same back, less than half the 55.5 um width of an engine tile.
+The number of clusters grows with the inverse square of the reach, so half
+the reach would need about four times as many.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+A cluster holds the small gates that fixes are made of, two scan flops with
+a hold mux each, and its own tie cells. All 15 cells are LVT
+(``_ASAP7_75t_L``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 50
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``tie_low``
+     - ``TIELOx1``
+     - 1
+     - Holds every gate input and both flops' D at 0
+   * - ``tie_high``
+     - ``TIEHIx1``
+     - 1
+     - A constant 1 for a fix
+   * - ``inv``
+     - ``INVx1``
+     - 1
+     - Polarity
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - Drive for a longer new wire
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - Gating and decoding
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - An and-or term in one stage, such as forcing a bit under a condition
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - Inverting a bit under a condition, or a compare
+   * - ``flop``
+     - ``SDFHx1``
+     - 2
+     - A new register bit, already on a scan chain
+   * - ``mux``
+     - ``AO22x1``
+     - 2
+     - Hold mux of each flop
+   * - ``mux_inv``
+     - ``INVx1``
+     - 2
+     - Inverted select of each hold mux
+
+The gate inputs are tied to the cluster's tie-low net (``spare_NN_low``) and
+the outputs are left open. The gates and the tie-low net are dont_touch, so
+no repair sizes or removes them. A spare flop has its D tied low, its clock
+pin on the core clock net, its scan enable on ``scan_en`` and its scan input
+stitched into a chain like any register. The clock-tree builder hangs each
+spare flop on the nearest ``clk_core`` leaf, so the tree, its insertion and
+its skew already include the spares and a metal fix never touches the tree.
+The builder does not take a dont_touch flop, so the spare flops stay free,
+and the spare check holds every spare to its planned cell and count instead.
+
+Most registers sit behind clock gates, while the spare flops are clocked
+every cycle. A spare flop that stands in for a gated register, or for a
+``clk_lite`` register, therefore needs a mux from its output back to D that
+holds its value while the enable is low. Each spare flop has an AO22 and an
+inverter of its own for that purpose, because with one mux a cluster a
+two-bit field would take its second mux from a cluster about 35 um away.
+
+Count and cost
+~~~~~~~~~~~~~~
+
+The grid gave 59 points with logic in reach on the 937.5 MHz database, and
+11 clusters were added where logic was still out of reach, 70 in all. The
+grade's own global placement gave 61 points and 14 added clusters, 75 in all. The
+table gives the cost as ``scripts/spare_check.py`` measures it on the final
+DEF. Placed cells are counted without fill, tap cells and macros. The leakage
+is the Liberty leakage at TT without a state condition, summed over both
+supplies. The clock power is that of the flops' clock pin load alone, at
+0.7 V, without their internal clock power. The grade's figures are measured
+in the same way on its own final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 937.5 MHz database
+     - Speed grade
+   * - Clusters
+     - 70
+     - 75
+   * - Spare cells, share of the placed cells
+     - 1,050, 0.95% of 110,846
+     - 1,125, 0.99% of 113,774
+   * - Spare flops
+     - 140
+     - 150
+   * - Spare area, share of the placed cells' area
+     - 130.6 um2, 0.77% of 17,038.3 um2
+     - 140.0 um2, 0.82% of 17,062.2 um2
+   * - Spare leakage at TT, share of the placed cells' leakage
+     - 1.17 uW, 0.51% of 228.5 uW
+     - 1.25 uW, 0.38% of 332.8 uW
+   * - Clock pin load of the spare flops
+     - 140 x 0.4915 fF = 68.8 fF
+     - 150 x 0.4915 fF = 73.7 fF
+   * - Clock pin power, C V² f
+     - 31.6 uW at 937.5 MHz
+     - 39.5 uW at 1093.75 MHz
+   * - Nearest cluster from a logic cell: worst, 99th percentile, median
+     - 22.95, 21.36, 12.48 um
+     - 23.99, 21.36, 12.44 um
+
+The clock pin power is about 0.02% of the 163.7 mW that the 937.5 MHz
+database drew on the workload before the spares were added (run record
+*Release 1.1 sign-off of the three databases*). The 140 extra sinks still
+move the trunk padding, and with it the thin margins of the grade, which was
+released at +26.2 ps of setup at SS, +1.0 ps of hold at FF and a latest
+``clk_core`` register at 345.0 ps under its 344 ps pad ceiling. Both
+databases are therefore closed again, and their figures are recorded anew in
+the release notes.
+
+Hold after detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight-engine flows repair hold once more on the routed database, in two
+stages run by ``flow/common/hold_restore.tcl``: ``5_2_hold`` for the
+functional mode, then ``5_3_hold`` for the shift mode. Each stage times hold
+at SS and FF on the extracted detailed routes and restores the 8 ps margin of
+the repair on the global routes, which had seen estimated wires only. Every
+standing cell is locked, so only the delay cells that the repair adds can
+move, and the changed nets are routed again. The cells that both stages add
+are listed with the other hold cells and count toward the 10% limit. The
+six-engine flow does without these stages.
+
+On the 937.5 MHz database, 9 functional endpoints lay below the margin at FF
+after detailed routing, the worst at +6.5 ps (line-register bits of engine
+2). The repair added 43 delay cells and brought the worst back to +9.1 ps.
+No endpoint of the shift mode was below the margin.
+
+Metal stepping A1
+~~~~~~~~~~~~~~~~~
+
+A1 is made from A0's routed 937.5 MHz database and differs from it in one
+register value, so that software can tell the steppings apart. The values
+are given in *Heron-RSV verifier slice: interface*, section Register map. The
+frozen RTL and testbench stay as they are. The change consists of two patches
+in ``eco/``, which make applies without fuzz to a copy of the sources in
+``build/flow8a1/src`` (``flow/stepping.mk``):
+
+* ``rsv_axil_regs.stepping_a1.patch`` sets ``ID_VALUE`` to
+  ``32'h5253_5602``.
+* ``rsv_slice_tb.stepping_a1.patch`` makes the testbench expect that value.
+
+The patched copy is synthesized as the reference for the equivalence checks,
+and the bench runs on it. The layout is not built from that netlist but from
+A0's routed database, by the scripts in ``flow/rsv_slice8_a1/``.
+
+The ID word's bit 0 must now read 0 and its bit 1 must read 1. The stage
+finds its nets by query. ``word_decode.py`` evaluates every net of A0's final
+netlist as a truth table over the 14 bits of the ``read_word`` register and
+takes the net that is 1 exactly when bits 13 to 4 are 0 (``u`` below). The
+inverted outputs of ``read_word[3:0]`` give ``q0`` to ``q3``, and the D
+inputs of the ``s_axil_rdata[0]`` and ``[1]`` flops give the old data
+``D0`` and ``D1``. ``eco.tcl`` then takes for each gate the free spare of
+its cell nearest the centre of the change, (95.7, 27.5) um. A spare gate is
+free while its output is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 46 16
+
+   * - Spare
+     - Cell
+     - Function
+     - Distance
+   * - ``spare_02_nand2``
+     - NAND2x1
+     - ``a = NAND2(q0, q1)``
+     - 18.5 um
+   * - ``spare_60_nand2``
+     - NAND2x1
+     - ``b = NAND2(q2, q3)``
+     - 21.2 um
+   * - ``spare_02_nor2``
+     - NOR2x1
+     - ``c = NOR2(a, b)``, word bits 3 to 0 are 0
+     - 18.2 um
+   * - ``spare_59_nand2``
+     - NAND2x1
+     - ``t = NAND2(u, c)``, the word is not ID
+     - 21.5 um
+   * - ``spare_02_mux_inv_2``
+     - INVx1
+     - ``d0n = INV(D0)``
+     - 14.4 um
+   * - ``spare_02_mux_inv_1``
+     - INVx1
+     - ``d1n = INV(D1)``
+     - 14.5 um
+   * - ``spare_02_aoi21``
+     - AOI21x1
+     - New D of bit 0, ``AOI21(u, c, d0n)`` = ``D0`` and not ID
+     - 17.9 um
+   * - ``spare_02_oai21``
+     - OAI21x1
+     - New D of bit 1, ``OAI21(d0n, t, d1n)`` = ``D1`` or (ID and ``D0``)
+     - 17.6 um
+
+Both read data flops load 0 while the register interface is in reset, so
+``D0`` is 0 then, and out of reset it is 1 for the ID word. ``D0`` therefore
+stands in for the reset on bit 1, and no reset net has to be reached. Every
+path into the two flops, those from the core counters and status included, now
+passes two more gates, and sign-off times them on A1 as on A0. The stage
+connects 8 spares and changes 18 nets: the 8 new outputs, the 7 nets that gain
+a spare input (``q0`` to ``q3``, ``u``, ``D0`` and ``D1``) and the tie-low
+nets of clusters 02, 59 and 60. No cell is added, removed, moved or resized.
+The spares used and the changed nets are listed in
+``build/flow8a1/eco_spares_used.txt`` and ``eco_nets_changed.txt``.
+
+The router moves neighbouring wires and clock trunks even where they are
+marked fixed, so the changed nets are routed in a session of their own.
+``def_wiring.py`` turns every other net of the patched DEF, clock nets
+included, into special wiring, ``route_change.tcl`` routes the 18 nets on M2
+to M4, and ``def_wiring.py`` splices their wiring back into the patched DEF.
+The splice stops if a changed net touches a held layer or uses a via that
+the DEF does not define. In the A1 build the session laid 637 um of wire and
+315 vias with no violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - In A1
+   * - M1 to M4, V1 to V3
+     - Changed. The new wiring runs on M2 to M4 and reaches the cells' pins
+       on M1.
+   * - M5, V4
+     - Changed only where the wire of ``D0``, which A0 ran on M5 to the bit-0
+       flop, was removed
+   * - M6 to M9, V5 to V8
+     - Unchanged and held
+
+A1's sign-off configuration (``signoff/rsv_slice8_a1.toml``) includes A0's
+locked limits unchanged, so the whole sign-off, the bench on the patched
+testbench, coverage and mutants run on A1 as on A0. Its frozen table holds
+the base layers, the clock tree, the pins, the pin order, the outline and
+every wire and via on M6 to M9 and V5 to V8 against A0's routed DEF. Its
+goals allow no cell added, removed, resized or moved and at most 18
+rerouted nets, the change's own. On the A1 database the frozen check passed
+all 13 items with no cell added, removed, resized or moved and 18 nets
+rerouted. The change's wiring runs near the clock trunk from ``clk`` and the
+scan inputs on the south edge, so the insertion, skew and hold checks run on
+A1 as on A0. Sign-off's DRC deck draws one fifth of the die's 10 um windows
+in a run, so the windows that the change's wiring crosses may not all be
+drawn. The routing check holds the whole die to the layer rules, further
+draws of the deck run on A1, and the run record of A1 states which of the
+change's windows were drawn.

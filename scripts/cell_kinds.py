@@ -8,7 +8,8 @@ import os
 import re
 import sys
 
-STAGES = ("2_floorplan", "3_1_global", "3_2_repair", "3_place", "4_cts", "5_route", "6_final")
+STAGES = ("2_floorplan", "3_1_global", "3_2_repair", "3_place", "4_cts", "5_route", "5_2_hold", "5_3_hold", "6_final")
+OPTIONAL_STAGES = ("5_2_hold", "5_3_hold")
 REPAIR_DESIGN_NAMES = ("load_slew", "max_length", "fanout", "wire", "max_cap")
 CLOCK_NAMES = ("clkbuf", "trunk_pad", "macro_clock_", "clkload", "clone_clk")
 
@@ -137,10 +138,15 @@ def main():
 
     # Read the synthesis, each stage and the hold listings
     synthesis = read_synthesis(os.path.join(folder, "1_synth.v"))
-    stages = {stage: read_components(os.path.join(folder, f"{stage}.def")) for stage in STAGES}
+    # The hold stages after detailed routing run in the eight-engine flows only
+    present = [stage for stage in STAGES if stage not in OPTIONAL_STAGES
+               or os.path.exists(os.path.join(folder, f"{stage}.def"))]
+    stages = {stage: read_components(os.path.join(folder, f"{stage}.def")) for stage in present}
     final = stages["6_final"]
     hold_listed = set()
-    for listing in ("hold_cells.cts.txt", "hold_cells.route.txt"):
+    for listing in ("hold_cells.cts.txt", "hold_cells.route.txt", "hold_cells.5_2_hold.txt", "hold_cells.5_3_hold.txt"):
+        if listing.startswith("hold_cells.5_") and not os.path.exists(os.path.join(folder, listing)):
+            continue
         hold_listed |= read_names(os.path.join(folder, listing))
     unplaced = len(hold_listed - set(final))
     print(f"cell_kinds: {len(synthesis)} synthesized instances, {len(final)} final components, "
@@ -151,7 +157,7 @@ def main():
     kind_of = {}
     first_stage = {}
     for name, master in final.items():
-        first_stage[name] = next(stage for stage in STAGES if name in stages[stage])
+        first_stage[name] = next(stage for stage in present if name in stages[stage])
         stage = first_stage[name]
         if master.startswith(("FILLER", "DECAP")):
             kind = "physical: filler and decap"
@@ -161,6 +167,8 @@ def main():
             kind = "macro"
         elif name in synthesis:
             kind = "synthesis"
+        elif name.startswith("spare_"):
+            kind = "spare"
         elif master.startswith("TIE"):
             kind = "tie, split by repair"
         elif name.startswith("scan_in_pad"):
@@ -219,8 +227,8 @@ def main():
     print(f"tie cells in all: {ties}, of which {ties - kinds['tie, split by repair']} from synthesis")
 
     # Count the cells that a stage added and a later one removed
-    for stage in STAGES[1:]:
-        earlier = STAGES[STAGES.index(stage) - 1]
+    for stage in present[1:]:
+        earlier = present[present.index(stage) - 1]
         new = [name for name in stages[stage] if name not in stages[earlier]]
         gone = [name for name in stages[earlier] if name not in stages[stage]]
         kept = sum(1 for name in new if name in final)
