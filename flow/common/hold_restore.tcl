@@ -61,11 +61,17 @@ proc report_hold {label} {
   }
 }
 
-# Count the pins over the slew limit
+# Count the pins over the slew limit less the margin
 # Slew is counted with the scan enable free, because case analysis hides the slew of its net.
+# Sign-off times the slow corner at maximum RC, which read a 90 um net's slew 1.44 times the flow's (102.1
+# against 70.7 ps), so the flow holds slew on the routed wires to 70% of the constraints' 100 ps.
+set slew_limit 100
+set slew_margin 30
 proc slew_misses {} {
   unset_case_analysis [get_ports scan_en]
+  set_max_transition [expr {$::slew_limit * (100.0 - $::slew_margin) / 100}] [current_design]
   set misses [sta::max_slew_violation_count]
+  set_max_transition $::slew_limit [current_design]
   set_case_analysis [expr {$::mode eq "shift" ? 1 : 0}] [get_ports scan_en]
   return $misses
 }
@@ -75,7 +81,7 @@ set margin $::route_hold_margin
 set short [hold_short $margin $::build_dir/${stage}_short_before.rpt]
 set slew [slew_misses]
 report_hold "detailed routes"
-puts "hold: $short endpoints of the $mode mode below the $margin ps margin and $slew pins over the slew limit after detailed routing"
+puts "hold: $short endpoints of the $mode mode below the $margin ps margin and $slew pins over $slew_margin% under the slew limit after detailed routing"
 
 # Restore the margin and the slew limit on the routed database
 # Every standing cell is locked, so only the cells that the repairs add or resize can move. Slew goes first,
@@ -95,7 +101,7 @@ if {$short + $slew > 0} {
   }
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 5 {*}$::repair_design_options
+  repair_design -slew_margin $slew_margin {*}$::repair_design_options
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   set cells_before [get_cells *]
@@ -129,7 +135,7 @@ if {$short + $slew > 0} {
   set short [hold_short $margin $::build_dir/${stage}_short_after.rpt]
   set slew [slew_misses]
   report_hold "after repair"
-  puts "hold: $short endpoints of the $mode mode below the $margin ps margin and $slew pins over the slew limit after repair"
+  puts "hold: $short endpoints of the $mode mode below the $margin ps margin and $slew pins over $slew_margin% under the slew limit after repair"
 }
 
 # Record the cells that the repair added
