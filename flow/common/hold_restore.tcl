@@ -113,6 +113,37 @@ if {$short + $slew > 0} {
   repair_timing -hold -hold_margin -0.01 -setup_margin 0
   set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
   set hold_cells [delete_from_list [get_cells *] $cells_before]
+
+  # Widen the nets that repair could not buffer
+  # A net that crosses the replay banks along a seam between two macros has no room for a buffer, so it
+  # takes wires of twice the width, which halve its resistance, and is routed again.
+  set report $::build_dir/${stage}_slew.rpt
+  unset_case_analysis [get_ports scan_en]
+  set_max_transition [expr {$slew_limit * (100.0 - $slew_margin) / 100}] [current_design]
+  report_check_types -max_slew -violators > $report
+  set_max_transition $slew_limit [current_design]
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+  set widened {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name]} {
+      set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+      if {$net ne "NULL" && [lsearch -exact $widened $net] < 0 && [$net getSigType] eq "SIGNAL"} {
+        lappend widened $net
+      }
+    }
+  }
+  close $stream
+  if {[llength $widened] > 0} {
+    create_ndr -name slew_wide_$stage -width *2 -spacing *2
+    foreach net $widened {
+      assign_ndr -ndr slew_wide_$stage -net [$net getName]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "hold: [llength $widened] nets widened for slew: [lmap net $widened { $net getName }]"
   detailed_placement
   foreach inst $standing {
     $inst setPlacementStatus PLACED
