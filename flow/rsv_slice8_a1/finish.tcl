@@ -3,11 +3,13 @@
 source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/rsv_slice8_a1/setup.tcl"}]
 source flow/common/procs.tcl
 set_thread_count 4
-read_lef $::tech_lef
-foreach lef $::cell_lefs {
-  read_lef $lef
-}
+read_views
 read_def $::build_dir/5_4_spliced.def
+
+# Give the layers A0's resistance and capacitance
+# The flow's databases carry the platform's layer values, which the technology LEF lacks, and the project's
+# checks extract with them, so A1's database takes them as A0's did.
+source $::rc_script
 check_placement -verbose
 
 # Save the final database
