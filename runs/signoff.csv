@@ -18,35 +18,35 @@ rsv_slice,wire_length_um,970089
 rsv_slice8,bench_engines,8
 rsv_slice8,bench_hits_per_kcycle,250
 rsv_slice8,bench_random_hits_per_kcycle,159.58
-rsv_slice8,cell_area_um2,16890.3
+rsv_slice8,cell_area_um2,17047
 rsv_slice8,core_area_um2,74077.9
 rsv_slice8,die_area_um2,78953
 rsv_slice8,excepted_endpoints,0
 rsv_slice8,exceptions,2
 rsv_slice8,hits_per_kcycle_per_engine,31.25
-rsv_slice8,hold_slack_ns,0.004231
+rsv_slice8,hold_slack_ns,0.005938
 rsv_slice8,period_ns,1.06667
-rsv_slice8,power_mw,163.7
-rsv_slice8,setup_slack_ns,0.110313
+rsv_slice8,power_mw,163.499
+rsv_slice8,setup_slack_ns,0.103034
 rsv_slice8,synth_cells,74214
-rsv_slice8,timed_endpoints,90184
-rsv_slice8,wire_length_um,1.25784e+06
+rsv_slice8,timed_endpoints,90464
+rsv_slice8,wire_length_um,1.26494e+06
 rsv_slice8_g1094,bench_engines,8
 rsv_slice8_g1094,bench_hits_per_kcycle,250
 rsv_slice8_g1094,bench_random_hits_per_kcycle,159.58
-rsv_slice8_g1094,cell_area_um2,16884.3
+rsv_slice8_g1094,cell_area_um2,17072.3
 rsv_slice8_g1094,core_area_um2,74077.9
 rsv_slice8_g1094,die_area_um2,78953
 rsv_slice8_g1094,excepted_endpoints,0
 rsv_slice8_g1094,exceptions,2
 rsv_slice8_g1094,hits_per_kcycle_per_engine,31.25
-rsv_slice8_g1094,hold_slack_ns,0.001
+rsv_slice8_g1094,hold_slack_ns,0.007683
 rsv_slice8_g1094,period_ns,0.914286
-rsv_slice8_g1094,power_mw,189.81
-rsv_slice8_g1094,setup_slack_ns,0.026238
+rsv_slice8_g1094,power_mw,190.913
+rsv_slice8_g1094,setup_slack_ns,0.048628
 rsv_slice8_g1094,synth_cells,74214
-rsv_slice8_g1094,timed_endpoints,90184
-rsv_slice8_g1094,wire_length_um,1.2446e+06
+rsv_slice8_g1094,timed_endpoints,90484
+rsv_slice8_g1094,wire_length_um,1.25792e+06
 rsv_slice_eco,bench_engines,6
 rsv_slice_eco,bench_hits_per_kcycle,187.5
 rsv_slice_eco,bench_random_hits_per_kcycle,153.33
