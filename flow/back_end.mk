@@ -90,7 +90,9 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stepping.hash | tool-commands
 	@grep -E "^route_change:|Number of violations" $(FLOW_DIR)/5_3_change.log | tail -3
 	@python3 flow/rsv_slice8_a1/def_wiring.py splice $(FLOW_DIR)/5_1_patch.def $(FLOW_DIR)/5_3_change.def \
 		$(FLOW_DIR)/eco_nets_changed.txt $(A0_DIR)/6_final.def $(FLOW_DIR)/5_4_spliced.def \
-		"$$(echo 'source $(FLOW_SETUP); puts $$held_layers' | tclsh)" | tee $(FLOW_DIR)/5_4_splice.log
+		"$$(echo 'source $(FLOW_SETUP); puts $$held_layers' | tclsh)" > $(FLOW_DIR)/5_4_splice.log \
+		|| { cat $(FLOW_DIR)/5_4_splice.log; exit 1; }
+	@cat $(FLOW_DIR)/5_4_splice.log
 	@$(LAYOUT_RUN) flow/rsv_slice8_a1/finish.tcl > $(FLOW_DIR)/6_final.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final.log; exit 1; }
 	@grep "^finish:" $(FLOW_DIR)/6_final.log
 	@$(LAYOUT_RUN) flow/rsv_slice8_a1/report_change.tcl > $(FLOW_DIR)/change_timing.log 2>&1 \

@@ -62,7 +62,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 18
+max = 30
 
 [power]
 workload = "test=workload"

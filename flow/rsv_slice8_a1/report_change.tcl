@@ -47,3 +47,27 @@ foreach line [split [read $stream] \n] {
 close $stream
 puts [format "report_change: %d new nets, worst setup slack through them %.1f ps, worst hold slack %.1f ps, paths in %s" \
   [llength [get_nets eco_a1_*]] [dict get $worst setup] [dict get $worst hold] $report]
+
+# Hold the changed nets' slew under a bound
+# Sign-off's maximum RC at SS reads a wire-dominated net's slew up to 1.44 times the flow's. The change's nets
+# are buffer-driven hops of at most 46 um, and sign-off read every one of them under 88.5 ps when the flow
+# read the worst at 77.2 ps, so the flow holds them to 80 ps.
+unset_case_analysis [get_ports scan_en]
+set stream [open $::build_dir/eco_nets_changed.txt]
+set names [split [string trim [read $stream]] \n]
+close $stream
+set worst_slew 0.0
+set worst_pin ""
+foreach name $names {
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+puts [format "report_change: worst slew on the changed nets %.1f ps at %s" $worst_slew $worst_pin]
+if {$worst_slew > 80.0} {
+  flow_fail "a changed net's slew is over 80 ps"
+}

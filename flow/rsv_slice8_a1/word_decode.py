@@ -58,6 +58,7 @@ def main():
     variables = {}
     word_nets = {}
     read_data = {}
+    reset_inverted = []
     drivers = {}
     for master, name, pins in instances:
         if master.startswith(sequential):
@@ -70,7 +71,9 @@ def main():
                         pattern |= 1 << value
                 variables[pins["QN"]] = pattern
                 word_nets[bit] = pins["QN"]
-            data = re.fullmatch(r"u_slice/u_axil_regs/s_axil_rdata\[([01])\]\S*", name)
+            if re.fullmatch(r"u_slice/u_axil_regs/lite_reset_n\S*", name) and "QN" in pins:
+                reset_inverted.append(pins["QN"])
+            data = re.fullmatch(r"u_slice/u_axil_regs/s_axil_rdata\[(\d+)\]\S*", name)
             if data:
                 read_data[int(data.group(1))] = (name, pins["D"])
             continue
@@ -79,7 +82,9 @@ def main():
         for pin, function in functions[master].items():
             if pin in pins:
                 drivers[pins[pin]] = (function, pins)
-    if sorted(word_nets) != list(range(WORD_BITS)) or sorted(read_data) != [0, 1]:
+    if len(reset_inverted) != 1:
+        sys.exit(f"word_decode: FAIL, found {len(reset_inverted)} register-interface reset flops")
+    if sorted(word_nets) != list(range(WORD_BITS)) or sorted(read_data) != list(range(32)):
         sys.exit(f"word_decode: FAIL, found word bits {sorted(word_nets)} and read data bits {sorted(read_data)}")
 
     # Evaluate every net over the word register, as a truth table of all its values
@@ -124,8 +129,11 @@ def main():
         stream.write("# Nets of the ID change, found by word_decode.py\n")
         stream.write(f"set word_upper_zero {{{' '.join(upper_zero)}}}\n")
         stream.write(f"set word_low_inverted {{{' '.join(word_nets[bit] for bit in range(LOW_BITS))}}}\n")
-        for bit in (0, 1):
-            stream.write(f"set read_data_{bit} {{{read_data[bit][0]}}}\n")
+        stream.write(f"set reset_inverted {{{reset_inverted[0]}}}\n")
+        stream.write("set read_data {\n")
+        for bit in range(32):
+            stream.write(f"    {bit} {{{read_data[bit][0]}}}\n")
+        stream.write("}\n")
     print(f"word_decode: wrote {out_path}")
 
 
