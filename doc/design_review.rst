@@ -12,21 +12,29 @@ proposed limits, and who reported five faults (D1 to D5). The third of them
 held only in part, because the plan described an older workload than the
 testbench runs. The plan for the 1093.75 MHz speed grade was reviewed by one
 reviewer, who was given the requirements, the whole plan, both eight-engine
-limits, the released figures and the SRAM timing views, and who reported
-three faults in the budgets and limits at the faster clock (G1 to G3). The
-plan was fixed for every finding, and the specification, the interface
+limits, the released figures and the SRAM timing views, and who reported three
+faults in the budgets and limits at the faster clock (G1 to G3). The plan for
+the metal stepping, which adds spare cells to both eight-engine databases and
+makes a first metal-only change on them, was reviewed by one reviewer, who was
+given the requirements, the whole plan, the sign-off command's help on its
+frozen, equivalence and structure checks with its notes on closing, and the
+flow's scan, clock and check scripts, and who reported five faults (M1 to M5).
+The plan was fixed for every finding, and the specification, the interface
 document and the sign-off configurations carry the fixes. No limit of the
 specification was eased.
 
 The last column names the testbench run (``+test=`` plusarg) or the check that
 covers each finding, and its state. The states are those of the release
-sign-off of the three databases (run record *Release 1.1 sign-off of the
-three databases*), in which all twelve runs passed on the RTL and, from
-random start states, on the synthesized and the final netlists of both
-levels. The testbench figures are the six-engine slice's. The states of G1 to
-G3 are those of the release sign-off of the four databases (run record
-*Release 1.2 sign-off of the four databases*), which gave the grade's figures
-of run record *First layout of the speed grade* again. Runs of the layout flow are cited by the title of their run
+sign-off of the three databases (run record *Release 1.1 sign-off of the three
+databases*), in which all twelve runs passed on the RTL and, from random start
+states, on the synthesized and the final netlists of both levels. The
+testbench figures are the six-engine slice's. The states of G1 to G3 are those
+of the release sign-off of the four databases (run record *Release 1.2
+sign-off of the four databases*), which gave the grade's figures of run record
+*First layout of the speed grade* again. The states of M1 to M5 are those of
+the 937.5 MHz database with spare cells and of the A1 database built from it.
+Where a state rests on the sign-off of release 1.3, which has not run yet, the
+row says so. Runs of the layout flow are cited by the title of their run
 record.
 
 .. list-table::
@@ -345,3 +353,84 @@ record.
        pin moved. Met in run record *First layout of the speed grade*
        (no change in ports, pins, pin order or outline in the release run,
        and the LEF identical to the 937.5 MHz one)
+   * - M1
+     - Sign-off's DRC deck draws 168 of the eight-engine die's 840 windows of
+       10 um. The ID change's wiring, from the word decode to a cluster up to
+       25 um away and back to the read data flops of bits 0 and 1, crosses
+       about four windows. With a chance of 0.8^4, about 41%, none of them is
+       drawn, and the deck's rules beyond the layer rules then never see the
+       masks that A1 changes.
+     - Serious
+     - No check of the project repeats the deck. The routing check holds the
+       whole die to the layer rules, further draws of the deck run on A1, and
+       A1's run record states which of the change's windows were drawn. Where
+       none can be shown, the README says so.
+     - Sign-off's drc check of A1 with further seeds, its routing check, and
+       its run record. Open until the release run
+   * - M2
+     - The router moves neighbouring nets and clock trunks even where their
+       wires are marked fixed or dont_touch. The change lies at the middle of
+       the south edge, under the trunk from ``clk`` and beside the scan inputs,
+       where the derivative's hold was +4.2 ps at FF. A wire moved on a frozen
+       layer fails A1's sign-off, and a clock wire moved on a layer that the
+       change uses passes the frozen check, whose clock-tree item compares
+       cells, places and sinks only.
+     - Serious
+     - The changed nets are routed in a session of their own, in which every
+       other net, clock nets included, is held as special wiring, and their
+       wiring is spliced into the patched DEF. The layers (M2 to M5, which
+       the removed wires change anyway) are chosen before routing, and the
+       splice stops on a held layer. A1's goals allow no cell added, removed,
+       resized or moved, and no more rerouted nets than the change's own 30.
+       The insertion and hold checks run on A1.
+     - Sign-off's frozen check and goals of A1, and ``scripts/clock_check.tcl``
+       on A1. Met in A1's development sign-off (run record *Metal stepping A1
+       of the eight-engine slice*): frozen 13 of 13 items, no cell changed,
+       30 nets rerouted, M6 to M9 and V5 to V8 unchanged, and the clock
+       check reads A0's tree (latest ``clk_core`` register 348.4 ps at SS)
+   * - M3
+     - The chains use the kit's scan flops, and the stitcher and the chain
+       checks take every scan flop as a chain member. About 100 spare flops
+       left off the chains make the floorplan check find 100 scan flops on no
+       chain, in CI and on the final database. A later fix that adds one to a
+       chain unbalances it beyond the one-flop difference that the check
+       allows.
+     - Moderate
+     - The spare flops are created before the chains are stitched and join
+       them like any register, so a flop that a fix takes is already scanned
+       and the chains stay balanced.
+     - The floorplan and scan check, and the scan shift simulation through
+       every chain, on both A0 databases and on A1. Met: the 140 and 150 spare
+       flops sit in chains of 1,396 or 1,397 flops, and every chain shifted
+       its pattern (run record *Spare cells and hold after detailed routing in
+       the eight-engine databases*)
+   * - M4
+     - About 800 fixed cells and 100 new clock sinks change the placement,
+       tree and routes of the 937.5 MHz database and of the grade, which the
+       plan said rebuild unchanged. The grade was released at +26.2 ps of
+       setup, +1.0 ps of hold at FF and a latest ``clk_core`` sink of
+       345.0 ps under a 344 ps pad ceiling, and its recorded figures may move
+       by only 2%.
+     - Moderate
+     - Release 1.3 is a new layout of both eight-engine databases, each closed
+       again with its pad ceiling derived again for the spare sinks and its
+       figures recorded anew. The 1.2 DEF checksums are kept as the last
+       layouts without spares, and the grade's frozen table starts from the
+       new 937.5 MHz DEF.
+     - The whole sign-off and the project checks of both databases. Met in
+       their development runs (run record *Spare cells and hold after
+       detailed routing in the eight-engine databases*): SIGNOFF PASS at
+       +103.0 / +5.9 ps and +48.6 / +7.7 ps, the grade's ceiling kept at
+       344 ps with its latest register at 342.5 ps, and the 1.2 checksums
+       recorded
+   * - M5
+     - Most registers sit behind clock gates, and the spare flops hang on free
+       ``clk_core`` leaves, so a spare that stands in for a gated or
+       ``clk_lite`` register needs a hold mux from its output back to D. With
+       one mux a cluster, a two-bit field would take its second mux from a
+       cluster about 35 um away.
+     - Minor
+     - One AO22 with an inverter for each spare flop, two in every cluster.
+     - The spare-cell count by kind of ``scripts/spare_check.py``. Met: 140
+       flops, 140 AO22 and 140 mux inverters in the 70 clusters of the
+       937.5 MHz database, and 150 of each in the grade's 75

@@ -627,7 +627,9 @@ the ports are those of the port table above with ``u_slice/`` in front (for
 example ``u_slice/u_intake`` ``tready_q``), and the divider's enable register
 of the capture rule is in ``u_slice/u_clock_divider``. The final chains are
 written to ``build/flow8/scan_chains.cts.txt``. The 304 register-interface
-flops form one chain, and the other chains hold 1,387 or 1,388 flops each.
+flops form one chain, and the other chains hold 1,387 or 1,388 flops each,
+or 1,396 or 1,397 with the spare flops of release 1.3 (see `Metal stepping
+A1`_).
 
 Both blocks can sit in one chip library, because no view of the derivative
 uses the slice's cell name. ``make derivative`` builds its database and its
@@ -881,6 +883,240 @@ within 80 ps.
 Every line meets its limit. The first layout's tree reached 356.4 ps at SS, over the ceiling, and the trunk
 padding now stops below it (run record *First layout of the speed grade*). Sign-off's own clocks check, which
 holds the registers on port paths within 45.7 ps of the mean, passes at every corner.
+
+Metal stepping A1
+-----------------
+
+From release 1.3 both eight-engine databases carry spare cells in their base
+layers, so that a later fix can be made in metal alone. A1 is the first
+metal stepping of ``rsv_slice8``, made from the 937.5 MHz database (A0) on
+those spares. The cluster pitch and contents, the gates of the change and its
+layers are given in *Heron-RSV verifier slice: specification*, section Spare
+cells and metal steppings.
+
+The 937.5 MHz database holds 70 clusters of 15 cells, 1,050 cells named
+``spare_NN_kind`` (for example ``spare_02_nand2``). Their gate inputs are
+tied low and their outputs are left open, so a chip-level check of unloaded
+outputs will list them. The 140 spare flops are clocked from ``clk_core``
+leaves of the block's own tree and sit on the scan chains like any register,
+so your test patterns shift through them.
+
+Drop-in for A0
+~~~~~~~~~~~~~~
+
+A1 has A0's cell name (``rsv_slice8``), ports, pins, pin order, outline,
+macros, placement and clock tree. Only the connections of 15 spare cells and of
+the two read data flops' D inputs differ, with the wiring of 30 nets on M1 to
+M5 and V1 to V4. M6 to M9 and V5 to V8 are as in A0. Everything under
+`Eight-engine derivative`_ applies to A1 except the ID value and the measured
+figures. ``make stepping`` builds A1 and its views and compares A1's LEF with
+the 937.5 MHz one (``scripts/compare_lef.tcl``), and stops if a pin or the
+outline differs. The views carry the cell name ``rsv_slice8``, so keep them in
+a library of their own, as for the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - A0, 937.5 MHz
+     - A1
+   * - ID register
+     - ``0x5253_5601``
+     - ``0x5253_5602``
+   * - Clock
+     - 937.5 MHz
+     - 937.5 MHz
+   * - Database
+     - ``build/flow8/``
+     - ``build/flow8a1/``
+   * - Views folder
+     - ``build/flow8/views/``
+     - ``build/flow8a1/views/``
+   * - Sign-off configuration
+     - ``signoff/rsv_slice8.toml``
+     - ``signoff/rsv_slice8_a1.toml``, with A0's locked limits
+   * - Masks that differ from A0
+     -
+     - M1 to M5, V1 to V4
+
+The speed grade stays at A0.
+
+Spare capacity after A1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A1 used 15 spares of 7 clusters along the west side of the register
+interface, from the word register at the south edge up to the bit 0 read data
+flop: the decode in cluster 59, a buffer each in clusters 02, 08, 63 and 14,
+and two gates each in clusters 60 and 19. The other 63 clusters and all 140
+spare flops are untouched. The table gives, for each unit, the clusters that
+lie within 25 um of at least 5% of its registers and clock gates and still
+have a free cell of every kind, as ``scripts/spare_check.py`` reports them on
+A1's final DEF, and those that A1 took out of that count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 44 18
+
+   * - Unit
+     - Registers and clock gates
+     - Complete clusters within 25 um
+     - Lost to A1
+   * - ``u_axil_regs``
+     - 593
+     - 18, 20, 25
+     - 02, 19, 59
+   * - ``u_clock_divider``
+     - 2
+     - none
+     - 02, 14, 59, 63
+   * - ``u_collector``
+     - 1,617
+     - 12, 13, 18
+     - 19
+   * - ``u_crossbar``
+     - 328
+     - 39, 40, 45
+     - 
+   * - ``u_dispatch``
+     - 1,665
+     - 24, 25, 30, 36, 37
+     - 
+   * - ``u_engine_0``
+     - 1,659
+     - 18, 22, 23, 29, 34, 35, 38, 41, 42, 43, 44, 64
+     - 
+   * - ``u_engine_1``
+     - 1,659
+     - 17, 18, 22, 23, 31, 39, 43, 66
+     - 
+   * - ``u_engine_2``
+     - 1,659
+     - 12, 13, 15, 20, 27, 32, 39, 44, 45
+     - 
+   * - ``u_engine_3``
+     - 1,659
+     - 18, 33, 40, 41, 45, 46, 68
+     - 
+   * - ``u_engine_4``
+     - 1,659
+     - 06, 07, 13, 15, 20, 38
+     - 08, 14, 63
+   * - ``u_engine_5``
+     - 1,659
+     - 09, 13, 15, 16, 39, 45, 61, 65
+     - 08, 14, 60, 63
+   * - ``u_engine_6``
+     - 1,659
+     - 03, 09, 12, 15, 39, 61, 65, 67
+     - 08, 63
+   * - ``u_engine_7``
+     - 1,659
+     - 10, 12, 13, 16, 17, 22, 39, 40
+     - 63
+   * - ``u_intake``
+     - 2,165
+     - 30, 36, 37, 38, 42, 43, 64
+     - 
+   * - ``u_replay``
+     - 1,648
+     - 20, 21, 26, 27, 28, 29, 30, 31, 38
+     - 19
+   * - ``u_reset_tree``
+     - 17
+     - 25, 26, 31, 37, 38, 39, 40, 45
+     - 14, 19
+   * - ``u_table_access``
+     - 158
+     - 20
+     - 14, 19
+
+A cluster that lacks a single kind no longer counts as complete, though it
+keeps its other cells. Clusters 02, 08, 63 and 14 lack only their buffer, 60
+and 19 their NOR2 and general inverter (their two mux inverters stay free),
+and 59 keeps only its XOR2, OAI21, two mux inverters and its flops. On A1's
+DEF the spare check finds 8,945 logic cells beyond 25 um of a complete
+cluster, the farthest 45.8 um away at (91.9, 5.0) um beside the word register,
+and no complete cluster within reach of the clock divider's two registers.
+For that reason the project checks of A1 leave the spare check out. A later
+fix in the register interface's read path takes its gates from clusters 18,
+20 and 25 and its buffers from farther away.
+
+A later metal fix
+~~~~~~~~~~~~~~~~~
+
+A later fix is made in the same steps as A1, from the last released stepping,
+and carries its own ID value. For A1, ``make stepping`` applies the patches,
+synthesizes the copy, and runs the stage, the routing and the splice, and
+``make DESIGN=rsv_slice8_a1 signoff-stepping`` signs A1 off.
+
+#. Write the RTL change and the new ID value as a patch in ``eco/``, and the
+   testbench's new expectations as a patch of their own. Make copies the
+   frozen sources and applies the patches without fuzz
+   (``flow/stepping.mk``), and stops if one does not apply. The frozen RTL
+   and testbench stay as they are.
+#. Synthesize the patched copy. This netlist is the reference of sign-off's
+   equivalence checks and is never laid out. The bench runs on the copy.
+#. Run ``scripts/spare_check.py`` on the start DEF to see which clusters near
+   the change still have the kinds it needs. Write the stage's query
+   (``word_decode.py`` and ``eco.tcl`` for A1). It finds the nets that the
+   change touches by their function in the start netlist, not by their
+   names, takes for each new gate the nearest free spare of its cell,
+   connects it, and disconnects what the change removes. It adds no cell and
+   lists the spares used and the changed nets.
+#. Choose the routing layers of the change and the layers to hold in the
+   stepping's settings (``change_layers`` and ``held_layers``), as few masks
+   as the change allows, before anything is routed.
+#. Hold every other net, clock nets included, as special wiring
+   (``def_wiring.py hold``) and route the changed nets alone on the chosen
+   layers (``route_change.tcl``).
+#. Splice their wiring into the patched DEF (``def_wiring.py splice``), which
+   stops if a changed net touches a held layer or uses a via that the DEF does
+   not define, and write the final database (``finish.tcl``).
+#. Sign off with the stepping's own configuration: ``rsv_slice8``'s locked
+   limits unchanged, a ``[frozen]`` table started from the start DEF, and
+   goals that allow no cell added, removed, resized or moved and no more
+   rerouted nets than the change's own. Run the project checks with the
+   start database's chains and hold lists, and record which of the change's
+   DRC windows the deck drew.
+
+What the checks hold
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Holds
+   * - Sign-off's frozen check
+     - Every cell's master and place (the base layers), the clock tree, the
+       pins, the pin order, the outline, and every wire and via on M6 to M9
+       and V5 to V8, as in A0's routed DEF
+   * - Sign-off's goals
+     - No cell added, removed, resized or moved, and at most 30 rerouted nets
+   * - Sign-off's equivalence checks
+     - The final netlist against the patched copy's synthesis and RTL
+   * - Bench, coverage and mutants
+     - The patched testbench, which expects A1's ID
+   * - Timing, clocks and ``scripts/clock_check.tcl``
+     - Setup, hold, insertion and skew on A1 as on A0
+   * - Sign-off's drc and routing checks
+     - The deck on a draw of one fifth of the windows, and the layer rules
+       over the whole die
+   * - Floorplan check and scan shift simulation
+     - A0's chains, with the spare flops, through every chain of A1's netlist
+   * - ``scripts/compare_lef.tcl``
+     - A1's LEF equals the 937.5 MHz one in pins and outline
+   * - ``def_wiring.py splice``
+     - No changed net on a held layer
+   * - ``eco.tcl``
+     - The instance count of A0
+
+In A1's development sign-off the frozen check passed all 13 items, with no
+cell added, removed, resized or moved and 30 nets rerouted, and the whole
+sign-off and the project checks passed (run record *Metal stepping A1 of
+the eight-engine slice*).
 
 What was not run or modelled
 ----------------------------

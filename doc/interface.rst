@@ -420,8 +420,8 @@ write takes all 32 bits of ``wdata`` whatever ``wstrb`` is.
    * - 0x0000
      - ID
      - RO
-     - 0x5253_5601
-     - Constant
+     - see below
+     - Constant, ``[7:0]`` the stepping
    * - 0x0004
      - CONFIG
      - RO
@@ -495,6 +495,26 @@ write takes all 32 bits of ``wdata`` whatever ``wstrb`` is.
      - Writing it starts a table access
 
 The counters are 32 bits wide and wrap.
+
+ID reads a constant that is fixed in each database. Its low byte names the
+stepping of ``rsv_slice8``, so that software can tell the steppings apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Block and database
+     - ``ID[7:0]``
+     - ID
+   * - ``rsv_slice``, base and ECO databases
+     - 0x01
+     - 0x5253_5601
+   * - ``rsv_slice8`` stepping A0, 937.5 MHz and 1093.75 MHz databases
+     - 0x01
+     - 0x5253_5601
+   * - ``rsv_slice8`` metal stepping A1
+     - 0x02
+     - 0x5253_5602
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,126 @@
 Heron-RSV verifier slice: release notes
 =======================================
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to both eight-engine databases and the first metal stepping of ``rsv_slice8``,
+A1, which is made from the 937.5 MHz database on those spares and reads ID ``0x5253_5602``. The spares change
+the placement, the clock tree and the routes, so the 937.5 MHz database (stepping A0) and the speed grade are
+new layouts, closed again to the same limits. Their 1.2 DEFs (SHA-256 ``743fcee2...e654`` for the 937.5 MHz database
+and ``85c72e10...c9bc9`` for the grade, in full in run record *Spare cells and hold after detailed routing in
+the eight-engine databases*) stay the last layouts without spare cells. The base and its ECO database rebuild byte
+for byte as in release 1.2.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+* Spare cells in both eight-engine databases: clusters of 15 LVT cells (the gates that small fixes use, two
+  scan flops with an AO22 and an inverter each as hold mux, and tie cells), placed after global placement on a
+  staggered grid of 23 um radius, so that every logic cell lies within 25 um of a cluster. The 937.5 MHz
+  database holds 70 clusters, 1,050 cells, 0.95% of the placed cells and 0.77% of their area. The 140 spare
+  flops are on the scan chains, which now hold 1,396 or 1,397 flops, and on ``clk_core`` leaves.
+  ``scripts/spare_check.py`` holds the reach, the mix and the count among the project checks.
+* The eight-engine flows repair hold once more after detailed routing, in the functional and then the shift
+  mode at SS and FF, to the 8 ps margin of the repair on the global routes, and slew to 70% of its limit,
+  since sign-off's maximum RC at SS reads a wire-dominated net's slew up to 1.44 times the flow's. A net that
+  no buffer can reach, along the seam of two abutted replay banks, takes wires of twice the width. On the
+  937.5 MHz database 43 delay cells took the worst of 9 endpoints below the margin from +6.5 ps back to
+  +9.1 ps at FF, and 118 buffers and one widened net cleared the slew. The grade's thin scan-input hold of
+  release 1.2 (+1.0 ps at FF) is gone: its worst hold is +7.7 ps.
+* Metal stepping A1: the new ID value and the testbench's expected ID as patches in ``eco/``, which make
+  applies to a copy of the frozen sources that is synthesized as the equivalence reference. A stage on A0's
+  routed database finds the nets of the change by query, decodes the ID word in one spare cluster by the word
+  register, carries it through spare buffers to a cluster by each read data flop, and connects 15 spares in
+  all. It routes the 30 changed nets on M2 to M5 in a session where every other net is held as special
+  wiring, and splices them into the patched DEF. A1 changes M1 to M5 and V1 to V4 only. ``make stepping``
+  builds it and its views.
+* A1's sign-off configuration ``signoff/rsv_slice8_a1.toml`` includes A0's locked limits unchanged, holds the
+  base layers, clock tree, pins, pin order, outline and the layers M6 to M9 and V5 to V8 against A0's routed
+  DEF, and allows no cell added, removed, resized or moved and at most 30 rerouted nets.
+* The grade's frozen check starts from the new 937.5 MHz DEF.
+* CI also runs A1's lock, design and bench checks on the patched copy.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Each of the three new databases passed a whole sign-off with SIGNOFF PASS and every project check in its
+development run (run records *Spare cells and hold after detailed routing in the eight-engine databases* and
+*Metal stepping A1 of the eight-engine slice*), and runs/signoff.csv holds their figures. The base and its ECO
+database rebuild byte for byte as released in 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - A0, 937.5 MHz
+     - Speed grade
+     - A1
+   * - Setup slack at SS
+     - +103.0 ps
+     - +48.6 ps
+     - +103.0 ps
+   * - Hold slack at FF (10 ps uncertainty)
+     - +5.9 ps
+     - +7.7 ps
+     - +5.9 ps
+   * - Worst slew at SS (limit 100 ps)
+     - 88.5 ps
+     - 77.7 ps
+     - 88.5 ps
+   * - ``clk_core`` mean and latest register at SS
+     - 328.2 and 348.4 ps
+     - 327.1 and 342.5 ps
+     - 328.2 and 348.4 ps
+   * - SLVT share of cells
+     - 1.62%
+     - 9.01%
+     - 1.62%
+   * - Hold cells, share of cell area
+     - 2.37%
+     - 2.34%
+     - 2.37%
+   * - Placed cells
+     - 110,956
+     - 113,894
+     - 110,956
+   * - Spare clusters and cells
+     - 70 and 1,050
+     - 75 and 1,125
+     - 70 and 1,050, 15 of them connected
+   * - Power on the workload, TT (estimate)
+     - 163.5 mW
+     - 190.9 mW
+     - 163.5 mW
+   * - Static drop, VDD and VSS (estimate)
+     - 1.40% and 1.30%
+     - 1.86% and 1.68%
+     - 1.40% and 1.30%
+   * - Cells added, removed, resized and moved against A0
+     -
+     -
+     - 0, 0, 0 and 0
+   * - Nets rerouted against A0 (goal at most 30)
+     -
+     -
+     - 30
+
+Known limits
+~~~~~~~~~~~~
+
+The limits of release 1.2 stand. Release 1.3 adds these:
+
+* Sign-off's DRC deck draws one fifth of the die's 10 um windows in a run. A1's old and new wiring touch 28
+  windows, of which the default draw covered 9; run record *Metal stepping A1 of the eight-engine slice*
+  lists the further draws.
+* A1 used 15 spares of 7 clusters between the word register at the south edge and the bit 0 read data flop.
+  A cluster that lacks one kind no longer counts as complete, so on A1's DEF 8,945 logic cells lie beyond
+  25 um of a complete cluster (the farthest 45.8 um), and the project checks of A1 leave the spare check
+  out. The integration notes give the capacity left by unit.
+* The spare cells' outputs are left open, so a chip-level check of unloaded outputs lists them.
+* The spare flops' clock power is the power of their clock pin load alone, 31.6 uW at 937.5 MHz.
+
 Release 1.2
 -----------
 

@@ -1942,76 +1942,80 @@ The patched copy is synthesized as the reference for the equivalence checks,
 and the bench runs on it. The layout is not built from that netlist but from
 A0's routed database, by the scripts in ``flow/rsv_slice8_a1/``.
 
-The ID word's bit 0 must now read 0 and its bit 1 must read 1. The stage
-finds its nets by query. ``word_decode.py`` evaluates every net of A0's final
-netlist as a truth table over the 14 bits of the ``read_word`` register and
-takes the net that is 1 exactly when bits 13 to 4 are 0 (``u`` below). The
-inverted outputs of ``read_word[3:0]`` give ``q0`` to ``q3``, and the D
-inputs of the ``s_axil_rdata[0]`` and ``[1]`` flops give the old data
-``D0`` and ``D1``. ``eco.tcl`` then takes for each gate the free spare of
-its cell nearest the centre of the change, (95.7, 27.5) um. A spare gate is
-free while its output is open.
+The ID word's bit 0 must now read 0 and its bit 1 must read 1, out of reset.
+The stage finds its nets by query. ``word_decode.py`` evaluates every net of
+A0's final netlist as a truth table over the 14 bits of the ``read_word``
+register and takes the net that is 1 exactly when bits 13 to 4 are 0 (``u``
+below). The inverted outputs of ``read_word[3:0]`` give ``q0`` to ``q3``, the
+D inputs of the ``s_axil_rdata[0]`` and ``[1]`` flops give the old data
+``D0`` and ``D1``, and ``eco.tcl`` takes the inverted register-interface
+reset ``rn`` from the net of the reset flop's buffer tree that lies nearest
+the word register and is driven by a buffer (a delay cell's output slowed by
+one more load). A spare gate is free while its output is open.
+
+The spares are x1 cells and x2 buffers, which cannot drive a long wire within
+the slew limit, so the gates of each part of the change come from one cluster,
+the one nearest the logic that it serves that holds them all, and only
+buffers carry a signal between clusters. The decode sits by the word register
+at the south edge, the bit 1 flop 44 um north of it and the bit 0 flop 60 um
+further north. An AO22 whose second pair stays tied low is an AND2, and an
+AOI21 whose B stays tied low is a NAND2, so the decode fits one cluster.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 46 16
+   :widths: 26 14 60
 
    * - Spare
      - Cell
      - Function
-     - Distance
-   * - ``spare_02_nand2``
-     - NAND2x1
-     - ``a = NAND2(q0, q1)``
-     - 18.5 um
-   * - ``spare_60_nand2``
-     - NAND2x1
-     - ``b = NAND2(q2, q3)``
-     - 21.2 um
-   * - ``spare_02_nor2``
-     - NOR2x1
-     - ``c = NOR2(a, b)``, word bits 3 to 0 are 0
-     - 18.2 um
+   * - ``spare_59_mux_1``, ``_2``
+     - AO22x1
+     - ``q0 & q1`` and ``q2 & q3``
    * - ``spare_59_nand2``
      - NAND2x1
-     - ``t = NAND2(u, c)``, the word is not ID
-     - 21.5 um
-   * - ``spare_02_mux_inv_2``
-     - INVx1
-     - ``d0n = INV(D0)``
-     - 14.4 um
-   * - ``spare_02_mux_inv_1``
-     - INVx1
-     - ``d1n = INV(D1)``
-     - 14.5 um
-   * - ``spare_02_aoi21``
+     - Word bits 3 to 0 not all 0
+   * - ``spare_59_nor2``
+     - NOR2x1
+     - Word bits 3 to 0 all 0, out of reset (with ``rn``)
+   * - ``spare_59_aoi21``
      - AOI21x1
-     - New D of bit 0, ``AOI21(u, c, d0n)`` = ``D0`` and not ID
-     - 17.9 um
-   * - ``spare_02_oai21``
-     - OAI21x1
-     - New D of bit 1, ``OAI21(d0n, t, d1n)`` = ``D1`` or (ID and ``D0``)
-     - 17.6 um
+     - Not the ID word out of reset (with ``u``)
+   * - ``spare_59_inv``, ``spare_59_buf``
+     - INVx1, BUFx2
+     - The ID word out of reset, buffered
+   * - ``spare_02_buf``
+     - BUFx2
+     - Hop towards bit 1 (20.6 um)
+   * - ``spare_60_nor2``, ``spare_60_inv``
+     - NOR2x1, INVx1
+     - New D of bit 1: ``D1`` or the ID word
+   * - ``spare_08_buf``, ``spare_63_buf``, ``spare_14_buf``
+     - BUFx2
+     - Hops towards bit 0 (24.2, 24.3 and 23.3 um)
+   * - ``spare_19_inv``, ``spare_19_nor2``
+     - INVx1, NOR2x1
+     - New D of bit 0: ``D0`` and not the ID word
 
-Both read data flops load 0 while the register interface is in reset, so
-``D0`` is 0 then, and out of reset it is 1 for the ID word. ``D0`` therefore
-stands in for the reset on bit 1, and no reset net has to be reached. Every
-path into the two flops, those from the core counters and status included, now
-passes two more gates, and sign-off times them on A1 as on A0. The stage
-connects 8 spares and changes 18 nets: the 8 new outputs, the 7 nets that gain
-a spare input (``q0`` to ``q3``, ``u``, ``D0`` and ``D1``) and the tie-low
-nets of clusters 02, 59 and 60. No cell is added, removed, moved or resized.
-The spares used and the changed nets are listed in
-``build/flow8a1/eco_spares_used.txt`` and ``eco_nets_changed.txt``.
+The hops are the chain of free buffers with the least sum of squared hop
+lengths, none longer than 46 um, because a wire's slew grows with the square
+of its length. Every path into the two flops now passes two more gates, and
+sign-off times them on A1 as on A0. The stage connects 15 spares and changes
+30 nets: the 15 new outputs, the 8 nets that gain a spare input (``q0`` to
+``q3``, ``u``, ``rn``, ``D0`` and ``D1``) and the tie-low nets of the 7
+clusters used. No cell is added, removed, moved or resized. The spares used
+and the changed nets are listed in ``build/flow8a1/eco_spares_used.txt`` and
+``eco_nets_changed.txt``, and ``report_change.tcl`` times the paths through
+the new nets and holds their slew under 80 ps in the flow.
 
 The router moves neighbouring wires and clock trunks even where they are
 marked fixed, so the changed nets are routed in a session of their own.
 ``def_wiring.py`` turns every other net of the patched DEF, clock nets
-included, into special wiring, ``route_change.tcl`` routes the 18 nets on M2
-to M4, and ``def_wiring.py`` splices their wiring back into the patched DEF.
+included, into special wiring, ``route_change.tcl`` routes the 30 nets on M2
+to M5, and ``def_wiring.py`` splices their wiring back into the patched DEF.
 The splice stops if a changed net touches a held layer or uses a via that
-the DEF does not define. In the A1 build the session laid 637 um of wire and
-315 vias with no violation.
+the DEF does not define. The nets that the change reconnects ran on M1 to M5
+in A0, so removing their wires changes those masks whatever the new wiring
+uses, and M5 is open to it as well.
 
 .. list-table::
    :header-rows: 1
@@ -2019,12 +2023,9 @@ the DEF does not define. In the A1 build the session laid 637 um of wire and
 
    * - Layers
      - In A1
-   * - M1 to M4, V1 to V3
-     - Changed. The new wiring runs on M2 to M4 and reaches the cells' pins
+   * - M1 to M5, V1 to V4
+     - Changed. The new wiring runs on M2 to M5 and reaches the cells' pins
        on M1.
-   * - M5, V4
-     - Changed only where the wire of ``D0``, which A0 ran on M5 to the bit-0
-       flop, was removed
    * - M6 to M9, V5 to V8
      - Unchanged and held
 
@@ -2033,10 +2034,8 @@ locked limits unchanged, so the whole sign-off, the bench on the patched
 testbench, coverage and mutants run on A1 as on A0. Its frozen table holds
 the base layers, the clock tree, the pins, the pin order, the outline and
 every wire and via on M6 to M9 and V5 to V8 against A0's routed DEF. Its
-goals allow no cell added, removed, resized or moved and at most 18
-rerouted nets, the change's own. On the A1 database the frozen check passed
-all 13 items with no cell added, removed, resized or moved and 18 nets
-rerouted. The change's wiring runs near the clock trunk from ``clk`` and the
+goals allow no cell added, removed, resized or moved and at most 30
+rerouted nets, the change's own. The change's wiring runs near the clock trunk from ``clk`` and the
 scan inputs on the south edge, so the insertion, skew and hold checks run on
 A1 as on A0. Sign-off's DRC deck draws one fifth of the die's 10 um windows
 in a run, so the windows that the change's wiring crosses may not all be

@@ -31,6 +31,22 @@ rsv_slice8,setup_slack_ns,0.103034
 rsv_slice8,synth_cells,74214
 rsv_slice8,timed_endpoints,90464
 rsv_slice8,wire_length_um,1.26494e+06
+rsv_slice8_a1,bench_engines,8
+rsv_slice8_a1,bench_hits_per_kcycle,250
+rsv_slice8_a1,bench_random_hits_per_kcycle,159.58
+rsv_slice8_a1,cell_area_um2,17047
+rsv_slice8_a1,core_area_um2,74077.9
+rsv_slice8_a1,die_area_um2,78953
+rsv_slice8_a1,excepted_endpoints,0
+rsv_slice8_a1,exceptions,2
+rsv_slice8_a1,hits_per_kcycle_per_engine,31.25
+rsv_slice8_a1,hold_slack_ns,0.005938
+rsv_slice8_a1,period_ns,1.06667
+rsv_slice8_a1,power_mw,163.5
+rsv_slice8_a1,setup_slack_ns,0.103035
+rsv_slice8_a1,synth_cells,74117
+rsv_slice8_a1,timed_endpoints,90464
+rsv_slice8_a1,wire_length_um,1.2652e+06
 rsv_slice8_g1094,bench_engines,8
 rsv_slice8_g1094,bench_hits_per_kcycle,250
 rsv_slice8_g1094,bench_random_hits_per_kcycle,159.58
