@@ -1061,9 +1061,15 @@ synthesizes the copy, and runs the stage, the routing and the splice, and
    the change still have the kinds it needs. Write the stage's query
    (``word_decode.py`` and ``eco.tcl`` for A1). It finds the nets that the
    change touches by their function in the start netlist, not by their
-   names, takes for each new gate the nearest free spare of its cell,
-   connects it, and disconnects what the change removes. It adds no cell and
-   lists the spares used and the changed nets.
+   names, takes each group of gates from the one cluster nearest the logic
+   that it serves that holds them all, carries signals between clusters
+   through spare buffers with hops of at most 46 um, connects them, and
+   disconnects what the change removes. It adds no cell and lists the
+   spares used and the changed nets. Connect no existing net that runs on a
+   held layer, and take a tap from a buffer-driven net rather than a delay
+   cell's output.
+#. Check the change's timing and slew in the flow (``report_change.tcl``,
+   which stops above 80 ps), since the spares are x1 gates and x2 buffers.
 #. Choose the routing layers of the change and the layers to hold in the
    stepping's settings (``change_layers`` and ``held_layers``), as few masks
    as the change allows, before anything is routed.
@@ -1112,6 +1118,8 @@ What the checks hold
      - No changed net on a held layer
    * - ``eco.tcl``
      - The instance count of A0
+   * - ``report_change.tcl``
+     - The slew of every changed net under 80 ps in the flow
 
 In A1's development sign-off the frozen check passed all 13 items, with no
 cell added, removed, resized or moved and 30 nets rerouted, and the whole
