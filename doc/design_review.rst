@@ -366,7 +366,10 @@ record.
        A1's run record states which of the change's windows were drawn. Where
        none can be shown, the README says so.
      - Sign-off's drc check of A1 with further seeds, its routing check, and
-       its run record. Open until the release run
+       its run record. Met in part: the default draw and six further draws
+       passed and covered 20 of the 28 windows that the change's old and new
+       wiring touch; the other 8 were not drawn, which the README states, and
+       the routing check holds them to the layer rules
    * - M2
      - The router moves neighbouring nets and clock trunks even where their
        wires are marked fixed or dont_touch. The change lies at the middle of

@@ -112,8 +112,8 @@ Known limits
 The limits of release 1.2 stand. Release 1.3 adds these:
 
 * Sign-off's DRC deck draws one fifth of the die's 10 um windows in a run. A1's old and new wiring touch 28
-  windows, of which the default draw covered 9; run record *Metal stepping A1 of the eight-engine slice*
-  lists the further draws.
+  windows, of which the default draw and six further draws, all passing, covered 20; the other 8 were not
+  drawn by the deck (run record *Release 1.3 sign-off of the five databases*).
 * A1 used 15 spares of 7 clusters between the word register at the south edge and the bit 0 read data flop.
   A cluster that lacks one kind no longer counts as complete, so on A1's DEF 8,945 logic cells lie beyond
   25 um of a complete cluster (the farthest 45.8 um), and the project checks of A1 leave the spare check

@@ -124,6 +124,7 @@ Sign-off's deck draws 168 of the die's 840 windows in a run (24 by 35 windows of
 ``scripts/change_windows.py`` lists the windows that the change's old and new wiring touch: 28, in columns 6
 to 11 and rows 0 to 12, from the word register at the south edge up to the bit 0 read data flop at
 (70.0, 106.4) um. The default draw of the development sign-off covered 9 of them, (6,12), (8,0), (8,9),
-(8,10), (9,4), (9,8), (10,0), (10,8) and (11,7) by column and row. Further draws of the deck ran on A1 with
-their own output folders.
+(8,10), (9,4), (9,8), (10,0), (10,8) and (11,7) by column and row. Six further draws (seeds 2 to 7), each
+with its own output folder, passed and raised the count to 20 of 28; run record *Release 1.3 sign-off of the
+five databases* lists them and the eight windows that no draw covered.
 
