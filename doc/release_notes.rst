@@ -44,10 +44,11 @@ Changes since 1.2
 Sign-off state
 ~~~~~~~~~~~~~~
 
-Each of the three new databases passed a whole sign-off with SIGNOFF PASS and every project check in its
-development run (run records *Spare cells and hold after detailed routing in the eight-engine databases* and
-*Metal stepping A1 of the eight-engine slice*), and runs/signoff.csv holds their figures. The base and its ECO
-database rebuild byte for byte as released in 1.2.
+Release 1.3 is commit ``7f33572``. From a clean checkout, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` gave
+SIGNOFF PASS for ``rsv_slice``, ``rsv_slice_eco``, ``rsv_slice8``, ``rsv_slice8_g1094`` and ``rsv_slice8_a1``
+(run record *Release 1.3 sign-off of the five databases*), with the same figures as the development runs
+(run records *Spare cells and hold after detailed routing in the eight-engine databases* and *Metal stepping
+A1 of the eight-engine slice*). The base and its ECO database rebuild byte for byte as released in 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -28,3 +28,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 27_release_1_2_signoff,2026-12-26,6de5a2a,sign-off,26.2,0.0,1.0,0,0,16884,112772,release 1.2 from a clean checkout: make signoff with the release bars on the four databases all SIGNOFF PASS (ECO derivative and grade targets rerun after a full disk); base +133.6 / +9.2 ps; ECO +134.4 / +8.4 ps; derivative +110.3 / +4.2 ps; grade +26.2 / +1.0 ps at 914.286 ps; every own check passes
 28_spare_cells_and_hold_after_routing,2026-12-26,f9ec2b2,sign-off,103.0,0.0,5.9,0,0,17047,110956,release 1.3 layouts with spare clusters (70 and 75 clusters of 15 cells within 25 um of every logic cell) and hold and slew repair after detailed routing; 937.5 MHz +103.0 / +5.9 ps SIGNOFF PASS; grade +48.6 / +7.7 ps SIGNOFF PASS; first 937.5 MHz sign-off failed slew on 15 pins then 1 pin at 102.1 ps; fixed by a 30% slew margin and widening nets over the macro seam
 29_metal_stepping_a1,2026-12-26,7b0114a,sign-off,103.0,0.0,5.9,0,0,17047,110956,metal stepping A1 (ID 0x5253_5602) from the 937.5 MHz database on 15 spares in 7 clusters with buffered hops; 30 nets rerouted on M2 to M5; M6 to M9 and V5 to V8 unchanged; first build failed sign-off slew on 8 pins up to 247 ps; SIGNOFF PASS with frozen and goals; default DRC draw covered 9 of the change's 28 windows
+30_release_1_3_signoff,2026-12-26,7f33572,sign-off,103.0,0.0,5.9,0,0,17047,110956,release 1.3 from a clean checkout: make signoff with the release bars on the five databases all SIGNOFF PASS (grade and A1 targets run in the same checkout after the make was stopped for time); base +133.6 / +9.2 ps; ECO +134.4 / +8.4 ps; A0 +103.0 / +5.9 ps; grade +48.6 / +7.7 ps; A1 +103.0 / +5.9 ps; every own check passes; A1 DRC draws cover 20 of the change's 28 windows
