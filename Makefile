@@ -9,7 +9,8 @@
 #   4_cts, 5_route, 6_final         clock tree, routing and final database (flow/back_end.mk)
 # DESIGN=rsv_slice8 builds the eight-engine derivative in build/flow8 with the same targets, and
 # DESIGN=rsv_slice8_g1094 its 1093.75 MHz speed grade in build/flow8g, and DESIGN=rsv_slice8_a1 its metal stepping A1
-# in build/flow8a1, from the frozen sources patched in build/flow8a1/src.
+# in build/flow8a1, from the frozen sources patched in build/flow8a1/src. DESIGN=rsv_slice8_b0 builds the full-layer
+# stepping B0 in build/flow8b0 from the frozen sources patched in build/flow8b0/src.
 DESIGN ?= rsv_slice
 ifeq ($(DESIGN),rsv_slice)
 FLOW_DIR := build/flow
@@ -44,8 +45,21 @@ PIN_TABLE := doc/pin_order_rsv_slice8.rst
 FLOW_SETUP := flow/rsv_slice8_a1/setup.tcl
 LAYOUT_SETTINGS = flow/rsv_slice8_a1/setup.tcl flow/rsv_slice8/setup.tcl flow/rsv_slice/setup.tcl flow/common/procs.tcl \
 	$(LAYOUT_TOOL_FILES)
+else ifeq ($(DESIGN),rsv_slice8_b0)
+FLOW_DIR := build/flow8b0
+NUM_ENGINES :=
+DESIGN_TOP := rsv_slice8
+RTL_FILES = $(addprefix $(FLOW_DIR)/src/,rtl/rsv_pkg.sv $(filter-out rtl/rsv_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+FUNC_SDC := constraints/rsv_slice8.func.sdc
+SHIFT_SDC := constraints/rsv_slice8.shift.sdc
+SYNTH_SDC := constraints/rsv_slice8.func.sdc
+PIN_ORDER := flow/rsv_slice8/pin_order.txt
+PIN_TABLE := doc/pin_order_rsv_slice8.rst
+FLOW_SETUP := flow/rsv_slice8_b0/setup.tcl
+LAYOUT_SETTINGS = flow/rsv_slice8_b0/setup.tcl flow/rsv_slice8/setup.tcl flow/rsv_slice/setup.tcl flow/common/procs.tcl \
+	$(LAYOUT_TOOL_FILES)
 else
-$(error DESIGN is rsv_slice, rsv_slice8, rsv_slice8_g1094 or rsv_slice8_a1, not $(DESIGN))
+$(error DESIGN is rsv_slice, rsv_slice8, rsv_slice8_g1094, rsv_slice8_a1 or rsv_slice8_b0, not $(DESIGN))
 endif
 export FLOW_DIR FLOW_SETUP
 FUNC_SDC ?= constraints/$(DESIGN).func.sdc
@@ -59,15 +73,15 @@ DESIGN_TOP := rsv_slice8
 SYNTH_SDC := constraints/rsv_slice8.func.sdc
 PIN_ORDER := flow/rsv_slice8/pin_order.txt
 PIN_TABLE := doc/pin_order_rsv_slice8.rst
-else ifneq ($(DESIGN),rsv_slice8_a1)
+else ifeq ($(filter rsv_slice8_a1 rsv_slice8_b0,$(DESIGN)),)
 DESIGN_TOP := $(DESIGN)
 SYNTH_SDC := $(FUNC_SDC)
 PIN_ORDER := flow/$(DESIGN)/pin_order.txt
 PIN_TABLE := doc/$(if $(filter rsv_slice,$(DESIGN)),pin_order.rst,pin_order_$(DESIGN).rst)
 endif
 VIEW_CELL := $(DESIGN_TOP)
-.PHONY: bench-compare derivative grade stepping derive-pin-order spare-check all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
-all: gds views eco-gds eco-views derivative grade stepping
+.PHONY: bench-compare derivative grade stepping stepping-b0 derive-pin-order spare-check all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
+all: gds views eco-gds eco-views derivative grade stepping stepping-b0
 
 # Build the eight-engine derivative and its views
 derivative:
@@ -80,6 +94,10 @@ grade:
 # Build the metal stepping A1, its reference synthesis and its views
 stepping:
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 synth gds views
+
+# Build the full-layer stepping B0 and its views
+stepping-b0:
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b0 gds views
 
 include tools/tools.mk
 
@@ -196,7 +214,9 @@ CI_GROUPS_rsv_slice := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mu
 CI_GROUPS_rsv_slice8 := lock$(comma)design$(comma)bench
 # The speed grade runs the eight-engine bench, which CI already runs for the derivative
 CI_GROUPS_rsv_slice8_g1094 := lock$(comma)design
-CI_GROUPS_rsv_slice8_a1 := lock$(comma)design$(comma)bench
+# A1's testbench runs in make signoff, since no landing changes its patched copy
+CI_GROUPS_rsv_slice8_a1 := lock$(comma)design
+CI_GROUPS_rsv_slice8_b0 := lock$(comma)design$(comma)bench
 CI_GROUPS := $(CI_GROUPS_$(DESIGN))
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) --out build/signoff_ci_$(DESIGN)
@@ -204,24 +224,25 @@ ci-signoff:
 ci-flow: $(FLOW_DIR)/3_1_global.odb
 
 # Run in this order and stop at the first failure
+# Each step's time is printed as it ends, and the total at the end. The grade's layout after global placement
+# and A1's testbench leave CI for make signoff, because no landing changes their inputs.
+CI_STEPS := ci-signoff engine-bench ci-flow check-floorplan early equiv \
+	DESIGN=rsv_slice8:ci-signoff DESIGN=rsv_slice8:ci-flow DESIGN=rsv_slice8:check-floorplan \
+	DESIGN=rsv_slice8:spare-check DESIGN=rsv_slice8:early \
+	DESIGN=rsv_slice8_g1094:ci-signoff \
+	DESIGN=rsv_slice8_a1:stepping-sources DESIGN=rsv_slice8_a1:ci-signoff \
+	DESIGN=rsv_slice8_b0:synth DESIGN=rsv_slice8_b0:ci-flow DESIGN=rsv_slice8_b0:check-floorplan \
+	DESIGN=rsv_slice8_b0:spare-check DESIGN=rsv_slice8_b0:early DESIGN=rsv_slice8_b0:equiv \
+	DESIGN=rsv_slice8_b0:ci-signoff
 ci:
-	$(MAKE) --no-print-directory ci-signoff
-	$(MAKE) --no-print-directory engine-bench
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8 ci-signoff
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8 ci-flow
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8 check-floorplan
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8 spare-check
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8 early
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 ci-signoff
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 ci-flow
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 check-floorplan
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 early
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 stepping-sources
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 ci-signoff
+	@start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+		case $$step in *:*) design=$${step%%:*}; target=$${step#*:} ;; *) design=; target=$$step ;; esac; \
+		begin=$$(date +%s); \
+		$(MAKE) --no-print-directory $$design $$target || { echo "ci: FAIL in $$step"; exit 1; }; \
+		echo "ci: $$step took $$(( $$(date +%s) - begin )) s"; \
+	done; \
+	echo "ci: PASS, $(words $(CI_STEPS)) steps in $$(( $$(date +%s) - start )) s"
 
 clean-flow:
 	rm -rf $(FLOW_DIR) build/equiv build/signoff_early_$(DESIGN)

@@ -14,7 +14,7 @@ LEF_FILES = $(shell echo 'source flow/rsv_slice/setup.tcl; puts [concat $$tech_l
 # The layout command with the ECO's folder as its build folder
 ECO_LAYOUT_RUN = $(subst FLOW_BUILD=$(FLOW_DIR),FLOW_BUILD=$(ECO_DIR),$(LAYOUT_RUN))
 
-.PHONY: cts route hold final gds views eco-views signoff signoff-base signoff-eco signoff-derivative signoff-grade signoff-stepping signoff-record own-checks eco eco-gds tool-commands
+.PHONY: cts route hold final gds views eco-views signoff signoff-base signoff-eco signoff-derivative signoff-grade signoff-stepping signoff-stepping-b0 signoff-disk signoff-record own-checks eco eco-gds tool-commands
 
 # Stop with a clear message where the tool commands are missing
 tool-commands:
@@ -46,9 +46,10 @@ route: $(FLOW_DIR)/5_route.odb
 # Hold after detailed routing, in the eight-engine databases
 # The functional mode goes first, then the shift mode, each timed at both corners and repaired to the margin
 # of the repair on the global routes.
-ROUTED_STAGE := $(if $(filter rsv_slice8 rsv_slice8_g1094,$(DESIGN)),5_3_hold,5_route)
+ROUTED_STAGE := $(if $(filter rsv_slice8 rsv_slice8_g1094 rsv_slice8_b0,$(DESIGN)),5_3_hold,5_route)
 
-$(FLOW_DIR)/hold.hash: $(FLOW_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/common/hold_restore.tcl FORCE
+$(FLOW_DIR)/hold.hash: $(FLOW_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(LAYOUT_SETTINGS) flow/common/hold_restore.tcl \
+		flow/common/extract_rc.tcl FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/5_3_hold.odb: $(FLOW_DIR)/hold.hash | tool-commands
@@ -160,8 +161,8 @@ $(FLOW_DIR)/views.hash: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR
 		scripts/view_names.py FORCE
 	$(call stamp)
 
-# The speed grade's and A1's abstracts must keep the 937.5 MHz database's pins and outline
-DROP_IN_LEF := $(if $(filter rsv_slice8_g1094 rsv_slice8_a1,$(DESIGN)),build/flow8/views/rsv_slice8.lef)
+# The speed grade's, A1's and B0's abstracts must keep the 937.5 MHz database's pins and outline
+DROP_IN_LEF := $(if $(filter rsv_slice8_g1094 rsv_slice8_a1 rsv_slice8_b0,$(DESIGN)),build/flow8/views/rsv_slice8.lef)
 
 $(FLOW_DIR)/views/$(VIEW_CELL).sha256: $(FLOW_DIR)/views.hash $(DROP_IN_LEF) | tool-commands
 	$(call write_views,$(FLOW_DIR),$(FUNC_SDC),$(SHIFT_SDC),LAYOUT_RUN)
@@ -214,17 +215,31 @@ eco-views: $(ECO_DIR)/views/rsv_slice.sha256
 # Sign-off of both databases: the command's checks, then the project's own
 # Every part runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--record writes the figures
 # to runs/signoff.csv.
-signoff: $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
+signoff: signoff-disk $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
 	@$(MAKE) --no-print-directory DESIGN=rsv_slice8 gds
 	@$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 gds
 	@$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 synth gds
+	@$(MAKE) --no-print-directory DESIGN=rsv_slice8_b0 gds
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 signoff-derivative || status=1; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 signoff-grade || status=1; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 signoff-stepping || status=1; \
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b0 signoff-stepping-b0 || status=1; \
 	exit $$status
+
+# Check that the disk holds the six databases and their sign-off folders
+# The 1.3 release took about 4 GB for each eight-engine database's stages and 3.6 GB for each of its sign-off
+# folders, so 60 GB leaves room for six of each.
+SIGNOFF_DISK_GB ?= 60
+signoff-disk:
+	@mkdir -p build
+	@free=$$(df -Pk build/. | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	if [ -z "$$free" ] || [ "$$free" -lt $(SIGNOFF_DISK_GB) ]; then \
+		echo "signoff: FAIL, $${free:-no} GB free under build/, $(SIGNOFF_DISK_GB) GB needed"; exit 1; \
+	fi; \
+	echo "signoff: $$free GB free under build/, $(SIGNOFF_DISK_GB) GB needed"
 
 signoff-base: $(FLOW_DIR)/6_final.gds
 	@echo "signoff: base, log in build/signoff_base.log"
@@ -264,13 +279,22 @@ signoff-stepping: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/1_synth.v
 		HOLD_LISTS="cts route 5_2_hold 5_3_hold" SPARE_CHECK= || status=1; \
 	exit $$status
 
+# B0 is a layout of its own, checked with its own chains, hold lists and spares, on its patched RTL
+signoff-stepping-b0: $(FLOW_DIR)/6_final.gds
+	@echo "signoff: full-layer stepping B0, log in build/signoff_rsv_slice8_b0.log"
+	@signoff run signoff/rsv_slice8_b0.toml $(SIGNOFF_FLAGS) > build/signoff_rsv_slice8_b0.log 2>&1; status=$$?; \
+	tail -40 build/signoff_rsv_slice8_b0.log; \
+	$(MAKE) --no-print-directory own-checks DESIGN_DIR=$(FLOW_DIR) CHECK_DIR=build/checks8b0 \
+		HOLD_LISTS="cts route 5_2_hold 5_3_hold" XPROP_RTL_DIR=$(FLOW_DIR)/src/rtl || status=1; \
+	exit $$status
+
 # Sign-off of the base with its figures recorded in runs/signoff.csv
 signoff-record: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/rsv_slice.toml --record
 
 # The project's own sign-off scripts on one database
 # The eight-engine databases also hold their spare cells to the reach of the flow's settings.
-SPARE_CHECK ?= $(if $(filter rsv_slice8 rsv_slice8_g1094,$(DESIGN)),1)
+SPARE_CHECK ?= $(if $(filter rsv_slice8 rsv_slice8_g1094 rsv_slice8_b0,$(DESIGN)),1)
 own-checks: | tool-commands
 	@mkdir -p $(CHECK_DIR)
 	@failed=""; \
@@ -289,7 +313,7 @@ own-checks: | tool-commands
 	scripts/capture_check.sh $(DESIGN_DIR)/6_final.v $(CHECK_DIR)/capture > $(CHECK_DIR)/capture.log 2>&1 \
 		|| failed="$$failed capture"; \
 	grep -E "^capture: (PASS|FAIL)" $(CHECK_DIR)/capture.log; \
-	XPROP_DIR=$(CHECK_DIR)/xprop scripts/xprop_check.sh > $(CHECK_DIR)/xprop.log 2>&1 || failed="$$failed xprop"; \
+	XPROP_DIR=$(CHECK_DIR)/xprop XPROP_RTL_DIR=$(XPROP_RTL_DIR) scripts/xprop_check.sh > $(CHECK_DIR)/xprop.log 2>&1 || failed="$$failed xprop"; \
 	grep -E "^xprop: (PASS|FAIL)" $(CHECK_DIR)/xprop.log; \
 	CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_STAGE=legal FLOW_BUILD=$(FLOW_DIR) openroad -no_init -exit -threads 4 \
 		scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1 || failed="$$failed check_floorplan"; \

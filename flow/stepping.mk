@@ -1,9 +1,15 @@
-# Metal stepping A1 sources
+# Stepping sources
 
+# A stepping's sources are the frozen RTL, testbench and model, patched in a copy in its build folder.
+ifeq ($(DESIGN),rsv_slice8_b0)
+STEPPING_DIR := $(FLOW_DIR)
+STEPPING_PATCHES := eco/rsv_axil_regs.stepping_b0.patch eco/rsv_sram.stepping_b0.patch eco/rsv_slice_tb.stepping_b0.patch
+else
 STEPPING_DIR := build/flow8a1
+STEPPING_PATCHES := eco/rsv_axil_regs.stepping_a1.patch eco/rsv_slice_tb.stepping_a1.patch
+endif
 STEPPING_COPY := $(STEPPING_DIR)/src
 STEPPING_SOURCES := $(shell find rtl tb model -type f | LC_ALL=C sort)
-STEPPING_PATCHES := eco/rsv_axil_regs.stepping_a1.patch eco/rsv_slice_tb.stepping_a1.patch
 
 .PHONY: stepping-sources
 
@@ -37,8 +43,8 @@ stepping-sources: $(STEPPING_COPY)/patches.sha256
 	@echo "stepping: $(STEPPING_COPY) holds $(words $(STEPPING_SOURCES)) frozen files and $(words $(STEPPING_PATCHES)) patches"
 
 # Run the stepping's bench on the patched copy
-ifeq ($(DESIGN),rsv_slice8_a1)
-BENCH_DESIGN := designs/rsv_slice8_a1.json
-bench bench-compare: export BENCH_DIR ?= build/t/bench_rsv_slice8_a1
+ifneq ($(filter rsv_slice8_a1 rsv_slice8_b0,$(DESIGN)),)
+BENCH_DESIGN := designs/$(DESIGN).json
+bench bench-compare: export BENCH_DIR ?= build/t/bench_$(DESIGN)
 bench bench-compare: stepping-sources
 endif

@@ -12,6 +12,9 @@ puts "clock_check: $design, mode $mode, corner $corner"
 # of clock-buffer delay.
 array set window {SS {310 350} TT {218 263} FF {161 207}}
 array set ceiling {clk_core 350 clk_lite 420 clk_scan 420}
+if {$corner eq "SS" && [info exists ::insertion_latest_limit]} {
+  set ceiling(clk_core) $::insertion_latest_limit
+}
 set skew_limit 80
 set failures 0
 

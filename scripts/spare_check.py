@@ -66,7 +66,10 @@ def read_setup(path):
     if interp.eval("info exists spare_reach") == "1":
         reach = float(value("spare_reach"))
     prefix = value("hier_prefix") if interp.eval("info exists hier_prefix") == "1" else ""
-    return plan, reach, words("cell_lefs"), prefix
+    area_limit = None
+    if interp.eval("info exists spare_area_limit") == "1":
+        area_limit = float(value("spare_area_limit"))
+    return plan, reach, words("cell_lefs"), prefix, area_limit
 
 
 def read_lef(paths):
@@ -263,7 +266,7 @@ def check(options):
 
     # Read the plan from the flow settings
     say(f"reading {options.setup}")
-    plan, planned_reach, lef_paths, prefix = read_setup(setup)
+    plan, planned_reach, lef_paths, prefix, area_limit = read_setup(setup)
     reach = options.reach if options.reach is not None else planned_reach
     if reach is None:
         raise CheckError("no reach is given and the setup sets no spare_reach")
@@ -473,6 +476,12 @@ def check(options):
         + f"; {len(spares)} in all, {100.0 * len(spares) / len(counted):.2f}% of {len(counted)} placed cells")
     say(f"spare area {spare_area:.1f} um2, {100.0 * spare_area / total_area:.2f}% of {total_area:.1f} um2 of "
         f"placed cells")
+    if area_limit is not None:
+        if 100.0 * spare_area / total_area > area_limit:
+            failures.append(f"spare area is {100.0 * spare_area / total_area:.2f}% of the cell area, over "
+                            f"{area_limit:g}%")
+        else:
+            say(f"spare area within {area_limit:g}% of the cell area")
 
     # Price leakage and clock load at the typical corner
     lib_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")

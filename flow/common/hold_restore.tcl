@@ -22,8 +22,20 @@ source $::rc_script
 # Time the mode on the extracted wires
 # The constraints are read after extraction, so that the port budgets take their reference registers from
 # the routed clock tree.
+# Where the settings ask for it, the wires are extracted from the DEF by OpenROAD's extractor, which puts each
+# run's coupling where sign-off's parasitics have it, instead of by the router's own.
 proc time_mode {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
+  if {[info exists ::signoff_rc] && $::signoff_rc} {
+    set def $::build_dir/${::stage}_rc.def
+    set spef $::build_dir/${::stage}_rc.spef
+    write_def $def
+    exec env -u LAYOUT_OPTIONS RC_DEF=$def RC_SPEF=$spef openroad -no_init -exit -threads 4 \
+      flow/common/extract_rc.tcl > $::build_dir/${::stage}_rc.log 2>@1
+    file delete $def
+    read_spef $spef
+  } else {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
+  }
   set ::clock_tree_built 1
   read_sdc $::sdc
   set_propagated_clock [all_clocks]
@@ -63,10 +75,11 @@ proc report_hold {label} {
 
 # Count the pins over the slew limit less the margin
 # Slew is counted with the scan enable free, because case analysis hides the slew of its net.
-# Sign-off times the slow corner at maximum RC, which read a 90 um net's slew 1.44 times the flow's (102.1
-# against 70.7 ps), so the flow holds slew on the routed wires to 70% of the constraints' 100 ps.
+# Sign-off's parasitics put a long run's coupling at its far end, which read a 90 um net's slew 1.44 times the
+# router's extraction (102.1 against 70.7 ps), so on that extraction the flow holds slew to 70% of the
+# constraints' 100 ps. On sign-off's own extraction the settings give a smaller margin.
 set slew_limit 100
-set slew_margin 30
+set slew_margin [expr {[info exists ::routed_slew_margin] ? $::routed_slew_margin : 30}]
 proc slew_misses {} {
   unset_case_analysis [get_ports scan_en]
   set_max_transition [expr {$::slew_limit * (100.0 - $::slew_margin) / 100}] [current_design]
@@ -77,7 +90,7 @@ proc slew_misses {} {
 }
 
 time_mode
-set margin $::route_hold_margin
+set margin [expr {[info exists ::routed_hold_margin] ? $::routed_hold_margin : $::route_hold_margin}]
 set short [hold_short $margin $::build_dir/${stage}_short_before.rpt]
 set slew [slew_misses]
 report_hold "detailed routes"

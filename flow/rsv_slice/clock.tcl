@@ -11,10 +11,18 @@ set_wire_rc -clock -layer M5
 # Take the macro clock pins off the tree
 # The tree builder puts macros on a branch of their own, clocked well ahead of the registers, so they are
 # hung on the register tree once it is built.
+# Where a clock gate stands ahead of each macro, the gate's clock pin is taken off in place of the macro's.
+set macro_clock_gates [expr {[info exists ::macro_clock_gates] && $::macro_clock_gates}]
 set macro_clock_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
+    if {$macro_clock_gates} {
+      set gate [[[$pin getNet] getFirstOutput] getInst]
+      dict set macro_gates [$gate getName] $inst
+      set pin [$gate findITerm CLK]
+    }
     set root_net [$pin getNet]
     lappend macro_clock_pins $pin
     $pin disconnect
@@ -80,7 +88,11 @@ set count 0
 set branch_heads {}
 foreach pin $macro_clock_pins {
   set macro [$pin getInst]
-  lassign [$pin getAvgXY] found pin_x pin_y
+  if {$macro_clock_gates} {
+    set gate $macro
+    set macro [dict get $macro_gates [$gate getName]]
+  }
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
   set best_distance 1e18
   foreach buffer $leaf_buffers {
     set distance [expr {abs([lindex [$buffer getLocation] 0] - $pin_x) + abs([lindex [$buffer getLocation] 1] - $pin_y)}]
@@ -96,11 +108,18 @@ foreach pin $macro_clock_pins {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins "[$macro getName]/clk"] \
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name macro_clock_tail_$count -net_name macro_clock_pin_net_$count
-  set tail [[[$pin getNet] getFirstOutput] getInst]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins "[$tail getName]/A"] \
+  set branch_pin [[[[[$macro findITerm clk] getNet] getFirstOutput] getInst] findITerm A]
+
+  # Put the gate at the macro's pin, between the head and the tail buffer
+  if {$macro_clock_gates} {
+    $gate setLocation $pin_x $pin_y
+    set branch_pin [$gate findITerm CLK]
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+    -load_pins [get_pins "[[$branch_pin getInst] getName]/[[$branch_pin getMTerm] getName]"] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name macro_clock_head_$count -net_name macro_clock_branch_net_$count
-  lappend branch_heads [list [[[$tail findITerm A] getNet] getFirstOutput] "[$macro getName]/clk"]
+  lappend branch_heads [list [[$branch_pin getNet] getFirstOutput] "[$macro getName]/clk"]
   incr count
 }
 estimate_parasitics -placement
