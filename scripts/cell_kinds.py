@@ -12,10 +12,15 @@ STAGES = ("2_floorplan", "3_1_global", "3_2_repair", "3_place", "4_cts", "5_rout
 OPTIONAL_STAGES = ("5_2_hold", "5_3_hold")
 REPAIR_DESIGN_NAMES = ("load_slew", "max_length", "fanout", "wire", "max_cap")
 CLOCK_NAMES = ("clkbuf", "trunk_pad", "macro_clock_", "clkload", "clone_clk")
+ADDED_KINDS = ("placer repair", "slew and load repair", "timing repair, buffers", "port buffer", "hold",
+               "hold, within setup repair", "scan input delay")
+
+# Scripts that import this module set their own name for the failure message
+PROGRAM = "cell_kinds"
 
 
 def fail(message):
-    print(f"cell_kinds: FAIL, {message}")
+    print(f"{PROGRAM}: FAIL, {message}")
     sys.exit(1)
 
 
@@ -127,15 +132,8 @@ def is_buffer(master):
     return re.match(r"(BUF|HB\d|INV|CKINV)", master) is not None
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Count a routed database's placed cells by kind.")
-    parser.add_argument("folder", help="flow build folder, such as build/flow8")
-    parser.add_argument("--lef", nargs="*", help="LEF views; default the platform's standard cells and macros")
-    parser.add_argument("--top", type=int, default=10, help="nets to name by buffers taken")
-    options = parser.parse_args()
-    folder = options.folder
-    print(f"cell_kinds: reading {folder}")
-
+def sort_cells(folder):
+    """Kind and first stage of every instance of the final DEF, with the stages as read."""
     # Read the synthesis, each stage and the hold listings
     synthesis = read_synthesis(os.path.join(folder, "1_synth.v"))
     # The hold stages after detailed routing run in the eight-engine flows only
@@ -148,12 +146,8 @@ def main():
         if listing.startswith("hold_cells.5_") and not os.path.exists(os.path.join(folder, listing)):
             continue
         hold_listed |= read_names(os.path.join(folder, listing))
-    unplaced = len(hold_listed - set(final))
-    print(f"cell_kinds: {len(synthesis)} synthesized instances, {len(final)} final components, "
-          f"{len(hold_listed)} listed hold cells ({unplaced} of them not placed)")
 
     # Sort every final instance into one kind
-    kinds = collections.Counter()
     kind_of = {}
     first_stage = {}
     for name, master in final.items():
@@ -189,8 +183,74 @@ def main():
             kind = "timing repair, rebuilt logic"
         else:
             kind = "other"
-        kinds[kind] += 1
         kind_of[name] = kind
+    return {"synthesis": synthesis, "present": present, "stages": stages, "final": final,
+            "hold_listed": hold_listed, "kind_of": kind_of, "first_stage": first_stage}
+
+
+def connect(nets, masters, outputs):
+    """Driver of each net, and the input and output nets of each buffer."""
+    driver = {}
+    input_net = {}
+    output_net = {}
+    for net, pins in nets.items():
+        for instance, pin in pins:
+            if instance == "PIN":
+                continue
+            master = masters.get(instance)
+            if master is None:
+                fail(f"net {net} reaches {instance}, which is not placed")
+            if pin in outputs.get(master, ()):
+                driver[net] = instance
+                output_net[instance] = net
+            elif is_buffer(master) and pin == "A":
+                input_net[instance] = net
+    return driver, input_net, output_net
+
+
+def chain_root(name, kind_of, masters, driver, input_net, added=ADDED_KINDS):
+    """Net that the chain of added buffers ending in this buffer starts from."""
+    seen = set()
+    net = input_net.get(name)
+    while net is not None and net not in seen:
+        seen.add(net)
+        source = driver.get(net)
+        if source is None or kind_of.get(source) not in added or not is_buffer(masters[source]):
+            break
+        net = input_net.get(source)
+    return net
+
+
+def default_lefs():
+    lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    return sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_*.lef")) +
+                  glob.glob(os.path.join(lef_dir, "fakeram*.lef")))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Count a routed database's placed cells by kind.")
+    parser.add_argument("folder", help="flow build folder, such as build/flow8")
+    parser.add_argument("--lef", nargs="*", help="LEF views; default the platform's standard cells and macros")
+    parser.add_argument("--top", type=int, default=10, help="nets to name by buffers taken")
+    options = parser.parse_args()
+    folder = options.folder
+    print(f"cell_kinds: reading {folder}")
+
+    # Read the synthesis, each stage and the hold listings
+    sorted_cells = sort_cells(folder)
+    synthesis = sorted_cells["synthesis"]
+    present = sorted_cells["present"]
+    stages = sorted_cells["stages"]
+    final = sorted_cells["final"]
+    hold_listed = sorted_cells["hold_listed"]
+    unplaced = len(hold_listed - set(final))
+    print(f"cell_kinds: {len(synthesis)} synthesized instances, {len(final)} final components, "
+          f"{len(hold_listed)} listed hold cells ({unplaced} of them not placed)")
+
+    # Sort every final instance into one kind
+    kind_of = sorted_cells["kind_of"]
+    first_stage = sorted_cells["first_stage"]
+    kinds = collections.Counter(kind_of.values())
 
     # Count the synthesis cells that repair removed, resized or swapped for scan
     macros_synthesized = sum(1 for cell in synthesis.values() if cell.startswith("fakeram"))
@@ -243,42 +303,15 @@ def main():
         fail(f"the kinds add up to {logic}, not {placed}")
 
     # Follow every added buffer back to the net that its chain starts from
-    lef_files = options.lef
-    if not lef_files:
-        lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-        lef_files = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_*.lef")) +
-                           glob.glob(os.path.join(lef_dir, "fakeram*.lef")))
-    outputs = read_directions(lef_files)
+    outputs = read_directions(options.lef or default_lefs())
     nets = read_nets(os.path.join(folder, "6_final.def"))
-    driver = {}
-    input_net = {}
-    output_net = {}
-    for net, pins in nets.items():
-        for instance, pin in pins:
-            if instance == "PIN":
-                continue
-            master = final.get(instance)
-            if master is None:
-                fail(f"net {net} reaches {instance}, which is not placed")
-            if pin in outputs.get(master, ()):
-                driver[net] = instance
-                output_net[instance] = net
-            elif is_buffer(master) and pin == "A":
-                input_net[instance] = net
-    added = {"placer repair", "slew and load repair", "timing repair, buffers", "port buffer", "hold",
-             "hold, within setup repair", "scan input delay"}
+    driver, input_net, output_net = connect(nets, final, outputs)
+    added = set(ADDED_KINDS)
     taken = collections.defaultdict(collections.Counter)
     for name, kind in kind_of.items():
         if kind not in added or not is_buffer(final[name]):
             continue
-        seen = set()
-        net = input_net.get(name)
-        while net is not None and net not in seen:
-            seen.add(net)
-            source = driver.get(net)
-            if source is None or kind_of.get(source) not in added or not is_buffer(final[source]):
-                break
-            net = input_net.get(source)
+        net = chain_root(name, kind_of, final, driver, input_net)
         if net is None:
             fail(f"buffer {name} has no input net")
         taken[net][kind] += 1
