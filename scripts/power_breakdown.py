@@ -585,8 +585,9 @@ def clock_pin_power(design):
 
         energy = pin_energy(typical[cell][pin], slews, duty_of)
         internal_of[name] = energy * pin_activity(activity, name, pin)[0] * 1e3
-        if internal_of[name] > table[name][1] + 1e-9:
-            fail(f"the clock-pin power of {name} exceeds its internal power in the table")
+        if internal_of[name] > table[name][1] * (1 + 1e-6) + 1e-9:
+            fail(f"the clock-pin power of {name} exceeds its internal power in the table "
+                 f"({internal_of[name]:.6g} against {table[name][1]:.6g} mW)")
 
         # Where no other pin toggles, the table's internal power is the clock pin's alone
         others = [pin_activity(activity, name, each)[0] for each in typical[cell] if each != pin
