@@ -469,7 +469,13 @@ def read_design(options):
     report = read_report(os.path.join(signoff, "report.json"))
     design.figures = report["figures"]
     for name in ("6_final.def", "1_synth.v"):
-        recorded = [digest for key, digest in report.get("inputs", {}).items() if key.endswith("/" + name)]
+        inputs = report.get("inputs", {})
+        recorded = [digest for key, digest in inputs.items()
+                    if os.path.normpath(key) == os.path.normpath(os.path.join(folder, name))]
+        if not recorded:
+            recorded = [digest for key, digest in inputs.items() if key.endswith("/" + name)]
+            if len(recorded) > 1:
+                fail(f"sign-off's report records {len(recorded)} files named {name}, none in {folder}")
         if not recorded:
             fail(f"sign-off's report records no {name}")
         if sha256(os.path.join(folder, name)) != recorded[0]:
