@@ -3,8 +3,8 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 02_first_placement,2026-12-25,72c4923,detailed placement,-17.5,-20.2,-3.7,,,15741,,ideal clocks; worst path u_engine_2 phase register fanout; lite chain was empty before the fix
 03_placement_after_engine_fix,2026-12-25,619a399,detailed placement,-2.1,-2.9,-3.9,,,15829,96925,ideal clocks; RTL of bf90576; worst path m_vrd_ready to u_collector count registers
 04_placement_without_placer_repair,2026-12-25,1d4150c,detailed placement,-101.8,-4603.6,-4.0,,,14833,,trial: global placement left the netlist alone; repair_design then added 12742 buffers; kept the placer's repair
-05_first_global_route,2026-12-25,74d1837,global route,19.5,0.0,,0,,15949,,trial on build/flow/3_place.odb; no overflow; channels not congested, so no soft blockages; RTL from the working tree
-06_verdict_pins_in_channel,2026-12-25,39662b4,detailed placement,4.6,0.0,-6.5,,,15907,,trial: m_vrd pins moved from behind bank 7 to the south channel; m_vrd_ready path 63.5 ps against 65.1 ps with the same netlist, outputs 68.8 against 188.2 ps; pins kept at the middle
+05_first_global_route,2026-12-25,74d1837,global route,19.5,0.0,,0,,15949,,"trial on build/flow/3_place.odb; no overflow; channels not congested, so no soft blockages; RTL from the working tree"
+06_verdict_pins_in_channel,2026-12-25,39662b4,detailed placement,4.6,0.0,-6.5,,,15907,,"trial: m_vrd pins moved from behind bank 7 to the south channel; m_vrd_ready path 63.5 ps against 65.1 ps with the same netlist, outputs 68.8 against 188.2 ps; pins kept at the middle"
 07_setup_repair_at_placement,2026-12-25,e7ceff5,detailed placement,54.1,0.0,-6.9,,,16031,,repair_timing -setup after repair_design; from -67.6 ps (same netlist); 14233 cells resized; SLVT 7.1% of cells; RTL from the working tree
 08_flow_checks_on_bad_inputs,2026-12-25,c7466a1,global placement,,,,,,,,each CI check of the flow run on a spoiled copy of 3_1_global.odb or the SDC; all four stopped with exit 1
 09_engine_count_sizing,2026-12-25,4388b2e,synthesis,,,,,,,64917,sizing: 76003 cells at 8 engines (build/flow) 70190 at 7 (build/ne7) 64917 at 6 (build/ne6); 6 engines chosen as nearest 48000
@@ -29,3 +29,9 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 28_spare_cells_and_hold_after_routing,2026-12-26,f9ec2b2,sign-off,103.0,0.0,5.9,0,0,17047,110956,release 1.3 layouts with spare clusters (70 and 75 clusters of 15 cells within 25 um of every logic cell) and hold and slew repair after detailed routing; 937.5 MHz +103.0 / +5.9 ps SIGNOFF PASS; grade +48.6 / +7.7 ps SIGNOFF PASS; first 937.5 MHz sign-off failed slew on 15 pins then 1 pin at 102.1 ps; fixed by a 30% slew margin and widening nets over the macro seam
 29_metal_stepping_a1,2026-12-26,7b0114a,sign-off,103.0,0.0,5.9,0,0,17047,110956,metal stepping A1 (ID 0x5253_5602) from the 937.5 MHz database on 15 spares in 7 clusters with buffered hops; 30 nets rerouted on M2 to M5; M6 to M9 and V5 to V8 unchanged; first build failed sign-off slew on 8 pins up to 247 ps; SIGNOFF PASS with frozen and goals; default DRC draw covered 9 of the change's 28 windows
 30_release_1_3_signoff,2026-12-26,7f33572,sign-off,103.0,0.0,5.9,0,0,17047,110956,release 1.3 from a clean checkout: make signoff with the release bars on the five databases all SIGNOFF PASS (grade and A1 targets run in the same checkout after the make was stopped for time); base +133.6 / +9.2 ps; ECO +134.4 / +8.4 ps; A0 +103.0 / +5.9 ps; grade +48.6 / +7.7 ps; A1 +103.0 / +5.9 ps; every own check passes; A1 DRC draws cover 20 of the change's 28 windows
+31_a0_power_breakdown,2026-12-26,55c24a6,analysis,103.0,0.0,5.9,0,0,17047,110956,A0 workload power and cell area by cause before recovery; macro clock pins 60.8 mW of 163.5 mW; register clock pins 9.7 mW; tree cells gates and wires 5.0 mW; placer's repair 19702 cells 2157 um2 (10915 for slew 4976 for capacitance)
+32_flow_signoff_timing_b0,2026-12-26,2f7fece,analysis,84.1,0.0,5.9,0,0,17196,113873,sign-off's SS TT FF parasitics are one extraction that OpenROAD's extractor reproduces; router's extraction up to +10.6 ps optimistic on macro-pin hold and 0.64x on long-net slew; B0 flow on OpenROAD SPEF within 0.8 ps of sign-off hold; 3 ps and 5% margins cover it
+33_b0_attempt_macro_clock_gates,2026-12-26,2f7fece,sign-off,84.1,0.0,5.9,0,0,17196,113873,stepping B0 (ID 0x5253_5611): SRAM macro clocks gated by chip enable; macro clock pins 60.8 to 35.7 mW; power 163.5 to 138.9 mW; trunk-pad ceiling 342 ps (latest 328.9 ps mean 314.7 ps); timing after routing on OpenROAD's extraction with 3 ps and 5% margins; all checks pass but the cell-area goal (17196 against 15600 um2); bench counts equal A0's
+34_b0_attempt_placer_repair,2026-12-26,2f7fece,sign-off groups,122.5,0.0,7.6,18826,1031,17316,114572,"area attempt: placer keeps none of its repairs (b0v2: 9381 slew misses after placement, 19704 plus 13930 buffers, overflow 18826, 1031 route violations, stopped) or only its second (b0v5: 17316 um2, 120 um2 above B0); B0 keeps both"
+35_b0_attempt_slack_for_area,2026-12-26,2f7fece,sign-off groups,77.3,0.0,5.1,0,0,17297,114082,"area attempt: power recovery on the global routes with hold at missed endpoints (b0v4 17297 um2 +77.3 ps) and the router's slack-for-area setting in every stage (b0v6 17236 um2 +44.9 ps, electrical fails at a macro gate clock pin 108.5 ps); neither below B0"
+36_b0_attempt_hold_margins,2026-12-26,2f7fece,sign-off groups,73.4,0.0,5.6,0,0,17192,113872,area attempt: clock-tree and route-stage hold margins 3 ps on top of timing on sign-off's extraction; hold cells 4195 and 2249 against 4267 and 2233; 4 um2 under B0 with 10.7 ps less setup; B0 keeps 8 ps
