@@ -19,6 +19,11 @@ makes a first metal-only change on them, was reviewed by one reviewer, who was
 given the requirements, the whole plan, the sign-off command's help on its
 frozen, equivalence and structure checks with its notes on closing, and the
 flow's scan, clock and check scripts, and who reported five faults (M1 to M5).
+The plan for the full-layer stepping B0, which recovers power and area on a new
+layout of the 937.5 MHz database, was reviewed by one reviewer, who was given
+the requirements, the whole plan, the released eight-engine figures and the
+sign-off command's help, and who reported four faults (P1 to P4). The power,
+area, margin and CI arithmetic of that plan was recomputed and found right.
 The plan was fixed for every finding, and the specification, the interface
 document and the sign-off configurations carry the fixes. No limit of the
 specification was eased.
@@ -33,6 +38,8 @@ of the release sign-off of the four databases (run record *Release 1.2
 sign-off of the four databases*), which gave the grade's figures of run record
 *First layout of the speed grade* again. The states of M1 to M5 are those of
 the 937.5 MHz database with spare cells and of the A1 database built from it.
+The states of P1 to P4 are those of B0's development sign-off (run record
+*Stepping B0, attempt 1: macro clock gates*) and of CI on the landing of B0.
 Where a state rests on the sign-off of release 1.3, which has not run yet, the
 row says so. Runs of the layout flow are cited by the title of their run
 record.
@@ -437,3 +444,52 @@ record.
      - The spare-cell count by kind of ``scripts/spare_check.py``. Met: 140
        flops, 140 AO22 and 140 mux inverters in the 70 clusters of the
        937.5 MHz database, and 150 of each in the grade's 75
+   * - P1
+     - The testbench is locked for the job and expects ``0x5253_5601``, and B0
+       reads ``0x5253_5611``. As on A1, whose twelve runs all failed with the
+       frozen testbench on the patched RTL, B0 would fail bench, gatesim and
+       mutants, or be signed off on a patched copy that the lock check, which
+       compares ``tb/`` only, does not see.
+     - Serious
+     - B0's testbench patch changes the expected ID and nothing else. Any RTL
+       change for power must pass the locked testbench, that line aside, with
+       A0's verdicts and cycle counts.
+     - B0's bench, gatesim and mutants on the patched copy, and the patch,
+       which changes one line. Met: all twelve runs pass on B0's copy with
+       A0's cycle, verdict and walk counts, and the frozen testbench fails on
+       B0's RTL at the ID check
+   * - P2
+     - The spare count follows the reach over the die (70 clusters and 1,050
+       cells on A0, 75 and 1,125 on the grade's placement of the same die).
+       Removing 1,447 um2 takes about 9,400 cells of the mean placed size, and
+       at 101,556 placed cells 1,050 spares are 1.03% of them, so the area
+       goal and a bound of 1% of the placed cells cannot both hold.
+     - Serious
+     - B0 keeps A0's reach rule and counts spares by it. Its share bound is
+       1% of the cell area (A0 0.77%), not of the placed cells.
+     - The spare check on B0's final DEF, which fails over
+       ``spare_area_limit`` (seen failing at a 0.5% bound). Met: 75 clusters,
+       1,125 cells, 0.81% of the cell area
+   * - P3
+     - CI took 1,057 s of its 20-minute aim, and B0 needs its own synthesis,
+       flow through global placement, checks, early sign-off, equivalence
+       check and bench on a patched copy, about 500 s more.
+     - Serious
+     - Released databases whose inputs no landing changes leave CI for
+       ``make signoff``: the grade's flow through global placement and A1's
+       bench. A0's steps stay, because B0 shares its scripts. Each step's
+       time is printed, and the README lists what CI leaves out.
+     - CI's own step times on the landing of B0, and the README
+   * - P4
+     - The stepping byte counts base-layer sets in its high nibble, but the
+       grade has base layers of its own and reads ``0x01``, like A0. A first
+       metal fix of the grade would read ``0x02`` (A1's value on other masks)
+       or ``0x11`` (B0's).
+     - Moderate
+     - The byte names a mask set of the 937.5 MHz line (bits 6 to 4 the
+       base-layer set, bits 3 to 0 the metal set from 1). The grade's
+       ``0x01`` stands as released, and bit 7 marks the grade's line, so its
+       later steppings read ``0x82`` and on.
+     - The ID table in the interface document and B0's bench on the patched
+       copy. Met: B0 reads ``0x5253_5611`` in the testbench's identity check,
+       and the frozen testbench reads it as a mismatch

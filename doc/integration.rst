@@ -1126,6 +1126,56 @@ cell added, removed, resized or moved and 30 nets rerouted, and the whole
 sign-off and the project checks passed (run record *Metal stepping A1 of
 the eight-engine slice*).
 
+Full-layer stepping B0
+----------------------
+
+B0 is a new layout of ``rsv_slice8`` at 937.5 MHz with A0's function, cell
+name, ports, pins, pin order, outline and macros, so you can drop it in for A0
+or A1. It draws less power on the workload, because each SRAM macro is clocked
+through a clock gate on its chip enable (*Heron-RSV verifier slice:
+specification*, section Full-layer stepping B0). Its placement, clock tree,
+routes and spare clusters are its own, so no mask is shared with A0 or A1.
+``make stepping-b0`` builds B0 and its views, and compares B0's LEF with the
+937.5 MHz one (``scripts/compare_lef.tcl``). The views carry the cell name
+``rsv_slice8``, so keep them in a library of their own, as for the grade and
+A1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - A0, 937.5 MHz
+     - B0
+   * - ID register
+     - ``0x5253_5601``
+     - ``0x5253_5611``
+   * - Database
+     - ``build/flow8/``
+     - ``build/flow8b0/``
+   * - Views folder
+     - ``build/flow8/views/``
+     - ``build/flow8b0/views/``
+   * - Sign-off configuration
+     - ``signoff/rsv_slice8.toml``
+     - ``signoff/rsv_slice8_b0.toml``, with B0's locked limits
+   * - ``clk_core`` mean insertion, SS, TT and FF
+     - 328.2, 245.4, 198.4 ps
+     - 314.7, 237.5, 194.0 ps
+   * - Latest ``clk_core`` register at SS
+     - 348.4 ps
+     - 328.9 ps
+   * - Spare clusters
+     - 70 (1,050 cells)
+     - 75 (1,125 cells)
+
+B0's clock insertion is 4 to 14 ps lower than A0's, so a top that balanced its
+tree to A0's views must take B0's views again before it signs off. The macros'
+clocks stop in every cycle in which a macro is not enabled, in test modes as
+well, which nothing outside the block sees. The spare cells follow A0's rules
+and names, and a later metal fix of B0 follows the procedure under `A later
+metal fix`_ with B0's own cluster list from ``scripts/spare_check.py``.
+
 What was not run or modelled
 ----------------------------
 

@@ -497,7 +497,13 @@ write takes all 32 bits of ``wdata`` whatever ``wstrb`` is.
 The counters are 32 bits wide and wrap.
 
 ID reads a constant that is fixed in each database. Its low byte names the
-stepping of ``rsv_slice8``, so that software can tell the steppings apart.
+mask set of ``rsv_slice8``, so that software can tell the steppings apart.
+Bits 6 to 4 count the base-layer sets of the 937.5 MHz line from 0 (A is 0,
+B is 1), and bits 3 to 0 count the metal sets within one base-layer set from
+1. Bit 7 marks the speed grade's line. The speed grade reads 0x01 as
+released, because it was handed off as a second database of A0's netlist,
+and a later stepping of its masks reads 0x82 and on, so no two mask sets read
+the same value.
 
 .. list-table::
    :header-rows: 1
@@ -515,6 +521,12 @@ stepping of ``rsv_slice8``, so that software can tell the steppings apart.
    * - ``rsv_slice8`` metal stepping A1
      - 0x02
      - 0x5253_5602
+   * - ``rsv_slice8`` full-layer stepping B0, 937.5 MHz
+     - 0x11
+     - 0x5253_5611
+   * - ``rsv_slice8`` speed grade, a later stepping of its masks
+     - 0x82 and on
+     - 0x5253_5682 and on
 
 .. list-table::
    :header-rows: 1

@@ -2042,3 +2042,145 @@ in a run, so the windows that the change's wiring crosses may not all be
 drawn. The routing check holds the whole die to the layer rules, further
 draws of the deck run on A1, and the run record of A1 states which of the
 change's windows were drawn.
+
+Full-layer stepping B0
+----------------------
+
+B0 is the next full-layer stepping of ``rsv_slice8`` at 937.5 MHz. It has A0's
+function, cell name, 24 macros, die, pins, pin order and LEF, so chip
+integration can drop it in for A0 or A1, and it draws less power on the
+workload. Its ID register reads ``0x5253_5611`` (*Heron-RSV verifier slice:
+interface*, section Register map). The base, the ECO database, A0, the speed
+grade and A1 stay as released and rebuild byte for byte.
+
+You build B0 with ``DESIGN=rsv_slice8_b0``, which writes to
+``build/flow8b0``, and ``make stepping-b0`` builds its GDS and views. The
+frozen RTL, testbench and model are copied to ``build/flow8b0/src`` and
+patched there by make (``flow/stepping.mk``), without fuzz:
+
+* ``rsv_axil_regs.stepping_b0.patch`` sets ``ID_VALUE`` to
+  ``32'h5253_5611``.
+* ``rsv_sram.stepping_b0.patch`` puts a clock gate ahead of each SRAM macro
+  in its wrapper (see `Macro clock gates`_).
+* ``rsv_slice_tb.stepping_b0.patch`` makes the testbench expect the new ID,
+  and changes nothing else in it.
+
+B0's settings (``flow/rsv_slice8_b0/setup.tcl``) start from A0's and share
+its stages. Its sign-off configuration ``signoff/rsv_slice8_b0.toml``
+includes the locked limits ``signoff/rsv_slice8_b0.limits.toml``, which hold
+every limit and goal of ``rsv_slice8`` and the goals below. Its frozen table
+holds the pins, the pin order and the outline against A0's routed DEF, and
+the views are named ``rsv_slice8``, with the LEF checked equal to A0's.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 40
+
+   * - Figure
+     - A0
+     - B0 goal
+     - Derivation
+   * - Power on the workload, TT
+     - 163.5 mW
+     - at most 155.0 mW
+     - 5% of A0, taken from the cells, the clock network and the macros'
+       clock pins, since the macros' stated 76 mW is fixed
+   * - Cell area
+     - 17,047 um2
+     - at most 15,600 um2
+     - 8.5% of A0, or 38% of the 3,837 um2 that the flow adds after
+       synthesis with scan flops
+   * - Setup slack at SS
+     - +103.0 ps
+     - at least +30 ps
+     - Room for the loads of a later metal fix and the flow's remaining
+       error against sign-off
+   * - Latest ``clk_core`` register at SS
+     - 348.4 ps
+     - at most 345 ps
+     - A0's 1.6 ps under the neighbours' 350 ps is too thin for a new layout
+
+The mean ``clk_core`` insertion stays in its window of 310 to 350 ps at SS,
+and every other limit is A0's. The power and the drop rest on the macros'
+stated power and on their typical-only views, so both are estimates. The
+patched testbench differs from the frozen one only in the expected ID, so the
+workload sets the same activity in A0 and B0, and its verdict and cycle
+counts are A0's in all twelve runs.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The SRAM macros' Liberty views charge 1.345 pJ on each clock edge, whether
+``ce_in`` is asserted or not. On A0 the 24 macros' clock pins took 60.8 mW of
+the workload's 163.5 mW, more than every standard cell and the clock tree
+together (run record *Power and area of the 937.5 MHz database before
+recovery*). The workload enables a replay bank in about 25% of the cycles and
+an engine's tables in about 75%. B0's SRAM wrappers therefore clock each
+macro through a clock gate (``rsv_clock_gate``) whose enable is the macro's
+chip enable, so the macro sees an edge only in the cycles in which it is
+enabled. The test enable is tied low.
+
+The chip enable comes from registers, so the gate's enable settles within the
+cycle ahead of the edge, as on every other clock gate. A macro that is not
+enabled keeps its read data, where the macro's model drives it unknown, and
+no unit reads a macro's data in a cycle after it was not enabled. The
+bench's twelve runs give A0's verdicts and cycle counts on B0's RTL.
+
+The tree builder hangs each macro on a branch of two buffers, as on A0 (see
+`Clock tree`_). On B0 the gate takes the macro pin's place on that branch: it
+is moved to the macro's clock pin, the head buffer drives it from the
+grandparent net of the nearest leaf and the tail buffer drives the macro pin.
+The branch is fed from one level higher where the macro's clock comes more
+than 15 ps after the register mean, and every macro clock lies within
+15 ps of it.
+
+Trunk-pad ceiling
+~~~~~~~~~~~~~~~~~
+
+A0's flow set no ceiling on the trunk pads, and its latest ``clk_core``
+register reached 348.4 ps at SS. The grade's ceiling of 344 ps in the
+estimate after the tree gave a routed latest register 1.8 ps under it. B0's
+ceiling is 342 ps in the estimate, which leaves 3 ps to its 345 ps goal for
+the same estimate error. The second pad took the latest register past the
+ceiling and was taken off again, which left a mean of 319.4 ps and a latest
+register at 331.0 ps in the estimate. The routed tree has a mean of 314.7 ps
+and a latest register at 328.9 ps at SS. The project's clock check holds B0's
+latest register to 345 ps at SS.
+
+Timing after detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight-engine flows repair hold and slew once more after detailed routing
+(see `Hold after detailed routing`_). A0's flow timed those stages on the
+router's own extraction and kept two guard bands for its error against
+sign-off: hold to 8 ps over the 10 ps uncertainty and slew to 70% of the
+100 ps limit. On A0 the router's extraction spread a long run's coupling along
+the wire, where sign-off's parasitics put it at the run's far end. It read a
+wire-dominated net's slew as low as 0.64 times sign-off's and a macro pin's
+hold up to 10.6 ps better. ASAP7's rules file has one model, so sign-off's
+SS, TT and FF parasitics are the same.
+
+B0's stages time the routed database on parasitics from OpenROAD's extractor
+(``flow/common/extract_rc.tcl``) with the kit's rules and via resistances,
+which reproduced sign-off's parasitics of A0 exactly. The router's timer on
+them came within 0.9 ps of sign-off's slack. B0's bands are therefore 3 ps of
+hold over the uncertainty and 5% of the slew limit, which cover that timer
+error and the nets that the repair routes again. The repair on the global
+routes keeps its 8 ps, because it works from estimated wires. Run record
+*Flow and sign-off timing on stepping B0* gives the comparison class by
+class.
+
+Spare cells of B0
+~~~~~~~~~~~~~~~~~
+
+B0 places its spare clusters by A0's rule (see `Spare cells and metal
+steppings`_), with every logic cell within 25 um of a complete cluster. The
+count follows the die, not the cell count, so it stays at about 70 to 75
+clusters of 15 cells on this outline. A design with fewer placed cells would
+push that count over 1% of them, so B0 bounds its spares by their share of
+the cell area instead, at most 1% (``spare_area_limit``). B0 has 75 clusters,
+1,125 cells and 140.0 um2, 0.81% of its 17,196.1 um2 of cell area and 0.99% of
+its 113,873 placed cells.
