@@ -479,7 +479,9 @@ record.
        ``make signoff``: the grade's flow through global placement and A1's
        bench. A0's steps stay, because B0 shares its scripts. Each step's
        time is printed, and the README lists what CI leaves out.
-     - CI's own step times on the landing of B0, and the README
+     - CI's own step times on the landing of B0, and the README. Met: CI
+       passed in 1,033 s with B0's seven steps, which took 308 s, the grade's
+       and A1's remaining checks 12 s
    * - P4
      - The stepping byte counts base-layer sets in its high nibble, but the
        grade has base layers of its own and reads ``0x01``, like A0. A first

@@ -2165,10 +2165,11 @@ SS, TT and FF parasitics are the same.
 
 B0's stages time the routed database on parasitics from OpenROAD's extractor
 (``flow/common/extract_rc.tcl``) with the kit's rules and via resistances,
-which reproduced sign-off's parasitics of A0 exactly. The router's timer on
-them came within 0.9 ps of sign-off's slack. B0's bands are therefore 3 ps of
-hold over the uncertainty and 5% of the slew limit, which cover that timer
-error and the nets that the repair routes again. The repair on the global
+which reproduced sign-off's parasitics of A0 exactly. On them the router's
+timer read no slack more than 0.9 ps better than sign-off's, and slew as
+sign-off reads it. B0's bands are therefore 3 ps of hold over the uncertainty
+and 5% of the slew limit, which cover that timer error and the nets that the
+repair routes again. The repair on the global
 routes keeps its 8 ps, because it works from estimated wires. Run record
 *Flow and sign-off timing on stepping B0* gives the comparison class by
 class.
