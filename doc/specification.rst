@@ -2147,8 +2147,9 @@ ceiling is 342 ps in the estimate, which leaves 3 ps to its 345 ps goal for
 the same estimate error. The second pad took the latest register past the
 ceiling and was taken off again, which left a mean of 319.4 ps and a latest
 register at 331.0 ps in the estimate. The routed tree has a mean of 314.7 ps
-and a latest register at 328.9 ps at SS. The project's clock check holds B0's
-latest register to 345 ps at SS.
+and a latest register at 328.9 ps at SS (run record *Stepping B0, attempt 1:
+macro clock gates*). The project's clock check holds B0's latest register to
+345 ps at SS.
 
 Timing after detailed routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2184,4 +2185,47 @@ clusters of 15 cells on this outline. A design with fewer placed cells would
 push that count over 1% of them, so B0 bounds its spares by their share of
 the cell area instead, at most 1% (``spare_area_limit``). B0 has 75 clusters,
 1,125 cells and 140.0 um2, 0.81% of its 17,196.1 um2 of cell area and 0.99% of
-its 113,873 placed cells.
+its 113,873 placed cells (run record *Stepping B0, attempt 1: macro clock
+gates*).
+
+Results of B0
+~~~~~~~~~~~~~
+
+B0 meets its power, setup and insertion goals and misses its cell-area goal
+(run records *Stepping B0, attempt 1: macro clock gates* to *Stepping B0,
+attempt 4: hold margins of the clock tree and route stages*). The miss is
+listed as pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - A0
+     - B0
+     - Goal
+   * - Power on the workload, TT
+     - 163.5 mW
+     - 138.9 mW
+     - 155.0 mW
+   * - Cell area
+     - 17,047 um2
+     - 17,196 um2
+     - 15,600 um2
+   * - Setup slack at SS
+     - +103.0 ps
+     - +84.1 ps
+     - +30 ps
+   * - Latest ``clk_core`` register at SS
+     - 348.4 ps
+     - 328.9 ps
+     - 345 ps
+
+Most of the area that the flow adds serves limits, not slack. On A0 the
+placer's repair took 2,157 um2, of which the kept buffers on nets that the
+100 ps slew limit or a driver's load limit needs make up 1,862 um2. Without
+that repair the repair after placement found 9,381 slew violations and put
+more buffers back than the placer had, and the slack that sign-off reads
+above the goal is not seen by the repairs on the global routes, which read
+about 20 ps less. Three attempts on the placer's repair, on setup slack given
+to area and on the hold margins each ended above B0's area.
