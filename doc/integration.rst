@@ -1198,9 +1198,11 @@ What was not run or modelled
 Status
 ------
 
-Release 1.1 (commit ``59e2eef``) is signed off. Rebuilt from a clean
-checkout, the base database, the ECO database and the eight-engine derivative
-end in SIGNOFF PASS in the sign-off run with the release bars, and every
-project check passes on all three (run record *Release 1.1 sign-off of the
-three databases*). The base database is the same as in release 1.0, and the
-ECO database now holds 251 delay cells in place of 1,660.
+Release 1.4 (commit ``0c46e0c``) holds six databases. Rebuilt from a clean
+checkout, the base database, the ECO database, A0 at 937.5 MHz, the speed
+grade and A1 end in SIGNOFF PASS in the sign-off run with the release bars,
+and every project check passes on them. They are byte for byte those of
+release 1.3. B0 passes every check of that run and every project check but
+its cell-area goal, which is pending (run record *Release 1.4 sign-off of the
+six databases*), so you can take B0 for its power, with a cell area 0.9% above
+A0's.

@@ -1,6 +1,84 @@
 Heron-RSV verifier slice: release notes
 =======================================
 
+Release 1.4
+-----------
+
+Release 1.4 adds the full-layer stepping B0 of ``rsv_slice8`` at 937.5 MHz, a new layout of A0's function
+with ID ``0x5253_5611`` that drops in for A0 and A1 and draws 138.9 mW on the workload against A0's 163.5 mW.
+The base, the ECO database, A0, the speed grade and A1 rebuild byte for byte as released in 1.3.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+* B0's patches in ``eco/`` (new ID value, a clock gate on each SRAM macro's chip enable, the testbench's
+  expected ID) are applied by make to a copy of the frozen sources in ``build/flow8b0/src``. The macros' clock
+  pins drew 60.8 mW on A0 whether the macros were enabled or not, and draw 35.7 mW on B0. The testbench's
+  twelve runs give A0's verdicts and cycle counts on B0's RTL.
+* B0's flow (``flow/rsv_slice8_b0/setup.tcl``) shares A0's stages. The tree hangs each macro's gate where A0
+  hung the macro pin, and a trunk-pad ceiling of 342 ps in the estimate keeps the latest ``clk_core`` register
+  at 328.9 ps at SS. The hold and slew stages after detailed routing time B0 on OpenROAD's extraction, which
+  reproduces sign-off's parasitics, with 3 ps of hold and 5% of slew margin in place of 8 ps and 30%.
+* B0's sign-off configuration includes its locked limits, which add goals on power, cell area and setup
+  margin, and holds the pins, pin order and outline against A0's routed DEF. The spare check bounds B0's
+  spares to 1% of the cell area.
+* The ID's low byte names a mask set: bits 6 to 4 the base-layer set and bits 3 to 0 the metal set of the
+  937.5 MHz line, bit 7 the grade's line (*Heron-RSV verifier slice: interface*, section Register map).
+* ``scripts/power_breakdown.py`` splits a signed-off database's workload power by group and unit and its
+  cell area by kind, and ``scripts/extraction_*`` compare the flow's and sign-off's parasitics per net class.
+  ``scripts/report_excerpt.py`` writes the report excerpts in ``signoff/reports/``.
+* CI prints each step's time, runs B0's synthesis, flow through global placement, checks, early sign-off,
+  equivalence and bench, and leaves the grade's flow through global placement and A1's bench to
+  ``make signoff``. ``make signoff`` checks first that the disk holds 60 GB.
+
+Open at this release
+~~~~~~~~~~~~~~~~~~~~
+
+* B0's cell area is 17,196 um2 against its goal of at most 15,600 um2, pending after three attempts (run
+  records *Stepping B0, attempt 2* to *attempt 4*). The cells that the flow adds serve the 100 ps slew limit and
+  the drivers' load limits.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+Release 1.4 is commit ``0c46e0c``. From a clean checkout, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` gave
+SIGNOFF PASS for ``rsv_slice``, ``rsv_slice_eco``, ``rsv_slice8``, ``rsv_slice8_g1094`` and ``rsv_slice8_a1``,
+byte for byte as in release 1.3, with every project check passing (run record *Release 1.4 sign-off of the
+six databases*). ``rsv_slice8_b0`` passed 29 checks and every project check, and failed only its cell-area
+goal, which is on its pending list, so its verdict under the release bars is SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - A0, 937.5 MHz
+     - B0
+   * - ID register
+     - ``0x5253_5601``
+     - ``0x5253_5611``
+   * - Power on the workload, TT
+     - 163.5 mW
+     - 138.9 mW
+   * - Cell area
+     - 17,047 um2
+     - 17,196 um2
+   * - Setup slack at SS
+     - +103.0 ps
+     - +84.1 ps
+   * - Hold slack at FF
+     - +5.9 ps
+     - +5.9 ps
+   * - Worst slew at SS
+     - 88.5 ps
+     - 92.6 ps
+   * - ``clk_core`` mean and latest register at SS
+     - 328.2 ps, 348.4 ps
+     - 314.7 ps, 328.9 ps
+   * - Static drop, VDD and VSS
+     - 1.40%, 1.30%
+     - 1.31%, 1.35%
+
 Release 1.3
 -----------
 

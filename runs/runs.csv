@@ -35,3 +35,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 34_b0_attempt_placer_repair,2026-12-26,2f7fece,sign-off groups,122.5,0.0,7.6,18826,1031,17316,114572,"area attempt: placer keeps none of its repairs (b0v2: 9381 slew misses after placement, 19704 plus 13930 buffers, overflow 18826, 1031 route violations, stopped) or only its second (b0v5: 17316 um2, 120 um2 above B0); B0 keeps both"
 35_b0_attempt_slack_for_area,2026-12-26,2f7fece,sign-off groups,77.3,0.0,5.1,0,0,17297,114082,"area attempt: power recovery on the global routes with hold at missed endpoints (b0v4 17297 um2 +77.3 ps) and the router's slack-for-area setting in every stage (b0v6 17236 um2 +44.9 ps, electrical fails at a macro gate clock pin 108.5 ps); neither below B0"
 36_b0_attempt_hold_margins,2026-12-26,2f7fece,sign-off groups,73.4,0.0,5.6,0,0,17192,113872,area attempt: clock-tree and route-stage hold margins 3 ps on top of timing on sign-off's extraction; hold cells 4195 and 2249 against 4267 and 2233; 4 um2 under B0 with 10.7 ps less setup; B0 keeps 8 ps
+37_release_1_4_signoff,2026-12-26,0c46e0c,sign-off,84.1,0.0,5.9,0,0,17196,113873,"release 1.4 from a clean checkout: make signoff with the release bars on the six databases; base, ECO, A0, grade and A1 SIGNOFF PASS byte for byte as in 1.3; B0 29 passed and SIGNOFF FAIL only on its open cell-area goal (17196 against 15600 um2); every own check passes; CI passed in 1022 s"
