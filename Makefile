@@ -10,7 +10,8 @@
 # DESIGN=rsv_slice8 builds the eight-engine derivative in build/flow8 with the same targets, and
 # DESIGN=rsv_slice8_g1094 its 1093.75 MHz speed grade in build/flow8g, and DESIGN=rsv_slice8_a1 its metal stepping A1
 # in build/flow8a1, from the frozen sources patched in build/flow8a1/src. DESIGN=rsv_slice8_b0 builds the full-layer
-# stepping B0 in build/flow8b0 from the frozen sources patched in build/flow8b0/src.
+# stepping B0 in build/flow8b0 from the frozen sources patched in build/flow8b0/src, and DESIGN=rsv_slice8_b1 the
+# functional metal stepping B1 in build/flow8b1 from B0's routed database and the sources patched in build/flow8b1/src.
 DESIGN ?= rsv_slice
 ifeq ($(DESIGN),rsv_slice)
 FLOW_DIR := build/flow
@@ -58,8 +59,21 @@ PIN_TABLE := doc/pin_order_rsv_slice8.rst
 FLOW_SETUP := flow/rsv_slice8_b0/setup.tcl
 LAYOUT_SETTINGS = flow/rsv_slice8_b0/setup.tcl flow/rsv_slice8/setup.tcl flow/rsv_slice/setup.tcl flow/common/procs.tcl \
 	$(LAYOUT_TOOL_FILES)
+else ifeq ($(DESIGN),rsv_slice8_b1)
+FLOW_DIR := build/flow8b1
+NUM_ENGINES :=
+DESIGN_TOP := rsv_slice8
+RTL_FILES = $(addprefix $(FLOW_DIR)/src/,rtl/rsv_pkg.sv $(filter-out rtl/rsv_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+FUNC_SDC := constraints/rsv_slice8.func.sdc
+SHIFT_SDC := constraints/rsv_slice8.shift.sdc
+SYNTH_SDC := constraints/rsv_slice8.func.sdc
+PIN_ORDER := flow/rsv_slice8/pin_order.txt
+PIN_TABLE := doc/pin_order_rsv_slice8.rst
+FLOW_SETUP := flow/rsv_slice8_b1/setup.tcl
+LAYOUT_SETTINGS = flow/rsv_slice8_b1/setup.tcl flow/rsv_slice8_b0/setup.tcl flow/rsv_slice8/setup.tcl \
+	flow/rsv_slice/setup.tcl flow/common/procs.tcl $(LAYOUT_TOOL_FILES)
 else
-$(error DESIGN is rsv_slice, rsv_slice8, rsv_slice8_g1094, rsv_slice8_a1 or rsv_slice8_b0, not $(DESIGN))
+$(error DESIGN is rsv_slice, rsv_slice8, rsv_slice8_g1094, rsv_slice8_a1, rsv_slice8_b0 or rsv_slice8_b1, not $(DESIGN))
 endif
 export FLOW_DIR FLOW_SETUP
 FUNC_SDC ?= constraints/$(DESIGN).func.sdc
@@ -73,7 +87,7 @@ DESIGN_TOP := rsv_slice8
 SYNTH_SDC := constraints/rsv_slice8.func.sdc
 PIN_ORDER := flow/rsv_slice8/pin_order.txt
 PIN_TABLE := doc/pin_order_rsv_slice8.rst
-else ifeq ($(filter rsv_slice8_a1 rsv_slice8_b0,$(DESIGN)),)
+else ifeq ($(filter rsv_slice8_a1 rsv_slice8_b0 rsv_slice8_b1,$(DESIGN)),)
 DESIGN_TOP := $(DESIGN)
 SYNTH_SDC := $(FUNC_SDC)
 PIN_ORDER := flow/$(DESIGN)/pin_order.txt

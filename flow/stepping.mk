@@ -1,9 +1,15 @@
 # Stepping sources
 
 # A stepping's sources are the frozen RTL, testbench and model, patched in a copy in its build folder.
+# B1's patches go on top of B0's.
+STEPPING_PATCHES_B0 := eco/rsv_axil_regs.stepping_b0.patch eco/rsv_sram.stepping_b0.patch eco/rsv_slice_tb.stepping_b0.patch
 ifeq ($(DESIGN),rsv_slice8_b0)
 STEPPING_DIR := $(FLOW_DIR)
-STEPPING_PATCHES := eco/rsv_axil_regs.stepping_b0.patch eco/rsv_sram.stepping_b0.patch eco/rsv_slice_tb.stepping_b0.patch
+STEPPING_PATCHES := $(STEPPING_PATCHES_B0)
+else ifeq ($(DESIGN),rsv_slice8_b1)
+STEPPING_DIR := $(FLOW_DIR)
+STEPPING_PATCHES := $(STEPPING_PATCHES_B0) eco/rsv_axil_regs.stepping_b1.patch eco/rsv_verdict_collector.stepping_b1.patch \
+	eco/rsv_slice.stepping_b1.patch eco/rsv_model.stepping_b1.patch eco/rsv_slice_tb.stepping_b1.patch
 else
 STEPPING_DIR := build/flow8a1
 STEPPING_PATCHES := eco/rsv_axil_regs.stepping_a1.patch eco/rsv_slice_tb.stepping_a1.patch
@@ -43,7 +49,7 @@ stepping-sources: $(STEPPING_COPY)/patches.sha256
 	@echo "stepping: $(STEPPING_COPY) holds $(words $(STEPPING_SOURCES)) frozen files and $(words $(STEPPING_PATCHES)) patches"
 
 # Run the stepping's bench on the patched copy
-ifneq ($(filter rsv_slice8_a1 rsv_slice8_b0,$(DESIGN)),)
+ifneq ($(filter rsv_slice8_a1 rsv_slice8_b0 rsv_slice8_b1,$(DESIGN)),)
 BENCH_DESIGN := designs/$(DESIGN).json
 bench bench-compare: export BENCH_DIR ?= build/t/bench_$(DESIGN)
 bench bench-compare: stepping-sources
