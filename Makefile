@@ -69,6 +69,7 @@ SHIFT_SDC := constraints/rsv_slice8.shift.sdc
 SYNTH_SDC := constraints/rsv_slice8.func.sdc
 PIN_ORDER := flow/rsv_slice8/pin_order.txt
 PIN_TABLE := doc/pin_order_rsv_slice8.rst
+EQUIV_CANDIDATE := $(FLOW_DIR)/1_synth.v
 FLOW_SETUP := flow/rsv_slice8_b1/setup.tcl
 LAYOUT_SETTINGS = flow/rsv_slice8_b1/setup.tcl flow/rsv_slice8_b0/setup.tcl flow/rsv_slice8/setup.tcl \
 	flow/rsv_slice/setup.tcl flow/common/procs.tcl $(LAYOUT_TOOL_FILES)
@@ -94,8 +95,8 @@ PIN_ORDER := flow/$(DESIGN)/pin_order.txt
 PIN_TABLE := doc/$(if $(filter rsv_slice,$(DESIGN)),pin_order.rst,pin_order_$(DESIGN).rst)
 endif
 VIEW_CELL := $(DESIGN_TOP)
-.PHONY: bench-compare derivative grade stepping stepping-b0 derive-pin-order spare-check all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
-all: gds views eco-gds eco-views derivative grade stepping stepping-b0
+.PHONY: bench-compare derivative grade stepping stepping-b0 stepping-b1 derive-pin-order spare-check all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
+all: gds views eco-gds eco-views derivative grade stepping stepping-b0 stepping-b1
 
 # Build the eight-engine derivative and its views
 derivative:
@@ -112,6 +113,10 @@ stepping:
 # Build the full-layer stepping B0 and its views
 stepping-b0:
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b0 gds views
+
+# Build the metal stepping B1, its reference synthesis and its views
+stepping-b1:
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b1 synth gds views
 
 include tools/tools.mk
 
@@ -228,9 +233,10 @@ CI_GROUPS_rsv_slice := lock$(comma)design$(comma)bench$(comma)coverage$(comma)mu
 CI_GROUPS_rsv_slice8 := lock$(comma)design$(comma)bench
 # The speed grade runs the eight-engine bench, which CI already runs for the derivative
 CI_GROUPS_rsv_slice8_g1094 := lock$(comma)design
-# A1's testbench runs in make signoff, since no landing changes its patched copy
+# A1's checks run in make signoff, since no landing changes its patched copy
 CI_GROUPS_rsv_slice8_a1 := lock$(comma)design
 CI_GROUPS_rsv_slice8_b0 := lock$(comma)design$(comma)bench
+CI_GROUPS_rsv_slice8_b1 := lock$(comma)design$(comma)bench
 CI_GROUPS := $(CI_GROUPS_$(DESIGN))
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_GROUPS) --out build/signoff_ci_$(DESIGN)
@@ -239,15 +245,17 @@ ci-flow: $(FLOW_DIR)/3_1_global.odb
 
 # Run in this order and stop at the first failure
 # Each step's time is printed as it ends, and the total at the end. The grade's layout after global placement
-# and A1's testbench leave CI for make signoff, because no landing changes their inputs.
+# and A1's steps leave CI for make signoff, because no landing changes their inputs. B1's layout is a change of
+# B0's routed database, which CI does not build, so its synthesis and equivalence run here and its layout in make
+# signoff.
 CI_STEPS := ci-signoff engine-bench ci-flow check-floorplan early equiv \
 	DESIGN=rsv_slice8:ci-signoff DESIGN=rsv_slice8:ci-flow DESIGN=rsv_slice8:check-floorplan \
 	DESIGN=rsv_slice8:spare-check DESIGN=rsv_slice8:early \
 	DESIGN=rsv_slice8_g1094:ci-signoff \
-	DESIGN=rsv_slice8_a1:stepping-sources DESIGN=rsv_slice8_a1:ci-signoff \
 	DESIGN=rsv_slice8_b0:synth DESIGN=rsv_slice8_b0:ci-flow DESIGN=rsv_slice8_b0:check-floorplan \
 	DESIGN=rsv_slice8_b0:spare-check DESIGN=rsv_slice8_b0:early DESIGN=rsv_slice8_b0:equiv \
-	DESIGN=rsv_slice8_b0:ci-signoff
+	DESIGN=rsv_slice8_b0:ci-signoff \
+	DESIGN=rsv_slice8_b1:synth DESIGN=rsv_slice8_b1:equiv DESIGN=rsv_slice8_b1:ci-signoff
 ci:
 	@start=$$(date +%s); \
 	for step in $(CI_STEPS); do \

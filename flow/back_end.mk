@@ -14,7 +14,7 @@ LEF_FILES = $(shell echo 'source flow/rsv_slice/setup.tcl; puts [concat $$tech_l
 # The layout command with the ECO's folder as its build folder
 ECO_LAYOUT_RUN = $(subst FLOW_BUILD=$(FLOW_DIR),FLOW_BUILD=$(ECO_DIR),$(LAYOUT_RUN))
 
-.PHONY: cts route hold final gds views eco-views signoff signoff-base signoff-eco signoff-derivative signoff-grade signoff-stepping signoff-stepping-b0 signoff-disk signoff-record own-checks eco eco-gds tool-commands
+.PHONY: cts route hold final gds views eco-views signoff signoff-views signoff-base signoff-eco signoff-derivative signoff-grade signoff-stepping signoff-stepping-b0 signoff-stepping-b1 signoff-disk signoff-record own-checks eco eco-gds tool-commands
 
 # Stop with a clear message where the tool commands are missing
 tool-commands:
@@ -100,6 +100,53 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stepping.hash | tool-commands
 		|| { tail -20 $(FLOW_DIR)/change_timing.log; exit 1; }
 	@grep "^report_change:" $(FLOW_DIR)/change_timing.log
 
+else ifeq ($(DESIGN),rsv_slice8_b1)
+
+# Metal stepping B1 from the routed B0 database
+# The change is made on spare cells by query, and its netlist runs the patched testbench's directed run before it
+# is routed. The nets that it taps keep their wiring and get a branch from their driver, the nets that it cuts
+# keep the side that stays connected, and the new nets are routed whole, in a session in which every other wire is
+# held as special wiring. The splice compares every held layer with B0's DEF.
+B0_DIR := build/flow8b0
+LAYOUT_LEFS = $(shell echo 'source flow/rsv_slice/setup.tcl; puts [concat $$tech_lef $$cell_lefs]' | tclsh)
+HELD_LAYERS = $(shell echo 'source $(FLOW_SETUP); puts $$held_layers' | tclsh)
+B1_STAGE := scripts/gate_bench.sh $(FLOW_DIR)/src/patches.sha256 flow/rsv_slice8_b1/change_nets.py flow/rsv_slice8_a1/word_decode.py flow/rsv_slice8_b1/eco.tcl \
+	flow/rsv_slice8_b1/wiring.py flow/rsv_slice8_a1/def_wiring.py flow/rsv_slice8_b1/route_change.tcl \
+	flow/rsv_slice8_a1/finish.tcl flow/rsv_slice8_b1/report_change.tcl flow/common/extract_rc.tcl
+
+$(B0_DIR)/6_final.def $(B0_DIR)/6_final.v:
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b0 final
+
+$(FLOW_DIR)/stepping.hash: $(B0_DIR)/6_final.def $(B0_DIR)/6_final.v $(LAYOUT_SETTINGS) $(B1_STAGE) FORCE
+	$(call stamp)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stepping.hash | tool-commands
+	@echo "stepping: error code field and ID change on the spares of $(B0_DIR), logs in $(FLOW_DIR)"
+	@python3 flow/rsv_slice8_b1/change_nets.py $(B0_DIR)/6_final.v $(B0_DIR)/6_final.def "$(HELD_LAYERS)" \
+		$(FLOW_DIR)/eco_nets.tcl
+	@$(LAYOUT_RUN) flow/rsv_slice8_b1/eco.tcl > $(FLOW_DIR)/5_1_patch.log 2>&1 || { tail -20 $(FLOW_DIR)/5_1_patch.log; exit 1; }
+	@grep -E "^eco: ([0-9]+ spare cells|field|STATUS|ID)" $(FLOW_DIR)/5_1_patch.log
+	@scripts/gate_bench.sh $(FLOW_DIR)/5_1_patch.v $(FLOW_DIR)/gate_bench error_codes > $(FLOW_DIR)/5_1_gate_bench.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/5_1_gate_bench.log; exit 1; }
+	@grep -E "^gate_bench: (PASS|FAIL)" $(FLOW_DIR)/5_1_gate_bench.log
+	@python3 flow/rsv_slice8_b1/wiring.py plan $(B0_DIR)/6_final.def $(FLOW_DIR)/5_1_patch.def $(FLOW_DIR)/eco_nets_changed.txt \
+		$(FLOW_DIR)/wiring_plan.json "$(HELD_LAYERS)" $(LAYOUT_LEFS) > $(FLOW_DIR)/5_2_plan.log || { tail -5 $(FLOW_DIR)/5_2_plan.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/5_2_plan.log
+	@python3 flow/rsv_slice8_b1/wiring.py hold $(FLOW_DIR)/5_1_patch.def $(FLOW_DIR)/wiring_plan.json $(firstword $(LAYOUT_LEFS)) \
+		$(FLOW_DIR)/5_2_held.def
+	@$(LAYOUT_RUN) flow/rsv_slice8_b1/route_change.tcl > $(FLOW_DIR)/5_3_change.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/5_3_change.log; exit 1; }
+	@python3 flow/rsv_slice8_b1/wiring.py session $(FLOW_DIR)/5_3_change_drc.rpt $(FLOW_DIR)/wiring_plan.json
+	@python3 flow/rsv_slice8_b1/wiring.py splice $(FLOW_DIR)/5_1_patch.def $(FLOW_DIR)/5_3_change.def $(FLOW_DIR)/wiring_plan.json \
+		$(B0_DIR)/6_final.def $(FLOW_DIR)/5_4_spliced.def "$(HELD_LAYERS)" $(FLOW_DIR)/layers_changed.txt \
+		> $(FLOW_DIR)/5_4_splice.log || { cat $(FLOW_DIR)/5_4_splice.log; exit 1; }
+	@cat $(FLOW_DIR)/5_4_splice.log
+	@$(LAYOUT_RUN) flow/rsv_slice8_a1/finish.tcl > $(FLOW_DIR)/6_final.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final.log; exit 1; }
+	@grep "^finish:" $(FLOW_DIR)/6_final.log
+	@$(LAYOUT_RUN) flow/rsv_slice8_b1/report_change.tcl > $(FLOW_DIR)/change_timing.log 2>&1 \
+		|| { grep -E "^report_change" $(FLOW_DIR)/change_timing.log; tail -3 $(FLOW_DIR)/change_timing.log; exit 1; }
+	@grep "^report_change:" $(FLOW_DIR)/change_timing.log
+
 else
 $(FLOW_DIR)/final.hash: $(FLOW_DIR)/$(ROUTED_STAGE).odb $(LAYOUT_SETTINGS) flow/common/finish.tcl FORCE
 	$(call stamp)
@@ -161,8 +208,8 @@ $(FLOW_DIR)/views.hash: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR
 		scripts/view_names.py FORCE
 	$(call stamp)
 
-# The speed grade's, A1's and B0's abstracts must keep the 937.5 MHz database's pins and outline
-DROP_IN_LEF := $(if $(filter rsv_slice8_g1094 rsv_slice8_a1 rsv_slice8_b0,$(DESIGN)),build/flow8/views/rsv_slice8.lef)
+# The speed grade's, A1's, B0's and B1's abstracts must keep the 937.5 MHz database's pins and outline
+DROP_IN_LEF := $(if $(filter rsv_slice8_g1094 rsv_slice8_a1 rsv_slice8_b0 rsv_slice8_b1,$(DESIGN)),build/flow8/views/rsv_slice8.lef)
 
 $(FLOW_DIR)/views/$(VIEW_CELL).sha256: $(FLOW_DIR)/views.hash $(DROP_IN_LEF) | tool-commands
 	$(call write_views,$(FLOW_DIR),$(FUNC_SDC),$(SHIFT_SDC),LAYOUT_RUN)
@@ -221,18 +268,31 @@ signoff: signoff-disk $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
 	@$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 synth gds
 	@$(MAKE) --no-print-directory DESIGN=rsv_slice8_b0 gds
 	@status=0; \
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b1 synth gds || status=1; \
+	$(MAKE) --no-print-directory signoff-views || status=1; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 signoff-derivative || status=1; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 signoff-grade || status=1; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 signoff-stepping || status=1; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b0 signoff-stepping-b0 || status=1; \
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b1 signoff-stepping-b1 || status=1; \
 	exit $$status
 
-# Check that the disk holds the six databases and their sign-off folders
+# Build the hand-off views of every database in the checkout that signs them off
+# The drop-in levels compare their LEF with the 937.5 MHz database's as their views are written.
+signoff-views:
+	@$(MAKE) --no-print-directory views eco-views
+	@status=0; \
+	for design in rsv_slice8 rsv_slice8_g1094 rsv_slice8_a1 rsv_slice8_b0 rsv_slice8_b1; do \
+		$(MAKE) --no-print-directory DESIGN=$$design views || status=1; \
+	done; \
+	exit $$status
+
+# Check that the disk holds the seven databases and their sign-off folders
 # The 1.3 release took about 4 GB for each eight-engine database's stages and 3.6 GB for each of its sign-off
-# folders, so 60 GB leaves room for six of each.
-SIGNOFF_DISK_GB ?= 60
+# folders, so 60 GB leaves room for six of each, and B1's stages add about 2 GB to B0's.
+SIGNOFF_DISK_GB ?= 62
 signoff-disk:
 	@mkdir -p build
 	@free=$$(df -Pk build/. | awk 'NR == 2 { print int($$4 / 1048576) }'); \
@@ -277,6 +337,18 @@ signoff-stepping: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/1_synth.v
 	tail -40 build/signoff_rsv_slice8_a1.log; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8 own-checks DESIGN_DIR=$(FLOW_DIR) CHECK_DIR=build/checks8a1 \
 		HOLD_LISTS="cts route 5_2_hold 5_3_hold" SPARE_CHECK= || status=1; \
+	exit $$status
+
+# B1 takes B0's placement, chains and hold lists for the project's checks, on its patched RTL, and reports its
+# spares as a figure, not as a pass
+signoff-stepping-b1: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/1_synth.v
+	@echo "signoff: metal stepping B1, log in build/signoff_rsv_slice8_b1.log"
+	@signoff run signoff/rsv_slice8_b1.toml $(SIGNOFF_FLAGS) > build/signoff_rsv_slice8_b1.log 2>&1; status=$$?; \
+	tail -40 build/signoff_rsv_slice8_b1.log; \
+	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b0 own-checks DESIGN_DIR=$(FLOW_DIR) CHECK_DIR=build/checks8b1 \
+		HOLD_LISTS="cts route 5_2_hold 5_3_hold" XPROP_RTL_DIR=$(FLOW_DIR)/src/rtl SPARE_CHECK= || status=1; \
+	python3 scripts/spare_check.py $(FLOW_DIR)/6_final.def flow/rsv_slice8_b0/setup.tcl > build/checks8b1/spare_report.log 2>&1; \
+	grep -E "^spare_check: (nearest|spare cells by|[0-9]+ placed|free)" build/checks8b1/spare_report.log || true; \
 	exit $$status
 
 # B0 is a layout of its own, checked with its own chains, hold lists and spares, on its patched RTL
