@@ -24,6 +24,11 @@ layout of the 937.5 MHz database, was reviewed by one reviewer, who was given
 the requirements, the whole plan, the released eight-engine figures and the
 sign-off command's help, and who reported four faults (P1 to P4). The power,
 area, margin and CI arithmetic of that plan was recomputed and found right.
+The plan for the functional metal stepping B1, a change of function in metal
+alone on B0's spares, was reviewed by one reviewer, who was given the
+requirements, the whole plan, the released design's interface, register and
+collector RTL, the spare-cell specification and A1's run record, and who
+reported five faults (F1 to F5).
 The plan was fixed for every finding, and the specification, the interface
 document and the sign-off configurations carry the fixes. No limit of the
 specification was eased.
@@ -40,6 +45,8 @@ sign-off of the four databases*), which gave the grade's figures of run record
 the 937.5 MHz database with spare cells and of the A1 database built from it.
 The states of P1 to P4 are those of B0's development sign-off (run record
 *Stepping B0, attempt 1: macro clock gates*) and of CI on the landing of B0.
+The states of F1 to F5 are those of B1's development database (run record
+*Stepping B1: the error code field on B0's spares*); B1 is not released.
 Where a state rests on the sign-off of release 1.3, which has not run yet, the
 row says so. Runs of the layout flow are cited by the title of their run
 record.
@@ -495,3 +502,69 @@ record.
      - The ID table in the interface document and B0's bench on the patched
        copy. Met: B0 reads ``0x5253_5611`` in the testbench's identity check,
        and the frozen testbench reads it as a mismatch
+   * - F1
+     - The kit's scan flop has only QN, and a hold mux that feeds the output
+       back gives D = QN while the enable is low, so a held code toggles on
+       every edge: 3 reads as 4 at one phase of the register clock, and the
+       field alternates between 0 and 7 after ``rst_n``. The RTL bench passes.
+     - Serious
+     - Each held flop takes the inversion inside its loop: the AO22 selects
+       the sampling flop's QN (the inverted code) or the held flop's QN, and
+       a NOR2 with the reset inverts the result onto D. The specification's
+       description of the spare flops' hold mux says so.
+     - A gate-level run of the stage's netlist with the patched testbench
+       before routing (``scripts/gate_bench.sh``), and sign-off's equiv on the
+       routed netlist. Met: the stage's netlist passes all thirteen runs with
+       the RTL's counts, a copy with one flop's D on its AO22 fails
+       ``error_codes`` with 42 errors, and equiv passes 6 of 6 items on the
+       routed development database
+   * - F2
+     - The ID change (A1's, 15 spares in 7 clusters on A0) and the buffered
+       hops from the collector to the STATUS read data were left out of the
+       plan's count of 20 to 30 spares in three or four clusters.
+     - Serious
+     - The clusters and the goals are set from the spare check on B0's final
+       DEF and the stage's own report of spares and nets.
+     - The stage's lists of spares used and nets changed, and the frozen
+       goals. Met: 48 spares in 23 clusters and 84 changed nets in the
+       development database, against a frozen bound of 90 nets
+   * - F3
+     - The patched RTL is the equivalence reference, so only the bench judges
+       the capture, and a capture on every transfer passes checks made after
+       each error kind, after reset and with ``m_vrd_ready`` low. Mutants are
+       drawn over the whole RTL.
+     - Serious
+     - The bench compares the field with the model at every STATUS read,
+       quiet-state checks included, and a directed run
+       (``+test=error_codes``) adds a walked verdict after an error, two
+       error verdicts back to back with the second held while
+       ``m_vrd_ready`` is low, reads that race a transfer and the core reset,
+       and reads just after ``rst_n``.
+     - The patched testbench on the patched RTL and on a copy whose capture
+       takes every transfer. Met: 13 of 13 runs pass with B0's counts; the
+       copy fails 12 of 13 runs, the directed run among them
+   * - F4
+     - The frozen check compares B1 with B0's routed DEF, which CI does not
+       build, so it cannot run in CI.
+     - Serious
+     - CI runs B1's synthesis of the patched copy, its equivalence check and
+       lock, design and bench on the patched copy. The ECO stage and the
+       frozen check run in ``make signoff``, and A1's remaining steps leave CI.
+     - CI's step times on the landing, and the README. Open until the CI run
+       of the landing
+   * - F5
+     - ``m_vrd_ready`` reaches its pin on M6 through two slew buffers with
+       about +160 ps to the collector, and verdict bits 19 and 21 drive
+       ``m_vrd_data`` pins on M6. A procedure that refuses a net on a held
+       layer stops there.
+     - Serious
+     - The enable is the error event from the collector's registered terms,
+       as the event counter's register takes it, and the code is sampled
+       from the verdict register. A net that gains a load keeps its wiring
+       and gets a branch from its driver's pin, and the splice compares
+       every held layer with B0's DEF shape by shape.
+     - The frozen check on the held layers and the change's timing report.
+       Met in the development database: frozen 13 of 13, the held layers
+       equal to B0's shape by shape in the splice; the change's paths
+       +349.1 ps setup at SS and +42.2 ps hold at FF in the flow
+

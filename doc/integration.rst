@@ -1045,10 +1045,12 @@ fix in the register interface's read path takes its gates from clusters 18,
 A later metal fix
 ~~~~~~~~~~~~~~~~~
 
-A later fix is made in the same steps as A1, from the last released stepping,
-and carries its own ID value. For A1, ``make stepping`` applies the patches,
-synthesizes the copy, and runs the stage, the routing and the splice, and
-``make DESIGN=rsv_slice8_a1 signoff-stepping`` signs A1 off.
+A later fix is made in the same steps as B1, from the last released stepping,
+and carries its own ID value. For B1, ``make stepping-b1`` applies the
+patches, synthesizes the copy, and runs the stage, and ``make
+DESIGN=rsv_slice8_b1 signoff-stepping-b1`` signs B1 off. A1's stage, which
+routes every reconnected net whole, serves a change whose nets run on the
+lowest layers only.
 
 #. Write the RTL change and the new ID value as a patch in ``eco/``, and the
    testbench's new expectations as a patch of their own. Make copies the
@@ -1056,29 +1058,40 @@ synthesizes the copy, and runs the stage, the routing and the splice, and
    (``flow/stepping.mk``), and stops if one does not apply. The frozen RTL
    and testbench stay as they are.
 #. Synthesize the patched copy. This netlist is the reference of sign-off's
-   equivalence checks and is never laid out. The bench runs on the copy.
+   equivalence checks and is never laid out. The bench runs on the copy, and
+   a copy of the RTL with the change's key term removed must fail it.
 #. Run ``scripts/spare_check.py`` on the start DEF to see which clusters near
-   the change still have the kinds it needs. Write the stage's query
-   (``word_decode.py`` and ``eco.tcl`` for A1). It finds the nets that the
+   the change still have the kinds it needs, and count the hops: each
+   cluster has one buffer, and a buffer drives one hop of about 40 um, the
+   clusters' pitch, within the slew limit. Write the stage's query
+   (``change_nets.py`` and ``eco.tcl`` for B1). It finds the nets that the
    change touches by their function in the start netlist, not by their
-   names, takes each group of gates from the one cluster nearest the logic
-   that it serves that holds them all, carries signals between clusters
-   through spare buffers with hops of at most 46 um, connects them, and
-   disconnects what the change removes. It adds no cell and lists the
-   spares used and the changed nets. Connect no existing net that runs on a
-   held layer, and take a tap from a buffer-driven net rather than a delay
-   cell's output.
-#. Check the change's timing and slew in the flow (``report_change.tcl``,
-   which stops above 80 ps), since the spares are x1 gates and x2 buffers.
+   names, takes each group of gates from the cluster nearest the logic that
+   it serves that holds them all, joins a small gate's net within 22 um of
+   it, carries signals between clusters through spare buffers, connects
+   them, and disconnects what the change removes. It adds no cell and lists
+   the spares used and the changed nets. Tap a buffered net, near its
+   driver, never a port net or a delay cell's output, and leave out clusters
+   whose tie net reaches a held layer.
+#. Keep each flop's inversion inside its hold loop (the kit's flops have
+   only QN), and run the patched testbench on the stage's netlist before
+   routing (``scripts/gate_bench.sh``).
 #. Choose the routing layers of the change and the layers to hold in the
    stepping's settings (``change_layers`` and ``held_layers``), as few masks
    as the change allows, before anything is routed.
-#. Hold every other net, clock nets included, as special wiring
-   (``def_wiring.py hold``) and route the changed nets alone on the chosen
-   layers (``route_change.tcl``).
-#. Splice their wiring into the patched DEF (``def_wiring.py splice``), which
-   stops if a changed net touches a held layer or uses a via that the DEF does
-   not define, and write the final database (``finish.tcl``).
+#. Keep every wire that still carries its own net (``wiring.py plan``): a net
+   that gains a load keeps its wiring and gets a branch from its driver, and
+   a net that loses a pin keeps the wiring between its kept pins. Hold every
+   other net, clock nets included, as special wiring (``wiring.py hold``),
+   route the branches and new nets alone on the chosen layers
+   (``route_change.tcl``), and accept only the session's own markers between
+   a branch and the wiring that it joins (``wiring.py session``).
+#. Splice the wiring into the patched DEF (``wiring.py splice``), which
+   compares every net's shapes with the start DEF and stops if a held layer
+   differs, and write the final database (``finish.tcl``).
+#. Check the change's timing and slew on OpenROAD's extraction, as sign-off
+   extracts (``report_change.tcl``, which stops above 95 ps). A hop whose
+   route ran around held wires shows here first.
 #. Sign off with the stepping's own configuration: ``rsv_slice8``'s locked
    limits unchanged, a ``[frozen]`` table started from the start DEF, and
    goals that allow no cell added, removed, resized or moved and no more
@@ -1176,6 +1189,65 @@ well, which nothing outside the block sees. The spare cells follow A0's rules
 and names, and a later metal fix of B0 follows the procedure under `A later
 metal fix`_ with B0's own cluster list from ``scripts/spare_check.py``.
 
+Metal stepping B1
+~~~~~~~~~~~~~~~~~
+
+B1 is a metal-only change of B0 that reads ``0x5253_5612`` and returns the
+code of the latest error verdict in STATUS ``[30:28]``. It has B0's cell name,
+ports, pins, pin order, outline, LEF, cells, places and clock tree, so you
+drop it in for B0, and software that reads the field on B0 reads 0 there. B1
+is in development and not released: its change misses the slew limit at 12
+pins and uses M1 to M5 and V1 to V4 (run record *Stepping B1: the error code
+field on B0's spares*).
+
+The development database used 48 spares of 23 clusters: 23 buffers, 8
+inverters, 6 flops, 4 NOR2, 3 AO22, 2 OAI21, an AOI21 and a NAND2. The spare
+check on its DEF finds the kinds left free below, and 40,331 logic cells
+beyond 25 um of a complete cluster, because the clusters whose buffer B1 took
+no longer count as complete. A later fix that carries a signal across the die
+finds few buffers left between the collector and the register interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - In B0
+     - Used by B1
+     - Free after B1
+   * - BUFx2
+     - 75
+     - 23
+     - 52
+   * - INVx1 (with the mux inverters)
+     - 225
+     - 8
+     - 217
+   * - SDFHx1
+     - 150
+     - 6
+     - 144
+   * - AO22x1
+     - 150
+     - 3
+     - 147
+   * - NOR2x1
+     - 75
+     - 4
+     - 71
+   * - OAI21x1
+     - 75
+     - 2
+     - 73
+   * - AOI21x1, NAND2x1
+     - 75 each
+     - 1 each
+     - 74 each
+   * - XOR2x1
+     - 75
+     - 0
+     - 75
+
 What was not run or modelled
 ----------------------------
 
@@ -1206,3 +1278,6 @@ release 1.3. B0 passes every check of that run and every project check but
 its cell-area goal, which is pending (run record *Release 1.4 sign-off of the
 six databases*), so you can take B0 for its power, with a cell area 0.9% above
 A0's.
+
+B1 is in development and not part of a release; take B0 until a release
+lists B1 as signed off.

@@ -524,6 +524,9 @@ the same value.
    * - ``rsv_slice8`` full-layer stepping B0, 937.5 MHz
      - 0x11
      - 0x5253_5611
+   * - ``rsv_slice8`` metal stepping B1 of B0
+     - 0x12
+     - 0x5253_5612
    * - ``rsv_slice8`` speed grade, a later stepping of its masks
      - 0x82 and on
      - 0x5253_5682 and on
@@ -544,6 +547,10 @@ the same value.
    * - ``[25]``
      - The table sequencer is busy, from taking a command until its handshake
        with the register interface has closed
+   * - ``[30:28]``
+     - Stepping B1 and later: the error code (verdict bits ``[21:19]``) of
+       the latest error verdict transferred on ``m_vrd``, 0 after ``rst_n``
+       until the first one. Earlier databases read 0.
 
 .. list-table::
    :header-rows: 1
@@ -566,6 +573,12 @@ copies the row into STAGE. For the class map it fills STAGE0 and clears the
 rest, and for a start state it fills ``STAGE0[6:0]`` and clears the rest.
 
 Counters and STATUS belong to the core domain and are cleared by ``rst_n``.
+
+In stepping B1, STATUS ``[30:28]`` takes an error verdict's code two core
+clock edges after the edge that samples the verdict's handshake on ``m_vrd``,
+and ERROR_COUNT counts the same transfer one edge later. A verdict with
+another end reason leaves the field as it was, and ``s_axil_aresetn`` does not
+clear it. At eight engines code 2 cannot occur.
 PAUSE and STAGE belong to the register interface and are cleared by
 ``s_axil_aresetn``.
 

@@ -1847,10 +1847,15 @@ and the spare check holds every spare to its planned cell and count instead.
 
 Most registers sit behind clock gates, while the spare flops are clocked
 every cycle. A spare flop that stands in for a gated register, or for a
-``clk_lite`` register, therefore needs a mux from its output back to D that
-holds its value while the enable is low. Each spare flop has an AO22 and an
-inverter of its own for that purpose, because with one mux a cluster a
-two-bit field would take its second mux from a cluster about 35 um away.
+``clk_lite`` register, therefore needs a mux that holds its value while the
+enable is low. Each spare flop has an AO22 and an inverter of its own for that
+purpose, because with one mux a cluster a two-bit field would take its second
+mux from a cluster about 35 um away. The kit's scan flop has only the
+inverted output QN, so the mux cannot feed the output straight back: with the
+enable low, D would take QN and the flop would invert its value on every
+edge. The mux selects the inverted new data or QN, with the inverter on its
+select, and a further inversion onto D, a NOR2 with the reset where the
+register has one, closes the loop, so that the flop holds its value.
 
 Count and cost
 ~~~~~~~~~~~~~~
@@ -2229,3 +2234,79 @@ more buffers back than the placer had, and the slack that sign-off reads
 above the goal is not seen by the repairs on the global routes, which read
 about 20 ps less. Three attempts on the placer's repair, on setup slack given
 to area and on the hold margins each ended above B0's area.
+
+Functional metal stepping B1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B1 is B0's second metal set: a change of function made in metal alone on
+B0's spare cells. Its ID reads ``0x5253_5612``, and STATUS ``[30:28]`` holds
+the error code of the latest error verdict transferred on ``m_vrd`` (see
+*Heron-RSV verifier slice: interface*, section Register map). It keeps B0's
+cells, places, clock tree, pins, pin order, outline and LEF, so it drops in
+for B0. You build it with ``DESIGN=rsv_slice8_b1`` (``make stepping-b1``),
+which writes to ``build/flow8b1``, from B0's routed database and from the
+frozen sources patched in ``build/flow8b1/src`` by B0's patches and by
+B1's:
+
+* ``rsv_verdict_collector.stepping_b1.patch`` samples the verdict
+  register's bits ``[21:19]`` every cycle, beside the end reason, and passes
+  them to the register interface.
+* ``rsv_axil_regs.stepping_b1.patch`` keeps the code on the error event,
+  which is the collector's registered terms (sent, ready and the error end
+  reason) that ERROR_COUNT counts, clears it with ``rst_n``, returns it in
+  STATUS ``[30:28]`` and sets the ID.
+* ``rsv_slice.stepping_b1.patch`` connects the two.
+* ``rsv_model.stepping_b1.patch`` gives the field in the reference model.
+* ``rsv_slice_tb.stepping_b1.patch`` expects the new ID, compares the field
+  with the model at every STATUS read, and adds the directed run
+  ``+test=error_codes``.
+
+The patched copy is synthesized as the reference of the equivalence checks.
+Port nets stay out of the change: the enable is the error event as the event
+counter's register takes it, and the code comes from three new registers on
+the verdict register's bits.
+
+The ECO stage
+^^^^^^^^^^^^^
+
+The stage runs on B0's routed database, by the scripts in
+``flow/rsv_slice8_b1/``, and restarts from it whenever its inputs change.
+
+#. ``change_nets.py`` finds the nets by function in B0's final netlist: the
+   decodes of the ID and STATUS words out of reset (truth tables over the 14
+   bits of ``read_word`` and the register interface's reset), the error
+   event's nets into its counter's register, the code bits on buffered nets
+   of the verdict register's output chain, the core reset tree of the
+   register interface, the read data terms whose wiring stays off the held
+   layers, and the clusters whose tie net reaches a held layer.
+#. ``eco.tcl`` connects spares by query and writes the patched DEF and
+   netlist. Each STATUS bit joins one two-pin term of its read data OR
+   through a gate within 22 um of the term's small driver. Each code bit is
+   sampled and held in one cluster, chosen together with the other two for
+   the fewest hops. The hops are chains of spare buffers with the least sum
+   of squared lengths.
+#. ``scripts/gate_bench.sh`` runs the patched testbench's directed run on the
+   patched netlist, before routing.
+#. ``wiring.py plan`` keeps every wire that still carries its own net. A net
+   that gains a load keeps its wiring and gets a branch from its driver's
+   pin. A net that loses a pin keeps the wiring that still joins two kept
+   pins (``prune``), and a spare tie net that loses a pin is routed again,
+   because its trunk crosses its cluster's pins. Nets that the change
+   creates are routed whole.
+#. ``wiring.py hold`` writes the routing session's DEF, in which every other
+   net, and the kept wiring of each changed net, is special wiring.
+   ``route_change.tcl`` routes the branches and new nets on the change's
+   layers, and ``wiring.py session`` accepts only the session's own markers
+   between a branch and the wiring that it joins.
+#. ``wiring.py splice`` puts the kept wiring and the routed branches into the
+   patched DEF and compares every net's shapes with B0's, layer by layer. It
+   stops if a held layer differs, and lists each changed layer with the nets
+   that change it (``layers_changed.txt``).
+#. ``report_change.tcl`` extracts the final layout with OpenROAD's extractor,
+   as sign-off does, times the paths through the new nets at SS and FF and
+   holds the changed nets' slew under the routed stages' band of 95 ps.
+
+The hold mux of a spare flop is described under `Spare cells and metal
+steppings`_. The field's flops take the inverted code (the sampling flop's
+QN) or their own QN through an AO22, and a NOR2 with the reset turns the
+result onto D.

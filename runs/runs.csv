@@ -36,3 +36,5 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 35_b0_attempt_slack_for_area,2026-12-26,2f7fece,sign-off groups,77.3,0.0,5.1,0,0,17297,114082,"area attempt: power recovery on the global routes with hold at missed endpoints (b0v4 17297 um2 +77.3 ps) and the router's slack-for-area setting in every stage (b0v6 17236 um2 +44.9 ps, electrical fails at a macro gate clock pin 108.5 ps); neither below B0"
 36_b0_attempt_hold_margins,2026-12-26,2f7fece,sign-off groups,73.4,0.0,5.6,0,0,17192,113872,area attempt: clock-tree and route-stage hold margins 3 ps on top of timing on sign-off's extraction; hold cells 4195 and 2249 against 4267 and 2233; 4 um2 under B0 with 10.7 ps less setup; B0 keeps 8 ps
 37_release_1_4_signoff,2026-12-26,0c46e0c,sign-off,84.1,0.0,5.9,0,0,17196,113873,"release 1.4 from a clean checkout: make signoff with the release bars on the six databases; base, ECO, A0, grade and A1 SIGNOFF PASS byte for byte as in 1.3; B0 29 passed and SIGNOFF FAIL only on its open cell-area goal (17196 against 15600 um2); every own check passes; CI passed in 1022 s"
+38_b0_further_drc_draws,2026-12-26,880d299,DRC draws,,,,,0,17196,113873,"two further draws of sign-off's DRC deck on B0 (seeds 2 and 3, 168 of 840 windows each): both pass with 0 violations"
+39_b1_error_code_field,2026-12-26,cdda32d,ECO stage and sign-off groups,84.0,0.0,5.9,,,17196,113873,"B1 on B0's spares: 48 spares in 23 clusters, 84 nets, masks M1-M5 V1-V4; frozen 13/13, equiv, routing and slack pass; electrical fails on slew at 12 pins (168.0 ps); M2-M4 attempts 308.8/160.1/160.1 ps"
