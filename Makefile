@@ -96,7 +96,7 @@ PIN_TABLE := doc/$(if $(filter rsv_slice,$(DESIGN)),pin_order.rst,pin_order_$(DE
 endif
 VIEW_CELL := $(DESIGN_TOP)
 .PHONY: bench-compare derivative grade stepping stepping-b0 stepping-b1 derive-pin-order spare-check all synth floorplan global place bench engine-bench xprop ci ci-flow ci-signoff check-floorplan pin-table early equiv image clean-flow FORCE
-all: gds views eco-gds eco-views derivative grade stepping stepping-b0 stepping-b1
+all: gds views eco-gds eco-views derivative grade stepping stepping-b0
 
 # Build the eight-engine derivative and its views
 derivative:
@@ -115,6 +115,7 @@ stepping-b0:
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b0 gds views
 
 # Build the metal stepping B1, its reference synthesis and its views
+# B1 is in development, and its stage stops at its slew check, so the default target leaves it out.
 stepping-b1:
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b1 synth gds views
 
