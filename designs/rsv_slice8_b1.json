@@ -61,8 +61,7 @@
       "+test=tables",
       "+test=errors",
       "+test=pause",
-      "+test=release",
-      "+test=error_codes"
+      "+test=release"
     ],
     "defines": [
       "RSV_SLICE8"

@@ -456,8 +456,19 @@
    // Main
  
    initial begin
-@@ -2767,9 +3128,13 @@
-       "errors": run_errors();
+@@ -2764,12 +3125,23 @@
+       "lite_reset": run_lite_reset();
+       "reset_lengths": run_reset_lengths();
+       "tables": run_tables();
+-      "errors": run_errors();
++      "errors": begin
++        // the directed cases of the error code field follow the error run, which ends in a core reset, so that
++        // the twelve runs stay within the bench's count and the error run's own part keeps B0's counts
++        run_errors();
++        $display("[%0t] error run part finished after %0d cycles: %0d verdicts, %0d walks", $time, cycle,
++                 verdicts_seen, walked_verdicts);
++        run_error_codes();
++      end
        "pause": run_pause();
        "release": run_release();
 +      "error_codes": run_error_codes();
