@@ -68,6 +68,16 @@ touches M1 to M4 and V1 to V3 on 83 or 84 nets and M5 and V4 on 53. Sign-off's g
 In the flow, on OpenROAD's extraction, the change's paths have +349.1 ps setup at SS and +42.2 ps hold at FF,
 and its worst slew is 168.2 ps, as sign-off reads it.
 
+Sign-off's DRC deck ran its default draw on the same database (``--only drc -j 4``, own output folder) and
+passed: 0 violations in 168 of the 840 windows, with the GDS checks. ``scripts/change_windows.py``, which now
+takes B1's new nets as having no old wiring, found that the change's old and new wiring touches 133 windows, of
+which this draw covered 44; no further draw ran.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1560 s
+   change_windows: 44 of the change's 133 windows drawn in 1 runs
+
 Attempts
 --------
 
@@ -94,6 +104,6 @@ cluster's buffer serves one net.
 Left open
 ---------
 
-The slew of the change's hops and the mask count are pending. The change's DRC windows, B1's power, drop and
-clock checks and the whole sign-off have not run on B1. A stage that reroutes a hop whose routed slew is over
+The slew of the change's hops and the mask count are pending. 89 of the change's 133 windows were not drawn by
+the deck. B1's power, drop and clock checks, the project's checks and the whole sign-off have not run on B1. A stage that reroutes a hop whose routed slew is over
 the band, by another chain or by a hop at the detour's corner, is the next step.

@@ -122,7 +122,7 @@ def main():
     arguments = parser.parse_args()
     with open(arguments.changed_nets) as stream:
         names = {line.strip() for line in stream if line.strip()}
-    names_before = {name for name in names if not name.startswith("eco_a1_")}
+    names_before = {name for name in names if not name.startswith(("eco_a1_", "eco_b1_"))}
     set_grid(arguments.changed_def)
 
     # Find the windows of the old and the new wiring
