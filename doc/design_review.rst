@@ -535,14 +535,16 @@ record.
        drawn over the whole RTL.
      - Serious
      - The bench compares the field with the model at every STATUS read,
-       quiet-state checks included, and a directed run
-       (``+test=error_codes``) adds a walked verdict after an error, two
-       error verdicts back to back with the second held while
-       ``m_vrd_ready`` is low, reads that race a transfer and the core reset,
-       and reads just after ``rst_n``.
+       quiet-state checks included, and directed cases, which follow the
+       error run in the same run (``+test=errors``; ``+test=error_codes``
+       runs them alone), add a walked verdict after an error, two error
+       verdicts back to back with the second held while ``m_vrd_ready`` is
+       low, reads that race a transfer and the core reset, and reads just
+       after ``rst_n``.
      - The patched testbench on the patched RTL and on a copy whose capture
-       takes every transfer. Met: 13 of 13 runs pass with B0's counts; the
-       copy fails 12 of 13 runs, the directed run among them
+       takes every transfer. Met: the twelve runs pass, the error run's own
+       part with B0's counts; the copy failed 12 of 13 runs while the directed
+       cases were a run of their own, and fails the error run with them
    * - F4
      - The frozen check compares B1 with B0's routed DEF, which CI does not
        build, so it cannot run in CI.

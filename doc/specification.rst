@@ -2258,8 +2258,8 @@ B1's:
 * ``rsv_slice.stepping_b1.patch`` connects the two.
 * ``rsv_model.stepping_b1.patch`` gives the field in the reference model.
 * ``rsv_slice_tb.stepping_b1.patch`` expects the new ID, compares the field
-  with the model at every STATUS read, and adds the directed run
-  ``+test=error_codes``.
+  with the model at every STATUS read, and adds directed cases after the
+  error run (``+test=errors``), which ``+test=error_codes`` runs alone.
 
 The patched copy is synthesized as the reference of the equivalence checks.
 Port nets stay out of the change: the enable is the error event as the event

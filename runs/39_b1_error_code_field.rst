@@ -14,14 +14,20 @@ the register interface on the error event, which is the collector's registered s
 that ERROR_COUNT counts, cleared by ``rst_n``. A first version kept the field in the collector on the
 collector's reset leaf; that leaf's buffer tree lies beside the verdict register, 100 um from the read data
 ORs, so the field moved to the register interface, whose reset tree and error event run beside the ORs.
-The patched testbench compares the field with the model at every STATUS read and adds the directed run
-``+test=error_codes``.
+The patched testbench compares the field with the model at every STATUS read and adds directed cases. They
+first ran as a thirteenth run, ``+test=error_codes``, and CI failed: sign-off's design check allows at most
+twelve runs. They now follow the error run, which ends in a core reset, in the same run (``+test=errors``), and
+``+test=error_codes`` runs them alone for the gate-level run. The error run's own part keeps B0's counts
+(24,107 cycles, 520 verdicts, 441 walks), and the whole run ends after 33,761 cycles with 39 STATUS reads
+compared.
 
 .. code-block:: text
 
    bench: 0 of 13 runs failed                        (patched testbench, patched RTL; counts equal B0's)
    12 of 13 runs fail with the capture on every transfer (event_verdict in place of event_error)
    ERROR error code 4 after a walked verdict with bits [21:19] = 3: STATUS[30:28] reads 3, expected 4
+   errors: BENCH PASS, error run part 24107 cycles, 520 verdicts, 441 walks (directed cases after it)
+   errors with the capture on every transfer: FAIL, ERROR STATUS shows error code 2 from cycle 23817, model 3
    12 of 12 runs of B0's testbench fail on B1's RTL, at the ID; 13 of 13 of B1's fail on B0's RTL
    equiv: PASS                                         (B1's synthesis against the patched RTL, 73,990 cells)
 
