@@ -552,8 +552,9 @@ record.
      - CI runs B1's synthesis of the patched copy, its equivalence check and
        lock, design and bench on the patched copy. The ECO stage and the
        frozen check run in ``make signoff``, and A1's remaining steps leave CI.
-     - CI's step times on the landing, and the README. Open until the CI run
-       of the landing
+     - CI's step times on the landing, and the README. Met: CI passed on
+       ``de04b3e`` in 1,115 s, 22 steps, B1's three steps 105 s; a run beside
+       other jobs on ``6285f8b`` took 1,278 s
    * - F5
      - ``m_vrd_ready`` reaches its pin on M6 through two slew buffers with
        about +160 ps to the collector, and verdict bits 19 and 21 drive
