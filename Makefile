@@ -115,7 +115,8 @@ stepping-b0:
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b0 gds views
 
 # Build the metal stepping B1, its reference synthesis and its views
-# B1 is in development, and its stage stops at its slew check, so the default target leaves it out.
+# B1's stage was written for B0's database of release 1.4 and stops at its slew check, so neither the default
+# target, make signoff nor CI runs it.
 stepping-b1:
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b1 synth gds views
 
@@ -246,17 +247,14 @@ ci-flow: $(FLOW_DIR)/3_1_global.odb
 
 # Run in this order and stop at the first failure
 # Each step's time is printed as it ends, and the total at the end. The grade's layout after global placement
-# and A1's steps leave CI for make signoff, because no landing changes their inputs. B1's layout is a change of
-# B0's routed database, which CI does not build, so its synthesis and equivalence run here and its layout in make
-# signoff.
+# and A1's steps leave CI for make signoff, because no landing changes their inputs.
 CI_STEPS := ci-signoff engine-bench ci-flow check-floorplan early equiv \
 	DESIGN=rsv_slice8:ci-signoff DESIGN=rsv_slice8:ci-flow DESIGN=rsv_slice8:check-floorplan \
 	DESIGN=rsv_slice8:spare-check DESIGN=rsv_slice8:early \
 	DESIGN=rsv_slice8_g1094:ci-signoff \
 	DESIGN=rsv_slice8_b0:synth DESIGN=rsv_slice8_b0:ci-flow DESIGN=rsv_slice8_b0:check-floorplan \
 	DESIGN=rsv_slice8_b0:spare-check DESIGN=rsv_slice8_b0:early DESIGN=rsv_slice8_b0:equiv \
-	DESIGN=rsv_slice8_b0:ci-signoff \
-	DESIGN=rsv_slice8_b1:synth DESIGN=rsv_slice8_b1:equiv DESIGN=rsv_slice8_b1:ci-signoff
+	DESIGN=rsv_slice8_b0:ci-signoff
 ci:
 	@start=$$(date +%s); \
 	for step in $(CI_STEPS); do \

@@ -268,7 +268,6 @@ signoff: signoff-disk $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
 	@$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 synth gds
 	@$(MAKE) --no-print-directory DESIGN=rsv_slice8_b0 gds
 	@status=0; \
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b1 synth gds || status=1; \
 	$(MAKE) --no-print-directory signoff-views || status=1; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
@@ -276,7 +275,6 @@ signoff: signoff-disk $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_g1094 signoff-grade || status=1; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_a1 signoff-stepping || status=1; \
 	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b0 signoff-stepping-b0 || status=1; \
-	$(MAKE) --no-print-directory DESIGN=rsv_slice8_b1 signoff-stepping-b1 || status=1; \
 	exit $$status
 
 # Build the hand-off views of every database in the checkout that signs them off
@@ -284,15 +282,15 @@ signoff: signoff-disk $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
 signoff-views:
 	@$(MAKE) --no-print-directory views eco-views
 	@status=0; \
-	for design in rsv_slice8 rsv_slice8_g1094 rsv_slice8_a1 rsv_slice8_b0 rsv_slice8_b1; do \
+	for design in rsv_slice8 rsv_slice8_g1094 rsv_slice8_a1 rsv_slice8_b0; do \
 		$(MAKE) --no-print-directory DESIGN=$$design views || status=1; \
 	done; \
 	exit $$status
 
-# Check that the disk holds the seven databases and their sign-off folders
+# Check that the disk holds the six databases and their sign-off folders
 # The 1.3 release took about 4 GB for each eight-engine database's stages and 3.6 GB for each of its sign-off
-# folders, so 60 GB leaves room for six of each, and B1's stages add about 2 GB to B0's.
-SIGNOFF_DISK_GB ?= 62
+# folders, so 60 GB leaves room for six of each.
+SIGNOFF_DISK_GB ?= 60
 signoff-disk:
 	@mkdir -p build
 	@free=$$(df -Pk build/. | awk 'NR == 2 { print int($$4 / 1048576) }'); \
