@@ -168,13 +168,14 @@ $(FLOW_DIR)/3_1_global.v $(FLOW_DIR)/3_1_global.def: $(FLOW_DIR)/3_1_global.odb
 global: $(FLOW_DIR)/3_1_global.odb
 
 # Repair and legalize
-$(FLOW_DIR)/place.hash: $(FLOW_DIR)/3_1_global.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/common/detail_place.tcl FORCE
+$(FLOW_DIR)/place.hash: $(FLOW_DIR)/3_1_global.odb $(FUNC_SDC) $(LAYOUT_SETTINGS) flow/common/detail_place.tcl \
+		flow/common/spares.tcl FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.hash
 	@echo "placement: running, log in $(FLOW_DIR)/3_place.log"
 	$(LAYOUT_RUN) flow/common/detail_place.tcl > $(FLOW_DIR)/3_place.log 2>&1 || { tail -20 $(FLOW_DIR)/3_place.log; exit 1; }
-	@grep -E "^(check|worst|tns|Design area)" $(FLOW_DIR)/3_place.log
+	@grep -E "^(check|worst|tns|Design area|spares: [0-9])" $(FLOW_DIR)/3_place.log
 
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
 

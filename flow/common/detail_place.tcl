@@ -21,6 +21,10 @@ save_stage 3_2_repair
 
 # Legalize and check the rows
 detailed_placement
+if {$::spare_radius ne ""} {
+    source flow/common/spares.tcl
+    spare_pull_back $::spare_cover $::spare_reach
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -286,3 +286,76 @@ proc place_spare_clusters {radius cover cluster clock_port enable_port} {
     }
     puts "spares: [llength $placed] clusters of [expr {$cells / [llength $placed]}] cells, $cells in all, fixed, every logic cell within $cover um of one"
 }
+
+# Pull back the logic cells that legalization moved out of a cluster's reach
+# Legalization moved a scan output buffer 2.7 um away from its cluster, to 25.9 um, past the reach. A cell
+# within 1 um of the reach or beyond it is set back on the line to its nearest cluster at the cover distance
+# and legalized again, and a cell still beyond the reach stops the flow.
+proc spare_pull_back {cover reach} {
+    set block [ord::get_db_block]
+    set boxes [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_} [$inst getName]]} {
+            set box [$inst getBBox]
+            set cluster [lindex [split [$inst getName] _] 1]
+            if {[dict exists $boxes $cluster]} {
+                lassign [dict get $boxes $cluster] x0 y0 x1 y1
+                dict set boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+            } else {
+                dict set boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set centres [lmap {cluster box} $boxes {
+        lassign $box x0 y0 x1 y1
+        list [to_um [expr {($x0 + $x1) / 2}]] [to_um [expr {($y0 + $y1) / 2}]]
+    }]
+    set far_cells [spare_far_cells $centres [expr {$reach - 1.0}]]
+    foreach far $far_cells {
+        lassign $far inst distance x y cx cy
+        set scale [expr {$cover / $distance}]
+        set target_x [expr {$cx + ($x - $cx) * $scale}]
+        set target_y [expr {$cy + ($y - $cy) * $scale}]
+        set box [$inst getBBox]
+        $inst setLocation [to_dbu [expr {$target_x - [to_um [$box getDX]] / 2.0}]] \
+            [to_dbu [expr {$target_y - [to_um [$box getDY]] / 2.0}]]
+        puts "spares: [$inst getName] moved back from [format %.2f $distance] um of a cluster"
+    }
+    if {[llength $far_cells] > 0} {
+        detailed_placement
+    }
+    set left [spare_far_cells $centres $reach]
+    if {[llength $left] > 0} {
+        flow_fail "[llength $left] logic cells lie beyond $reach um of a spare cluster after legalization"
+    }
+    puts "spares: [llength $far_cells] cells moved back, every logic cell within $reach um of a cluster"
+}
+
+# List the logic cells farther than a distance from every cluster centre, with the nearest centre
+proc spare_far_cells {centres limit} {
+    set far {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]
+                || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set nearest 1e9
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {hypot($x - $cx, $y - $cy)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_centre $centre
+            }
+        }
+        if {$nearest > $limit} {
+            lappend far [list $inst $nearest $x $y {*}$nearest_centre]
+        }
+    }
+    return $far
+}
