@@ -76,7 +76,7 @@ $(A0_DIR)/6_final.def $(A0_DIR)/6_final.v:
 
 $(FLOW_DIR)/stepping.hash: $(A0_DIR)/6_final.def $(A0_DIR)/6_final.v $(LAYOUT_SETTINGS) flow/rsv_slice8_a1/word_decode.py \
 		flow/rsv_slice8_a1/eco.tcl flow/rsv_slice8_a1/def_wiring.py flow/rsv_slice8_a1/route_change.tcl \
-		flow/rsv_slice8_a1/finish.tcl flow/rsv_slice8_a1/report_change.tcl FORCE
+		flow/rsv_slice8_a1/finish.tcl flow/rsv_slice8_a1/report_change.tcl flow/common/extract_rc.tcl FORCE
 	$(call stamp)
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stepping.hash | tool-commands

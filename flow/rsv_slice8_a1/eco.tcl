@@ -262,6 +262,28 @@ set id [connect_spare $invert_id [list A $not_id] eco_a1_word_id]
 set id [connect_spare $buffer_id [list A $id] eco_a1_word_id_buffered]
 set decode_at [instance_centre $buffer_id]
 
+# Buffer a NOR2's output to its read data flop where the flop is far
+# The NOR2's rise goes through two transistors in series, so it drives a wire about half as far as the
+# inverter that drives bit 1's flop. Bit 0's NOR2 drove a 30 um route to its flop 21.7 um away at 83 ps, over
+# the stage's 80 ps, so a NOR2 more than 15 um from its flop drives it through its own cluster's buffer.
+proc buffer_far {net gate flop name} {
+  lassign [instance_centre $gate] x0 y0
+  lassign [instance_centre $flop] x1 y1
+  set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+  if {$length <= 15.0} {
+    return $net
+  }
+  regexp {^(spare_\d+)_} [$gate getName] -> cluster
+  set buffer [$::block findInst ${cluster}_buf]
+  if {$buffer eq "NULL" || [lsearch -exact $::free $buffer] < 0} {
+    flow_fail "no free buffer in $cluster for a gate [format %.1f $length] um from its flop"
+  }
+  set ::free [lsearch -all -inline -not -exact $::free $buffer]
+  lappend ::used [list $buffer $length]
+  puts [format "eco: %s buffered by %s, %.1f um from its flop" $name [$buffer getName] $length]
+  connect_spare $buffer [list A $net] ${name}_buffered
+}
+
 # Set bit 1 for the ID word
 set bit_1_flop [bit_flop 1]
 set data_1 [[$bit_1_flop findITerm D] getNet]
@@ -277,6 +299,7 @@ lassign [take_group {INVx1_ASAP7_75t_L NOR2x1_ASAP7_75t_L} [bit_at 0]] invert_0 
 set id_0 [hop_net $id_1 [instance_centre $nor_1] [instance_centre $nor_0] $span eco_a1_word_id_bit_0]
 set data_0_inverted [connect_spare $invert_0 [list A $data_0] eco_a1_data_0_inverted]
 set data_0_new [connect_spare $nor_0 [list A $data_0_inverted B $id_0] eco_a1_data_0]
+set data_0_new [buffer_far $data_0_new $nor_0 $bit_0_flop eco_a1_data_0]
 
 # Move the read data flops onto the new bits
 foreach flop [list $bit_0_flop $bit_1_flop] net [list $data_0_new $data_1_new] old [list $data_0 $data_1] {
