@@ -119,15 +119,19 @@ foreach pin $macro_clock_pins {
     -load_pins [get_pins "[[$branch_pin getInst] getName]/[[$branch_pin getMTerm] getName]"] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name macro_clock_head_$count -net_name macro_clock_branch_net_$count
-  lappend branch_heads [list [[$branch_pin getNet] getFirstOutput] "[$macro getName]/clk"]
+  lappend branch_heads [list [[$branch_pin getNet] getFirstOutput] "[$macro getName]/clk" $pin_x $pin_y]
   incr count
 }
 estimate_parasitics -placement
 
 # Feed a late macro branch from one level nearer the root
+# A branch is kept under 140 um from its head to the macro's pin. Its wire sets the slew at the tail buffer,
+# which read 89 ps at SS on a 137 um branch and 102.3 ps on a 179 um one, over the ECO's 100 ps, and the ECO
+# keeps the tree as it is.
 set core_mean [mean_arrival clk_core]
+set branch_limit 140.0
 foreach branch $branch_heads {
-  lassign $branch head_output macro_name
+  lassign $branch head_output macro_name pin_x pin_y
   set head [$head_output getInst]
   set feed [$head findITerm A]
   set lag [expr {[get_property [get_pins $macro_name] arrival_max_rise] - $core_mean}]
@@ -140,6 +144,11 @@ foreach branch $branch_heads {
     lassign [$head getLocation] lower_x lower_y
     set upper [[[$driver getInst] findITerm A] getNet]
     lassign [[[$upper getFirstOutput] getInst] getLocation] x y
+    set length [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {$length > $branch_limit} {
+      puts [format "clock: %s kept on its feed, since %s lies %.1f um from the pin" $macro_name [$upper getName] $length]
+      break
+    }
     $feed disconnect
     $feed connect $upper
     $head setLocation $x $y
