@@ -565,6 +565,19 @@ package rsv_model_pkg;
       pause_certain[group] = paused;
     endfunction
 
+    // PAUSE clears only while both resets are in effect, as at power-up, and either reset alone keeps it. Paused
+    // groups may answer either way from the first cycle of both resets until both have ended.
+    function void both_resets_begin();
+      foreach (pause_possible[group])
+        if (pause_possible[group] || pause_certain[group])
+          set_pause_possible(group, 0);
+    endfunction
+
+    function void both_resets_end();
+      foreach (pause_possible[group])
+        set_pause_settled(group, 0);
+    endfunction
+
     function string take_problem();
       string text;
       text = problem;

@@ -269,12 +269,18 @@ module rsv_axil_regs #(
   logic [31:0] pause_word [PAUSE_WORDS];
   logic [31:0] stage_word [STAGE_WORDS];
 
+  // Clear the pause words only while both resets are in effect, as at power-up
+  // A reset of either domain alone keeps them, so that a group paused for a table rewrite stays paused.
+  logic pause_clear;
+
+  assign pause_clear = !lite_reset_n && core_in_reset;
+
   // Gate the pause words
   for (genvar word = 0; word < PAUSE_WORDS; word++) begin : g_pause
     logic pause_clock;
     logic pause_load;
 
-    assign pause_load = !lite_reset_n || (write_perform && write_word == WORD_PAUSE_LO + 14'(word));
+    assign pause_load = pause_clear || (write_perform && write_word == WORD_PAUSE_LO + 14'(word));
 
     rsv_clock_gate u_gate (
       .clk        (clk_lite),
@@ -286,7 +292,7 @@ module rsv_axil_regs #(
     logic [31:0] pause_q;
 
     always_ff @(posedge pause_clock) begin
-      if (!lite_reset_n) begin
+      if (pause_clear) begin
         pause_q <= '0;
       end else begin
         pause_q <= merge_bytes(pause_q, write_data, write_strobe);

@@ -420,11 +420,12 @@ module rsv_dispatch
   assign error_descriptor = out_descriptor_q;
   assign error_counted = out_code_q != 3'(ERROR_UNKNOWN_HANDLE);
 
-  // Collect the groups that are buffered, on their way or walked
+  // Collect the groups that wait in the buffer, are on their way or are walked
+  // A buffered hit with an error code or a paused group leaves as an error, so it is not counted.
   always_comb begin
     active_next = engine_active;
     for (int k = 0; k < DEPTH; k++) begin
-      if (valid_q[k]) begin
+      if (valid_q[k] && entry_q[k].code == '0 && !paused_q[k]) begin
         active_next[entry_q[k].hit.group] = 1'b1;
       end
     end

@@ -90,7 +90,6 @@ module rsv_walk_engine #(
     logic [2:0] loop_column;
     logic [7:0] walk_byte;
     logic       walk_byte_ready;
-    logic [7:0] first_byte;
 
     // current walk of each context
     logic [1:0]       busy;
@@ -103,9 +102,9 @@ module rsv_walk_engine #(
     logic [1:0][4:0]  descriptor;
     logic [1:0][10:0] base_line;
     logic [1:0]       previous_valid;
-    logic [1:0]       second_to_current;
+    logic [1:0]       second_waiting;
 
-    // next walk of each context
+    // next walks, in two slots that either context can start
     logic [1:0]       next_valid;
     logic [1:0]       next_zero;
     logic [1:0][10:0] next_position;
@@ -116,6 +115,10 @@ module rsv_walk_engine #(
     logic [1:0]       next_second_needed;
     logic [1:0]       next_first_valid;
     logic [1:0]       next_second_valid;
+    logic [1:0][7:0]  next_first_byte;
+    logic [1:0]       second_to_current;
+    logic [1:0]       second_owner;
+    logic             newest_slot;
 
     // line registers
     logic [1:0][127:0] line_current;
@@ -133,16 +136,15 @@ module rsv_walk_engine #(
     logic [1:0]       second_request_pending;
     logic [7:0]       tag_outstanding;
     logic [1:0][1:0]  previous_keep;
-    logic             newest_context;
 
     // per-context events
     logic [1:0] slot_owner;
     logic [1:0] start_event;
-    logic [1:0] zero_event;
     logic [1:0] walk_event;
     logic [1:0] cross_event;
     logic [1:0] decide_event;
     logic [1:0] hit_event;
+    logic [1:0] slot_taken;
     logic [1:0] first_arriving;
     logic [1:0] second_arriving;
     logic [1:0] previous_arriving;
@@ -218,25 +220,34 @@ module rsv_walk_engine #(
     logic       zero_start;
     logic       crossing;
     logic [6:0] start_value;
+    logic [1:0] slot_ready;
+    logic       start_slot;
+
+    // A next walk is ready when its first line is there and its second line has been asked for. The oldest ready
+    // one goes to whichever context frees first, so a hit never waits for one context while the other is free.
+    for (genvar slot = 0; slot < 2; slot++) begin : g_ready
+      assign slot_ready[slot] = next_valid[slot] && (next_zero[slot] || next_first_valid[slot])
+                                && !second_request_pending[slot];
+    end
+
+    assign start_slot = slot_ready[!newest_slot] ? !newest_slot : newest_slot;
 
     assign walk_continues = transition_valid ? !walk_end : advance_pending[phase];
     assign walk_finishes = transition_valid && walk_end;
     assign context_free = !busy[phase] || walk_finishes;
-    assign start_allowed = next_valid[phase]
-                           && (next_zero[phase] || next_first_valid[phase])
-                           && !second_request_pending[phase]
-                           && !second_to_current[phase]
+    assign start_allowed = slot_ready[start_slot]
+                           && !second_waiting[phase]
                            && (verdict_credits != 3'd0)
                            && !table_hold;
     assign issue_walk = walk_continues && walk_byte_ready && !table_hold;
-    assign issue_first = context_free && start_allowed && !next_zero[phase];
-    assign zero_start = !busy[phase] && start_allowed && next_zero[phase];
+    assign issue_first = context_free && start_allowed && !next_zero[start_slot];
+    assign zero_start = !busy[phase] && start_allowed && next_zero[start_slot];
     assign crossing = position[phase][3:0] == 4'd0;
-    assign start_value = start_state[next_group[phase][2:0]];
+    assign start_value = start_state[next_group[start_slot][2:0]];
 
     // select the class-map address
     assign class_address = ({8{table_hold}} & table_row)
-                         | ({8{issue_first}} & first_byte)
+                         | ({8{issue_first}} & next_first_byte[start_slot])
                          | ({8{issue_walk}} & walk_byte);
 
     // select the transition-bank address
@@ -261,7 +272,7 @@ module rsv_walk_engine #(
       entry_select <= byte_class[2:0];
       if (issue_first) begin
         loop_state <= start_value;
-        loop_column <= next_group[phase][2:0];
+        loop_column <= next_group[start_slot][2:0];
       end else begin
         loop_state <= transition_valid ? entry_next : state[phase];
         loop_column <= group[phase][2:0];
@@ -289,19 +300,6 @@ module rsv_walk_engine #(
       end
     end
 
-    // take the first byte from the response when the line arrives now
-    logic [3:0] other_first_offset;
-
-    assign other_first_offset = next_position[other][3:0];
-
-    always_ff @(posedge clk) begin
-      if (first_arriving[other]) begin
-        first_byte <= line_rsp_data[8*other_first_offset +: 8];
-      end else begin
-        first_byte <= line_next_first[other][8*other_first_offset +: 8];
-      end
-    end
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         walk_byte_ready <= 1'b0;
@@ -313,32 +311,22 @@ module rsv_walk_engine #(
 
     // accept a response only for a tag that is outstanding
     logic       response_accepted;
-    logic       response_context;
+    logic       response_index;
     logic [1:0] response_slot;
 
     assign response_accepted = line_rsp_valid && tag_outstanding[line_rsp_tag];
-    assign response_context = line_rsp_tag[2];
+    assign response_index = line_rsp_tag[2];
     assign response_slot = line_rsp_tag[1:0];
 
-    // choose the context for an incoming hit
-    logic        hit_context;
+    // put an incoming hit into a free slot
+    logic        hit_slot;
     logic        hit_zero;
     logic [10:0] hit_position;
     logic        hit_borrow;
     logic [10:0] hit_first_line;
     logic [10:0] hit_second_line;
 
-    always_comb begin
-      if (next_valid[0] != next_valid[1]) begin
-        hit_context = !next_valid[1];
-      end else if (!busy[0] && !busy[1]) begin
-        hit_context = !phase;
-      end else if (busy[0] != busy[1]) begin
-        hit_context = busy[0];
-      end else begin
-        hit_context = !newest_context;
-      end
-    end
+    assign hit_slot = next_valid[0];
 
     assign hit_zero = hit_anchor == 12'd0;
     assign hit_position = 11'(hit_anchor - 12'd1);
@@ -365,7 +353,7 @@ module rsv_walk_engine #(
       take_second = 2'b00;
       request_load = 1'b1;
       request_line = hit_first_line;
-      request_tag = {hit_context, SLOT_FIRST};
+      request_tag = {hit_slot, SLOT_FIRST};
       if (previous_request_pending[0]) begin
         take_previous[0] = 1'b1;
         request_line = previous_request_line[0];
@@ -434,24 +422,27 @@ module rsv_walk_engine #(
       end
     end
 
-    // decode per-context events
+    // decode per-context and per-slot events
+    // The tags of the lines before carry their context, and the tags of a next walk's first two lines its slot.
+    // A second line that arrives after its walk has started goes to the context that started it.
     always_comb begin
-      for (int context_index = 0; context_index < 2; context_index++) begin
-        slot_owner[context_index] = phase == 1'(context_index);
-        start_event[context_index] = slot_owner[context_index] && issue_first;
-        zero_event[context_index] = slot_owner[context_index] && zero_start;
-        walk_event[context_index] = slot_owner[context_index] && issue_walk;
-        cross_event[context_index] = walk_event[context_index] && crossing;
-        decide_event[context_index] = slot_owner[context_index] && transition_valid;
-        hit_event[context_index] = hit_valid && (hit_context == 1'(context_index));
-        first_arriving[context_index] = response_accepted && (response_context == 1'(context_index))
-                                        && (response_slot == SLOT_FIRST);
-        second_arriving[context_index] = response_accepted && (response_context == 1'(context_index))
-                                         && (response_slot == SLOT_SECOND);
-        previous_arriving[context_index] = response_accepted && (response_context == 1'(context_index))
-                                           && ((response_slot == SLOT_SECOND) ? second_to_current[context_index]
-                                                                              : (!response_slot[1]
-                                                                                 && previous_keep[context_index][response_slot[0]]));
+      for (int index = 0; index < 2; index++) begin
+        slot_owner[index] = phase == 1'(index);
+        start_event[index] = slot_owner[index] && issue_first;
+        walk_event[index] = slot_owner[index] && issue_walk;
+        cross_event[index] = walk_event[index] && crossing;
+        decide_event[index] = slot_owner[index] && transition_valid;
+        hit_event[index] = hit_valid && (hit_slot == 1'(index));
+        slot_taken[index] = (issue_first || zero_start) && (start_slot == 1'(index));
+        first_arriving[index] = response_accepted && (response_index == 1'(index)) && (response_slot == SLOT_FIRST);
+        second_arriving[index] = response_accepted && (response_index == 1'(index)) && (response_slot == SLOT_SECOND);
+        if (response_slot == SLOT_SECOND) begin
+          previous_arriving[index] = response_accepted && second_to_current[response_index]
+                                     && (second_owner[response_index] == 1'(index));
+        end else begin
+          previous_arriving[index] = response_accepted && (response_index == 1'(index)) && !response_slot[1]
+                                     && previous_keep[index][response_slot[0]];
+        end
       end
     end
 
@@ -468,7 +459,7 @@ module rsv_walk_engine #(
           busy[context_index] <= 1'b0;
           advance_pending[context_index] <= 1'b0;
           previous_valid[context_index] <= 1'b0;
-          second_to_current[context_index] <= 1'b0;
+          second_waiting[context_index] <= 1'b0;
           previous_keep[context_index] <= 2'b00;
           previous_request_pending[context_index] <= 1'b0;
         end else begin
@@ -478,7 +469,7 @@ module rsv_walk_engine #(
           end
 
           if (start_event[context_index]) begin
-            previous_valid[context_index] <= second_arriving[context_index] || next_second_valid[context_index];
+            previous_valid[context_index] <= second_arriving[start_slot] || next_second_valid[start_slot];
           end else if (cross_event[context_index]) begin
             previous_valid[context_index] <= 1'b0;
           end else if (previous_arriving[context_index]) begin
@@ -486,11 +477,10 @@ module rsv_walk_engine #(
           end
 
           if (start_event[context_index]) begin
-            second_to_current[context_index] <= next_second_needed[context_index]
-                                                && !next_second_valid[context_index]
-                                                && !second_arriving[context_index];
-          end else if (second_arriving[context_index]) begin
-            second_to_current[context_index] <= 1'b0;
+            second_waiting[context_index] <= next_second_needed[start_slot] && !next_second_valid[start_slot]
+                                             && !second_arriving[start_slot];
+          end else if (previous_arriving[context_index] && response_slot == SLOT_SECOND) begin
+            second_waiting[context_index] <= 1'b0;
           end
 
           // A walk that ends before its line before arrives leaves the
@@ -516,11 +506,11 @@ module rsv_walk_engine #(
       // walk data
       always_ff @(posedge clk) begin
         if (start_event[context_index]) begin
-          position[context_index] <= next_position[context_index];
-          group[context_index] <= next_group[context_index];
-          tag[context_index] <= next_tag[context_index];
-          descriptor[context_index] <= next_descriptor[context_index];
-          base_line[context_index] <= next_base_line[context_index];
+          position[context_index] <= next_position[start_slot];
+          group[context_index] <= next_group[start_slot];
+          tag[context_index] <= next_tag[start_slot];
+          descriptor[context_index] <= next_descriptor[start_slot];
+          base_line[context_index] <= next_base_line[start_slot];
         end else if (walk_event[context_index]) begin
           position[context_index] <= position[context_index] - 11'd1;
         end
@@ -545,62 +535,6 @@ module rsv_walk_engine #(
         end
       end
 
-      // next walk control
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          next_valid[context_index] <= 1'b0;
-          next_first_valid[context_index] <= 1'b0;
-          next_second_valid[context_index] <= 1'b0;
-          first_request_pending[context_index] <= 1'b0;
-          second_request_pending[context_index] <= 1'b0;
-        end else begin
-          if (hit_event[context_index]) begin
-            next_valid[context_index] <= 1'b1;
-          end else if (start_event[context_index] || zero_event[context_index]) begin
-            next_valid[context_index] <= 1'b0;
-          end
-
-          if (hit_event[context_index]) begin
-            next_first_valid[context_index] <= 1'b0;
-          end else if (first_arriving[context_index]) begin
-            next_first_valid[context_index] <= 1'b1;
-          end
-
-          if (hit_event[context_index]) begin
-            next_second_valid[context_index] <= 1'b0;
-          end else if (second_arriving[context_index] && !second_to_current[context_index]) begin
-            next_second_valid[context_index] <= 1'b1;
-          end
-
-          if (hit_event[context_index]) begin
-            first_request_pending[context_index] <= !hit_zero && !direct_request;
-          end else if (take_first[context_index]) begin
-            first_request_pending[context_index] <= 1'b0;
-          end
-
-          if (hit_event[context_index]) begin
-            second_request_pending[context_index] <= hit_anchor > 12'd16;
-          end else if (take_second[context_index]) begin
-            second_request_pending[context_index] <= 1'b0;
-          end
-        end
-      end
-
-      // next walk data
-      always_ff @(posedge clk) begin
-        if (hit_event[context_index]) begin
-          next_zero[context_index] <= hit_zero;
-          next_position[context_index] <= hit_position;
-          next_group[context_index] <= hit_group;
-          next_tag[context_index] <= hit_tag;
-          next_descriptor[context_index] <= hit_descriptor;
-          next_base_line[context_index] <= hit_base_line;
-          next_second_needed[context_index] <= hit_anchor > 12'd16;
-          first_request_line[context_index] <= hit_first_line;
-          second_request_line[context_index] <= hit_second_line;
-        end
-      end
-
       // line registers
       logic         current_load;
       logic [127:0] current_in;
@@ -608,10 +542,10 @@ module rsv_walk_engine #(
       logic [127:0] previous_in;
 
       assign current_load = start_event[context_index] || cross_event[context_index];
-      assign current_in = start_event[context_index] ? line_next_first[context_index] : line_previous[context_index];
+      assign current_in = start_event[context_index] ? line_next_first[start_slot] : line_previous[context_index];
       assign previous_load = start_event[context_index] || previous_arriving[context_index];
-      assign previous_in = (start_event[context_index] && !second_arriving[context_index])
-                           ? line_next_second[context_index] : line_rsp_data;
+      assign previous_in = (start_event[context_index] && !second_arriving[start_slot])
+                           ? line_next_second[start_slot] : line_rsp_data;
 
       rsv_walk_gated_register #(.WIDTH(128)) u_line_current (
         .clk     (clk),
@@ -628,28 +562,104 @@ module rsv_walk_engine #(
         .data_in (previous_in),
         .data_out(line_previous[context_index])
       );
+    end
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+
+      // next walk control
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          next_valid[slot] <= 1'b0;
+          next_first_valid[slot] <= 1'b0;
+          next_second_valid[slot] <= 1'b0;
+          first_request_pending[slot] <= 1'b0;
+          second_request_pending[slot] <= 1'b0;
+          second_to_current[slot] <= 1'b0;
+        end else begin
+          if (hit_event[slot]) begin
+            next_valid[slot] <= 1'b1;
+          end else if (slot_taken[slot]) begin
+            next_valid[slot] <= 1'b0;
+          end
+
+          if (hit_event[slot]) begin
+            next_first_valid[slot] <= 1'b0;
+          end else if (first_arriving[slot]) begin
+            next_first_valid[slot] <= 1'b1;
+          end
+
+          if (hit_event[slot]) begin
+            next_second_valid[slot] <= 1'b0;
+          end else if (second_arriving[slot] && !second_to_current[slot]) begin
+            next_second_valid[slot] <= 1'b1;
+          end
+
+          if (hit_event[slot]) begin
+            first_request_pending[slot] <= !hit_zero && !direct_request;
+          end else if (take_first[slot]) begin
+            first_request_pending[slot] <= 1'b0;
+          end
+
+          if (hit_event[slot]) begin
+            second_request_pending[slot] <= hit_anchor > 12'd16;
+          end else if (take_second[slot]) begin
+            second_request_pending[slot] <= 1'b0;
+          end
+
+          if (slot_taken[slot] && issue_first) begin
+            second_to_current[slot] <= next_second_needed[slot] && !next_second_valid[slot] && !second_arriving[slot];
+          end else if (second_arriving[slot]) begin
+            second_to_current[slot] <= 1'b0;
+          end
+        end
+      end
+
+      // next walk data
+      always_ff @(posedge clk) begin
+        if (hit_event[slot]) begin
+          next_zero[slot] <= hit_zero;
+          next_position[slot] <= hit_position;
+          next_group[slot] <= hit_group;
+          next_tag[slot] <= hit_tag;
+          next_descriptor[slot] <= hit_descriptor;
+          next_base_line[slot] <= hit_base_line;
+          next_second_needed[slot] <= hit_anchor > 12'd16;
+          first_request_line[slot] <= hit_first_line;
+          second_request_line[slot] <= hit_second_line;
+        end
+
+        if (slot_taken[slot] && issue_first) begin
+          second_owner[slot] <= phase;
+        end
+
+        if (first_arriving[slot]) begin
+          next_first_byte[slot] <= line_rsp_data[8*next_position[slot][3:0] +: 8];
+        end
+      end
 
       rsv_walk_gated_register #(.WIDTH(128)) u_line_next_first (
         .clk     (clk),
         .scan_en (scan_en),
-        .load    (first_arriving[context_index]),
+        .load    (first_arriving[slot]),
         .data_in (line_rsp_data),
-        .data_out(line_next_first[context_index])
+        .data_out(line_next_first[slot])
       );
 
       rsv_walk_gated_register #(.WIDTH(128)) u_line_next_second (
         .clk     (clk),
         .scan_en (scan_en),
-        .load    (second_arriving[context_index] && !second_to_current[context_index]),
+        .load    (second_arriving[slot] && !second_to_current[slot]),
         .data_in (line_rsp_data),
-        .data_out(line_next_second[context_index])
+        .data_out(line_next_second[slot])
       );
     end
 
-    // remember which context started last
+    // remember which slot took the newest hit
     always_ff @(posedge clk) begin
-      if (issue_first) begin
-        newest_context <= phase;
+      if (!rst_n) begin
+        newest_slot <= 1'b0;
+      end else if (hit_valid) begin
+        newest_slot <= hit_slot;
       end
     end
 
@@ -662,8 +672,8 @@ module rsv_walk_engine #(
         verdict_in = {group[phase], entry_next, end_reason, end_reason == rsv_pkg::END_ACCEPT, tag[phase]};
         descriptor_in = descriptor[phase];
       end else begin
-        verdict_in = {next_group[phase], start_value, rsv_pkg::END_PACKET_START, 1'b0, next_tag[phase]};
-        descriptor_in = next_descriptor[phase];
+        verdict_in = {next_group[start_slot], start_value, rsv_pkg::END_PACKET_START, 1'b0, next_tag[start_slot]};
+        descriptor_in = next_descriptor[start_slot];
       end
     end
 
@@ -784,7 +794,7 @@ module rsv_walk_engine #(
         transition_enable <= 1'b0;
         transition_write <= 1'b0;
       end else begin
-        class_enable <= busy[other] || next_valid[other]
+        class_enable <= busy[other] || (next_valid != 2'b00)
                      || (table_req_valid && table_req_table == rsv_pkg::TABLE_CLASS_MAP);
         class_write <= table_req_valid && table_req_write && table_req_table == rsv_pkg::TABLE_CLASS_MAP;
         transition_enable <= issue_walk || issue_first || (table_hold && table_kind == rsv_pkg::TABLE_TRANSITION);
@@ -809,7 +819,7 @@ module rsv_walk_engine #(
       if (reset_acted && rst_n && hit_valid) begin
         assert (hit_group[5:3] == 3'(ENGINE_INDEX))
         else $error("engine %0d: hit for group %0d", ENGINE_INDEX, hit_group);
-        assert (!next_valid[hit_context])
+        assert (!next_valid[hit_slot])
         else $error("engine %0d: hit without a credit", ENGINE_INDEX);
       end
     end

@@ -1266,14 +1266,33 @@ module rsv_slice_tb;
     $display("[%0t] chain tables loaded", $time);
   endtask
 
-  // Random tables over eight states and sixteen byte values, where columns 6 and 7 walk far
-  task automatic load_random_tables();
+  // Transition row of the random tables, where columns 6 and 7 walk far
+  function automatic bit [127:0] random_transition_row(int row_index);
     bit [127:0] row;
-    bit [31:0] classes;
     bit [6:0] next;
     bit accept;
     bit fail_flag;
     bit [6:0] limit;
+    for (int column = 0; column < 8; column++) begin
+      accept = chance(9);
+      fail_flag = !accept && chance(9);
+      limit = chance(30) ? 7'(random_range(1, 127)) : 7'd0;
+      if (chance(15))
+        limit = 7'(random_range(1, 12));
+      next = (accept || fail_flag) ? 7'(random_range(0, 127)) : 7'(random_range(0, 7));
+      row[16 * column +: 16] = entry(next, accept, fail_flag, limit);
+    end
+    // class 15 is the long walk of column 7, class 14 the distance limits above 60 of column 6
+    if (row_index % 2 == 1) begin
+      row[127:112] = entry(7'((row_index / 2 + 1) % 8), 0, 0, 0);
+      row[111:96] = entry(7'((row_index / 2 + 3) % 8), 0, 0, 7'(random_range(60, 127)));
+    end
+    return row;
+  endfunction
+
+  // Random tables over eight states and sixteen byte values
+  task automatic load_random_tables();
+    bit [31:0] classes;
     int value;
     bit taken[256];
 
@@ -1294,23 +1313,8 @@ module rsv_slice_tb;
     end
 
     for (int engine = 0; engine < engines; engine++) begin
-      for (int row_index = 0; row_index < 16; row_index++) begin
-        for (int column = 0; column < 8; column++) begin
-          accept = chance(9);
-          fail_flag = !accept && chance(9);
-          limit = chance(30) ? 7'(random_range(1, 127)) : 7'd0;
-          if (chance(15))
-            limit = 7'(random_range(1, 12));
-          next = (accept || fail_flag) ? 7'(random_range(0, 127)) : 7'(random_range(0, 7));
-          row[16 * column +: 16] = entry(next, accept, fail_flag, limit);
-        end
-        // class 15 is the long walk of column 7, class 14 the distance limits above 60 of column 6
-        if (row_index % 2 == 1) begin
-          row[127:112] = entry(7'((row_index / 2 + 1) % 8), 0, 0, 0);
-          row[111:96] = entry(7'((row_index / 2 + 3) % 8), 0, 0, 7'(random_range(60, 127)));
-        end
-        table_write(engine, TABLE_TRANSITION, 8'(row_index), row);
-      end
+      for (int row_index = 0; row_index < 16; row_index++)
+        table_write(engine, TABLE_TRANSITION, 8'(row_index), random_transition_row(row_index));
       foreach (alphabet[i]) begin
         for (int column = 0; column < 6; column++)
           classes[4 * column +: 4] = 4'(random_range(0, 15));
@@ -1339,11 +1343,21 @@ module rsv_slice_tb;
       @(sampled);
   endtask
 
-  // The register reset clears PAUSE, so paused groups may answer either way until it ends
+  // Count the cycles in which both reset pins are low
+  // PAUSE clears only while both resets are in effect, so the model lets paused groups answer either way from
+  // the first such cycle until the register reset has ended.
+  longint both_resets_cycles = 0;
+  longint lite_reset_overlap_start;
+
+  always @(posedge clk)
+    if (model != null && !rst_n && !s_axil_aresetn) begin
+      if (both_resets_cycles == lite_reset_overlap_start)
+        model.both_resets_begin();
+      both_resets_cycles++;
+    end
+
   task automatic lite_reset_start(int length);
-    for (int group = 0; group < 64; group++)
-      if (pause_bits[group])
-        model.set_pause_possible(group, 0);
+    lite_reset_overlap_start = both_resets_cycles;
     lite_reset_left = length;
     while (s_axil_aresetn)
       @(sampled);
@@ -1352,9 +1366,10 @@ module rsv_slice_tb;
   task automatic lite_reset_finish();
     while (lite_reset_left > 0 || !s_axil_aresetn)
       @(sampled);
-    for (int group = 0; group < 64; group++)
-      model.set_pause_settled(group, 0);
-    pause_bits = '0;
+    if (both_resets_cycles != lite_reset_overlap_start) begin
+      model.both_resets_end();
+      pause_bits = '0;
+    end
   endtask
 
   task automatic lite_reset_pulse(int length);
@@ -1799,6 +1814,329 @@ module rsv_slice_tb;
              16 * 5);
   endtask
 
+  // Hits followed through their acceptance
+
+  // Wait until a queued hit has been accepted and return its cycle
+  task automatic wait_accepted(input rsv_hit hit, output longint accepted);
+    bit queued;
+    queued = 1;
+    while (queued) begin
+      queued = 0;
+      foreach (hit_queue[i])
+        if (hit_queue[i] == hit)
+          queued = 1;
+      if (queued)
+        @(sampled);
+    end
+    accepted = last_hit_cycle;
+  endtask
+
+  // Read a register and return the core cycle of its AR handshake
+  task automatic timed_read(input bit [15:0] address, output bit [31:0] data, output longint address_cycle);
+    axi_request_t request;
+    axi_result_t result;
+    request.id = axi_next_id++;
+    request.address = address;
+    request.data = '0;
+    request.strobe = '0;
+    read_requests.push_back(request);
+    address_cycle = -1;
+    while (!axi_results.exists(request.id)) begin
+      @(sampled);
+      if (address_cycle < 0 && read_busy && read_id == request.id && read_address_done)
+        address_cycle = cycle;
+    end
+    result = axi_results[request.id];
+    axi_results.delete(request.id);
+    data = result.data;
+    if (result.aborted)
+      fail($sformatf("read of %h cut by a reset", address));
+    else if (result.response != RESP_OKAY)
+      fail($sformatf("read of %h answered %b", address, result.response));
+    else if (address_cycle < 0)
+      fail($sformatf("read of %h answered without its AR handshake seen", address));
+  endtask
+
+  // ACTIVE around hits answered with an error at acceptance
+
+  longint probe_first_accepted;
+  longint probe_last_accepted;
+  bit probe_done;
+  longint probe_address_cycles[$];
+  bit [31:0] probe_values[$];
+  bit probe_distances[int];
+
+  // Send the hits back to back after the lead, and read the word that holds their group's ACTIVE bit back to back
+  // from the start until 40 cycles after the last acceptance. Return the reads that showed the bit set, by the
+  // distance of their AR handshake from that acceptance.
+  task automatic probe_active(input rsv_hit hits[$], input int lead, output int reads, output int set_reads,
+                              output string set_distances);
+    bit [15:0] address;
+    int bit_index;
+    bit [31:0] data;
+    longint address_cycle;
+    longint accepted;
+    int distance;
+
+    address = (hits[0].fields.group < 32) ? ADDRESS_ACTIVE_LO : ADDRESS_ACTIVE_HI;
+    bit_index = hits[0].fields.group % 32;
+    probe_done = 0;
+    probe_first_accepted = 0;
+    probe_last_accepted = 0;
+    probe_address_cycles.delete();
+    probe_values.delete();
+    fork
+      begin
+        wait_cycles(lead);
+        foreach (hits[i])
+          hit_queue.push_back(hits[i]);
+        wait_accepted(hits[0], accepted);
+        probe_first_accepted = accepted;
+        wait_accepted(hits[hits.size() - 1], accepted);
+        probe_last_accepted = accepted;
+        probe_done = 1;
+      end
+      begin
+        while (!probe_done || cycle < probe_last_accepted + 40) begin
+          timed_read(address, data, address_cycle);
+          probe_address_cycles.push_back(address_cycle);
+          probe_values.push_back(data);
+        end
+      end
+    join
+
+    reads = probe_values.size();
+    set_reads = 0;
+    set_distances = "";
+    foreach (probe_values[i]) begin
+      distance = int'(probe_address_cycles[i] - probe_last_accepted);
+      if (hits.size() == 1)
+        probe_distances[distance] = 1;
+      if (probe_values[i][bit_index]) begin
+        set_reads++;
+        set_distances = {set_distances, $sformatf(" %0d", distance)};
+      end
+    end
+  endtask
+
+  // A hit answered with error 1, 2, 3 or 4 at acceptance never waits, so its group's ACTIVE bit stays clear.
+  // Each code is tried with its hit accepted in twelve consecutive cycles against reads that repeat every six,
+  // so that some read's AR falls in every cycle from 4 before the acceptance to 40 after it. Codes 1 to 3 are
+  // tried with the group paused and not.
+  task automatic check_active_error_hits();
+    rsv_packet packet;
+    rsv_hit hit;
+    rsv_hit hits[$];
+    int codes[$];
+    int code;
+    int group;
+    int trials;
+    int reads;
+    int set_reads;
+    int total_reads;
+    int total_set;
+    int missing;
+    int first_distance;
+    int last_distance;
+    bit paused;
+    string set_distances;
+
+    // a complete packet that its missing last hit keeps held
+    packet = make_packet(512);
+    packet_queue.push_back(packet);
+    while (!packet.tlast_accepted)
+      @(sampled);
+    wait_cycles(20);
+
+    codes = '{4, 1, 3};
+    if (engines < 8)
+      codes.push_back(2);
+    else
+      $display("[%0t] ACTIVE: error 2 not provoked, all %0d engines are present", $time, engines);
+    foreach (codes[index]) begin
+      code = codes[index];
+      group = (code == 2) ? absent_group() : random_group();
+      trials = (code == 4) ? 12 : 24;
+      probe_distances.delete();
+      total_reads = 0;
+      total_set = 0;
+      $display("[%0t] ACTIVE: hits of group %0d answered with error %0d at acceptance", $time, group, code);
+      for (int trial = 0; trial < trials; trial++) begin
+        paused = (code == 4) || trial >= 12;
+        if (pause_bits != (paused ? 64'h1 << group : 64'h0))
+          set_pause(paused ? 64'h1 << group : 64'h0);
+        wait_cycles(10);
+        case (code)
+          1: hit = loose_hit(unused_handle(), group, random_range(0, 512));
+          3: hit = held_hit(packet, group, random_range(2049, 16383));
+          default: hit = held_hit(packet, group, random_range(1, 512));
+        endcase
+        hit.check_latency = 1;
+        hit.must_be_paused = (code == 4);
+        hits = '{hit};
+        probe_active(hits, 8 + trial % 12, reads, set_reads, set_distances);
+        total_reads += reads;
+        total_set += set_reads;
+        if (set_reads > 0)
+          fail($sformatf("ACTIVE bit of group %0d set for a hit answered with error %0d (paused %0d), %s%s %s", group,
+                         code, paused, "in reads whose AR came", set_distances, "cycles after the acceptance"));
+        while (model.pending.size() > 0)
+          @(sampled);
+      end
+
+      // every cycle of the window was read
+      missing = 0;
+      first_distance = 1 << 30;
+      last_distance = -(1 << 30);
+      foreach (probe_distances[distance]) begin
+        if (distance < first_distance)
+          first_distance = distance;
+        if (distance > last_distance)
+          last_distance = distance;
+      end
+      for (int distance = -4; distance <= 40; distance++)
+        if (!probe_distances.exists(distance))
+          missing++;
+      if (missing > 0)
+        fail($sformatf("ACTIVE: %0d cycles from 4 before to 40 after the acceptance had no read", missing));
+      $display("[%0t] ACTIVE: error %0d, %0d hits, %0d reads with AR from %0d to %0d cycles after the acceptance, %s",
+               $time, code, trials, total_reads, first_distance, last_distance,
+               $sformatf("%0d with the bit set", total_set));
+
+      // a hit of the paused group accepted in every cycle
+      if (code == 4) begin
+        hits.delete();
+        for (int i = 0; i < 120; i++) begin
+          hit = held_hit(packet, group, random_range(1, 512));
+          hit.must_be_paused = 1;
+          hits.push_back(hit);
+        end
+        probe_active(hits, 8, reads, set_reads, set_distances);
+        if (set_reads > 0)
+          fail($sformatf("ACTIVE bit of paused group %0d set in %0d of %0d reads during a stream of its hits", group,
+                         set_reads, reads));
+        $display("[%0t] ACTIVE: 120 hits of paused group %0d accepted in %0d cycles, %0d of %0d reads with the bit set",
+                 $time, group, probe_last_accepted - probe_first_accepted + 1, set_reads, reads);
+        while (model.pending.size() > 0)
+          @(sampled);
+      end
+    end
+
+    // release the packet
+    set_pause(64'h0);
+    hit = held_hit(packet, random_group(), 0);
+    hit.fields.last = 1;
+    hit_queue.push_back(hit);
+    drain(4000);
+  endtask
+
+  // A hit that waits for a context of its engine
+  // Column 0 of the engine walks every byte to the packet start and column 1 accepts on its first byte. A long
+  // walk and a one-byte walk take both contexts, and a 20-byte hit of column 0 follows at once. It must start in
+  // the context that the one-byte walk frees, so its verdict comes before the long walk's and within 2N + 12 of
+  // the one-byte verdict, and a younger one-byte hit sent after that verdict must not be walked before it.
+  task automatic check_first_free_context();
+    rsv_packet packet;
+    rsv_hit hits[$];
+    rsv_hit younger;
+    bit [127:0] row;
+    bit [6:0] saved_start[2];
+    longint accepted[4];
+    longint verdicts[4];
+    longint bound;
+    int engine;
+    int missing;
+
+    // states 8 and 9, which the random tables leave unused
+    engine = 2;
+    for (int column = 0; column < 8; column++)
+      row[16 * column +: 16] = entry(7'd8, 0, 0, 0);
+    table_write(engine, TABLE_TRANSITION, 8'd16, row);
+    table_write(engine, TABLE_TRANSITION, 8'd17, row);
+    for (int column = 0; column < 8; column++)
+      row[16 * column +: 16] = entry(7'd9, 1, 0, 0);
+    table_write(engine, TABLE_TRANSITION, 8'd18, row);
+    table_write(engine, TABLE_TRANSITION, 8'd19, row);
+    for (int column = 0; column < 2; column++)
+      saved_start[column] = model.start_state[engine][column];
+    table_write(engine, TABLE_START_STATE, 8'd0, 128'd8);
+    table_write(engine, TABLE_START_STATE, 8'd1, 128'd9);
+
+    serialize_hits = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      packet = make_packet(2048);
+      packet_queue.push_back(packet);
+      while (!packet.tlast_accepted)
+        @(sampled);
+      wait_cycles(8);
+      while (cycle % 2 != trial % 2)
+        @(sampled);
+
+      // the long walk, the one-byte walk and the waiting hit in consecutive cycles
+      hits = '{held_hit(packet, 8 * engine, 600), held_hit(packet, 8 * engine + 1, 100),
+               held_hit(packet, 8 * engine, 20)};
+      younger = held_hit(packet, 8 * engine + 1, 100 + trial);
+      younger.fields.last = 1;
+      compared_index.delete();
+      compared_cycles.delete();
+      compared_count = 0;
+      compared_start = 0;
+      compared_packet = packet;
+      foreach (hits[i])
+        hit_queue.push_back(hits[i]);
+      foreach (hits[i])
+        wait_accepted(hits[i], accepted[i]);
+      if (accepted[1] != accepted[0] + 1 || accepted[2] != accepted[1] + 1)
+        fail($sformatf("context trial %0d: hits accepted at cycles %0d, %0d and %0d, not in consecutive cycles", trial,
+                       accepted[0], accepted[1], accepted[2]));
+
+      // the younger hit follows the one-byte verdict by 1 to 8 cycles
+      while (!compared_cycles.exists(1) && cycle < accepted[0] + 200)
+        @(sampled);
+      wait_cycles(trial);
+      hit_queue.push_back(younger);
+      wait_accepted(younger, accepted[3]);
+      while (compared_cycles.size() < 4 && cycle < accepted[0] + 3000)
+        @(sampled);
+      compared_packet = null;
+
+      missing = 0;
+      for (int i = 0; i < 4; i++)
+        if (compared_cycles.exists(i))
+          verdicts[i] = compared_cycles[i];
+        else begin
+          verdicts[i] = -1;
+          missing++;
+        end
+      if (missing > 0) begin
+        fail($sformatf("context trial %0d: %0d of 4 hits without a verdict", trial, missing));
+        drain(4000);
+        continue;
+      end
+      bound = verdicts[1] + 2 * 20 + LATENCY_BASE;
+      $display("[%0t] context trial %0d: verdicts after %0d (600 bytes), %0d (1 byte), %0d (20 bytes, bound %0d) %s",
+               $time, trial, verdicts[0] - 1 - accepted[0], verdicts[1] - 1 - accepted[1],
+               verdicts[2] - 1 - accepted[2], bound - 1 - accepted[2],
+               $sformatf("and %0d cycles (younger 1-byte hit, accepted %0d after the 1-byte verdict)",
+                         verdicts[3] - 1 - accepted[3], accepted[3] - verdicts[1]));
+      if (verdicts[2] > verdicts[0])
+        fail($sformatf("context trial %0d: the waiting 20-byte hit's verdict came %0d cycles after the 600-byte walk's",
+                       trial, verdicts[2] - verdicts[0]));
+      if (verdicts[2] > bound)
+        fail($sformatf("context trial %0d: the waiting 20-byte hit's verdict came at cycle %0d, %s at %0d", trial,
+                       verdicts[2], "more than 2N + 12 = 52 after the 1-byte verdict", verdicts[1]));
+      if (verdicts[3] < verdicts[2])
+        fail($sformatf("context trial %0d: a younger hit of engine %0d was walked before the waiting hit, %s", trial,
+                       engine, $sformatf("its verdict %0d cycles earlier", verdicts[2] - verdicts[3])));
+      drain(4000);
+    end
+    serialize_hits = 1;
+
+    // restore the start states
+    for (int column = 0; column < 2; column++)
+      table_write(engine, TABLE_START_STATE, 8'(column), 128'(saved_start[column]));
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1977,6 +2315,10 @@ module rsv_slice_tb;
     end
     serialize_hits = 1;
 
+    // A hit waiting for a context starts in the first one that frees
+    $display("[%0t] hits waiting for a context of an engine whose two contexts walk", $time);
+    check_first_free_context();
+
     // a paused group answers at once
     set_pause(64'h1 << (8 * engines - 4));
     packet = make_packet(128);
@@ -2125,8 +2467,10 @@ module rsv_slice_tb;
       if (!status[24])
         fail($sformatf("STATUS %h does not show the core domain in reset", status));
 
-      // an access on every port in the first cycle after the reset
+      // an access on every port in the first cycle after the reset, with a hit of the paused group 0
       packet = make_packet(random_range(64, 400));
+      hit = add_hit(packet, 0, random_range(1, packet.length), 0, 0);
+      hit.must_be_paused = 1;
       void'(add_random_hit(packet, 0, packet.length, 1));
       packet_queue.push_front(packet);
       hit_queue.push_back(loose_hit(unused_handle(), random_group(), 5));
@@ -2144,6 +2488,12 @@ module rsv_slice_tb;
       axi_results.delete();
       drain(30000);
       check_quiet_state();
+
+      // the core reset alone keeps PAUSE
+      expect_register(ADDRESS_PAUSE_LO, 32'h1);
+      expect_register(ADDRESS_PAUSE_HI, 32'h8000_0000);
+      $display("[%0t] core reset %0d: PAUSE read back, group 0's hit after the reset checked for error 4", $time,
+               round);
     end
 
     // tables, start states and pause bits survive
@@ -2160,31 +2510,121 @@ module rsv_slice_tb;
     check_quiet_state();
   endtask
 
+  // Hits of a paused engine sent across a register reset
+  rsv_hit stream_hits[$];
+  longint stream_cycles[$];
+
   // s_axil_aresetn alone, in mid-traffic and in each cycle of a table access
   task automatic run_lite_reset();
     axi_result_t result;
     bit [127:0] old_row;
     bit [127:0] new_row;
     bit [127:0] data;
+    bit [31:0] active;
+    rsv_packet packet;
+    rsv_hit hit;
     int engine;
+    int group;
     int request_id;
+    int stream_counts[3];
     longint handshake;
+    longint accepted;
+    longint reset_begin;
+    longint reset_end;
     bit [7:0] row;
 
     load_random_tables();
     start_traffic(TRAFFIC_FUNCTIONAL, -1);
+
+    // pause engines 2 and 3, wait until they are idle and rewrite half of engine 2's transition rows
     set_pause(64'h0000_0000_FFFF_0000);
+    wait_cycles(200);
+    for (int poll = 0; poll < 200; poll++) begin
+      register_read(ADDRESS_ACTIVE_LO, active);
+      if (active[31:16] == 0)
+        break;
+    end
+    if (active[31:16] != 0)
+      fail($sformatf("ACTIVE_LO reads %h long after groups 16 to 31 were paused", active));
+    $display("[%0t] groups 16 to 31 paused and idle, rewriting transition rows 0 to 7 of engine 2", $time);
+    for (int row_index = 0; row_index < 8; row_index++)
+      table_write(2, TABLE_TRANSITION, 8'(row_index), random_transition_row(row_index));
     register_write(ADDRESS_STAGE + 16'd8, 32'h1234_5678);
     stage_shadow[2] = 32'h1234_5678;
-    wait_cycles(200);
-    lite_reset_start(8);
-    while (lite_reset_left > 0)
+
+    // Send a hit of engine 2 every few cycles on a held packet, and assert the register reset alone in the midst.
+    // PAUSE stays set, so every one of these hits gets error 4.
+    packet = make_packet(600);
+    packet_queue.push_back(packet);
+    while (!packet.tlast_accepted)
       @(sampled);
-    expect_register(ADDRESS_PAUSE_LO, 0);
-    lite_reset_finish();
+    stream_hits.delete();
+    stream_cycles.delete();
+    reset_begin = 0;
+    reset_end = 0;
+    accepted = 0;
+
+    // The stream stops by itself 100 cycles after the reset, so that the random draws keep one order in every
+    // simulator.
+    fork
+      begin
+        while (reset_end == 0 || accepted < reset_end + 100) begin
+          group = 16 + random_range(0, 7);
+          hit = held_hit(packet, group, random_range(1, 600));
+          hit.must_be_paused = 1;
+          hit_queue.push_back(hit);
+          wait_accepted(hit, accepted);
+          stream_hits.push_back(hit);
+          stream_cycles.push_back(accepted);
+          wait_cycles(random_range(1, 3));
+        end
+      end
+      begin
+        wait_cycles(60);
+        lite_reset_start(8);
+        reset_begin = cycle;
+        while (lite_reset_left > 0)
+          @(sampled);
+        fork
+          expect_register(ADDRESS_PAUSE_LO, 32'hFFFF_0000);
+          begin
+            while (!s_axil_aresetn)
+              @(sampled);
+            reset_end = cycle;
+          end
+        join
+        expect_register(ADDRESS_PAUSE_HI, 32'h0);
+        lite_reset_finish();
+      end
+    join
+    foreach (stream_hits[i])
+      while (model.pending.exists(stream_hits[i].fields.tag))
+        @(sampled);
+    stream_counts = '{0, 0, 0};
+    foreach (stream_cycles[i])
+      stream_counts[(stream_cycles[i] < reset_begin) ? 0 : (stream_cycles[i] < reset_end) ? 1 : 2]++;
+    $display("[%0t] register reset alone from cycle %0d to %0d: PAUSE read back, %0d, %0d and %0d hits of engine 2 %s",
+             $time, reset_begin, reset_end, stream_counts[0], stream_counts[1], stream_counts[2],
+             "before, during and after it checked for error 4");
+    if (stream_counts[1] < 3 || stream_counts[2] < 20)
+      fail($sformatf("only %0d hits of the paused groups during the register reset and %0d after it",
+                     stream_counts[1], stream_counts[2]));
     expect_register(ADDRESS_STAGE + 16'd8, 0);
     for (int column = 0; column < 8; column++)
       check_table_row(engines - 1, TABLE_START_STATE, 8'(column));
+
+    // finish the rewrite, resume the groups and walk the packet on the new rows
+    for (int row_index = 8; row_index < 16; row_index++)
+      table_write(2, TABLE_TRANSITION, 8'(row_index), random_transition_row(row_index));
+    check_table_row(2, TABLE_TRANSITION, 8'(random_range(0, 15)));
+    set_pause(64'h0);
+    for (int i = 0; i < 8; i++) begin
+      group = 16 + random_range(0, 6);
+      hit = held_hit(packet, group, random_range(1, 600));
+      hit.fields.last = (i == 7);
+      hit_queue.push_back(hit);
+    end
+    $display("[%0t] engine 2's rows rewritten and groups 16 to 31 resumed", $time);
 
     for (int offset = -2; offset < TABLE_RESPONSE_LIMIT + 4; offset++) begin
       engine = (offset + 2) % engines;
@@ -2258,13 +2698,26 @@ module rsv_slice_tb;
     longint handshake_cycle;
     bit [31:0] status;
     bit [127:0] data;
+    bit [63:0] pause_mask;
+    bit [63:0] pause_read;
+    int pause_checks[3];
+    string reset_kinds[3];
 
     load_random_tables();
+    pause_checks = '{0, 0, 0};
+    reset_kinds = '{"a core reset alone", "a register reset alone", "both resets together"};
     for (int trial = 0; trial < 3 * 40; trial++) begin
       kind = trial % 3;
       offset = trial / 3;
       engine = offset % engines;
       row = 8'(offset % 16);
+
+      // a group in each PAUSE word, which either reset alone keeps and both together clear
+      if (pause_bits == 0) begin
+        pause_mask = 64'h1 << random_range(0, 31);
+        pause_mask[random_range(32, 63)] = 1;
+        set_pause(pause_mask);
+      end
 
       // random traffic for a random time first
       if (trial % 6 == 0) begin
@@ -2318,7 +2771,15 @@ module rsv_slice_tb;
       table_read(engine, TABLE_TRANSITION, row, data);
       if (data != model.transition[engine][row])
         fail($sformatf("transition row reads %h after a reset, expected %h", data, model.transition[engine][row]));
+      register_read(ADDRESS_PAUSE_LO, pause_read[31:0]);
+      register_read(ADDRESS_PAUSE_HI, pause_read[63:32]);
+      if (pause_read != pause_bits)
+        fail($sformatf("PAUSE reads %h after %s, expected %h", pause_read, reset_kinds[kind], pause_bits));
+      pause_checks[kind]++;
     end
+    $display("[%0t] PAUSE read back after %0d core resets alone and %0d register resets alone, which keep it, %s",
+             $time, pause_checks[0], pause_checks[1],
+             $sformatf("and after %0d of both together, which clear it", pause_checks[2]));
 
     // a table access issued during the core reset ends with SLVERR
     core_reset_left = 16;
@@ -2659,6 +3120,9 @@ module rsv_slice_tb;
     int tags[$];
 
     load_chain_tables();
+
+    // hits answered with an error at acceptance leave ACTIVE clear
+    check_active_error_hits();
 
     // hits waiting in the buffer for their bytes when the pause arrives
     packet = make_packet(1200);
