@@ -161,13 +161,16 @@ software does not reload them after a reset.
      - 16 ``clk`` cycles
      - Stops the packet, hit and verdict ports (their ready and valid
        outputs are low) and drops the verdicts of hits in flight. Every
-       descriptor is free afterwards. The register interface keeps working,
-       shows the core reset in STATUS[24] and ends a table access that is in
-       flight or issued during the reset with SLVERR.
+       descriptor is free afterwards. PAUSE keeps its value. The register
+       interface keeps working, shows the core reset in STATUS[24] and ends a
+       table access with SLVERR when the pin is first sampled low no later
+       than 5 ``clk`` cycles after its AW and W handshakes, or when the access
+       is issued during the reset.
    * - ``s_axil_aresetn``
      - 8 ``clk_lite`` cycles (16 ``clk`` cycles)
-     - Clears PAUSE, STAGE and the AXI4-Lite handshake state. The packet,
-       hit and verdict ports keep running. A table access in flight
+     - Clears STAGE and the AXI4-Lite handshake state, and keeps PAUSE, so a
+       group paused for a table rewrite stays paused. The packet, hit and
+       verdict ports keep running. A table access in flight
        completes in the core domain, so a row write is done whole, and its
        response is dropped.
 

@@ -141,7 +141,8 @@ in which ``lite_clock_enable``, registered once inside the block, is 1.
      - in
      - 1
      - ``clk``
-     - Scan shift enable, also the test enable of every clock gate. Held at 0
+     - Scan shift enable, also the test enable of every clock gate except the
+       SRAM clock gates of B0 and B1, whose test enable is tied low. Held at 0
        in functional operation.
    * - ``scan_in``
      - in
@@ -392,14 +393,20 @@ current, and the first matching row of the following table decides.
    * - Otherwise
      - The hit waits in the hit buffer (32 entries)
 
+A hit answered with an error at acceptance also takes a hit-buffer entry,
+which it keeps until the verdict collector has room for its verdict. Under
+verdict back-pressure such hits therefore fill the buffer too.
+
 Errors 2, 3 and 4 at acceptance count as hits of the packet, and their last
 flag is recorded. A waiting hit becomes ready when its packet's bytes written
 reach ``A``. Bytes written grows by 64 with each stored beat and becomes
 ``min(length, 2048)`` when the ``tlast`` beat is written. A waiting hit is
 answered with error 3 if its packet completes with a length below ``A``, and
 with error 4 if its group becomes paused. Each engine takes its oldest ready
-hit. A hit that an engine has taken is walked to its end, whatever happens to
-its group's PAUSE bit.
+hit, and a hit that waits inside an engine starts in the first of the engine's
+two contexts that frees, before any younger hit of that engine. A hit that an
+engine has taken is walked to its end, whatever happens to its group's PAUSE
+bit.
 
 Register map
 ------------
@@ -447,7 +454,7 @@ write takes all 32 bits of ``wdata`` whatever ``wstrb`` is.
      - RO
      - 0
      - Bit ``g`` is set while a hit of group ``g`` waits in the buffer or is
-       walked, groups 31 to 0
+       walked, groups 31 to 0. A hit answered with an error never sets it.
    * - 0x001C
      - ACTIVE_HI
      - RO
@@ -472,12 +479,12 @@ write takes all 32 bits of ``wdata`` whatever ``wstrb`` is.
      - MATCH_COUNT
      - RO
      - 0
-     - Verdicts with match set
+     - Verdicts transferred on ``m_vrd`` with match set
    * - 0x0030
      - ERROR_COUNT
      - RO
      - 0
-     - Verdicts with end reason 3
+     - Verdicts transferred on ``m_vrd`` with end reason 3
    * - 0x0034
      - TRUNC_COUNT
      - RO
@@ -559,13 +566,16 @@ the same value.
    * - TABLE_CMD bits
      - Meaning
    * - ``[7:0]``
-     - Row. For the start-state table, ``[2:0]`` is the column.
+     - Row. For the start-state table, ``[2:0]`` is the column and ``[7:3]``
+       are ignored.
    * - ``[10:8]``
      - Engine
    * - ``[13:12]``
      - Table: 0 transition bank, 1 class map, 2 start state
    * - ``[16]``
      - 1 write, 0 read
+
+The other bits (``[11]``, ``[15:14]`` and ``[31:17]``) are ignored.
 
 A table write copies the row from STAGE: all 128 bits for the transition bank,
 STAGE0 for the class map and ``STAGE0[6:0]`` for a start state. A table read
@@ -579,8 +589,11 @@ clock edges after the edge that samples the verdict's handshake on ``m_vrd``,
 and ERROR_COUNT counts the same transfer one edge later. A verdict with
 another end reason leaves the field as it was, and ``s_axil_aresetn`` does not
 clear it. At eight engines code 2 cannot occur.
-PAUSE and STAGE belong to the register interface and are cleared by
-``s_axil_aresetn``.
+STAGE belongs to the register interface and is cleared by
+``s_axil_aresetn``. PAUSE is cleared only when both resets are asserted
+together for at least 8 ``clk_lite`` cycles, as at power-up. A reset of either
+domain alone leaves it as it was, so a group paused for a table rewrite stays
+paused, and its hits keep getting error 4.
 
 Responses
 ~~~~~~~~~
@@ -607,14 +620,15 @@ Responses
    * - TABLE_CMD with engine ``>= NUM_ENGINES`` or table code 3
      - SLVERR (``2'b10``)
      - No table changes
-   * - TABLE_CMD while the core domain is in reset, or with ``rst_n``
-       asserted before the access completes
+   * - TABLE_CMD while the core domain is in reset, or with ``rst_n`` first
+       sampled low no later than 5 ``clk`` cycles after the later of its AW
+       and W handshakes
      - SLVERR
      - A write may or may not have been done
 
-The write response of TABLE_CMD is sent only when the access has completed in
-the core domain, within 24 ``clk_lite`` cycles of the W handshake under any
-traffic.
+A TABLE_CMD answered with SLVERR leaves STAGE unchanged. The write response of
+TABLE_CMD is sent only when the access has completed in the core domain,
+within 24 ``clk_lite`` cycles of the W handshake under any traffic.
 
 Software rewrites the tables of a live group in this order:
 
@@ -663,10 +677,11 @@ below, or the order is free and either outcome is correct.
    * - A packet with no hits
      - Its descriptor is never released. The upstream must not send one.
    * - A paused group
-     - Hits arriving and hits waiting get error 4 at once, so the other groups
-       keep their rate. Walks already in an engine end normally, and ACTIVE
-       clears when the last one ends. A new PAUSE value applies to every hit
-       accepted after the write's B handshake.
+     - Hits arriving and hits waiting get error 4 instead of waiting for an
+       engine, so the other groups keep their rate. Walks already in an
+       engine end normally, and ACTIVE clears when the last one ends. A new
+       PAUSE value applies to every hit accepted after the write's B
+       handshake.
    * - An AXI4-Lite read and write in the same cycle
      - The write takes effect first. A read whose AR handshake falls in the
        ``clk_lite`` cycle of the last AW or W handshake of a write returns the
@@ -675,9 +690,9 @@ below, or the order is free and either outcome is correct.
      - Returns the old or the new value (order free). Software waits for the
        write response of TABLE_CMD.
    * - A second write while a write response is pending
-     - Not accepted until the pending B has been taken. One read and one write
-       are handled at a time, and AW and W may come in either order or
-       together.
+     - Neither its AW nor its W is taken until the pending B has been taken.
+       One read and one write are handled at a time, and AW and W may come in
+       either order or together.
    * - Verdict back-pressure
      - While ``m_vrd_ready`` is low, verdicts wait, the engines stop, hits
        back up and ``s_hit_ready`` falls when the buffer is full. No verdict
@@ -749,24 +764,32 @@ Resets
      - 8 ``clk_lite`` cycles
      - ``awready``, ``wready`` and ``arready`` are low, ``bvalid`` and
        ``rvalid`` are low
-     - PAUSE, STAGE, a pending response
+     - STAGE, a pending response
+
+PAUSE is lost only when both pins are low together for at least 8
+``clk_lite`` cycles, as at power-up.
 
 Each reset is registered at its pin, so the ready and valid outputs of its
-domain fall on the second edge of its clock at which the pin is low. A
-transfer on the first such edge is lost with the rest of the traffic. After
-the reset ends the outputs rise a few cycles late, because the reset is
-pipelined, but every port follows its handshake from the first cycle. The
-tables in SRAM and the start states survive both resets. From an arbitrary
-start state, such as power-up, the outputs of a domain carry no meaning until
-its reset has been asserted for its minimum length.
+domain fall on the second edge of its clock at which the pin is low. A beat
+or hit taken on the first two such edges is lost with the rest of the traffic.
+An AXI4-Lite request taken on them gets no response, though a register or
+table write may still be done. A verdict or response transferred on those
+edges is valid. After the reset ends the outputs rise a few cycles late,
+because the reset is pipelined, but every port follows its handshake from the
+first cycle. The tables in SRAM and the start states survive both resets. From
+an arbitrary start state, such as power-up, the outputs of a domain carry no
+meaning until its reset has been asserted for its minimum length.
 
-A core reset alone leaves the AXI4-Lite side working. A table access in
-flight when it is asserted ends with SLVERR, and so does one issued during it.
+A core reset alone leaves the AXI4-Lite side working and PAUSE as it was. A
+table access ends with SLVERR when the pin is first sampled low no later than 5
+``clk`` cycles after the later of its AW and W handshakes, or when it is
+issued during the reset (see `Responses`_).
 After it every descriptor is free and the first beat accepted is a first beat.
 The upstream must restart at a packet boundary and send no hit of a packet
 that the reset interrupted.
 
-An AXI4-Lite reset alone leaves the packet, hit and verdict ports running. A
+An AXI4-Lite reset alone leaves the packet, hit and verdict ports running,
+and PAUSE as it was. A
 table access in flight completes in the core domain, so a write is done
 whole, and its response is dropped. A table command written after the reset
 is taken once that access has finished.

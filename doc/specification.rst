@@ -282,8 +282,8 @@ A step of a walk takes two cycles.
 Transition cycle
    The transition bank is read. In the same cycle the entry is selected, the
    distance is checked and the outcome is decided. The outcome picks the next
-   byte: the preceding byte of this walk, or the first byte of the context's
-   next walk.
+   byte, which is the preceding byte of this walk or the first byte of the next
+   walk that the context starts.
 
 Class cycle
    That byte is looked up in the class map. The class and the next state (or
@@ -298,9 +298,16 @@ selection logic to the other macro's address, is estimated at about 650 ps
 from the macros' typical-only timing model.
 
 The two contexts alternate, so in every cycle one context reads the
-transition bank while the other reads the class map. Each context holds four
-line registers: the line being walked, the line before it, and the first two
-lines of its next walk. The line before is requested when the walk enters a
+transition bank while the other reads the class map. Each context holds two
+line registers, for the line being walked and the line before it. The engine
+holds the hits that wait for a context in two next-walk slots, which either
+context can start, and each slot holds its hit's first two lines. A hit goes to
+a free slot, and its first two lines are requested at once. A context that is
+free in its slot starts the oldest slot whose first line is there and whose
+second line has been requested, so a waiting hit starts in whichever context
+frees first, before any younger hit of its engine. A second line that arrives
+after its walk has started goes to the line-before register of the context
+that started it. The line before is requested when the walk enters a
 line, 32 cycles before it can be needed. A line response arrives exactly three
 cycles after its grant (``LINE_LATENCY``), and each response carries the tag
 of the request that asked for it.
@@ -404,8 +411,11 @@ Both lie well inside the bound of 24 ``clk_lite`` cycles.
 The access ends with SLVERR when the engine index is at or above
 ``NUM_ENGINES``, the table code is 3, or the core domain is in reset. While
 ``rst_n`` is asserted the sequencer answers every raised command at once with
-an error and keeps an answer that was already raised, so an access in flight
-at the reset and one issued during it both end with SLVERR.
+an error and keeps an answer that was already raised. The answer is raised 8
+cycles after the W handshake and the reset reaches the sequencer 3 cycles after
+the pin, so an access ends with SLVERR when the pin is first sampled low no
+later than 5 cycles after the later of its AW and W handshakes, and so does an
+access issued during the reset.
 
 The high period of ``table_cmd_valid`` serves as the command's tag. An
 AXI4-Lite reset lowers the command, and the sequencer then finishes the access
@@ -466,7 +476,8 @@ core period and need no synchronizer.
    * - shift
      - 1
      - Scan shift at 200 MHz. ``scan_en`` drives the test enable of every
-       clock gate, so ``clk_lite`` follows the scan clock.
+       clock gate except the SRAM clock gates of B0 and B1, whose test enable
+       is tied low. ``clk_lite`` therefore follows the scan clock.
 
 In at-speed capture the divider's enable register must be loaded with the
 inverse of ``lite_clock_enable`` at the pin, and the pin must alternate on
@@ -503,16 +514,24 @@ none.
      - SRAM tables, start states, PAUSE, STAGE, the AXI4-Lite state
    * - ``s_axil_aresetn``
      - 8 ``clk_lite`` cycles (16 ``clk`` cycles)
-     - PAUSE, STAGE, the AXI4-Lite handshake state and the record of the
+     - STAGE, the AXI4-Lite handshake state and the record of the
        outstanding table command
-     - Everything in the core domain, including a table access in flight
+     - PAUSE, everything in the core domain, including a table access in flight
+
+PAUSE is cleared only while both resets are in effect, at a ``clk_lite`` edge
+at which the AXI4-Lite reset has passed its two registers and the core reset
+flag of the register interface is set. Both pins low together for 8
+``clk_lite`` cycles, as at power-up, therefore clear it. A reset of either
+domain alone keeps it, so a group that software paused for a table rewrite
+stays paused and its hits keep getting error 4.
 
 A core reset applied alone stops the packet, hit and verdict ports (their
 ready and valid outputs are low) and drops the verdicts of hits in flight. The
 register interface keeps working. It sees the core domain in reset in STATUS,
-ends an access in flight with SLVERR and answers an access issued during the
-reset with SLVERR. After the reset every descriptor is free, and the first
-beat accepted is taken as a first beat.
+ends an access with SLVERR under the rule of `Register interface and table
+access`_ and answers an access issued during the reset with SLVERR. After the
+reset every descriptor is free, and the first beat accepted is taken as a
+first beat.
 
 An AXI4-Lite reset applied alone leaves the packet, hit and verdict ports
 running. A table access in flight completes in the core domain, so a row write
@@ -634,9 +653,9 @@ zero-byte walk. The stages add up as follows.
 
 Two rules keep the idle figure at 2N + 9. A hit that is ready at its lookup
 goes straight to its engine (see `Hit dispatch`_), so it spends no cycle in the
-buffer, and without this bypass the figure would be 2N + 10. An idle engine
-gives the hit to the context whose class slot comes first after the line
-arrives, so the walk never waits for its phase. A zero-byte walk needs no
+buffer, and without this bypass the figure would be 2N + 10. In an idle
+engine both contexts are free, so the walk starts in the first class slot after
+its line arrives and never waits for its phase. A zero-byte walk needs no
 line. The engine takes it one cycle after the hit register and writes its
 verdict in the next cycle, and the collector adds two cycles.
 
@@ -1773,6 +1792,10 @@ every kind. Placement repair adds buffers after the clusters are placed, and
 these can land outside the grid's cover. A first build that covered to 24 um
 had repair buffers 25.4 um from the nearest cluster, which the spare check
 failed, so the clusters now cover to 23 um and keep 2 um in hand.
+Legalization can still move a cell by more than that, so after legalization
+every logic cell within 1 um of the reach or beyond it is set back to 23 um
+from its nearest cluster, on the line between them, and legalized again. A
+cell that is then still beyond the reach stops the flow.
 
 A reach of 25 um keeps the wire that a fix adds to about 25 um out to the
 spare and the same back, less than half the 55.5 um width of an engine tile.
