@@ -23,6 +23,10 @@ set pin_table doc/pin_order_rsv_slice8.rst
 # past 350 ps, so the trunk takes a faster pad.
 set trunk_pad_cell BUFx12f_ASAP7_75t_L
 
+# Laid out from the repaired RTL without a ceiling, A0's latest register reached 359.0 ps at SS with a mean of
+# 338.0 ps, so a pad that takes the latest register past 342 ps in the estimate is taken off again, as in B0.
+set insertion_ceiling 342
+
 # Routing
 # Input ports straight into a chain's first flop missed hold at FF by 1.5 ps at sign-off with a 2 ps margin, so
 # the repair on the global routes keeps the clock tree's 8 ps.
