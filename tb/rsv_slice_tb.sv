@@ -1613,6 +1613,84 @@ module rsv_slice_tb;
     $display("[%0t] %0d hits met another engine's requests on their bank", $time, trials);
   endtask
 
+  // Line requests of both contexts of one engine on one bank. Two walks of the other engine enter their lines one
+  // cycle apart, so that each context asks for a line before in the bank, and two hits follow for that engine with
+  // their first lines in the same bank. The other engine then asks for the bank in four cycles in a row, from the
+  // cycle of the waiting engine's first line request, and must not be granted it twice before the waiting engine.
+  task automatic contend_both_contexts();
+    rsv_packet packet;
+    rsv_hit walks[2];
+    rsv_hit hit;
+    rsv_descriptor descriptor;
+    int base;
+    int group;
+    int anchor;
+    int offset;
+    int line;
+    int trials;
+    int apart;
+    longint accepted[2];
+
+    packet = make_packet(2048);
+    packet_queue.push_back(packet);
+    while (!packet.tlast_accepted)
+      @(sampled);
+    descriptor = model.find_packet(packet);
+    base = descriptor.base_line % 8;
+    serialize_hits = 0;
+    trials = 0;
+    apart = 0;
+    for (int other = 0; other < engines; other++) begin
+      for (int engine = 0; engine < engines; engine++) begin
+        if (engine == other)
+          continue;
+        for (int bank = 0; bank < 8; bank++) begin
+
+          // two equal walks on the other engine, one per context, that enter the line before the bank's line at
+          // byte offset + 2
+          offset = random_range(0, 15);
+          line = 2 + (bank - base + 8) % 8;
+          void'(find_walk(packet, other, line, offset, offset + 2, offset + 12, group, anchor));
+          foreach (walks[i]) begin
+            walks[i] = held_hit(packet, group, anchor);
+            hit_queue.push_back(walks[i]);
+          end
+          foreach (walks[i])
+            wait_accepted(walks[i], accepted[i]);
+          if (accepted[1] == accepted[0] + 1)
+            apart++;
+
+          // accept the hit under test so that its first line request leaves with the first walk's request for
+          // the line before, then the other engine's two hits
+          while (cycle < accepted[0] + 2 * offset + 7)
+            @(sampled);
+          line = 8 * random_range(0, 15) + (bank - base + 8) % 8;
+          void'(find_walk(packet, engine, line, random_range(0, 15), 1, 10, group, anchor));
+          hit = held_hit(packet, group, anchor);
+          hit.check_latency = 1;
+          hit_queue.push_back(hit);
+          for (int i = 0; i < 2; i++) begin
+            line = 8 * random_range(0, 15) + (bank - base + 8) % 8;
+            void'(find_walk(packet, other, line, random_range(0, 15), 1, 10, group, anchor));
+            hit_queue.push_back(held_hit(packet, group, anchor));
+          end
+          while (hit_queue.size() > 0 || model.pending.size() > 0)
+            @(sampled);
+          trials++;
+        end
+      end
+    end
+    hit = loose_hit(packet.handle, 0, 0);
+    hit.packet = packet;
+    hit_queue.push_back(hit);
+    drain(4000);
+    serialize_hits = 1;
+    $display("[%0t] %0d hits met both contexts of another engine on their bank, %0d with the walks a cycle apart",
+             $time, trials, apart);
+    if (apart < trials)
+      fail($sformatf("only %0d of %0d pairs of walks were accepted in consecutive cycles", apart, trials));
+  endtask
+
   // Second-line requests on a busy bank. A long walk of the engine takes its first line from the bank, so that
   // every other engine comes before it there in the round robin. A hit for the other context then asks the bank
   // for its second line just as each other engine asks for it too, while a streamed packet takes the bank's
@@ -1812,6 +1890,42 @@ module rsv_slice_tb;
     end
     $display("[%0t] one engine's traffic on another engine: %0d of %0d verdicts in other cycles", $time, mismatches,
              16 * 5);
+
+    // Three walks follow each other in one context while the other context takes a long walk. The first ends on
+    // the step that enters its line before, and the next two start at byte 0 of their lines, so each enters its
+    // line before on its second step. The second thus asks for a line before while the first's request is still
+    // out and takes the context's other tag, and the third asks just after the first's line has come back, while
+    // the second's may still be out. The trials alternate the phase, so that both contexts take the three walks.
+    mismatches = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      parity = trial % 2;
+      other = 1 + (trial / 2) % (engines - 1);
+      columns = '{7, 3, 0, 5};
+      anchors.delete();
+      anchors.push_back(16 * random_range(4, 127) + random_range(1, 16));
+      anchors.push_back(16 * random_range(2, 127) + lengths[columns[1]] - 1);
+      anchors.push_back(16 * random_range(2, 127) + 1);
+      anchors.push_back(16 * random_range(2, 127) + 1);
+      data = new[2048];
+      foreach (data[i])
+        data[i] = alphabet[random_range(0, alphabet.size() - 1)];
+
+      play_on_engine(0, parity, data, columns, anchors, first_cycles);
+      play_on_engine(other, parity, data, columns, anchors, other_cycles);
+      foreach (anchors[i]) begin
+        if (!first_cycles.exists(i) || !other_cycles.exists(i)) begin
+          fail($sformatf("tag trial %0d: hit %0d got no verdict on engine 0 or %0d", trial, i, other));
+          mismatches++;
+        end
+        else if (first_cycles[i] != other_cycles[i]) begin
+          fail($sformatf("tag trial %0d: verdict of hit %0d after %0d cycles on engine 0, %0d on engine %0d", trial,
+                         i, first_cycles[i], other_cycles[i], other));
+          mismatches++;
+        end
+      end
+    end
+    $display("[%0t] walks in one context on both tags for the line before: %0d of %0d verdicts in other cycles",
+             $time, mismatches, 8 * 4);
   endtask
 
   // Hits followed through their acceptance
@@ -2260,6 +2374,10 @@ module rsv_slice_tb;
     // A hit on an idle engine keeps the bound while one other engine walks
     $display("[%0t] hits on an idle engine against another engine's line requests", $time);
     contend_one_bank();
+
+    // Both contexts of the other engine ask for the bank as well
+    $display("[%0t] hits on an idle engine against both contexts of another engine", $time);
+    contend_both_contexts();
 
     // A context's second-line request keeps its tag while it waits for a bank
     $display("[%0t] second-line requests waiting for a bank shared by every engine", $time);
