@@ -40,11 +40,13 @@ def main():
     parser.add_argument("signoff_log", help="the level's sign-off log, build/signoff_NAME.log")
     parser.add_argument("make_log", help="the output of make signoff, which holds the project checks")
     parser.add_argument("commit")
+    parser.add_argument("--flags", default="--release -j 8", help="the SIGNOFF_FLAGS of the run")
+    parser.add_argument("--target", default="make signoff", help="the make command that ran it")
     options = parser.parse_args()
     label, heading = LABELS[options.name]
 
     # Keep the verdict of every check with its notes and failures
-    lines = [f'Excerpt of the release sign-off run of the {label} (make signoff SIGNOFF_FLAGS="--release -j 8", '
+    lines = [f'Excerpt of the whole sign-off run of the {label} ({options.target} SIGNOFF_FLAGS="{options.flags}", '
              f'commit {options.commit}), written by scripts/report_excerpt.py', '']
     verdict = False
     for line in read(options.signoff_log):
