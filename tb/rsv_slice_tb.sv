@@ -1780,6 +1780,106 @@ module rsv_slice_tb;
     $display("[%0t] %0d second-line requests met every other engine on their bank", $time, trials);
   endtask
 
+  // Second-line requests of the second next-walk slot. A long walk takes one context and a walk of known length
+  // the other, so that a zero-byte hit waits in the first slot and the hit under test lands in the second. Its
+  // second line is in a bank that every other engine asks for at once, while a streamed packet takes the bank's
+  // group in every other cycle. The short walk ends, the zero-byte hit is answered, and the hit under test starts
+  // before its second line arrives. Another zero-byte hit and a long walk follow, so the long walk lands in the
+  // second slot too and asks for its second line under the same tag, which must wait for the first response, or
+  // the line is lost and the walk never ends. The lead of the hit under test before the short walk's verdict
+  // steps through four values, so that the short walk ends around the second-line grant.
+  task automatic contend_second_slot();
+    rsv_packet packet;
+    rsv_packet streamed;
+    rsv_packet released[2];
+    rsv_hit hit;
+    rsv_hit short_walk;
+    rsv_descriptor descriptor;
+    bit [1:0] reason;
+    bit [6:0] value;
+    int steps;
+    int base;
+    int engine;
+    int other;
+    int bank;
+    int line;
+    int group;
+    int anchor;
+    int lead;
+    int trials;
+    longint accepted;
+
+    serialize_hits = 0;
+    trials = 0;
+    for (int trial = 0; trial < 4 * engines; trial++) begin
+      engine = trial % engines;
+      lead = 6 + 2 * (trial / engines);
+      bank = random_range(0, 7);
+      packet = make_packet(512);
+      packet_queue.push_back(packet);
+      while (!packet.tlast_accepted)
+        @(sampled);
+      descriptor = model.find_packet(packet);
+      base = descriptor.base_line % 8;
+
+      // start the long walk with its first line in the bank
+      line = (bank - base + 8) % 8 + 24;
+      hit_queue.push_back(held_hit(packet, 8 * engine + 7, 16 * line + random_range(1, 16)));
+      while (hit_queue.size() > 0)
+        @(sampled);
+      wait_cycles(8);
+
+      // stream a packet
+      streamed = make_packet(2048);
+      packet_queue.push_back(streamed);
+      released = '{packet, streamed};
+      while (streamed.beats_accepted < 3)
+        @(sampled);
+
+      // start the walk of known length in the other context
+      line = (bank - base + 12) % 8 + 8;
+      void'(find_walk(packet, engine, line, random_range(0, 15), 8, 30, group, anchor));
+      short_walk = held_hit(packet, group, anchor);
+      void'(model.walk(short_walk.fields, packet, reason, value, steps));
+      hit_queue.push_back(short_walk);
+      wait_accepted(short_walk, accepted);
+      while (cycle < accepted + model.idle_latency(steps) - lead)
+        @(sampled);
+
+      // queue the zero-byte hit, then the hit whose second line is in the bank
+      hit_queue.push_back(held_hit(packet, 8 * engine + random_range(0, 6), 0));
+      line = (bank - base + 9) % 8 + 8 * random_range(1, 3);
+      void'(find_walk(packet, engine, line, random_range(0, 15), 1, 40, group, anchor));
+      hit_queue.push_back(held_hit(packet, group, anchor));
+
+      // queue every other engine on the bank, in the order of its round robin
+      for (int step = 1; step < engines; step++) begin
+        other = (engine + step) % engines;
+        line = (bank - base + 8) % 8 + 8 * random_range(0, 1);
+        void'(find_walk(packet, other, line, random_range(0, 15), 1, 20, group, anchor));
+        hit_queue.push_back(held_hit(packet, group, anchor));
+      end
+
+      // queue the second zero-byte hit and a long walk that needs its second line
+      hit_queue.push_back(held_hit(packet, 8 * engine + random_range(0, 6), 0));
+      line = (bank - base + 14) % 8 + 8;
+      hit_queue.push_back(held_hit(packet, 8 * engine + 7, 16 * line + random_range(1, 16)));
+
+      // release both packets from another engine
+      foreach (released[i]) begin
+        hit = loose_hit(released[i].handle, 8 * ((engine + 1) % engines), 0);
+        hit.packet = released[i];
+        hit_queue.push_back(hit);
+      end
+      drain(3000);
+      if (errors > 0)
+        break;
+      trials++;
+    end
+    serialize_hits = 1;
+    $display("[%0t] %0d second-line requests of the second slot met every other engine on their bank", $time, trials);
+  endtask
+
   // One engine's traffic, replayed on another engine
 
   // Give the hits to one engine alone, starting at a core cycle of the given parity with the ring head on a
@@ -2382,6 +2482,10 @@ module rsv_slice_tb;
     // A context's second-line request keeps its tag while it waits for a bank
     $display("[%0t] second-line requests waiting for a bank shared by every engine", $time);
     contend_second_line();
+
+    // The same in the second next-walk slot
+    $display("[%0t] second-line requests of the second slot waiting for a shared bank", $time);
+    contend_second_slot();
 
     // A hit for an engine that walks in one context starts at once in the other. The allowance covers a
     // line request that meets the other context's request at the crossbar.
@@ -3236,6 +3340,7 @@ module rsv_slice_tb;
     real rate;
     real group_rate;
     int tags[$];
+    bit [31:0] active_word;
 
     load_chain_tables();
 
@@ -3259,6 +3364,45 @@ module rsv_slice_tb;
     foreach (tags[i])
       model.pending[tags[i]].must_be_paused = 1;
     set_pause(64'hF << 8);
+    packet_hold = 0;
+    drain(4000);
+    set_pause(64'h0);
+
+    // hits of groups about to be paused in most entries of the hit buffer
+    // Hold the verdicts and fill the error path with error 1 answers first, so that the paused hits cannot leave
+    // and stay in their entries. Their ACTIVE bits must clear all the same.
+    packet = make_packet(1200);
+    packet.stall_beat = 2;
+    packet_hold = 1;
+    for (int i = 0; i < 28; i++)
+      void'(add_hit(packet, 8 + i % 4, random_range(600, 1200), 0, 0));
+    hit = add_hit(packet, 20, 100, 1, 0);
+    packet_queue.push_back(packet);
+    wait_cycles(200);
+    tags.delete();
+    foreach (model.pending[tag])
+      if (model.pending[tag].hit.group >= 8 && model.pending[tag].hit.group < 12)
+        tags.push_back(tag);
+    if (tags.size() != 28)
+      fail($sformatf("%0d of 28 hits waiting for their bytes", tags.size()));
+    foreach (tags[i])
+      model.pending[tags[i]].must_be_paused = 1;
+    verdict_stall = 1;
+    for (int i = 0; i < 6; i++)
+      hit_queue.push_back(loose_hit(unused_handle(), 0, random_range(0, 512)));
+    drain_hits(40);
+    register_read(ADDRESS_ACTIVE_LO, active_word);
+    if (active_word[11:8] != 4'hF)
+      fail($sformatf("ACTIVE bits 11 to 8 read %b while their hits wait for bytes, expected 1111",
+                     active_word[11:8]));
+    set_pause(64'hF << 8);
+    wait_cycles(8);
+    register_read(ADDRESS_ACTIVE_LO, active_word);
+    $display("[%0t] pause: ACTIVE_LO %h with groups 11 to 8 paused and %0d hits unanswered behind held verdicts",
+             $time, active_word, model.pending.size());
+    if (active_word[11:8] != 4'h0)
+      fail($sformatf("ACTIVE bits 11 to 8 read %b after their groups were paused, expected 0000", active_word[11:8]));
+    verdict_stall = 0;
     packet_hold = 0;
     drain(4000);
     set_pause(64'h0);
