@@ -1,52 +1,52 @@
 name,figure,value
 rsv_slice,bench_engines,6
 rsv_slice,bench_hits_per_kcycle,187.5
-rsv_slice,bench_random_hits_per_kcycle,153.33
-rsv_slice,cell_area_um2,13123.5
+rsv_slice,bench_random_hits_per_kcycle,152.67
+rsv_slice,cell_area_um2,13254.5
 rsv_slice,core_area_um2,62828.6
 rsv_slice,die_area_um2,67323.9
 rsv_slice,excepted_endpoints,0
 rsv_slice,exceptions,2
 rsv_slice,hits_per_kcycle_per_engine,31.25
-rsv_slice,hold_slack_ns,0.009198
+rsv_slice,hold_slack_ns,0.00684
 rsv_slice,period_ns,1.06667
-rsv_slice,power_mw,136.739
-rsv_slice,setup_slack_ns,0.133587
-rsv_slice,synth_cells,61786
-rsv_slice,timed_endpoints,74688
-rsv_slice,wire_length_um,970089
+rsv_slice,power_mw,136.163
+rsv_slice,setup_slack_ns,0.15091
+rsv_slice,synth_cells,62906
+rsv_slice,timed_endpoints,74592
+rsv_slice,wire_length_um,973012
 rsv_slice8,bench_engines,8
 rsv_slice8,bench_hits_per_kcycle,250
 rsv_slice8,bench_random_hits_per_kcycle,159.58
-rsv_slice8,cell_area_um2,17047
+rsv_slice8,cell_area_um2,17463.4
 rsv_slice8,core_area_um2,74077.9
 rsv_slice8,die_area_um2,78953
 rsv_slice8,excepted_endpoints,0
 rsv_slice8,exceptions,2
 rsv_slice8,hits_per_kcycle_per_engine,31.25
-rsv_slice8,hold_slack_ns,0.005938
+rsv_slice8,hold_slack_ns,0.00484
 rsv_slice8,period_ns,1.06667
-rsv_slice8,power_mw,163.499
-rsv_slice8,setup_slack_ns,0.103034
-rsv_slice8,synth_cells,74214
-rsv_slice8,timed_endpoints,90464
-rsv_slice8,wire_length_um,1.26494e+06
+rsv_slice8,power_mw,163.361
+rsv_slice8,setup_slack_ns,0.097131
+rsv_slice8,synth_cells,76251
+rsv_slice8,timed_endpoints,90352
+rsv_slice8,wire_length_um,1.27509e+06
 rsv_slice8_a1,bench_engines,8
 rsv_slice8_a1,bench_hits_per_kcycle,250
 rsv_slice8_a1,bench_random_hits_per_kcycle,159.58
-rsv_slice8_a1,cell_area_um2,17047
+rsv_slice8_a1,cell_area_um2,17463.4
 rsv_slice8_a1,core_area_um2,74077.9
 rsv_slice8_a1,die_area_um2,78953
 rsv_slice8_a1,excepted_endpoints,0
 rsv_slice8_a1,exceptions,2
 rsv_slice8_a1,hits_per_kcycle_per_engine,31.25
-rsv_slice8_a1,hold_slack_ns,0.005938
+rsv_slice8_a1,hold_slack_ns,0.004839
 rsv_slice8_a1,period_ns,1.06667
-rsv_slice8_a1,power_mw,163.5
-rsv_slice8_a1,setup_slack_ns,0.103035
-rsv_slice8_a1,synth_cells,74117
-rsv_slice8_a1,timed_endpoints,90464
-rsv_slice8_a1,wire_length_um,1.2652e+06
+rsv_slice8_a1,power_mw,163.362
+rsv_slice8_a1,setup_slack_ns,0.09713
+rsv_slice8_a1,synth_cells,76440
+rsv_slice8_a1,timed_endpoints,90352
+rsv_slice8_a1,wire_length_um,1.27537e+06
 rsv_slice8_b0,bench_engines,8
 rsv_slice8_b0,bench_hits_per_kcycle,250
 rsv_slice8_b0,bench_random_hits_per_kcycle,159.58
@@ -66,33 +66,33 @@ rsv_slice8_b0,wire_length_um,1.27042e+06
 rsv_slice8_g1094,bench_engines,8
 rsv_slice8_g1094,bench_hits_per_kcycle,250
 rsv_slice8_g1094,bench_random_hits_per_kcycle,159.58
-rsv_slice8_g1094,cell_area_um2,17072.3
+rsv_slice8_g1094,cell_area_um2,17382.3
 rsv_slice8_g1094,core_area_um2,74077.9
 rsv_slice8_g1094,die_area_um2,78953
 rsv_slice8_g1094,excepted_endpoints,0
 rsv_slice8_g1094,exceptions,2
 rsv_slice8_g1094,hits_per_kcycle_per_engine,31.25
-rsv_slice8_g1094,hold_slack_ns,0.007683
+rsv_slice8_g1094,hold_slack_ns,0.007114
 rsv_slice8_g1094,period_ns,0.914286
-rsv_slice8_g1094,power_mw,190.913
-rsv_slice8_g1094,setup_slack_ns,0.048628
-rsv_slice8_g1094,synth_cells,74214
-rsv_slice8_g1094,timed_endpoints,90484
-rsv_slice8_g1094,wire_length_um,1.25792e+06
+rsv_slice8_g1094,power_mw,189.784
+rsv_slice8_g1094,setup_slack_ns,0.04246
+rsv_slice8_g1094,synth_cells,76251
+rsv_slice8_g1094,timed_endpoints,90348
+rsv_slice8_g1094,wire_length_um,1.27027e+06
 rsv_slice_eco,bench_engines,6
 rsv_slice_eco,bench_hits_per_kcycle,187.5
-rsv_slice_eco,bench_random_hits_per_kcycle,153.33
-rsv_slice_eco,cell_area_um2,13214
+rsv_slice_eco,bench_random_hits_per_kcycle,152.67
+rsv_slice_eco,cell_area_um2,13342.4
 rsv_slice_eco,core_area_um2,62828.6
 rsv_slice_eco,die_area_um2,67323.9
-rsv_slice_eco,eco_changed_pct,1.50812
+rsv_slice_eco,eco_changed_pct,1.5088
 rsv_slice_eco,excepted_endpoints,0
 rsv_slice_eco,exceptions,2
 rsv_slice_eco,hits_per_kcycle_per_engine,31.25
-rsv_slice_eco,hold_slack_ns,0.008428
+rsv_slice_eco,hold_slack_ns,0.003082
 rsv_slice_eco,period_ns,1.06667
-rsv_slice_eco,power_mw,136.78
-rsv_slice_eco,setup_slack_ns,0.134434
-rsv_slice_eco,synth_cells,61786
-rsv_slice_eco,timed_endpoints,74688
-rsv_slice_eco,wire_length_um,971019
+rsv_slice_eco,power_mw,136.195
+rsv_slice_eco,setup_slack_ns,0.151762
+rsv_slice_eco,synth_cells,62906
+rsv_slice_eco,timed_endpoints,74592
+rsv_slice_eco,wire_length_um,973938
