@@ -897,10 +897,10 @@ those spares. The cluster pitch and contents, the gates of the change and its
 layers are given in *Heron-RSV verifier slice: specification*, section Spare
 cells and metal steppings.
 
-The 937.5 MHz database holds 70 clusters of 15 cells, 1,050 cells named
+The 937.5 MHz database holds 74 clusters of 15 cells, 1,110 cells named
 ``spare_NN_kind`` (for example ``spare_02_nand2``). Their gate inputs are
 tied low and their outputs are left open, so a chip-level check of unloaded
-outputs will list them. The 140 spare flops are clocked from ``clk_core``
+outputs will list them. The 148 spare flops are clocked from ``clk_core``
 leaves of the block's own tree and sit on the scan chains like any register,
 so your test patterns shift through them.
 
@@ -908,7 +908,7 @@ Drop-in for A0
 ~~~~~~~~~~~~~~
 
 A1 has A0's cell name (``rsv_slice8``), ports, pins, pin order, outline,
-macros, placement and clock tree. Only the connections of 15 spare cells and of
+macros, placement and clock tree. Only the connections of 16 spare cells and of
 the two read data flops' D inputs differ, with the wiring of 30 nets on M1 to
 M5 and V1 to V4. M6 to M9 and V5 to V8 are as in A0. Everything under
 `Eight-engine derivative`_ applies to A1 except the ID value and the measured
@@ -948,14 +948,15 @@ The speed grade stays at A0.
 Spare capacity after A1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A1 used 15 spares of 7 clusters along the west side of the register
+A1 uses 16 spares of 6 clusters along the west side of the register
 interface, from the word register at the south edge up to the bit 0 read data
-flop: the decode in cluster 59, a buffer each in clusters 02, 08, 63 and 14,
-and two gates each in clusters 60 and 19. The other 63 clusters and all 140
-spare flops are untouched. The table gives, for each unit, the clusters that
-lie within 25 um of at least 5% of its registers and clock gates and still
-have a free cell of every kind, as ``scripts/spare_check.py`` reports them on
-A1's final DEF, and those that A1 took out of that count.
+flop: the decode in cluster 64, a buffer each in clusters 02, 14 and 66, and
+an inverter, a NOR2 and a buffer each in clusters 08 and 20. The other 68
+clusters and all 148 spare flops are untouched. The table gives, for each
+unit, the clusters that lie within 25 um of at least 5% of its registers and
+clock gates and still have a free cell of every kind, as
+``scripts/spare_check.py`` reports them on A1's final DEF of release 1.5, and
+those that A1 took out of that count.
 
 .. list-table::
    :header-rows: 1
@@ -967,83 +968,82 @@ A1's final DEF, and those that A1 took out of that count.
      - Lost to A1
    * - ``u_axil_regs``
      - 593
-     - 18, 20, 25
-     - 02, 19, 59
+     - 19, 26, 61
+     - 02, 08, 20, 64
    * - ``u_clock_divider``
      - 2
-     - none
-     - 02, 14, 59, 63
+     - 61
+     - 02, 08, 14, 64, 66
    * - ``u_collector``
      - 1,617
-     - 12, 13, 18
-     - 19
+     - 12, 13, 19
+     - 20
    * - ``u_crossbar``
      - 328
-     - 39, 40, 45
+     - 40, 41, 46, 71
      - 
    * - ``u_dispatch``
      - 1,665
-     - 24, 25, 30, 36, 37
+     - 25, 26, 31, 37, 38, 63, 69
      - 
    * - ``u_engine_0``
-     - 1,659
-     - 18, 22, 23, 29, 34, 35, 38, 41, 42, 43, 44, 64
+     - 1,655
+     - 19, 21, 28, 33, 39, 40, 44, 45, 67
      - 
    * - ``u_engine_1``
-     - 1,659
-     - 17, 18, 22, 23, 31, 39, 43, 66
+     - 1,655
+     - 18, 19, 23, 24, 30, 41, 44, 45, 47, 65
      - 
    * - ``u_engine_2``
-     - 1,659
-     - 12, 13, 15, 20, 27, 32, 39, 44, 45
-     - 
+     - 1,655
+     - 12, 15, 16, 19, 21, 40, 46, 68
+     - 66
    * - ``u_engine_3``
-     - 1,659
-     - 18, 33, 40, 41, 45, 46, 68
+     - 1,655
+     - 19, 34, 35, 36, 41, 42, 46, 47, 71
      - 
    * - ``u_engine_4``
-     - 1,659
-     - 06, 07, 13, 15, 20, 38
-     - 08, 14, 63
+     - 1,655
+     - 07, 12, 13, 17, 18, 19, 23, 24, 41
+     - 
    * - ``u_engine_5``
-     - 1,659
-     - 09, 13, 15, 16, 39, 45, 61, 65
-     - 08, 14, 60, 63
+     - 1,655
+     - 12, 13, 15, 21, 45, 61
+     - 08, 14, 66
    * - ``u_engine_6``
-     - 1,659
-     - 03, 09, 12, 15, 39, 61, 65, 67
-     - 08, 63
+     - 1,655
+     - 03, 09, 13, 15, 40, 46, 62, 68
+     - 66
    * - ``u_engine_7``
-     - 1,659
-     - 10, 12, 13, 16, 17, 22, 39, 40
-     - 63
+     - 1,655
+     - 09, 10, 13, 16, 17, 18, 41, 62, 68
+     - 66
    * - ``u_intake``
      - 2,165
-     - 30, 36, 37, 38, 42, 43, 64
+     - 31, 37, 38, 39, 43, 44, 63, 67, 69
      - 
    * - ``u_replay``
      - 1,648
-     - 20, 21, 26, 27, 28, 29, 30, 31, 38
-     - 19
+     - 21, 27, 28, 29, 30, 32, 39
+     - 20
    * - ``u_reset_tree``
      - 17
-     - 25, 26, 31, 37, 38, 39, 40, 45
-     - 14, 19
+     - 26, 27, 38, 39, 40, 41
+     - 14, 20
    * - ``u_table_access``
      - 158
-     - 20
-     - 14, 19
+     - 21, 27
+     - 14, 20
 
 A cluster that lacks a single kind no longer counts as complete, though it
-keeps its other cells. Clusters 02, 08, 63 and 14 lack only their buffer, 60
-and 19 their NOR2 and general inverter (their two mux inverters stay free),
-and 59 keeps only its XOR2, OAI21, two mux inverters and its flops. On A1's
-DEF the spare check finds 8,945 logic cells beyond 25 um of a complete
-cluster, the farthest 45.8 um away at (91.9, 5.0) um beside the word register,
-and no complete cluster within reach of the clock divider's two registers.
+keeps its other cells. Clusters 02, 14 and 66 lack only their buffer, 08 and
+20 their NOR2, general inverter and buffer (their two mux inverters stay free),
+and 64 keeps only its XOR2, OAI21, two mux inverters and its flops. On A1's
+DEF the spare check finds 7,067 logic cells beyond 25 um of a complete
+cluster, the farthest 45.4 um away at (92.2, 4.7) um beside the word register.
 For that reason the project checks of A1 leave the spare check out. A later
-fix in the register interface's read path takes its gates from clusters 18,
-20 and 25 and its buffers from farther away.
+fix in the register interface's read path takes its gates from clusters 19,
+26 and 61 and its buffers from farther away.
 
 A later metal fix
 ~~~~~~~~~~~~~~~~~
@@ -1135,7 +1135,8 @@ What the checks hold
    * - ``eco.tcl``
      - The instance count of A0
    * - ``report_change.tcl``
-     - The slew of every changed net under 80 ps in the flow
+     - The slew of every changed net under 95 ps on OpenROAD's extraction,
+       which reproduces sign-off's
 
 In A1's development sign-off the frozen check passed all 13 items, with no
 cell added, removed, resized or moved and 30 nets rerouted, and the whole
@@ -1199,11 +1200,12 @@ B1 is a metal-only change of B0 that reads ``0x5253_5612`` and returns the
 code of the latest error verdict in STATUS ``[30:28]``. It has B0's cell name,
 ports, pins, pin order, outline, LEF, cells, places and clock tree, so you
 drop it in for B0, and software that reads the field on B0 reads 0 there. B1
-is in development and not released: its change misses the slew limit at 12
-pins and uses M1 to M5 and V1 to V4 (run record *Stepping B1: the error code
-field on B0's spares*).
+is in development and not released. Its change was made on release 1.4's B0
+at commit ``5dcb2db``, where it misses the slew limit at 12 pins and uses M1
+to M5 and V1 to V4 (run record *Stepping B1: the error code field on B0's
+spares*), and it has not been made on release 1.5's B0.
 
-The development database used 48 spares of 23 clusters: 23 buffers, 8
+The development database on release 1.4's B0 used 48 spares of 23 clusters: 23 buffers, 8
 inverters, 6 flops, 4 NOR2, 3 AO22, 2 OAI21, an AOI21 and a NAND2. The spare
 check on its DEF finds the kinds left free below, and 40,331 logic cells
 beyond 25 um of a complete cluster, because the clusters whose buffer B1 took
@@ -1273,14 +1275,22 @@ What was not run or modelled
 Status
 ------
 
-Release 1.4 (commit ``0c46e0c``) holds six databases. Rebuilt from a clean
-checkout, the base database, the ECO database, A0 at 937.5 MHz, the speed
-grade and A1 end in SIGNOFF PASS in the sign-off run with the release bars,
-and every project check passes on them. They are byte for byte those of
-release 1.3. B0 passes every check of that run and every project check but
-its cell-area goal, which is pending (run record *Release 1.4 sign-off of the
-six databases*), so you can take B0 for its power, with a cell area 0.9% above
-A0's.
+The RTL of every database was repaired after release 1.4. ACTIVE no longer
+counts a hit answered with an error, a hit that waits in an engine starts in
+the first of its contexts that frees, and PAUSE is cleared only when both
+resets are asserted together, so a reset of either domain alone keeps it. The
+six databases were laid out anew at their outlines, pins and pin orders, and
+the drop-in rules above hold for them as they did for release 1.4. In a clean clone the base, the ECO
+database, A0 and the speed grade ended in SIGNOFF PASS in their whole
+sign-off runs, with every project check passing (run record *Sign-off of the
+repaired databases*). A1 ended in SIGNOFF PASS as well, with every
+project check passing. B0 is not closed: its project clock check finds
+engine 2's transition bank at 349.5 ps at SS, over B0's own 345 ps bound, and
+its whole sign-off has not run, so take A0 or A1 until B0 is listed as
+signed off. None of them has had a run with the release bars, so release 1.4
+stays the last release.
+They keep release 1.4's ID values, so read the repair from your own records,
+not from the ID register.
 
 B1 is in development and not part of a release; take B0 until a release
 lists B1 as signed off.

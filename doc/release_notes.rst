@@ -1,6 +1,53 @@
 Heron-RSV verifier slice: release notes
 =======================================
 
+After release 1.4: the RTL repair
+---------------------------------
+
+The RTL that every level shares was repaired, and the six databases were laid out anew from synthesis at
+their outlines, pins and pin orders. They are not yet a release: their whole sign-offs ran with ``--record``,
+which the sign-off command refuses together with the release bars, and a run with the release bars against
+that record has not run.
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+* ACTIVE is set only by hits that wait to be walked or are walked. A hit answered with an error at
+  acceptance no longer sets its group's bit for two cycles.
+* Each engine holds its waiting hits in two next-walk slots that either context starts, oldest ready first,
+  so a waiting hit starts in whichever context frees first. Before, it was tied to one context and could wait
+  for that context's whole walk while the other served younger hits. The idle latency stays 2N + 9.
+* PAUSE is cleared only when both resets are asserted together, as at power-up, so a group paused for a table
+  rewrite stays paused through a reset of either domain alone.
+* The testbench checks each rule in the ``pause``, ``latency``, ``lite_reset``, ``core_reset`` and
+  ``reset_lengths`` runs, and the model clears PAUSE only when both reset pins are low together.
+* The flow sets back a cell that legalization moves out of a spare cluster's reach, keeps a macro's clock
+  branch within 140 um of its pin, and bounds A0's trunk padding by a 342 ps ceiling on its latest register.
+  A1's stage buffers a far NOR2's output and judges the change's slews on OpenROAD's extraction, against
+  95 ps.
+* The interface and the specification state the reset edges, the SLVERR rule of a TABLE_CMD cut by a core
+  reset, the ignored TABLE_CMD bits, the counters' transfers, a second write's handshakes and the buffer
+  entries of error hits as the RTL has them.
+* B1 leaves ``make signoff`` and CI. Its stage, patches and configuration stay in the tree and ran at commit
+  ``5dcb2db`` on release 1.4's B0.
+* The ID values are unchanged.
+
+Open after the repair
+~~~~~~~~~~~~~~~~~~~~~
+
+* B0's project clock check misses B0's own 345 ps bound on the latest ``clk_core`` pin at SS (349.5 ps, engine
+  2's transition bank), because the tree now keeps a macro branch within 140 um of its pin. B0's whole sign-off
+  has not run.
+* B0's cell area is 17,627 um2 against its goal of at most 15,600 um2, pending as in release 1.4.
+* No run with the release bars has compared the repaired databases' figures with the record.
+
+Sign-off state
+~~~~~~~~~~~~~~
+
+In a clean clone, the whole sign-offs of the base, the ECO database, A0 and the speed grade ended in SIGNOFF
+PASS with every project check passing (run record *Sign-off of the repaired databases*). A1 ended in SIGNOFF
+PASS as well, with every project check passing. B0's whole sign-off has not run.
+
 Release 1.4
 -----------
 

@@ -1883,11 +1883,11 @@ register has one, closes the loop, so that the flop holds its value.
 Count and cost
 ~~~~~~~~~~~~~~
 
-The grid gave 59 points with logic in reach on the 937.5 MHz database, and
-11 clusters were added where logic was still out of reach, 70 in all. The
-grade's own global placement gave 61 points and 14 added clusters, 75 in all. The
-table gives the cost as ``scripts/spare_check.py`` measures it on the final
-DEF. Placed cells are counted without fill, tap cells and macros. The leakage
+On the databases laid out from the repaired RTL, the grid gave 60 points with
+logic in reach on the 937.5 MHz database, and 14 clusters were added where
+logic was still out of reach, 74 in all. The grade's own global placement gave
+59 points and 14 added clusters, 73 in all. The table gives the cost as
+``scripts/spare_check.py`` measures it on the final DEF. Placed cells are counted without fill, tap cells and macros. The leakage
 is the Liberty leakage at TT without a state condition, summed over both
 supplies. The clock power is that of the flops' clock pin load alone, at
 0.7 V, without their internal clock power. The grade's figures are measured
@@ -1901,33 +1901,33 @@ in the same way on its own final DEF.
      - 937.5 MHz database
      - Speed grade
    * - Clusters
-     - 70
-     - 75
+     - 74
+     - 73
    * - Spare cells, share of the placed cells
-     - 1,050, 0.95% of 110,846
-     - 1,125, 0.99% of 113,774
+     - 1,110, 0.97% of 114,529
+     - 1,095, 0.94% of 116,714
    * - Spare flops
-     - 140
-     - 150
+     - 148
+     - 146
    * - Spare area, share of the placed cells' area
-     - 130.6 um2, 0.77% of 17,038.3 um2
-     - 140.0 um2, 0.82% of 17,062.2 um2
+     - 138.1 um2, 0.79% of 17,494.8 um2
+     - 136.2 um2, 0.78% of 17,382.3 um2
    * - Spare leakage at TT, share of the placed cells' leakage
-     - 1.17 uW, 0.51% of 228.5 uW
-     - 1.25 uW, 0.38% of 332.8 uW
+     - 1.23 uW, 0.47% of 263.4 uW
+     - 1.22 uW, 0.33% of 373.0 uW
    * - Clock pin load of the spare flops
-     - 140 x 0.4915 fF = 68.8 fF
-     - 150 x 0.4915 fF = 73.7 fF
+     - 148 x 0.4915 fF = 72.7 fF
+     - 146 x 0.4915 fF = 71.8 fF
    * - Clock pin power, C V² f
-     - 31.6 uW at 937.5 MHz
-     - 39.5 uW at 1093.75 MHz
+     - 33.4 uW at 937.5 MHz
+     - 38.5 uW at 1093.75 MHz
    * - Nearest cluster from a logic cell: worst, 99th percentile, median
-     - 22.95, 21.36, 12.48 um
-     - 23.99, 21.36, 12.44 um
+     - 24.76, 21.14, 12.12 um
+     - 24.09, 21.14, 12.27 um
 
 The clock pin power is about 0.02% of the 163.7 mW that the 937.5 MHz
 database drew on the workload before the spares were added (run record
-*Release 1.1 sign-off of the three databases*). The 140 extra sinks still
+*Release 1.1 sign-off of the three databases*). The extra sinks still
 move the trunk padding, and with it the thin margins of the grade, which was
 released at +26.2 ps of setup at SS, +1.0 ps of hold at FF and a latest
 ``clk_core`` register at 345.0 ps under its 344 ps pad ceiling. Both
@@ -2211,10 +2211,10 @@ steppings`_), with every logic cell within 25 um of a complete cluster. The
 count follows the die, not the cell count, so it stays at about 70 to 75
 clusters of 15 cells on this outline. A design with fewer placed cells would
 push that count over 1% of them, so B0 bounds its spares by their share of
-the cell area instead, at most 1% (``spare_area_limit``). B0 has 75 clusters,
-1,125 cells and 140.0 um2, 0.81% of its 17,196.1 um2 of cell area and 0.99% of
-its 113,873 placed cells (run record *Stepping B0, attempt 1: macro clock
-gates*).
+the cell area instead, at most 1% (``spare_area_limit``). Laid out from the
+repaired RTL, B0 has 71 clusters, 1,065 cells and 132.5 um2, 0.75% of its
+17,626.8 um2 of placed cells' area and 0.92% of its 116,022 placed cells
+(``scripts/spare_check.py`` on its final DEF).
 
 Results of B0
 ~~~~~~~~~~~~~
