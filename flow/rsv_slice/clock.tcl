@@ -125,11 +125,11 @@ foreach pin $macro_clock_pins {
 estimate_parasitics -placement
 
 # Feed a late macro branch from one level nearer the root
-# A branch is kept under 140 um from its head to the macro's pin. Its wire sets the slew at the tail buffer,
-# which read 89 ps at SS on a 137 um branch and 102.3 ps on a 179 um one, over the ECO's 100 ps, and the ECO
-# keeps the tree as it is.
+# A branch is kept under 140 um from its head to the macro's pin, unless the design's settings give
+# macro_branch_limit. Its wire sets the slew at the tail buffer, which read 89 ps at SS on a 137 um branch and
+# 102.3 ps on a 179 um one, over the ECO's 100 ps, and the ECO keeps the tree as it is.
 set core_mean [mean_arrival clk_core]
-set branch_limit 140.0
+set branch_limit [expr {[info exists ::macro_branch_limit] ? $::macro_branch_limit : 140.0}]
 foreach branch $branch_heads {
   lassign $branch head_output macro_name pin_x pin_y
   set head [$head_output getInst]

@@ -16,6 +16,10 @@ set macro_clock_gates 1
 # is taken off again.
 set insertion_ceiling 342
 set insertion_latest_limit 345
+# Two transition banks lie 141.8 and 143.8 um from the net one level nearer the root. Kept on their feeds, the
+# later one reached 349.5 ps at sign-off, over the 345 ps bound. Their branches end at the macro's clock gate,
+# and the slice's two readings (89 ps at 137 um, 102.3 ps at 179 um) put a 150 um branch near 93 ps.
+set macro_branch_limit 150.0
 
 # Spare cells
 # The cluster count follows the die, not the cell count, so the spares are bounded by their share of the cell
