@@ -37,6 +37,27 @@ six engines                        61,786       62,926
 eight engines (A0, grade)          74,214       76,275
 =================================  ===========  ===========
 
+A slot started again before its earlier second line returns
+-----------------------------------------------------------
+
+A context that starts a slot's walk before the walk's second line has arrived gets that line when it comes,
+through the slot's mark and owner. The slot is free at once and can take a new hit. Were the new hit started
+while the earlier second line is still outstanding, its start would set the slot's mark and owner anew, and the
+earlier context could wait for its line without end. This was found by reasoning over ``rsv_walk_engine.sv``,
+and the same reading gives why it cannot occur. No assertion and no testbench case checks it:
+
+* A slot whose walk needs a second line is ready only once that line has been requested, that is loaded into
+  the engine's single line-request register, so when it starts, the earlier second line sits in that register
+  or has been granted.
+* The new hit's first line goes through the same register, so it is granted after the earlier second line.
+  The line crossbar answers each grant a fixed 3 cycles later, in grant order, so the earlier second line
+  arrives first and clears the slot's mark before the new hit's first line arrives, and the new hit is not
+  ready before its first line is there.
+* A new hit that needs a second line asks for it only once the slot's second-line tag is free, so also after
+  the earlier line.
+* A hit of zero bytes needs no line and can start at once, but such a start leaves the slot's mark and owner
+  as they are, so the earlier line still reaches its context.
+
 Testbench
 ---------
 
