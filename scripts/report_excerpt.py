@@ -13,7 +13,9 @@ LABELS = {
     "rsv_slice8_a1": ("metal stepping A1", "metal stepping A1"),
     "rsv_slice8_b0": ("full-layer stepping B0", "full-layer stepping B0"),
 }
-SIGNOFF_LINE = re.compile(r"^(PASS|FAIL|N/A|ERROR|SIGNOFF|figures:)\s")
+SIGNOFF_LINE = re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF|figures:)\s")
+# A group's verdict line: a word in capitals, then the group's name
+GROUP_LINE = re.compile(r"^[A-Z/]+\s{2,}[a-z_]+\s")
 OWN_LINE = re.compile(
     r"^(clock_check: (func|shift) (SS|TT|FF) clk_\w+:|clock_check: (PASS|FAIL|MISS)|vt_share: (PASS|FAIL)|"
     r"hold_buffers: (PASS|FAIL)|scan_shift: (PASS|FAIL)|capture: (PASS|FAIL)|xprop: (PASS|FAIL)|"
@@ -53,6 +55,8 @@ def main():
         if SIGNOFF_LINE.match(line) or line.startswith("        note:") or line.startswith("        fail"):
             lines.append(line)
             verdict = verdict or line.startswith("SIGNOFF ")
+        elif GROUP_LINE.match(line):
+            fail(f"{options.signoff_log} holds a group verdict that the excerpt does not know: {line}")
     if not verdict:
         fail(f"{options.signoff_log} holds no verdict")
 
