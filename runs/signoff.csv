@@ -50,19 +50,19 @@ rsv_slice8_a1,wire_length_um,1.27537e+06
 rsv_slice8_b0,bench_engines,8
 rsv_slice8_b0,bench_hits_per_kcycle,250
 rsv_slice8_b0,bench_random_hits_per_kcycle,159.58
-rsv_slice8_b0,cell_area_um2,17196.1
+rsv_slice8_b0,cell_area_um2,17518.6
 rsv_slice8_b0,core_area_um2,74077.9
 rsv_slice8_b0,die_area_um2,78953
 rsv_slice8_b0,excepted_endpoints,0
 rsv_slice8_b0,exceptions,2
 rsv_slice8_b0,hits_per_kcycle_per_engine,31.25
-rsv_slice8_b0,hold_slack_ns,0.005862
+rsv_slice8_b0,hold_slack_ns,0.00666
 rsv_slice8_b0,period_ns,1.06667
-rsv_slice8_b0,power_mw,138.925
-rsv_slice8_b0,setup_slack_ns,0.084065
-rsv_slice8_b0,synth_cells,74216
-rsv_slice8_b0,timed_endpoints,90532
-rsv_slice8_b0,wire_length_um,1.27042e+06
+rsv_slice8_b0,power_mw,138.334
+rsv_slice8_b0,setup_slack_ns,0.1048
+rsv_slice8_b0,synth_cells,76185
+rsv_slice8_b0,timed_endpoints,90388
+rsv_slice8_b0,wire_length_um,1.29526e+06
 rsv_slice8_g1094,bench_engines,8
 rsv_slice8_g1094,bench_hits_per_kcycle,250
 rsv_slice8_g1094,bench_random_hits_per_kcycle,159.58
