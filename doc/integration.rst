@@ -1177,17 +1177,20 @@ A1.
      - ``signoff/rsv_slice8.toml``
      - ``signoff/rsv_slice8_b0.toml``, with B0's locked limits
    * - ``clk_core`` mean insertion, SS, TT and FF
-     - 328.2, 245.4, 198.4 ps
-     - 314.7, 237.5, 194.0 ps
-   * - Latest ``clk_core`` register at SS
-     - 348.4 ps
-     - 328.9 ps
+     - 322.8, 239.4, 192.8 ps
+     - 326.6, 246.9, 202.1 ps
+   * - Latest ``clk_core`` clock pin at SS
+     - 347.8 ps
+     - 344.8 ps
    * - Spare clusters
-     - 70 (1,050 cells)
-     - 75 (1,125 cells)
+     - 74 (1,110 cells)
+     - 71 (1,065 cells)
 
-B0's clock insertion is 4 to 14 ps lower than A0's, so a top that balanced its
-tree to A0's views must take B0's views again before it signs off. The macros'
+The figures come from the project's clock check and spare check in the
+whole sign-offs of run records *Sign-off of the repaired databases* (A0) and
+*Stepping B0: the macro branch limit and the whole sign-off* (B0). B0's mean
+clock insertion is 4 to 9 ps above A0's, so a top that balanced its tree to
+A0's views must take B0's views again before it signs off. The macros'
 clocks stop in every cycle in which a macro is not enabled, in test modes as
 well, which nothing outside the block sees. The spare cells follow A0's rules
 and names, and a later metal fix of B0 follows the procedure under `A later
@@ -1284,11 +1287,11 @@ the drop-in rules above hold for them as they did for release 1.4. In a clean cl
 database, A0 and the speed grade ended in SIGNOFF PASS in their whole
 sign-off runs, with every project check passing (run record *Sign-off of the
 repaired databases*). A1 ended in SIGNOFF PASS as well, with every
-project check passing. B0 is not closed: its project clock check finds
-engine 2's transition bank at 349.5 ps at SS, over B0's own 345 ps bound, and
-its whole sign-off has not run, so take A0 or A1 until B0 is listed as
-signed off. None of them has had a run with the release bars, so release 1.4
-stays the last release.
+project check passing. B0's whole sign-off ended in SIGNOFF OPEN on its
+pending cell area alone (17,519 um2 against its goal of at most 15,600 um2),
+with every other group and every project check passing (run record
+*Stepping B0: the macro branch limit and the whole sign-off*). None of them
+has had a run with the release bars, so release 1.4 stays the last release.
 They keep release 1.4's ID values, so read the repair from your own records,
 not from the ID register.
 

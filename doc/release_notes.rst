@@ -22,7 +22,7 @@ Changes since 1.4
 * The testbench checks each rule in the ``pause``, ``latency``, ``lite_reset``, ``core_reset`` and
   ``reset_lengths`` runs, and the model clears PAUSE only when both reset pins are low together.
 * The flow sets back a cell that legalization moves out of a spare cluster's reach, keeps a macro's clock
-  branch within 140 um of its pin, and bounds A0's trunk padding by a 342 ps ceiling on its latest register.
+  branch within 140 um of its pin (150 um on B0), and bounds A0's trunk padding by a 342 ps ceiling on its latest register.
   A1's stage buffers a far NOR2's output and judges the change's slews on OpenROAD's extraction, against
   95 ps.
 * The interface and the specification state the reset edges, the SLVERR rule of a TABLE_CMD cut by a core
@@ -35,10 +35,8 @@ Changes since 1.4
 Open after the repair
 ~~~~~~~~~~~~~~~~~~~~~
 
-* B0's project clock check misses B0's own 345 ps bound on the latest ``clk_core`` pin at SS (349.5 ps, engine
-  2's transition bank), because the tree now keeps a macro branch within 140 um of its pin. B0's whole sign-off
-  has not run.
-* B0's cell area is 17,627 um2 against its goal of at most 15,600 um2, pending as in release 1.4.
+* B0's cell area is 17,519 um2 against its goal of at most 15,600 um2, pending as in release 1.4, so its whole
+  sign-off ends SIGNOFF OPEN on goals.
 * No run with the release bars has compared the repaired databases' figures with the record.
 
 Sign-off state
@@ -46,7 +44,9 @@ Sign-off state
 
 In a clean clone, the whole sign-offs of the base, the ECO database, A0 and the speed grade ended in SIGNOFF
 PASS with every project check passing (run record *Sign-off of the repaired databases*). A1 ended in SIGNOFF
-PASS as well, with every project check passing. B0's whole sign-off has not run.
+PASS as well, with every project check passing. B0's whole sign-off, on the layout with its 150 um branch
+limit, ended in SIGNOFF OPEN on the pending cell area alone, with every project check passing (run record
+*Stepping B0: the macro branch limit and the whole sign-off*).
 
 Release 1.4
 -----------

@@ -2162,8 +2162,13 @@ The tree builder hangs each macro on a branch of two buffers, as on A0 (see
 is moved to the macro's clock pin, the head buffer drives it from the
 grandparent net of the nearest leaf and the tail buffer drives the macro pin.
 The branch is fed from one level higher where the macro's clock comes more
-than 15 ps after the register mean, and every macro clock lies within
-15 ps of it.
+than 15 ps after the register mean, unless the driver of the net one level
+higher lies more than 150 um from the macro's pin, or the move brings the
+macro no nearer the mean. The other databases keep their branches within
+140 um, which holds the slew at a tail buffer under the ECO's 100 ps limit.
+In the tree stage's estimate B0's macro clocks lie between 9.8 ps before and
+16.8 ps after the register mean (run record *Stepping B0: the macro branch
+limit and the whole sign-off*).
 
 Trunk-pad ceiling
 ~~~~~~~~~~~~~~~~~

@@ -135,7 +135,8 @@ A1            +87.0 ps   +6.2 ps   pass, and its frozen check
 B0            +109.9 ps  +5.3 ps   pass
 ============  =========  ========  ============
 
-The whole sign-off of every database is in the record of release 1.5.
+The whole sign-offs are in run records *Sign-off of the repaired databases* and *Stepping B0: the macro branch
+limit and the whole sign-off*.
 
 Not run
 -------
