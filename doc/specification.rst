@@ -2227,7 +2227,9 @@ Results of B0
 B0 meets its power, setup and insertion goals and misses its cell-area goal
 (run records *Stepping B0, attempt 1: macro clock gates* to *Stepping B0,
 attempt 4: hold margins of the clock tree and route stages*). The miss is
-listed as pending.
+listed as pending. On the layouts of the repaired RTL the figures are those
+of the whole sign-offs in run records *Sign-off of the repaired databases*
+(A0) and *Stepping B0: the macro branch limit and the whole sign-off* (B0).
 
 .. list-table::
    :header-rows: 1
@@ -2238,20 +2240,20 @@ listed as pending.
      - B0
      - Goal
    * - Power on the workload, TT
-     - 163.5 mW
-     - 138.9 mW
+     - 163.4 mW
+     - 138.3 mW
      - 155.0 mW
    * - Cell area
-     - 17,047 um2
-     - 17,196 um2
+     - 17,463 um2
+     - 17,519 um2
      - 15,600 um2
    * - Setup slack at SS
-     - +103.0 ps
-     - +84.1 ps
+     - +97.1 ps
+     - +104.8 ps
      - +30 ps
-   * - Latest ``clk_core`` register at SS
-     - 348.4 ps
-     - 328.9 ps
+   * - Latest ``clk_core`` clock pin at SS
+     - 347.8 ps
+     - 344.8 ps
      - 345 ps
 
 Most of the area that the flow adds serves limits, not slack. On A0 the
