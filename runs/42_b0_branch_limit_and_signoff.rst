@@ -95,7 +95,10 @@ class-map enable, so the class map is enabled in every cycle. It cannot show at 
 start or a table read, and in the cycle of each of these the enable was already set without the mutant (a walk
 step's context was busy a cycle before, a starting slot held its hit for at least the three cycles of its
 first line, and a table read sets the enable itself), with the same address. The extra reads change only the
-macro's power. No test was added for it, and no proof ran.
+macro's power. No test was added for it, and no proof ran. On A0, whose class map takes the enable at its
+own pin, the sign-off's mutant check sets the same mutant 104 aside by rule, as one that changes only a RAM's
+idle pins or unused reads, and draws another (run record *Release bars on the repaired databases*); on B0 the
+enable drives the macro's clock gate, and the rule does not take it.
 
 Not run
 -------
