@@ -1290,8 +1290,10 @@ repaired databases*). A1 ended in SIGNOFF PASS as well, with every
 project check passing. B0's whole sign-off ended in SIGNOFF OPEN on its
 pending cell area alone (17,519 um2 against its goal of at most 15,600 um2),
 with every other group and every project check passing (run record
-*Stepping B0: the macro branch limit and the whole sign-off*). None of them
-has had a run with the release bars, so release 1.4 stays the last release.
+*Stepping B0: the macro branch limit and the whole sign-off*). The release
+bars passed the base, the ECO database, A0 and the grade, and A1 and B0 have
+not run with them (run record *Release bars on the repaired databases*), so
+release 1.4 stays the last release.
 They keep release 1.4's ID values, so read the repair from your own records,
 not from the ID register.
 

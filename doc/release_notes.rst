@@ -6,8 +6,9 @@ After release 1.4: the RTL repair
 
 The RTL that every level shares was repaired, and the six databases were laid out anew from synthesis at
 their outlines, pins and pin orders. They are not yet a release: their whole sign-offs ran with ``--record``,
-which the sign-off command refuses together with the release bars, and a run with the release bars against
-that record has not run.
+which the sign-off command refuses together with the release bars, and the run with the release bars against
+that record passed the base, the ECO database, A0 and the speed grade and was stopped before A1 and B0 (run
+record *Release bars on the repaired databases*).
 
 Changes since 1.4
 ~~~~~~~~~~~~~~~~~
@@ -37,7 +38,7 @@ Open after the repair
 
 * B0's cell area is 17,519 um2 against its goal of at most 15,600 um2, pending as in release 1.4, so its whole
   sign-off ends SIGNOFF OPEN on goals.
-* No run with the release bars has compared the repaired databases' figures with the record.
+* A1 and B0 have not run with the release bars against the record.
 
 Sign-off state
 ~~~~~~~~~~~~~~
