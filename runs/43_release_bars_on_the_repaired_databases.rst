@@ -4,7 +4,7 @@ Release bars on the repaired databases
 This run put the repaired databases through the release bars, which compare every figure with the record
 (``runs/signoff.csv``) that the whole sign-offs of run records *Sign-off of the repaired databases* and
 *Stepping B0: the macro branch limit and the whole sign-off* wrote. It ran at commit ``333e254`` and was
-stopped after four of the six databases, to end the working session between runs, so it gives no release.
+stopped after four of the six databases for lack of time, so it gives no release.
 
 Procedure
 ---------

@@ -41,4 +41,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 40_rtl_repair_and_relayout,2026-12-27,1d06980,sign-off groups,87.0,0.0,6.2,,,,76275,"repair of ACTIVE, the waiting hit's context and PAUSE: pause, latency, lite_reset and reset_lengths fail before it on both tops and all 12 runs pass after; A0 synthesis 74214 to 76275 cells; spare reach set back after legalization, A1 bit 0 buffered and judged on sign-off extraction, macro clock branches kept within 140 um; slack and electrical pass on all six (A0 figures)"
 41_signoff_of_the_repaired_databases,2026-12-27,e8123b9,sign-off,97.1,0.0,4.8,0,0,17463,114581,"whole sign-offs with --record in a clean clone (the command refuses --record with --release): base, ECO, A0, grade and A1 SIGNOFF PASS with every own check passing; B0 whole sign-off not run, its own clock check misses its 345 ps latest-pin bound (349.5 ps); A0 figures; no release-bar run"
 42_b0_branch_limit_and_signoff,2026-12-27,1295f00,sign-off,104.8,0.0,6.7,0,0,17519,116459,"B0 macro branch limit 150 um (140 elsewhere): engine 1 and 2 transition banks one level nearer the root, latest clk_core pin 344.8 ps at SS against B0's 345; other five DEFs unchanged; whole sign-off with --record in a clean clone: SIGNOFF OPEN on the pending cell area alone (17519 um2), 28 groups pass incl. drc, lvs, routing; own checks pass; mutant 104 survives, argued to show only in power"
-43_release_bars_on_the_repaired_databases,2026-12-27,333e254,sign-off,97.1,0.0,4.8,0,0,17463,114581,"make signoff --release -j 8 from a clean clone: all six DEFs and netlists equal to development; base, ECO, A0 and grade SIGNOFF PASS with record checks and own checks passing; mutants 29/30 19/20 (base, ECO) and 30/30 20/20 (A0, grade); stopped at 21:50 before A1 and B0 to end the session between runs; no release number; A0 figures"
+43_release_bars_on_the_repaired_databases,2026-12-27,333e254,sign-off,97.1,0.0,4.8,0,0,17463,114581,"make signoff --release -j 8 from a clean clone: all six DEFs and netlists equal to development; base, ECO, A0 and grade SIGNOFF PASS with record checks and own checks passing; mutants 29/30 19/20 (base, ECO) and 30/30 20/20 (A0, grade); stopped at 21:50 before A1 and B0 for lack of time; no release number; A0 figures"
