@@ -223,14 +223,15 @@ module rsv_walk_engine #(
     logic [1:0] slot_ready;
     logic       start_slot;
 
-    // A next walk is ready when its first line is there and its second line has been asked for. The oldest ready
-    // one goes to whichever context frees first, so a hit never waits for one context while the other is free.
+    // A next walk is ready when its first line is there and its second line has been asked for. A free context
+    // starts only the oldest waiting walk of the engine, once it is ready, whichever slot's lines came back first,
+    // so a hit never waits for one context while the other is free and never behind a younger hit.
     for (genvar slot = 0; slot < 2; slot++) begin : g_ready
       assign slot_ready[slot] = next_valid[slot] && (next_zero[slot] || next_first_valid[slot])
                                 && !second_request_pending[slot];
     end
 
-    assign start_slot = slot_ready[!newest_slot] ? !newest_slot : newest_slot;
+    assign start_slot = next_valid[!newest_slot] ? !newest_slot : newest_slot;
 
     assign walk_continues = transition_valid ? !walk_end : advance_pending[phase];
     assign walk_finishes = transition_valid && walk_end;
