@@ -590,10 +590,11 @@ and ERROR_COUNT counts the same transfer one edge later. A verdict with
 another end reason leaves the field as it was, and ``s_axil_aresetn`` does not
 clear it. At eight engines code 2 cannot occur.
 STAGE belongs to the register interface and is cleared by
-``s_axil_aresetn``. PAUSE is cleared only when both resets are asserted
-together for at least 8 ``clk_lite`` cycles, as at power-up. A reset of either
-domain alone leaves it as it was, so a group paused for a table rewrite stays
-paused, and its hits keep getting error 4.
+``s_axil_aresetn``. PAUSE is cleared when both resets are asserted together
+for at least 8 ``clk_lite`` cycles, as at power-up, and may be cleared when
+they overlap for less. A reset of either domain alone leaves it as it was, so
+a group paused for a table rewrite stays paused, and its hits keep getting
+error 4.
 
 Responses
 ~~~~~~~~~
@@ -766,8 +767,8 @@ Resets
        ``rvalid`` are low
      - STAGE, a pending response
 
-PAUSE is lost only when both pins are low together for at least 8
-``clk_lite`` cycles, as at power-up.
+PAUSE is lost when both pins are low together for at least 8 ``clk_lite``
+cycles, as at power-up, and may be lost when they are low together for less.
 
 Each reset is registered at its pin, so the ready and valid outputs of its
 domain fall on the second edge of its clock at which the pin is low. A beat
