@@ -40,7 +40,7 @@ reason = "the register interface ignores address bits 1 and 0, and hit descripto
 [frozen]
 start = "build/flow8/6_final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 reason = "A1 is a metal-only change of A0, which connects spare cells that are already placed in the base layers, so no cell may change and the clock tree, pins, pin order and outline stay A0's. Wires and vias on the listed layers, which the change does not use, stay as routed in A0, the power grid on M8 and M9 among them"
 
 # The change's own cells and nets

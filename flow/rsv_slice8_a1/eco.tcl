@@ -52,9 +52,13 @@ set decode_at [centre_of [concat $word_flops [list [net_driver $upper]]]]
 proc bit_flop {bit} {
   [ord::get_db_block] findInst [dict get $::read_data $bit]
 }
+
+# Take each bit's gates beside its read data flop
+# The x1 gates drive a short wire within the slew limit, while the data net's own driver already drives its
+# wire to the flop in A0. Bit 1's data comes down from the engines through a BUFx16f about 63 um from its flop,
+# and an inverter halfway between them reached its D at 110 ps.
 proc bit_at {bit} {
-  set flop [bit_flop $bit]
-  centre_of [list $flop [net_driver [[$flop findITerm D] getNet]]]
+  centre_of [list [bit_flop $bit]]
 }
 puts [format "eco: word decode at (%.1f, %.1f) um, upper word bits by %s" {*}$decode_at [$upper getName]]
 puts [format "eco: read data bit 0 at (%.1f, %.1f) um, bit 1 at (%.1f, %.1f) um" {*}[bit_at 0] {*}[bit_at 1]]
