@@ -303,9 +303,13 @@ line registers, for the line being walked and the line before it. The engine
 holds the hits that wait for a context in two next-walk slots, which either
 context can start, and each slot holds its hit's first two lines. A hit goes to
 a free slot, and its first two lines are requested at once. A context that is
-free in its slot starts the oldest slot whose first line is there and whose
-second line has been requested, so a waiting hit starts in whichever context
-frees first, before any younger hit of its engine. A second line that arrives
+free in its slot starts only the older of the two waiting hits, once its first
+line is there and its second line has been requested, so a waiting hit starts
+in whichever context frees first, before any younger hit of its engine. The
+line requests do not leave in age order (a new hit's first line is requested
+ahead of a waiting slot's, and slot 0's requests rank above slot 1's), so a
+younger hit's lines can return first, and that hit then waits for the older
+one to start. A second line that arrives
 after its walk has started goes to the line-before register of the context
 that started it. The line before is requested when the walk enters a
 line, 32 cycles before it can be needed. A line response arrives exactly three

@@ -2351,6 +2351,167 @@ module rsv_slice_tb;
       table_write(engine, TABLE_START_STATE, 8'(column), 128'(saved_start[column]));
   endtask
 
+  // Two hits that wait in an engine walking in one context
+  // Column 0 of every engine walks every byte to the packet start, so a walk reads as many bytes as its anchor. A
+  // long walk takes one context of each engine, and an older short hit and a younger longer hit follow it one cycle
+  // apart. Each engine takes its older hit at another offset after its long walk, and over the trials the offsets
+  // run through 64 consecutive cycles, two periods of the long walk's line requests. The older hit must start in
+  // the free context, so its verdict keeps the bound of a hit for an engine that walks in one context and comes
+  // before the younger hit's. The younger hit must then start in the first context that frees.
+  task automatic check_oldest_waiting_hit();
+    rsv_packet packet;
+    rsv_hit hits[$];
+    rsv_hit hit;
+    bit [127:0] row;
+    bit [6:0] saved_start[8];
+    int planned[24];
+    longint accepted[24];
+    longint verdicts[24];
+    int offsets[8];
+    int trials;
+    int long_byte;
+    int anchor;
+    int older;
+    int younger;
+    int older_bytes;
+    int younger_bytes;
+    int older_latency;
+    int younger_latency;
+    int limit;
+    int worst_over_idle;
+    int best_over_idle;
+    int failed;
+    int missing;
+    longint start;
+    longint freed;
+
+    // start column 0 in state 8, which loops on every byte
+    for (int column = 0; column < 8; column++)
+      row[16 * column +: 16] = entry(7'd8, 0, 0, 0);
+    for (int engine = 0; engine < engines; engine++) begin
+      table_write(engine, TABLE_TRANSITION, 8'd16, row);
+      table_write(engine, TABLE_TRANSITION, 8'd17, row);
+      saved_start[engine] = model.start_state[engine][0];
+      table_write(engine, TABLE_START_STATE, 8'd0, 128'd8);
+    end
+
+    packet = make_packet(2048);
+    packet_queue.push_back(packet);
+    while (!packet.tlast_accepted)
+      @(sampled);
+    wait_cycles(8);
+
+    // Every long walk enters its lines at the same byte, so that an offset gives the same phase on every engine
+    // and trial.
+    trials = (64 + engines - 1) / engines;
+    long_byte = random_range(1, 16);
+    serialize_hits = 0;
+    worst_over_idle = -(1 << 30);
+    best_over_idle = 1 << 30;
+    failed = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+
+      // plan the long walks two cycles apart, then each engine's older and younger hit
+      hits.delete();
+      for (int engine = 0; engine < engines; engine++) begin
+        hits.push_back(held_hit(packet, 8 * engine, 16 * (9 + engine) + long_byte));
+        planned[engine] = 2 * engine;
+      end
+      for (int engine = 0; engine < engines; engine++) begin
+        offsets[engine] = 20 + trial + trials * engine;
+        anchor = 16 * random_range(1, 2);
+        anchor += random_range(1, 16);
+        hits.push_back(held_hit(packet, 8 * engine, anchor));
+        planned[hits.size() - 1] = 2 * engine + offsets[engine];
+        anchor = 16 * random_range(3, 5);
+        anchor += random_range(1, 16);
+        hits.push_back(held_hit(packet, 8 * engine, anchor));
+        planned[hits.size() - 1] = 2 * engine + offsets[engine] + 1;
+      end
+
+      // accept each hit in its planned cycle
+      compared_index.delete();
+      compared_cycles.delete();
+      compared_count = 0;
+      compared_start = 0;
+      compared_packet = packet;
+      start = cycle + 2;
+      foreach (hits[i]) begin
+        while (cycle < start + planned[i] - 1)
+          @(sampled);
+        hit_queue.push_back(hits[i]);
+        wait_accepted(hits[i], accepted[i]);
+        if (accepted[i] != start + planned[i])
+          fail($sformatf("oldest-hit trial %0d: hit %0d accepted %0d cycles after the trial start, planned %0d",
+                         trial, i, accepted[i] - start, planned[i]));
+      end
+      while (compared_cycles.size() < hits.size() && cycle < start + 3000)
+        @(sampled);
+      compared_packet = null;
+
+      missing = 0;
+      foreach (hits[i])
+        if (compared_cycles.exists(i))
+          verdicts[i] = compared_cycles[i];
+        else
+          missing++;
+      if (missing > 0) begin
+        fail($sformatf("oldest-hit trial %0d: %0d of %0d hits without a verdict", trial, missing, hits.size()));
+        drain(4000);
+        continue;
+      end
+
+      // check each engine's older and younger hit
+      for (int engine = 0; engine < engines; engine++) begin
+        older = engines + 2 * engine;
+        younger = older + 1;
+        older_bytes = hits[older].fields.anchor;
+        younger_bytes = hits[younger].fields.anchor;
+        older_latency = int'(verdicts[older] - 1 - accepted[older]);
+        younger_latency = int'(verdicts[younger] - 1 - accepted[younger]);
+        // Allow 4 cycles over 2N + 12, as for any hit on an engine that walks in one context, because its line
+        // requests can meet the other context's inside the engine and at the crossbar.
+        limit = 2 * older_bytes + LATENCY_BASE + 4;
+        if (older_latency - 2 * older_bytes > worst_over_idle)
+          worst_over_idle = older_latency - 2 * older_bytes;
+        if (older_latency - 2 * older_bytes < best_over_idle)
+          best_over_idle = older_latency - 2 * older_bytes;
+        if (older_latency > limit || verdicts[older] > verdicts[younger]) begin
+          failed++;
+          fail($sformatf("oldest-hit trial %0d, engine %0d, older hit %0d cycles after the long walk: %s %s", trial,
+                         engine, accepted[older] - accepted[engine],
+                         $sformatf("verdict after %0d cycles, limit %0d for %0d bytes,", older_latency, limit,
+                                   older_bytes),
+                         $sformatf("younger hit's after %0d cycles for %0d bytes", younger_latency, younger_bytes)));
+        end
+
+        // The younger hit's lines are there when the first context frees, so it starts in that context's next
+        // slot, and its verdict follows the earlier of the other two by less than 2N + 12.
+        freed = (verdicts[engine] < verdicts[older]) ? verdicts[engine] : verdicts[older];
+        if (verdicts[younger] > freed + 2 * younger_bytes + LATENCY_BASE)
+          fail($sformatf("oldest-hit trial %0d, engine %0d: the younger hit's verdict came %0d cycles after %s", trial,
+                         engine, verdicts[younger] - freed,
+                         $sformatf("the first context freed, more than 2N + 12 = %0d for %0d bytes",
+                                   2 * younger_bytes + LATENCY_BASE, younger_bytes)));
+      end
+      $display("[%0t] oldest-hit trial %0d: older hits %0d to %0d cycles after the long walks", $time, trial,
+               offsets[0], offsets[engines - 1]);
+      drain(4000);
+    end
+    serialize_hits = 1;
+    $display("[%0t] oldest waiting hit: %0d trials on %0d engines, offsets 20 to %0d, %s, %0d late or overtaken",
+             $time, trials, engines, 20 + trials * engines - 1,
+             $sformatf("older hits' verdicts after 2N + %0d to 2N + %0d", best_over_idle, worst_over_idle), failed);
+
+    // restore the start states and release the packet
+    for (int engine = 0; engine < engines; engine++)
+      table_write(engine, TABLE_START_STATE, 8'd0, 128'(saved_start[engine]));
+    hit = held_hit(packet, 0, 0);
+    hit.fields.last = 1;
+    hit_queue.push_back(hit);
+    drain(4000);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -2540,6 +2701,10 @@ module rsv_slice_tb;
     // A hit waiting for a context starts in the first one that frees
     $display("[%0t] hits waiting for a context of an engine whose two contexts walk", $time);
     check_first_free_context();
+
+    // An older waiting hit starts before a younger one whose lines came first
+    $display("[%0t] older and younger hits waiting in an engine that walks in one context", $time);
+    check_oldest_waiting_hit();
 
     // a paused group answers at once
     set_pause(64'h1 << (8 * engines - 4));
