@@ -91,6 +91,10 @@ puts "cts: hold repair added [llength $hold_cells] cells"
 
 # Legalize
 detailed_placement
+if {[info exists ::spare_pull_back_after_tree]} {
+    source flow/common/spares.tcl
+    spare_pull_back $::spare_cover $::spare_reach
+}
 check_placement -verbose
 
 # Report the stage

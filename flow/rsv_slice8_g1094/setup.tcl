@@ -14,6 +14,11 @@ set shift_sdc constraints/rsv_slice8_g1094.shift.sdc
 # taken off again.
 set insertion_ceiling 344
 
+# Spare reach after the tree
+# The tree stage's repair resized a buffer at the top edge and legalization moved it to 26.6 um from its
+# nearest cluster, so that stage sets such cells back as placement does.
+set spare_pull_back_after_tree 1
+
 # Routing
 # The port budgets now take the slow corner's reference register for setup and the fast corner's for hold, as
 # sign-off does, so the scan inputs start without a delay cell.
