@@ -124,6 +124,39 @@ foreach pin $macro_clock_pins {
 }
 estimate_parasitics -placement
 
+# Count the buffers between a clock net and the root
+proc clock_net_depth {net} {
+  set depth 0
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr depth
+  }
+  return $depth
+}
+
+# Find the tree net at a net's depth whose driver lies nearest a pin, within a limit
+proc level_feed {upper pin_x pin_y limit} {
+  set depth [clock_net_depth $upper]
+  set best ""
+  set best_length $limit
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet_* [$net getName]] || $net eq $upper} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set length [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {$length <= $best_length && [clock_net_depth $net] == $depth} {
+      set best $net
+      set best_length $length
+    }
+  }
+  return $best
+}
+
 # Feed a late macro branch from one level nearer the root
 # A branch is kept under 140 um from its head to the macro's pin, unless the design's settings give
 # macro_branch_limit. Its wire sets the slew at the tail buffer, which read 89 ps at SS on a 137 um branch and
@@ -145,6 +178,16 @@ foreach branch $branch_heads {
     set upper [[[$driver getInst] findITerm A] getNet]
     lassign [[[$upper getFirstOutput] getInst] getLocation] x y
     set length [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {$length > $branch_limit && [info exists ::macro_branch_level_feed]} {
+      set level_net [level_feed $upper $pin_x $pin_y $branch_limit]
+      if {$level_net ne ""} {
+        puts [format "clock: %s takes %s at the depth of %s, which lies %.1f um from the pin" $macro_name \
+          [$level_net getName] [$upper getName] $length]
+        set upper $level_net
+        lassign [[[$upper getFirstOutput] getInst] getLocation] x y
+        set length [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      }
+    }
     if {$length > $branch_limit} {
       puts [format "clock: %s kept on its feed, since %s lies %.1f um from the pin" $macro_name [$upper getName] $length]
       break

@@ -20,6 +20,10 @@ set insertion_latest_limit 345
 # later one reached 349.5 ps at sign-off, over the 345 ps bound. Their branches end at the macro's clock gate,
 # and the slice's two readings (89 ps at 137 um, 102.3 ps at 179 um) put a 150 um branch near 93 ps.
 set macro_branch_limit 150.0
+# Engine 1's transition bank lies 171.3 um from the net one level nearer the root, and kept on its feed it
+# reached 364.7 ps at sign-off. Such a branch is fed from the nearest tree net at that net's depth instead,
+# where one lies within the limit.
+set macro_branch_level_feed 1
 
 # Spare cells
 # The cluster count follows the die, not the cell count, so the spares are bounded by their share of the cell
