@@ -50,11 +50,18 @@ set pin_file flow/rsv_slice/pin_order.txt
 set pin_table doc/pin_order.rst
 
 # Clock tree
-# Each pad on the trunk adds about 24 ps at the slow corner.
-set trunk_pad_cell BUFx4_ASAP7_75t_L
+# A BUFx4 pad on the trunk adds about 24 ps at the slow corner and took the latest register of the slice
+# to 350.5 ps and of the eight-engine tree past 350 ps, so the trunk takes a faster pad.
+set trunk_pad_cell BUFx12f_ASAP7_75t_L
 
-# Latest register arrival at the slow corner that a trunk pad may reach, in ps, none where unbounded
-set insertion_ceiling ""
+# Latest register arrival at the slow corner that a trunk pad may reach, in ps
+# A second pad took the slice's mean from 318.3 to 334.3 ps in the estimate, so a pad that takes the latest
+# register past 342 ps is taken off again, as in the eight-engine databases.
+set insertion_ceiling 342
+
+# Feed a macro branch whose parent net lies beyond the branch limit from the nearest tree net at that net's depth
+# Engine 3's transition bank lay 141.3 um from its parent net, and kept on its feed it reached 362.1 ps at SS.
+set macro_branch_level_feed 1
 
 # Pick the port reference registers again once the wires are estimated, where the constraints ask for them
 set port_references_with_wires 0
@@ -62,8 +69,11 @@ set port_references_with_wires 0
 # Hold margin of the repair on the global routes, in ps
 set route_hold_margin 2
 
-# Delay cell on each scan input, none where the repair suffices
-set scan_in_pad_cell ""
+# Buffer on each scan input
+# With the trunk's mean at about 314 ps, four scan input paths missed hold at FF by up to 2.5 ps at sign-off,
+# also with an 8 ps margin, because the flow's port budgets count from a register that it reads late. A delay
+# cell there drove its net at 169 ps at SS, so each scan input gets a BUFx2.
+set scan_in_pad_cell BUFx2_ASAP7_75t_L
 
 # Layers
 set signal_layers M2-M7

@@ -19,9 +19,8 @@ set pin_file flow/rsv_slice8/pin_order.txt
 set pin_table doc/pin_order_rsv_slice8.rst
 
 # Clock tree
-# The eight-engine tree reaches its registers at about 318 ps at SS, and a BUFx4 pad would take its late sinks
-# past 350 ps, so the trunk takes a faster pad.
-set trunk_pad_cell BUFx12f_ASAP7_75t_L
+# A0 and the grade keep a far macro branch on its feed, since their kept branches meet the clock bounds
+unset macro_branch_level_feed
 
 # Laid out from the repaired RTL without a ceiling, A0's latest register reached 359.0 ps at SS with a mean of
 # 338.0 ps, so a pad that takes the latest register past 342 ps in the estimate is taken off again, as in B0.
