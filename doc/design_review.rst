@@ -395,11 +395,11 @@ record.
      - Serious
      - The changed nets are routed in a session of their own, in which every
        other net, clock nets included, is held as special wiring, and their
-       wiring is spliced into the patched DEF. The layers (M2 to M5, which
-       the removed wires change anyway) are chosen before routing, and the
-       splice stops on a held layer. A1's goals allow no cell added, removed,
-       resized or moved, and no more rerouted nets than the change's own 30.
-       The insertion and hold checks run on A1.
+       wiring is spliced into the patched DEF. The layers of the new wiring
+       (M2 to M5) are chosen before routing, and the splice stops on a held
+       layer (M8, M9, V7 and V8). A1's goals allow no cell added, removed,
+       resized or moved, and at most 30 rerouted nets, where the change
+       reroutes its own 24. The insertion and hold checks run on A1.
      - Sign-off's frozen check and goals of A1, and ``scripts/clock_check.tcl``
        on A1. Met in A1's development sign-off (run record *Metal stepping A1
        of the eight-engine slice*): frozen 13 of 13 items, no cell changed,

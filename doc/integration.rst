@@ -908,9 +908,10 @@ Drop-in for A0
 ~~~~~~~~~~~~~~
 
 A1 has A0's cell name (``rsv_slice8``), ports, pins, pin order, outline,
-macros, placement and clock tree. Only the connections of 16 spare cells and of
-the two read data flops' D inputs differ, with the wiring of 30 nets on M1 to
-M5 and V1 to V4. M6 to M9 and V5 to V8 are as in A0. Everything under
+macros, placement and clock tree. Only the connections of 13 spare cells and of
+the two read data flops' D inputs differ, with the wiring of 24 nets, whose
+old wires ran on M1 to M7 and whose new wires run on M2 to M5. M8, M9, V7 and
+V8 are as in A0. Everything under
 `Eight-engine derivative`_ applies to A1 except the ID value and the measured
 figures. ``make stepping`` builds A1 and its views and compares A1's LEF with
 the 937.5 MHz one (``scripts/compare_lef.tcl``), and stops if a pin or the
@@ -941,22 +942,21 @@ a library of their own, as for the grade.
      - ``signoff/rsv_slice8_a1.toml``, with A0's locked limits
    * - Masks that differ from A0
      -
-     - M1 to M5, V1 to V4
+     - M1 to M7, V1 to V6
 
 The speed grade stays at A0.
 
 Spare capacity after A1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A1 uses 16 spares of 6 clusters along the west side of the register
-interface, from the word register at the south edge up to the bit 0 read data
-flop: the decode in cluster 64, a buffer each in clusters 02, 14 and 66, and
-an inverter, a NOR2 and a buffer each in clusters 08 and 20. The other 68
-clusters and all 148 spare flops are untouched. The table gives, for each
-unit, the clusters that lie within 25 um of at least 5% of its registers and
-clock gates and still have a free cell of every kind, as
-``scripts/spare_check.py`` reports them on A1's final DEF of release 1.5, and
-those that A1 took out of that count.
+A1 uses 13 spares of 3 clusters beside the register interface: the decode in
+cluster 65 by the word register at the south edge, bit 1's NOR2, inverter and
+a buffer in cluster 02 beside its flop, and bit 0's inverter, NOR2 and buffer
+in cluster 64, about 30 um north of its flop. The other 67 clusters and all
+140 spare flops are untouched. The table gives, for each unit, the clusters
+that lie within 25 um of at least 5% of its registers and clock gates and
+still have a free cell of every kind, as ``scripts/spare_check.py`` reports
+them on A1's final DEF, and those that A1 took out of that count.
 
 .. list-table::
    :header-rows: 1
@@ -968,82 +968,83 @@ those that A1 took out of that count.
      - Lost to A1
    * - ``u_axil_regs``
      - 593
-     - 19, 26, 61
-     - 02, 08, 20, 64
+     - 12, 13, 14, 20
+     - 02, 65
    * - ``u_clock_divider``
      - 2
-     - 61
-     - 02, 08, 14, 64, 66
+     - none
+     - 02, 64, 65
    * - ``u_collector``
-     - 1,617
-     - 12, 13, 19
-     - 20
+     - 1,618
+     - 39, 40, 44, 45, 51, 62, 63
+     -
    * - ``u_crossbar``
      - 328
-     - 40, 41, 46, 71
-     - 
+     - 34, 41, 46
+     -
    * - ``u_dispatch``
      - 1,665
-     - 25, 26, 31, 37, 38, 63, 69
-     - 
+     - 12, 19, 25, 26, 31
+     -
    * - ``u_engine_0``
      - 1,655
-     - 19, 21, 28, 33, 39, 40, 44, 45, 67
-     - 
+     - 08, 14, 21, 38, 39, 40, 43, 44, 67, 68
+     - 64
    * - ``u_engine_1``
      - 1,655
-     - 18, 19, 23, 24, 30, 41, 44, 45, 47, 65
-     - 
+     - 17, 18, 23, 24, 39, 41, 44, 45, 47, 51, 63
+     -
    * - ``u_engine_2``
      - 1,655
-     - 12, 15, 16, 19, 21, 40, 46, 68
-     - 66
+     - 20, 21, 28, 33, 40, 45, 46, 52
+     -
    * - ``u_engine_3``
      - 1,655
-     - 19, 34, 35, 36, 41, 42, 46, 47, 71
-     - 
+     - 23, 24, 30, 35, 36, 40, 41, 42, 44, 47
+     -
    * - ``u_engine_4``
      - 1,655
-     - 07, 12, 13, 17, 18, 19, 23, 24, 41
-     - 
+     - 07, 13, 14, 15, 16, 21, 40, 45, 46, 60, 67
+     -
    * - ``u_engine_5``
      - 1,655
-     - 12, 13, 15, 21, 45, 61
-     - 08, 14, 66
+     - 08, 09, 14, 16, 41, 45, 46, 60, 61
+     - 64
    * - ``u_engine_6``
      - 1,655
-     - 03, 09, 13, 15, 40, 46, 62, 68
-     - 66
+     - 08, 10, 15, 16, 17, 18, 23, 41, 45, 47, 60, 62, 67
+     -
    * - ``u_engine_7``
      - 1,655
-     - 09, 10, 13, 16, 17, 18, 41, 62, 68
-     - 66
+     - 09, 14, 16, 17, 29, 34, 41, 45, 46, 47, 60, 61, 62, 63
+     -
    * - ``u_intake``
-     - 2,165
-     - 31, 37, 38, 39, 43, 44, 63, 67, 69
-     - 
+     - 2,164
+     - 25, 31, 37, 38, 43, 44, 68
+     -
    * - ``u_replay``
      - 1,648
-     - 21, 27, 28, 29, 30, 32, 39
-     - 20
+     - 20, 21, 26, 27, 28, 29, 30, 31, 38, 39
+     -
    * - ``u_reset_tree``
      - 17
-     - 26, 27, 38, 39, 40, 41
-     - 14, 20
+     - 08, 20, 34, 38, 39, 40, 41, 44, 67
+     - 64
    * - ``u_table_access``
      - 158
-     - 21, 27
-     - 14, 20
+     - 13, 14, 20
+     -
 
 A cluster that lacks a single kind no longer counts as complete, though it
-keeps its other cells. Clusters 02, 14 and 66 lack only their buffer, 08 and
-20 their NOR2, general inverter and buffer (their two mux inverters stay free),
-and 64 keeps only its XOR2, OAI21, two mux inverters and its flops. On A1's
-DEF the spare check finds 7,067 logic cells beyond 25 um of a complete
-cluster, the farthest 45.4 um away at (92.2, 4.7) um beside the word register.
-For that reason the project checks of A1 leave the spare check out. A later
-fix in the register interface's read path takes its gates from clusters 19,
-26 and 61 and its buffers from farther away.
+keeps its other cells. Clusters 02 and 64 lack their NOR2, general inverter
+and buffer (their two mux inverters stay free), and 65 keeps only its OAI21,
+XOR2, two mux inverters, tie cells and flops. On A1's DEF the spare check
+finds 1,014 logic cells beyond 25 um of a complete cluster, the farthest
+46.0 um away at (91.7, 4.5) um beside the word register, and no complete
+cluster serves the clock divider. For that reason the project checks of A1
+leave the spare check out. A later fix in the register interface's read path
+takes its gates from clusters 12, 13, 14 and 20 and its buffers from farther
+away.
 
 A later metal fix
 ~~~~~~~~~~~~~~~~~
@@ -1113,8 +1114,8 @@ What the checks hold
      - Holds
    * - Sign-off's frozen check
      - Every cell's master and place (the base layers), the clock tree, the
-       pins, the pin order, the outline, and every wire and via on M6 to M9
-       and V5 to V8, as in A0's routed DEF
+       pins, the pin order, the outline, and every wire and via on M8, M9,
+       V7 and V8, as in A0's routed DEF
    * - Sign-off's goals
      - No cell added, removed, resized or moved, and at most 30 rerouted nets
    * - Sign-off's equivalence checks
@@ -1206,7 +1207,7 @@ drop it in for B0, and software that reads the field on B0 reads 0 there. B1
 is in development and not released. Its change was made on release 1.4's B0
 at commit ``5dcb2db``, where it misses the slew limit at 12 pins and uses M1
 to M5 and V1 to V4 (run record *Stepping B1: the error code field on B0's
-spares*), and it has not been made on release 1.5's B0.
+spares*), and it has not been made on the B0 of the repaired RTL.
 
 The development database on release 1.4's B0 used 48 spares of 23 clusters: 23 buffers, 8
 inverters, 6 flops, 4 NOR2, 3 AO22, 2 OAI21, an AOI21 and a NAND2. The spare

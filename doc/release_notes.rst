@@ -15,13 +15,18 @@ Changes since 1.4
 
 * ACTIVE is set only by hits that wait to be walked or are walked. A hit answered with an error at
   acceptance no longer sets its group's bit for two cycles.
-* Each engine holds its waiting hits in two next-walk slots that either context starts, oldest ready first,
-  so a waiting hit starts in whichever context frees first. Before, it was tied to one context and could wait
-  for that context's whole walk while the other served younger hits. The idle latency stays 2N + 9.
+* Each engine holds its waiting hits in two next-walk slots that either context starts, so a waiting hit
+  starts in whichever context frees first. Before, it was tied to one context and could wait for that
+  context's whole walk while the other served younger hits. A free context starts only the older of the two
+  slots, once its lines are there, so a younger hit whose lines return first no longer takes the context
+  ahead of an older one for its whole walk. The idle latency stays 2N + 9.
 * PAUSE is cleared only when both resets are asserted together, as at power-up, so a group paused for a table
   rewrite stays paused through a reset of either domain alone.
 * The testbench checks each rule in the ``pause``, ``latency``, ``lite_reset``, ``core_reset`` and
-  ``reset_lengths`` runs, and the model clears PAUSE only when both reset pins are low together.
+  ``reset_lengths`` runs, and the model clears PAUSE only when both reset pins are low together. The latency
+  run sends an older and a younger hit one cycle apart to every engine while one context walks.
+* A1's change now removes the old wiring of a read data net that runs on M6 and M7 in A0, so it changes
+  thirteen masks (M1 to M7, V1 to V6) where it changed nine. Its gates are taken beside the read data flops.
 * The flow sets back a cell that legalization moves out of a spare cluster's reach, keeps a macro's clock
   branch within 140 um of its pin (150 um on B0), and bounds A0's trunk padding by a 342 ps ceiling on its latest register.
   A1's stage buffers a far NOR2's output and judges the change's slews on OpenROAD's extraction, against

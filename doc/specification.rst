@@ -1988,10 +1988,13 @@ one more load). A spare gate is free while its output is open.
 The spares are x1 cells and x2 buffers, which cannot drive a long wire within
 the slew limit, so the gates of each part of the change come from one cluster,
 the one nearest the logic that it serves that holds them all, and only
-buffers carry a signal between clusters. The decode sits by the word register
-at the south edge, the bit 1 flop 44 um north of it and the bit 0 flop 60 um
-further north. An AO22 whose second pair stays tied low is an AND2, and an
-AOI21 whose B stays tied low is a NAND2, so the decode fits one cluster.
+buffers carry a signal between clusters. Each bit's gates are taken nearest
+its read data flop, because the flop's old data net has a strong driver that
+already reaches the flop, while an x1 gate reaches only a short wire. The
+decode sits by the word register at the south edge, the bit 1 flop about 13 um
+west of it and the bit 0 flop about 13 um further north-west. An AO22 whose
+second pair stays tied low is an AND2, and an AOI21 whose B stays tied low is
+a NAND2, so the decode fits one cluster.
 
 .. list-table::
    :header-rows: 1
@@ -2000,54 +2003,57 @@ AOI21 whose B stays tied low is a NAND2, so the decode fits one cluster.
    * - Spare
      - Cell
      - Function
-   * - ``spare_59_mux_1``, ``_2``
+   * - ``spare_65_mux_1``, ``_2``
      - AO22x1
      - ``q0 & q1`` and ``q2 & q3``
-   * - ``spare_59_nand2``
+   * - ``spare_65_nand2``
      - NAND2x1
      - Word bits 3 to 0 not all 0
-   * - ``spare_59_nor2``
+   * - ``spare_65_nor2``
      - NOR2x1
      - Word bits 3 to 0 all 0, out of reset (with ``rn``)
-   * - ``spare_59_aoi21``
+   * - ``spare_65_aoi21``
      - AOI21x1
      - Not the ID word out of reset (with ``u``)
-   * - ``spare_59_inv``, ``spare_59_buf``
+   * - ``spare_65_inv``, ``spare_65_buf``
      - INVx1, BUFx2
      - The ID word out of reset, buffered
-   * - ``spare_02_buf``
-     - BUFx2
-     - Hop towards bit 1 (20.6 um)
-   * - ``spare_60_nor2``, ``spare_60_inv``
+   * - ``spare_02_nor2``, ``spare_02_inv``
      - NOR2x1, INVx1
      - New D of bit 1: ``D1`` or the ID word
-   * - ``spare_08_buf``, ``spare_63_buf``, ``spare_14_buf``
+   * - ``spare_02_buf``
      - BUFx2
-     - Hops towards bit 0 (24.2, 24.3 and 23.3 um)
-   * - ``spare_19_inv``, ``spare_19_nor2``
+     - Hop towards bit 0
+   * - ``spare_64_inv``, ``spare_64_nor2``
      - INVx1, NOR2x1
      - New D of bit 0: ``D0`` and not the ID word
+   * - ``spare_64_buf``
+     - BUFx2
+     - Bit 0's NOR2 output to its flop, 29.9 um away
 
 The hops are the chain of free buffers with the least sum of squared hop
 lengths, none longer than 46 um, because a wire's slew grows with the square
-of its length. Every path into the two flops now passes two more gates, and
-sign-off times them on A1 as on A0. The stage connects 15 spares and changes
-30 nets: the 15 new outputs, the 8 nets that gain a spare input (``q0`` to
-``q3``, ``u``, ``rn``, ``D0`` and ``D1``) and the tie-low nets of the 7
-clusters used. No cell is added, removed, moved or resized. The spares used
-and the changed nets are listed in ``build/flow8a1/eco_spares_used.txt`` and
+of its length. A NOR2 more than 15 um from its flop drives it through its
+cluster's buffer, since its rise passes two transistors in series. Every path
+into the two flops now passes two or three more gates, and sign-off times
+them on A1 as on A0. The stage connects 13 spares and changes 24 nets: the 13
+new outputs, the 8 nets that gain a spare input (``q0`` to ``q3``, ``u``,
+``rn``, ``D0`` and ``D1``) and the tie-low nets of the 3 clusters used. No
+cell is added, removed, moved or resized. The spares used and the changed
+nets are listed in ``build/flow8a1/eco_spares_used.txt`` and
 ``eco_nets_changed.txt``, and ``report_change.tcl`` times the paths through
-the new nets and holds their slew under 80 ps in the flow.
+the new nets and holds their slew under 95 ps on OpenROAD's extraction.
 
 The router moves neighbouring wires and clock trunks even where they are
 marked fixed, so the changed nets are routed in a session of their own.
 ``def_wiring.py`` turns every other net of the patched DEF, clock nets
-included, into special wiring, ``route_change.tcl`` routes the 30 nets on M2
+included, into special wiring, ``route_change.tcl`` routes the 24 nets on M2
 to M5, and ``def_wiring.py`` splices their wiring back into the patched DEF.
 The splice stops if a changed net touches a held layer or uses a via that
-the DEF does not define. The nets that the change reconnects ran on M1 to M5
-in A0, so removing their wires changes those masks whatever the new wiring
-uses, and M5 is open to it as well.
+the DEF does not define. The nets that the change reconnects run on M1 to M7
+in A0 (``D1`` comes down from the engines on M6 and M7), and each is routed
+again whole, so removing their wires changes those masks whatever the new
+wiring uses.
 
 .. list-table::
    :header-rows: 1
@@ -2055,19 +2061,19 @@ uses, and M5 is open to it as well.
 
    * - Layers
      - In A1
-   * - M1 to M5, V1 to V4
+   * - M1 to M7, V1 to V6
      - Changed. The new wiring runs on M2 to M5 and reaches the cells' pins
-       on M1.
-   * - M6 to M9, V5 to V8
+       on M1. M6, M7, V5 and V6 lose the old wiring of ``D1``.
+   * - M8, M9, V7, V8
      - Unchanged and held
 
 A1's sign-off configuration (``signoff/rsv_slice8_a1.toml``) includes A0's
 locked limits unchanged, so the whole sign-off, the bench on the patched
 testbench, coverage and mutants run on A1 as on A0. Its frozen table holds
 the base layers, the clock tree, the pins, the pin order, the outline and
-every wire and via on M6 to M9 and V5 to V8 against A0's routed DEF. Its
+every wire and via on M8, M9, V7 and V8 against A0's routed DEF. Its
 goals allow no cell added, removed, resized or moved and at most 30
-rerouted nets, the change's own. The change's wiring runs near the clock trunk from ``clk`` and the
+rerouted nets, where the change reroutes its own 24. The change's wiring runs near the clock trunk from ``clk`` and the
 scan inputs on the south edge, so the insertion, skew and hold checks run on
 A1 as on A0. Sign-off's DRC deck draws one fifth of the die's 10 um windows
 in a run, so the windows that the change's wiring crosses may not all be
