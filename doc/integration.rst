@@ -897,10 +897,10 @@ those spares. The cluster pitch and contents, the gates of the change and its
 layers are given in *Heron-RSV verifier slice: specification*, section Spare
 cells and metal steppings.
 
-The 937.5 MHz database holds 74 clusters of 15 cells, 1,110 cells named
+The 937.5 MHz database holds 70 clusters of 15 cells, 1,050 cells named
 ``spare_NN_kind`` (for example ``spare_02_nand2``). Their gate inputs are
 tied low and their outputs are left open, so a chip-level check of unloaded
-outputs will list them. The 148 spare flops are clocked from ``clk_core``
+outputs will list them. The 140 spare flops are clocked from ``clk_core``
 leaves of the block's own tree and sit on the scan chains like any register,
 so your test patterns shift through them.
 
@@ -1184,8 +1184,8 @@ A1.
      - 347.8 ps
      - 344.8 ps
    * - Spare clusters
-     - 74 (1,110 cells)
-     - 71 (1,065 cells)
+     - 70 (1,050 cells)
+     - 72 (1,080 cells)
 
 The figures come from the project's clock check and spare check in the
 whole sign-offs of run records *Sign-off of the repaired databases* (A0) and

@@ -1888,9 +1888,9 @@ Count and cost
 ~~~~~~~~~~~~~~
 
 On the databases laid out from the repaired RTL, the grid gave 60 points with
-logic in reach on the 937.5 MHz database, and 14 clusters were added where
-logic was still out of reach, 74 in all. The grade's own global placement gave
-59 points and 14 added clusters, 73 in all. The table gives the cost as
+logic in reach on the 937.5 MHz database, and 10 clusters were added where
+logic was still out of reach, 70 in all. The grade's own global placement gave
+60 points and 10 added clusters, 70 in all. The table gives the cost as
 ``scripts/spare_check.py`` measures it on the final DEF. Placed cells are counted without fill, tap cells and macros. The leakage
 is the Liberty leakage at TT without a state condition, summed over both
 supplies. The clock power is that of the flops' clock pin load alone, at
@@ -1905,29 +1905,29 @@ in the same way on its own final DEF.
      - 937.5 MHz database
      - Speed grade
    * - Clusters
-     - 74
-     - 73
+     - 70
+     - 70
    * - Spare cells, share of the placed cells
-     - 1,110, 0.97% of 114,529
-     - 1,095, 0.94% of 116,714
+     - 1,050, 0.92% of 114,520
+     - 1,050, 0.91% of 114,818
    * - Spare flops
-     - 148
-     - 146
+     - 140
+     - 140
    * - Spare area, share of the placed cells' area
-     - 138.1 um2, 0.79% of 17,494.8 um2
-     - 136.2 um2, 0.78% of 17,382.3 um2
+     - 130.6 um2, 0.75% of 17,449.0 um2
+     - 130.6 um2, 0.76% of 17,246.3 um2
    * - Spare leakage at TT, share of the placed cells' leakage
-     - 1.23 uW, 0.47% of 263.4 uW
-     - 1.22 uW, 0.33% of 373.0 uW
+     - 1.17 uW, 0.52% of 225.9 uW
+     - 1.17 uW, 0.29% of 403.9 uW
    * - Clock pin load of the spare flops
-     - 148 x 0.4915 fF = 72.7 fF
-     - 146 x 0.4915 fF = 71.8 fF
+     - 140 x 0.4915 fF = 68.8 fF
+     - 140 x 0.4915 fF = 68.8 fF
    * - Clock pin power, C V² f
-     - 33.4 uW at 937.5 MHz
-     - 38.5 uW at 1093.75 MHz
+     - 31.6 uW at 937.5 MHz
+     - 36.9 uW at 1093.75 MHz
    * - Nearest cluster from a logic cell: worst, 99th percentile, median
-     - 24.76, 21.14, 12.12 um
-     - 24.09, 21.14, 12.27 um
+     - 24.23, 21.25, 12.19 um
+     - 24.00, 21.28, 12.27 um
 
 The clock pin power is about 0.02% of the 163.7 mW that the 937.5 MHz
 database drew on the workload before the spares were added (run record
@@ -2227,8 +2227,8 @@ count follows the die, not the cell count, so it stays at about 70 to 75
 clusters of 15 cells on this outline. A design with fewer placed cells would
 push that count over 1% of them, so B0 bounds its spares by their share of
 the cell area instead, at most 1% (``spare_area_limit``). Laid out from the
-repaired RTL, B0 has 71 clusters, 1,065 cells and 132.5 um2, 0.75% of its
-17,626.8 um2 of placed cells' area and 0.92% of its 116,022 placed cells
+repaired RTL, B0 has 72 clusters, 1,080 cells and 134.4 um2, 0.77% of its
+17,405.6 um2 of placed cells' area and 0.94% of its 114,537 placed cells
 (``scripts/spare_check.py`` on its final DEF).
 
 Results of B0
