@@ -1178,19 +1178,18 @@ A1.
      - ``signoff/rsv_slice8.toml``
      - ``signoff/rsv_slice8_b0.toml``, with B0's locked limits
    * - ``clk_core`` mean insertion, SS, TT and FF
-     - 322.8, 239.4, 192.8 ps
-     - 326.6, 246.9, 202.1 ps
+     - 321.3, 237.9, 190.9 ps
+     - 322.9, 240.8, 195.3 ps
    * - Latest ``clk_core`` clock pin at SS
-     - 347.8 ps
-     - 344.8 ps
+     - 345.1 ps
+     - 341.9 ps
    * - Spare clusters
      - 70 (1,050 cells)
      - 72 (1,080 cells)
 
 The figures come from the project's clock check and spare check in the
-whole sign-offs of run records *Sign-off of the repaired databases* (A0) and
-*Stepping B0: the macro branch limit and the whole sign-off* (B0). B0's mean
-clock insertion is 4 to 9 ps above A0's, so a top that balanced its tree to
+whole sign-offs of run record *Sign-off of the start-order repair*. B0's mean
+clock insertion is 2 to 5 ps above A0's, so a top that balanced its tree to
 A0's views must take B0's views again before it signs off. The macros'
 clocks stop in every cycle in which a macro is not enabled, in test modes as
 well, which nothing outside the block sees. The spare cells follow A0's rules
@@ -1281,20 +1280,18 @@ Status
 
 The RTL of every database was repaired after release 1.4. ACTIVE no longer
 counts a hit answered with an error, a hit that waits in an engine starts in
-the first of its contexts that frees, and PAUSE is cleared only when both
-resets are asserted together, so a reset of either domain alone keeps it. The
-six databases were laid out anew at their outlines, pins and pin orders, and
-the drop-in rules above hold for them as they did for release 1.4. In a clean clone the base, the ECO
-database, A0 and the speed grade ended in SIGNOFF PASS in their whole
-sign-off runs, with every project check passing (run record *Sign-off of the
-repaired databases*). A1 ended in SIGNOFF PASS as well, with every
-project check passing. B0's whole sign-off ended in SIGNOFF OPEN on its
-pending cell area alone (17,519 um2 against its goal of at most 15,600 um2),
-with every other group and every project check passing (run record
-*Stepping B0: the macro branch limit and the whole sign-off*). The release
-bars passed the base, the ECO database, A0 and the grade, and A1 and B0 have
-not run with them (run record *Release bars on the repaired databases*), so
-release 1.4 stays the last release.
+the first of its contexts that frees and never behind a younger hit of that
+engine, and PAUSE is cleared only when both resets are asserted together, so a
+reset of either domain alone keeps it. The six databases were laid out anew at
+their outlines, pins and pin orders, and the drop-in rules above hold for them
+as they did for release 1.4. A0, the speed grade and A1 ended in SIGNOFF PASS
+in their whole sign-off runs, with every project check passing, and B0 in
+SIGNOFF OPEN on its pending cell area alone (17,406 um2 against its goal of at
+most 15,600 um2), with every other group and every project check passing (run
+record *Sign-off of the start-order repair*). The base passed its slack and
+electrical groups and every project check, and the whole sign-offs of the base
+and the ECO database had not run at this commit. No run with the release
+bars has been made on these layouts, so release 1.4 stays the last release.
 They keep release 1.4's ID values, so read the repair from your own records,
 not from the ID register.
 

@@ -6,9 +6,8 @@ After release 1.4: the RTL repair
 
 The RTL that every level shares was repaired, and the six databases were laid out anew from synthesis at
 their outlines, pins and pin orders. They are not yet a release: their whole sign-offs ran with ``--record``,
-which the sign-off command refuses together with the release bars, and the run with the release bars against
-that record passed the base, the ECO database, A0 and the speed grade and was stopped before A1 and B0 (run
-record *Release bars on the repaired databases*).
+which the sign-off command refuses together with the release bars, and no run with the release bars has been
+made on the present layouts (run record *Sign-off of the start-order repair*).
 
 Changes since 1.4
 ~~~~~~~~~~~~~~~~~
@@ -41,18 +40,19 @@ Changes since 1.4
 Open after the repair
 ~~~~~~~~~~~~~~~~~~~~~
 
-* B0's cell area is 17,519 um2 against its goal of at most 15,600 um2, pending as in release 1.4, so its whole
+* B0's cell area is 17,406 um2 against its goal of at most 15,600 um2, pending as in release 1.4, so its whole
   sign-off ends SIGNOFF OPEN on goals.
-* A1 and B0 have not run with the release bars against the record.
+* No database has run with the release bars on the present layouts.
+* A1 changes thirteen masks where it changed nine, and its change's windows were drawn by the DRC deck in 9 of
+  17.
 
 Sign-off state
 ~~~~~~~~~~~~~~
 
-In a clean clone, the whole sign-offs of the base, the ECO database, A0 and the speed grade ended in SIGNOFF
-PASS with every project check passing (run record *Sign-off of the repaired databases*). A1 ended in SIGNOFF
-PASS as well, with every project check passing. B0's whole sign-off, on the layout with its 150 um branch
-limit, ended in SIGNOFF OPEN on the pending cell area alone, with every project check passing (run record
-*Stepping B0: the macro branch limit and the whole sign-off*).
+The whole sign-offs of A0, the speed grade and A1 ended in SIGNOFF PASS with every project check passing, and
+B0's in SIGNOFF OPEN on the pending cell area alone, with every project check passing (run record *Sign-off of
+the start-order repair*). The base passed its slack and electrical groups and every project check, and the whole
+sign-offs of the base and the ECO database had not run at this commit.
 
 Release 1.4
 -----------

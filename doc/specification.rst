@@ -2228,7 +2228,7 @@ clusters of 15 cells on this outline. A design with fewer placed cells would
 push that count over 1% of them, so B0 bounds its spares by their share of
 the cell area instead, at most 1% (``spare_area_limit``). Laid out from the
 repaired RTL, B0 has 72 clusters, 1,080 cells and 134.4 um2, 0.77% of its
-17,405.6 um2 of placed cells' area and 0.94% of its 114,537 placed cells
+17,406.0 um2 of placed cells' area and 0.94% of its 114,351 placed cells
 (``scripts/spare_check.py`` on its final DEF).
 
 Results of B0
@@ -2237,9 +2237,8 @@ Results of B0
 B0 meets its power, setup and insertion goals and misses its cell-area goal
 (run records *Stepping B0, attempt 1: macro clock gates* to *Stepping B0,
 attempt 4: hold margins of the clock tree and route stages*). The miss is
-listed as pending. On the layouts of the repaired RTL the figures are those
-of the whole sign-offs in run records *Sign-off of the repaired databases*
-(A0) and *Stepping B0: the macro branch limit and the whole sign-off* (B0).
+listed as pending. On the present layouts the figures are those of the whole
+sign-offs in run record *Sign-off of the start-order repair*.
 
 .. list-table::
    :header-rows: 1
@@ -2251,19 +2250,19 @@ of the whole sign-offs in run records *Sign-off of the repaired databases*
      - Goal
    * - Power on the workload, TT
      - 163.4 mW
-     - 138.3 mW
+     - 138.0 mW
      - 155.0 mW
    * - Cell area
-     - 17,463 um2
-     - 17,519 um2
+     - 17,449 um2
+     - 17,406 um2
      - 15,600 um2
    * - Setup slack at SS
-     - +97.1 ps
-     - +104.8 ps
+     - +89.8 ps
+     - +142.4 ps
      - +30 ps
    * - Latest ``clk_core`` clock pin at SS
-     - 347.8 ps
-     - 344.8 ps
+     - 345.1 ps
+     - 341.9 ps
      - 345 ps
 
 Most of the area that the flow adds serves limits, not slack. On A0 the

@@ -18,67 +18,67 @@ rsv_slice,wire_length_um,973012
 rsv_slice8,bench_engines,8
 rsv_slice8,bench_hits_per_kcycle,250
 rsv_slice8,bench_random_hits_per_kcycle,159.58
-rsv_slice8,cell_area_um2,17463.4
+rsv_slice8,cell_area_um2,17449
 rsv_slice8,core_area_um2,74077.9
 rsv_slice8,die_area_um2,78953
 rsv_slice8,excepted_endpoints,0
 rsv_slice8,exceptions,2
 rsv_slice8,hits_per_kcycle_per_engine,31.25
-rsv_slice8,hold_slack_ns,0.00484
+rsv_slice8,hold_slack_ns,0.005158
 rsv_slice8,period_ns,1.06667
-rsv_slice8,power_mw,163.361
-rsv_slice8,setup_slack_ns,0.097131
-rsv_slice8,synth_cells,76251
-rsv_slice8,timed_endpoints,90352
-rsv_slice8,wire_length_um,1.27509e+06
+rsv_slice8,power_mw,163.448
+rsv_slice8,setup_slack_ns,0.089794
+rsv_slice8,synth_cells,76545
+rsv_slice8,timed_endpoints,90336
+rsv_slice8,wire_length_um,1.24507e+06
 rsv_slice8_a1,bench_engines,8
 rsv_slice8_a1,bench_hits_per_kcycle,250
 rsv_slice8_a1,bench_random_hits_per_kcycle,159.58
-rsv_slice8_a1,cell_area_um2,17463.4
+rsv_slice8_a1,cell_area_um2,17449
 rsv_slice8_a1,core_area_um2,74077.9
 rsv_slice8_a1,die_area_um2,78953
 rsv_slice8_a1,excepted_endpoints,0
 rsv_slice8_a1,exceptions,2
 rsv_slice8_a1,hits_per_kcycle_per_engine,31.25
-rsv_slice8_a1,hold_slack_ns,0.004839
+rsv_slice8_a1,hold_slack_ns,0.005158
 rsv_slice8_a1,period_ns,1.06667
-rsv_slice8_a1,power_mw,163.362
-rsv_slice8_a1,setup_slack_ns,0.09713
-rsv_slice8_a1,synth_cells,76440
-rsv_slice8_a1,timed_endpoints,90352
-rsv_slice8_a1,wire_length_um,1.27537e+06
+rsv_slice8_a1,power_mw,163.449
+rsv_slice8_a1,setup_slack_ns,0.089794
+rsv_slice8_a1,synth_cells,76403
+rsv_slice8_a1,timed_endpoints,90336
+rsv_slice8_a1,wire_length_um,1.2452e+06
 rsv_slice8_b0,bench_engines,8
 rsv_slice8_b0,bench_hits_per_kcycle,250
 rsv_slice8_b0,bench_random_hits_per_kcycle,159.58
-rsv_slice8_b0,cell_area_um2,17518.6
+rsv_slice8_b0,cell_area_um2,17406
 rsv_slice8_b0,core_area_um2,74077.9
 rsv_slice8_b0,die_area_um2,78953
 rsv_slice8_b0,excepted_endpoints,0
 rsv_slice8_b0,exceptions,2
 rsv_slice8_b0,hits_per_kcycle_per_engine,31.25
-rsv_slice8_b0,hold_slack_ns,0.00666
+rsv_slice8_b0,hold_slack_ns,0.005172
 rsv_slice8_b0,period_ns,1.06667
-rsv_slice8_b0,power_mw,138.334
-rsv_slice8_b0,setup_slack_ns,0.1048
-rsv_slice8_b0,synth_cells,76185
-rsv_slice8_b0,timed_endpoints,90388
-rsv_slice8_b0,wire_length_um,1.29526e+06
+rsv_slice8_b0,power_mw,138.025
+rsv_slice8_b0,setup_slack_ns,0.142433
+rsv_slice8_b0,synth_cells,76658
+rsv_slice8_b0,timed_endpoints,90392
+rsv_slice8_b0,wire_length_um,1.26431e+06
 rsv_slice8_g1094,bench_engines,8
 rsv_slice8_g1094,bench_hits_per_kcycle,250
 rsv_slice8_g1094,bench_random_hits_per_kcycle,159.58
-rsv_slice8_g1094,cell_area_um2,17382.3
+rsv_slice8_g1094,cell_area_um2,17246.3
 rsv_slice8_g1094,core_area_um2,74077.9
 rsv_slice8_g1094,die_area_um2,78953
 rsv_slice8_g1094,excepted_endpoints,0
 rsv_slice8_g1094,exceptions,2
 rsv_slice8_g1094,hits_per_kcycle_per_engine,31.25
-rsv_slice8_g1094,hold_slack_ns,0.007114
+rsv_slice8_g1094,hold_slack_ns,0.003904
 rsv_slice8_g1094,period_ns,0.914286
-rsv_slice8_g1094,power_mw,189.784
-rsv_slice8_g1094,setup_slack_ns,0.04246
-rsv_slice8_g1094,synth_cells,76251
-rsv_slice8_g1094,timed_endpoints,90348
-rsv_slice8_g1094,wire_length_um,1.27027e+06
+rsv_slice8_g1094,power_mw,189.692
+rsv_slice8_g1094,setup_slack_ns,0.027505
+rsv_slice8_g1094,synth_cells,76545
+rsv_slice8_g1094,timed_endpoints,90336
+rsv_slice8_g1094,wire_length_um,1.22711e+06
 rsv_slice_eco,bench_engines,6
 rsv_slice_eco,bench_hits_per_kcycle,187.5
 rsv_slice_eco,bench_random_hits_per_kcycle,152.67
