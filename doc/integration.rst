@@ -1284,13 +1284,12 @@ the first of its contexts that frees and never behind a younger hit of that
 engine, and PAUSE is cleared only when both resets are asserted together, so a
 reset of either domain alone keeps it. The six databases were laid out anew at
 their outlines, pins and pin orders, and the drop-in rules above hold for them
-as they did for release 1.4. A0, the speed grade and A1 ended in SIGNOFF PASS
-in their whole sign-off runs, with every project check passing, and B0 in
+as they did for release 1.4. The base, the ECO database, A0, the speed grade
+and A1 ended in SIGNOFF PASS in their whole sign-off runs, with every project
+check passing, and B0 in
 SIGNOFF OPEN on its pending cell area alone (17,406 um2 against its goal of at
 most 15,600 um2), with every other group and every project check passing (run
-record *Sign-off of the start-order repair*). The base passed its slack and
-electrical groups and every project check, and the whole sign-offs of the base
-and the ECO database had not run at this commit. No run with the release
+record *Sign-off of the start-order repair*). No run with the release
 bars has been made on these layouts, so release 1.4 stays the last release.
 They keep release 1.4's ID values, so read the repair from your own records,
 not from the ID register.

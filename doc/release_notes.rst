@@ -49,10 +49,9 @@ Open after the repair
 Sign-off state
 ~~~~~~~~~~~~~~
 
-The whole sign-offs of A0, the speed grade and A1 ended in SIGNOFF PASS with every project check passing, and
-B0's in SIGNOFF OPEN on the pending cell area alone, with every project check passing (run record *Sign-off of
-the start-order repair*). The base passed its slack and electrical groups and every project check, and the whole
-sign-offs of the base and the ECO database had not run at this commit.
+The whole sign-offs of the base, the ECO database, A0, the speed grade and A1 ended in SIGNOFF PASS with every
+project check passing, and B0's in SIGNOFF OPEN on the pending cell area alone, with every project check
+passing (run record *Sign-off of the start-order repair*).
 
 Release 1.4
 -----------

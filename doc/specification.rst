@@ -936,7 +936,19 @@ The 20 macro clock pins are leaves at the register depth. They are taken off
 the net before the tree is built and then hung on it, each on a branch of two
 strong buffers from the grandparent net of its nearest leaf buffer, with the
 head beside the grandparent's driver and the tail at the pin. The long way to
-a macro's pin edge then loads no net that registers share.
+a macro's pin edge then loads no net that registers share. A branch whose
+macro arrives more than 15 ps after the register mean is fed from one level
+higher where that net's driver lies within 140 um of the pin, or else from the
+tree net at that depth whose driver lies nearest the pin within 140 um.
+
+The clock script pads the trunk with ``BUFx12f`` cells until the mean at SS
+comes within 8 ps of 330 ps, and takes a pad off again where it takes the
+latest register past 342 ps in the estimate. On the slice the second pad took
+the estimated mean from 318.3 to 334.3 ps and was taken off, and the clock
+check reads a mean of 314.2 ps and a latest sink at 328.6 ps at SS. Each scan
+input then carries a ``BUFx2``, because the flow's port budgets count from a
+register that it reads later than sign-off does, which hid four scan input
+paths that missed hold at FF by up to 2.5 ps.
 
 The insertion delay is a target to match, not only a ceiling. The parser and
 the action stage exchange data with the block flop to flop and are built to
@@ -1216,8 +1228,8 @@ You build the derivative with the slice's targets and ``DESIGN=rsv_slice8``
 ``make signoff`` runs its sign-off and the project's checks after those of the
 two slice databases. Its settings (``flow/rsv_slice8/setup.tcl``) start from
 the slice's and change only the top, the constraints, the outline, the pin
-order, the trunk pad cell, the hold margin on the global routes and a delay
-cell on each scan input.
+order, the hold margin on the global routes, a delay cell on each scan input
+and the tree's feed of a far macro branch.
 
 Its constraints (``constraints/rsv_slice8.func.sdc`` and
 ``constraints/rsv_slice8.shift.sdc``) differ from the slice's in three lines:
@@ -1391,10 +1403,10 @@ levels in both modes at SS, TT and FF. If the tree misses a target, the tree
 is changed, not the target.
 
 The clock script pads the trunk until the mean at SS comes within 8 ps of
-330 ps. The derivative's tree arrived at 317.5 ps before padding. The
-slice's pad cell, ``BUFx4``, adds about 24 ps and would have taken the mean to
-341.7 ps and the latest sinks over 350 ps, so the derivative pads with a
-``BUFx12f``, which gave 324.5 ps at the clock-tree stage. On the first routed
+330 ps. The derivative's tree arrived at 317.5 ps before padding. A ``BUFx4``
+pad adds about 24 ps and would have taken the mean to 341.7 ps and the latest
+sinks over 350 ps, so the trunk pads with a ``BUFx12f``, which gave 324.5 ps
+at the clock-tree stage. On the first routed
 layout the clock check measured a mean of 324.1 ps at SS, a latest sink of
 341.4 ps and 45.2 ps of skew, and a mean of 195.2 ps at FF (run record
 *Eight-engine derivative: first layout*).
@@ -2172,13 +2184,17 @@ The tree builder hangs each macro on a branch of two buffers, as on A0 (see
 is moved to the macro's clock pin, the head buffer drives it from the
 grandparent net of the nearest leaf and the tail buffer drives the macro pin.
 The branch is fed from one level higher where the macro's clock comes more
-than 15 ps after the register mean, unless the driver of the net one level
-higher lies more than 150 um from the macro's pin, or the move brings the
-macro no nearer the mean. The other databases keep their branches within
-140 um, which holds the slew at a tail buffer under the ECO's 100 ps limit.
-In the tree stage's estimate B0's macro clocks lie between 9.8 ps before and
-16.8 ps after the register mean (run record *Stepping B0: the macro branch
-limit and the whole sign-off*).
+than 15 ps after the register mean, unless the move brings the macro no
+nearer the mean. Where the driver of the net one level higher lies more than
+150 um from the macro's pin, the branch takes the tree net at that net's depth
+whose driver lies nearest the pin within 150 um, and stays on its feed if none
+does. The other databases keep their branches within 140 um, which holds the
+slew at a tail buffer under the ECO's 100 ps limit, and the base takes a net
+at the same depth in the same way, while A0 and the grade keep such a branch
+on its feed. On B0 engine 1's transition bank lies 171.3 um from the net one
+level higher and takes a net at its depth, which brings it from 58.2 to
+7.8 ps after the register mean in the tree stage's estimate (run record
+*Sign-off of the start-order repair*).
 
 Trunk-pad ceiling
 ~~~~~~~~~~~~~~~~~

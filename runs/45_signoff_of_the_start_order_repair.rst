@@ -3,8 +3,8 @@ Sign-off of the start-order repair
 
 The six databases laid out from the RTL with the start-order repair (run record *Start order of waiting hits:
 repair, directed case and layouts*) were signed off whole, one at a time, with ``--record -j 8``, on the
-development layouts in ``build/`` of the working checkout. B0's first run showed a late macro clock pin, so B0
-was laid out again from its tree stage and signed off a second time.
+development layouts in ``build/`` of the working checkout. B0's and the base's first runs showed a late macro
+clock pin, so both were laid out again and signed off a second time, the base with its ECO database.
 
 Procedure
 ---------
@@ -62,6 +62,11 @@ Results
    OPEN  goals        7 of 8 items passed, 0 s
    SIGNOFF OPEN rsv_slice8_b0 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
    own checks: PASS
+   SIGNOFF PASS rsv_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own checks: PASS
+   SIGNOFF PASS rsv_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   eco_count: PASS, the ECO changed 1.49% of the instances, within 4%
+   own checks: PASS
 
 B0's open goal is its cell area, 17,406 um2 against at most 15,600 um2, the pending item.
 
@@ -78,6 +83,22 @@ cell area                           17,449 um2   17,246 um2   17,449 um2   17,40
 mutants, all and control            30/30 20/20  30/30 20/20  30/30 20/20  30/30 19/20
 ==================================  ===========  ===========  ===========  ===========
 
+==================================  ===========  ===========
+figure                              base         ECO
+==================================  ===========  ===========
+setup slack, SS                     +136.0 ps    +125.9 ps
+hold slack, FF                      +3.0 ps      +0.4 ps
+worst transition, SS                126.2 ps     98.5 ps
+latest ``clk_core`` sink, SS        328.6 ps     328.6 ps
+power on the workload, TT           136.1 mW     136.1 mW
+cell area                           13,258 um2   13,345 um2
+mutants, all and control            30/30 19/20  29/30 19/20
+==================================  ===========  ===========
+
+The ECO database's hold slack at FF is 0.4 ps over its 10 ps uncertainty, and its worst transition 1.5 ps
+under its 100 ps limit. Its mutant 24, bit 5 of engine 2's slot group held at 0, survived, where the base's
+run set it aside by rule.
+
 A1's frozen check held the base layers, the clock tree, the pins, the pin order, the outline and M8, M9, V7
 and V8 (9 of 9 items), and its goals counted no cell added, removed, resized or moved and 24 nets rerouted.
 Its DRC deck drew 2 of the 17 windows that the change's old and new wiring touch. Four further draws of the
@@ -88,11 +109,21 @@ windows, and ``scripts/change_windows.py`` counts 9 of the 17 windows drawn in t
 The base's first whole sign-off, on the layout of commit ``b436309``, ended in SIGNOFF PASS, but its project
 checks failed the clock check (engine 3's transition bank at 362.1 ps at SS, over 350 ps), and the ECO
 database's sign-off on the same base was stopped. Commit ``8d8e7a4`` mends the base's tree and scan inputs as
-its message gives, and the base's slack and electrical groups (setup +136.0 ps, hold +3.0 ps) and every
-project check passed on the new layout.
+its message gives. On the way, the layout with the new branch feed and a BUFx4 trunk pad read its latest
+register at 350.5 ps, the one with a bounded BUFx12f pad missed hold at four scan input paths by up to 2.5 ps
+(with a 2 ps and with an 8 ps hold margin), and the one with an HB1 delay cell on each scan input drove those
+nets at 169 ps, over the base's 140 ps. Their slack, electrical and project checks ran in a clone of their
+own. The base's and the ECO's whole sign-offs then ran on the layouts of ``8d8e7a4``.
+
+A0, the grade and B0, rebuilt at commit ``ce83ccf`` from copies of their builds, whose settings changed with
+commits ``be83b43`` and ``8d8e7a4``, came out byte for byte as the databases signed off here, and so does
+A1, which starts from A0's DEF.
 
 Not run
 -------
 
-At this commit the whole sign-offs of the base and the ECO database on the layouts of commit ``8d8e7a4`` had
-not run. No run with the release bars followed. The A1 windows listed above were not drawn by the deck.
+No run with the release bars followed, so no figure of these runs was compared with the record. The A1
+windows listed above were not drawn by the deck. The base and the ECO database were not rebuilt in a clean
+clone after commit ``8d8e7a4``; their sign-offs ran on the layouts of the clone in which that commit's settings
+were tried, copied into the working checkout. The power split of ``scripts/power_breakdown.py`` was not run on
+these layouts.

@@ -43,4 +43,4 @@ run,date,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_u
 42_b0_branch_limit_and_signoff,2026-12-27,1295f00,sign-off,104.8,0.0,6.7,0,0,17519,116459,"B0 macro branch limit 150 um (140 elsewhere): engine 1 and 2 transition banks one level nearer the root, latest clk_core pin 344.8 ps at SS against B0's 345; other five DEFs unchanged; whole sign-off with --record in a clean clone: SIGNOFF OPEN on the pending cell area alone (17519 um2), 28 groups pass incl. drc, lvs, routing; own checks pass; mutant 104 survives, argued to show only in power"
 43_release_bars_on_the_repaired_databases,2026-12-27,333e254,sign-off,97.1,0.0,4.8,0,0,17463,114581,"make signoff --release -j 8 from a clean clone: all six DEFs and netlists equal to development; base, ECO, A0 and grade SIGNOFF PASS with record checks and own checks passing; mutants 29/30 19/20 (base, ECO) and 30/30 20/20 (A0, grade); stopped at 21:50 before A1 and B0 for lack of time; no release number; A0 figures"
 44_start_order_of_waiting_hits,2026-12-27,b436309,slack and electrical groups,89.8,0.0,5.2,,,,,"a free context starts only the older waiting hit; latency-run case fails on the old RTL on both tops with seeds 1 to 3 (older hit 258 cycles against 112) and passes after; six databases laid out anew; A1 change held to M8 M9 V7 V8 (13 masks) with its gates beside the flops; the grade sets cells back within spare reach after the tree; slack and electrical pass on all six (A0 figures)"
-45_signoff_of_the_start_order_repair,2026-12-28,8d8e7a4,sign-off,89.8,0.0,5.2,0,0,17449,114520,"whole sign-offs with --record, one at a time: A0, grade and A1 SIGNOFF PASS with own checks passing; B0 first run failed its clock check (364.7 ps), tree fed from a net at its parent depth, second run SIGNOFF OPEN on the pending cell area (17406 um2) with own checks passing; base first run failed its clock check (362.1 ps), base re-laid at 8d8e7a4 with slack, electrical and own checks passing; A1 drc seeds 2 to 5 cover 9 of 17 change windows; A0 figures"
+45_signoff_of_the_start_order_repair,2026-12-28,8d8e7a4,sign-off,89.8,0.0,5.2,0,0,17449,114520,"whole sign-offs with --record, one at a time: base, ECO, A0, grade and A1 SIGNOFF PASS with own checks passing; B0 SIGNOFF OPEN on the pending cell area (17406 um2) with own checks passing; first runs of B0 and the base failed their clock checks (364.7 and 362.1 ps), B0 and the base then feed a far macro branch from a net at its parent depth, the base bounds its trunk pad and buffers its scan inputs; A1 drc seeds 2 to 5 cover 9 of 17 change windows; ECO hold +0.4 ps; A0 figures"

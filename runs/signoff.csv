@@ -2,19 +2,19 @@ name,figure,value
 rsv_slice,bench_engines,6
 rsv_slice,bench_hits_per_kcycle,187.5
 rsv_slice,bench_random_hits_per_kcycle,152.67
-rsv_slice,cell_area_um2,13254.5
+rsv_slice,cell_area_um2,13257.9
 rsv_slice,core_area_um2,62828.6
 rsv_slice,die_area_um2,67323.9
 rsv_slice,excepted_endpoints,0
 rsv_slice,exceptions,2
 rsv_slice,hits_per_kcycle_per_engine,31.25
-rsv_slice,hold_slack_ns,0.00684
+rsv_slice,hold_slack_ns,0.003024
 rsv_slice,period_ns,1.06667
-rsv_slice,power_mw,136.163
-rsv_slice,setup_slack_ns,0.15091
-rsv_slice,synth_cells,62906
+rsv_slice,power_mw,136.098
+rsv_slice,setup_slack_ns,0.135969
+rsv_slice,synth_cells,63096
 rsv_slice,timed_endpoints,74592
-rsv_slice,wire_length_um,973012
+rsv_slice,wire_length_um,968988
 rsv_slice8,bench_engines,8
 rsv_slice8,bench_hits_per_kcycle,250
 rsv_slice8,bench_random_hits_per_kcycle,159.58
@@ -82,17 +82,17 @@ rsv_slice8_g1094,wire_length_um,1.22711e+06
 rsv_slice_eco,bench_engines,6
 rsv_slice_eco,bench_hits_per_kcycle,187.5
 rsv_slice_eco,bench_random_hits_per_kcycle,152.67
-rsv_slice_eco,cell_area_um2,13342.4
+rsv_slice_eco,cell_area_um2,13345.5
 rsv_slice_eco,core_area_um2,62828.6
 rsv_slice_eco,die_area_um2,67323.9
-rsv_slice_eco,eco_changed_pct,1.5088
+rsv_slice_eco,eco_changed_pct,1.46697
 rsv_slice_eco,excepted_endpoints,0
 rsv_slice_eco,exceptions,2
 rsv_slice_eco,hits_per_kcycle_per_engine,31.25
-rsv_slice_eco,hold_slack_ns,0.003082
+rsv_slice_eco,hold_slack_ns,0.000363
 rsv_slice_eco,period_ns,1.06667
-rsv_slice_eco,power_mw,136.195
-rsv_slice_eco,setup_slack_ns,0.151762
-rsv_slice_eco,synth_cells,62906
+rsv_slice_eco,power_mw,136.133
+rsv_slice_eco,setup_slack_ns,0.125925
+rsv_slice_eco,synth_cells,63096
 rsv_slice_eco,timed_endpoints,74592
-rsv_slice_eco,wire_length_um,973938
+rsv_slice_eco,wire_length_um,969806
